@@ -1,0 +1,190 @@
+Erzurum-CSV specification
+=========================
+
+Erzurum-CSV is the GEM cluster-size shower veto of a forward muon trigger ASIC,
+built in sky130hd at 80 MHz. It takes the trigger bits of one six-layer chamber
+stack, finds clusters of hit strip pairs in each of four eta sectors, and
+vetoes each of up to four muon stubs per crossing when enough layers hold a
+large cluster inside a window that an alignment map places around the stub.
+The ASIC carries two instances of the block. The behaviour at the ports and
+registers is given in the interface note; this document gives the structure,
+pipeline, floorplan and clocking behind it.
+
+Levels and units
+----------------
+
+The block has two levels. The partition ``csv_sector`` is hardened once and
+placed four times (``u_sector0`` to ``u_sector3``). The top ``csv_top`` holds
+the partitions, the four map SRAMs and the logic between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Job
+   * - ``csv_sector_input``
+     - partition
+     - West input register for ``hit_data`` and ``phase_first``
+   * - ``csv_mask``
+     - partition
+     - Staged and active hot-strip mask (384 bits each) and the AND with the hits
+   * - ``csv_cluster_former`` (3)
+     - partition
+     - Runs, large runs and the first ``K`` large clusters of one layer
+   * - ``csv_accumulator``
+     - partition
+     - Run and strip-pair sums, overflow, partition output register
+   * - ``csv_stub_input``
+     - top
+     - West stub input register, ``hit_first`` register, phase lock and stub delay line
+   * - ``csv_map``
+     - top
+     - SRAM wrappers, pair select, read schedule, map registers, window centres
+   * - ``csv_crossbar``
+     - top
+     - Per stub, the large clusters of its own and its neighbour sector
+   * - ``csv_checker`` (4)
+     - top
+     - Window test, layer count and veto of one stub slot
+   * - ``csv_output``
+     - top
+     - East output register
+   * - ``csv_axi_slave``
+     - top, ``aclk``
+     - AXI4-Lite slave and the request toggle
+   * - ``csv_regs``
+     - top, ``clk``
+     - Configuration, status and overflow registers, request execution
+   * - ``csv_sram_512x32``, ``csv_clock_gate``, ``csv_reset_sync``, ``csv_sync``
+     - both
+     - Wrappers of the SRAM, the clock gate cell and the synchronizers
+
+``MAX_CLUSTERS`` (``K``) is set once in ``csv_pkg`` and is never overridden at an
+instance.
+
+Pipeline
+--------
+
+Edges are counted from E0, the west input register that takes half 0 of a
+crossing slot starting in cycle ``c`` (E0 is edge ``c+1``). Half 1 follows one
+edge behind on the hit path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Hit path
+     - Stub and map path
+   * - E0
+     - partition input register
+     - stub input register, ``hit_first`` register
+   * - E1
+     - mask, run starts and ends, large-run flags
+     - stub register beside the map (SRAM address)
+   * - E2
+     - selection of the first ``K`` large runs
+     - SRAM captures the reads of stubs 0 and 1
+   * - E3
+     - cluster centres
+     - map registers of stubs 0 and 1; SRAM captures stubs 2 and 3
+   * - E4
+     - partition output register (``lc_first`` high after it)
+     - map registers of stubs 2 and 3
+   * - E5
+     - checker input register (half 0)
+     - window bounds per layer
+   * - E6
+     - layer hits of layers 0 to 2
+     - 
+   * - E7
+     - layer hits of layers 3 to 5
+     - 
+   * - E8
+     - hit-layer count and veto decision
+     - 
+   * - E9
+     - output merge
+     - 
+   * - E10
+     - east output register
+     - 
+
+The latency from E0 to E10 is 10 cycles for every crossing, within the limit
+of 11. The path from the partition output register to the checker input
+register is one cycle.
+
+Every value that both halves of a crossing use is loaded once per crossing at
+E0 into a register that holds it for both halves: the active mask, the
+thresholds, the veto enable, the pair select and the map-valid bit. These
+loads use clock gates enabled by ``phase_first``.
+
+Partition interface
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Timing and meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - Core clock; synchronized core reset from the top
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 2, 2
+     - Scan shift and chains
+   * - ``hit_data``
+     - in
+     - 192
+     - One half per cycle, layout as at the top's ``hit_sS``
+   * - ``phase_first``
+     - in
+     - 1
+     - High in the cycle in which ``hit_data`` carries half 0 of a crossing slot
+   * - ``lc_first``
+     - out
+     - 1
+     - High in cycle ``c+5``, five cycles after ``phase_first``
+   * - ``lc_valid``
+     - out
+     - ``3K``
+     - In cycle ``c+5+h``: bit ``K*k + j`` is kept large cluster ``j`` of layer
+       ``3h + k``
+   * - ``lc_centre``
+     - out
+     - ``18K``
+     - Its centre in bits ``6*(K*k + j) +: 6``; free when not valid
+   * - ``lc_overflow``
+     - out
+     - 6
+     - In cycle ``c+6``: bit ``l`` is set when layer ``l`` had more than ``K`` runs
+   * - ``lc_count``
+     - out
+     - 8
+     - In cycle ``c+6``: runs of all six layers
+   * - ``lc_size``
+     - out
+     - 9
+     - In cycle ``c+6``: set strip pairs of all six layers
+   * - ``cfg_mask_we``, ``cfg_mask_addr``, ``cfg_mask_wdata``
+     - in
+     - 1, 4, 32
+     - Writes staged mask word ``addr`` (``2l + w``) at the edge where ``we`` is high
+   * - ``cfg_mask_rdata``
+     - out
+     - 32
+     - Staged mask word ``cfg_mask_addr``, combinational
+   * - ``cfg_large_min``
+     - in
+     - 7
+     - Sampled with the active mask at E0
+
+A cycle in which ``phase_first`` is low is taken as half 1 of the last half 0.
+The outputs in cycles other than those named above are free, and the top does
+not read them. The active mask loads from the staged words at the edge at
+which ``phase_first`` is high, so a crossing sees the staged words as they
+stood just before its E0.

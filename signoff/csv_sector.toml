@@ -1,0 +1,15 @@
+include = "signoff/csv_sector.limits.toml"
+design = "designs/csv_sector.json"
+
+[files]
+synth = "build/csv_sector/synth.v"
+odb = "build/csv_sector/final.odb"
+gds = "build/csv_sector/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/csv_sector.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/csv_sector.shift.sdc"]
