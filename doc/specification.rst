@@ -188,3 +188,69 @@ The outputs in cycles other than those named above are free, and the top does
 not read them. The active mask loads from the staged words at the edge at
 which ``phase_first`` is high, so a crossing sees the staged words as they
 stood just before its E0.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period, ``func``
+     - Period, ``shift``
+     - Setup / hold uncertainty
+   * - ``clk``
+     - port, north edge
+     - 12.5 ns
+     - 40 ns
+     - 0.4 / 0.05 ns
+   * - ``aclk``
+     - port, north edge
+     - 25 ns
+     - 40 ns
+     - 0.75 / 0.05 ns
+
+``aclk`` is divided from the source of ``clk`` outside the block, and its
+rising edges coincide with every other rising edge of ``clk`` at the pins. We
+time the two clocks together as synchronous. The request from the AXI slave to
+the core is a toggle with its payload held stable until the core answers with
+a toggle, so each request acts exactly once, whichever ``clk`` edge sees it
+first. No synchronizer sits on the request, the answer or the payload; the
+only synchronizers carry the resets.
+
+The top tree reaches the four partition clock pins, the four SRAM ``clk0`` pins
+and the top registers. A partition's own tree has insertion delay ``I``, so the
+top delivers the clock to each partition pin at ``T - I`` and places its own
+registers and the SRAM clock pins at ``T``. ``T`` is about 3.5 ns and never more
+than 6.0 ns; skew across both levels stays under 0.8 ns. ``aclk`` gets a small
+tree delayed at its root to the same ``T``, so the paths between the clocks see
+little skew.
+
+Resets
+------
+
+``rst_n`` resets the core and the partitions, ``aresetn`` the AXI slave. Each is
+asserted asynchronously and released through its own ``csv_reset_sync``. The
+request and answer toggles are cleared by the combined reset, which
+``csv_sync`` carries into each clock on both edges. In each clock the detection
+of a new request (or of an answer) is blocked while that synchronized reset is
+set, and the toggle of that clock is cleared synchronously. The ``clk`` side
+blocks within three ``clk`` edges of the reset falling, while the ``aclk`` side
+clears its toggle no earlier than the fourth, so the core never sees the toggles
+unequal through a reset. The slave also uses the synchronized combined reset as
+its view of the core's reset. The minimum reset length of 8 ``clk`` cycles
+covers the ``aclk`` synchronizer (up to three ``aclk`` edges) and the clear that
+follows it.
+
+Modes and scan
+--------------
+
+Two modes are timed, ``func`` and ``shift``. In ``shift`` the tester drives
+``clk`` and ``aclk`` at 25 MHz in phase with ``test_mode`` and ``scan_en`` at 1.
+``test_mode`` bypasses both reset synchronizers; ``scan_en`` holds every clock
+gate open while shifting, and in capture the gates follow their functional
+enables, so that scan observes them. Every flop is a scan flop and the SRAMs
+are not scanned. Chains never mix the two clocks and never end on a
+synchronizer's first stage. Each partition has two chains on ``clk``; the top
+has four on ``clk`` and one on ``aclk``.

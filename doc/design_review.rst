@@ -1,0 +1,108 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. A second review of the plan added cases 10 to 12.
+Each row below is a fault that held for the plan, with the fix that the
+specification now carries and the test or run that covers it. Bench runs are
+named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The map registers of stubs 0 and 1 reload at E5 with the next
+       crossing's word while half 1 passes the crossbar, so layers 3 to 5 are
+       tested on the next crossing's sector pair.
+     - high
+     - Every value that both halves use is loaded once per crossing at E0 and
+       held for both halves; the crossbar select holds from E4 to E6.
+     - bench ``test=neighbour``
+   * - 2
+     - Neighbour clusters placed at ``64 + centre`` can never match a shower
+       that crosses an eta boundary, and give false hits near pad 63.
+     - high
+     - Both sectors are tested at their own centre; 6-bit pad; bit 30 enables
+       the neighbour.
+     - bench ``test=neighbour``
+   * - 3
+     - Map valid and the pair select change at one edge while three crossings
+       are in flight, so the first swap vetoes stubs on power-up contents.
+     - high
+     - The pair select and map-valid bit are taken per crossing at E0 and
+       travel with it; a stub from an invalid map reports 0 layers.
+     - bench ``test=map``; four-state simulation
+   * - 4
+     - A threshold write splits a crossing, because ``large_min`` is used at E1
+       to E4 and ``min_layers`` at E8.
+     - medium
+     - The configuration is taken once per crossing at E0; the interface note
+       names the first crossing a write affects.
+     - bench ``test=config``
+   * - 5
+     - Runs ranked by position only: four noise hits ahead of a shower cluster
+       push it out.
+     - medium
+     - Large runs are kept first; overflow is sticky; sums cover all runs.
+     - bench ``test=clusters``
+   * - 6
+     - Request and acknowledge toggles cleared by different resets: one reset
+       alone leaves them unequal and replays a request.
+     - high
+     - Both toggles are cleared by a combined reset; the slave sees the core
+       reset through an ``aclk`` register and ends a held transfer with SLVERR.
+     - bench ``test=resets``
+   * - 7
+     - A phase error cannot be recovered without ``rst_n``; partitions fed from
+       the raw ``hit_first`` would move their half select on one glitch.
+     - medium
+     - The lock drops and is taken again on the next ``hit_first``; partitions
+       take ``phase_first`` from the top.
+     - bench ``test=phase``
+   * - 8
+     - Map registers at the band mouth put 141 to 530 um of met3 on each
+       ``dout0`` net (33 to 117 fF against 27.6 fF).
+     - high
+     - A buffer or the first map register stands within 100 um of every
+       ``dout0`` pin; the bands keep standard-cell rows.
+     - sign-off ``electrical`` at the top; floorplan check (band rows)
+   * - 9
+     - 48 stub pins at two tracks need 64 um, more than a 40 um channel; 121
+       vetoed-stub pins do not fit between two SRAMs.
+     - medium
+     - Stub pins one track apart in the channels; vetoed-stub pins spread along
+       the east strip.
+     - floorplan check (pin sides and positions)
+   * - 10
+     - The lock was judged at the output, so a crossing assembled across a
+       one-cycle slip of ``hit_first`` left as valid once the lock was taken
+       again, and the crossing that set the lock was processed with a half
+       select that could not be right.
+     - high
+     - Each crossing slot carries its own in-lock bit (``hit_first`` correct in
+       the cycle before, and in both halves); the locking crossing is never a
+       slot in lock.
+     - bench ``test=phase``
+   * - 11
+     - Asynchronous clearing of the toggles through two reset trees can show
+       unequal toggles to a ``clk`` edge and replay a swap; ``rst_n`` made the
+       toggles equal before the slave saw the core reset, so a held transfer
+       could end with OKAY.
+     - high
+     - The combined reset is synchronized into each clock on both edges;
+       detection is blocked first and the toggles are cleared synchronously;
+       the payload has no reset.
+     - bench ``test=resets``
+   * - 12
+     - Clock gates held open by ``test_mode`` in capture leave every load
+       enable untested by scan, so a stuck enable ships.
+     - medium
+     - The gate's test pin is driven by ``scan_en``; ``test_mode`` only
+       bypasses the reset synchronizers.
+     - scan shift simulation (capture with ``scan_en`` low)
