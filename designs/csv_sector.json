@@ -46,8 +46,13 @@
     "seconds": 40,
     "instance": "dut.u_sector0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=clusters",
+      "+test=config",
+      "+test=phase",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/csv_model.py",

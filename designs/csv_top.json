@@ -56,8 +56,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=config",
+      "+test=map +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=neighbour",
+      "+test=clusters",
+      "+test=phase",
+      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=cuts +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=axi"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/csv_model.py",
