@@ -370,6 +370,14 @@ def simulate(stim, judge_from=0):
         result.status[edge] = register_value(before, STATUS, int(edge >= 3 and locked[edge - 3]))
         result.overflow[edge] = before.overflow
 
+        # transfers cut by rst_n before their commit
+        for transfer in commits.get(edge, []):
+            if not transfer.executed:
+                if transfer.kind == "W":
+                    execute_write(regs, transfer, slots, edge, 0, 0)
+                else:
+                    execute_read(regs, before, transfer, 0, [])
+
         if cycle in slots:
             slot = slots[cycle]
             slot.registers = before
@@ -382,6 +390,8 @@ def simulate(stim, judge_from=0):
         clear_error = 0
         clear_overflow = 0
         for transfer in commits.get(edge, []):
+            if not transfer.executed:
+                continue
             if transfer.kind == "W":
                 clear_error, clear_overflow = execute_write(regs, transfer, slots, edge, clear_error, clear_overflow)
                 if transfer.swap and reset_between(edge, edge + RESPONSE_LIMIT):

@@ -277,7 +277,9 @@ module csv_tb;
 
     if (levels.exists(cycle))
       {rst_n, aresetn} = levels[cycle];
-    fields = inputs.exists(cycle) ? inputs[cycle] : '0;
+    fields = '0;
+    if (inputs.exists(cycle))
+      fields = inputs[cycle];
     {hit_first, stub_valid, stub_sector, stub_key, stub_bend, hit_s3, hit_s2, hit_s1, hit_s0} = fields;
   endtask
 
@@ -369,7 +371,9 @@ module csv_tb;
             vstub_count, vstub_size};
     if (cycle < judge_from)
       return;
-    want = expected.exists(cycle) ? expected[cycle] : '0;
+    want = '0;
+    if (expected.exists(cycle))
+      want = expected[cycle];
     if (seen !== want)
       fail($sformatf("vstub first %b valid %h/%h veto %h/%h sector %h/%h key %h/%h bend %h/%h layers %h/%h count %h/%h size %h/%h (seen/expected)",
                      seen[132], seen[131:128], want[131:128], seen[127:124], want[127:124], seen[123:116], want[123:116],
@@ -524,7 +528,8 @@ module csv_tb;
         item = reads[index];
         r_held = 0;
         if (!item.allowed[s_axi_rresp[1]] || s_axi_rresp[0] !== 1'b0)
-          fail($sformatf("rresp %0d for the read of %h taken at edge %0d", s_axi_rresp, item.addr, taken));
+          fail($sformatf("rresp %0d (rdata %h) for the read of %h taken at edge %0d", s_axi_rresp, s_axi_rdata,
+                         item.addr, taken));
         else if (((s_axi_rdata ^ item.expect_data) & item.compare) != 0 &&
                  ((s_axi_rdata ^ item.other_data) & item.compare) != 0)
           fail($sformatf("rdata %h for the read of %h taken at edge %0d, expected %h (bits %h)",
