@@ -51,6 +51,7 @@ module csv_map
 
   logic [1:0]         functional;          // per pair
   logic [1:0]         shadow_access;       // per pair
+  logic               access_pair;
 
   logic [31:0]        dout_a0;
   logic [31:0]        dout_a1;
@@ -152,8 +153,15 @@ module csv_map
     .dout  (dout_b1)
   );
 
-  // Shadow copy 0
-  assign access_rdata = active_pair ? dout_a0 : dout_b0;
+  // SHADOW READ DATA
+  // The word is selected by the pair as it stood in the access cycle. This
+  // copy has no reset, so that a read acknowledged just before rst_n falls
+  // still takes copy 0 of the pair it read.
+  always_ff @(posedge clk) begin
+    access_pair <= active_pair;
+  end
+
+  assign access_rdata = access_pair ? dout_a0 : dout_b0;
 
   // MAP REGISTERS, STUBS 0 AND 1
   // dout is valid only after the falling edge of the read cycle, so each word

@@ -51,6 +51,7 @@ module csv_regs
   localparam logic [9:0] STATUS    = 10'h302;
   localparam logic [9:0] OVERFLOW  = 10'h303;
 
+  logic                    reset_seen_late;
   logic                    idle;
   logic                    detect;
   logic                    execute;
@@ -85,6 +86,7 @@ module csv_regs
   logic                    threshold_write;
   logic                    swap;
   logic                    map_read;
+  logic                    map_capture;
   logic                    read_load;
   logic [31:0]             read_value;
 
@@ -180,14 +182,11 @@ module csv_regs
   assign swap            = control_write && wdata_q[1];
   assign map_read        = execute && !write_q && select_map;
 
-  // A map read waits one cycle for dout. A swap waits until the slots that
-  // took the old pair have done their reads, so that no register access can
-  // reach a macro that is still being read.
+  // A swap waits until the slots that took the old pair have done their
+  // reads, so that no register access can reach a macro still being read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_count <= 2'd0;
-    end else if (map_read) begin
-      hold_count <= 2'd1;
     end else if (swap) begin
       hold_count <= 2'd3;
     end else if (hold_count != 2'd0) begin
@@ -195,11 +194,25 @@ module csv_regs
     end
   end
 
-  assign finish = (execute && !map_read && !swap) || (hold_count == 2'd1);
+  assign finish = (execute && !swap) || (hold_count == 2'd1);
+
+  // A map word leaves the macro after the falling edge of the commit cycle and
+  // is taken one edge later. This flop has no reset, so that a read already
+  // acknowledged still gets its word when rst_n falls in between.
+  always_ff @(posedge clk) begin
+    map_capture <= map_read;
+  end
 
   // ACKNOWLEDGE
+  // The toggle is cleared one cycle after detection is blocked. The slave sees
+  // the combined reset up to two clk edges after the core does, and an earlier
+  // clear would show it equal toggles, and so a false completion, first.
   always_ff @(posedge clk) begin
-    if (reset_seen) begin
+    reset_seen_late <= reset_seen;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen_late) begin
       acknowledge_toggle <= 1'b0;
     end else if (finish) begin
       acknowledge_toggle <= !acknowledge_toggle;
@@ -305,7 +318,7 @@ module csv_regs
     end
   end
 
-  assign read_load = (execute && !write_q && !select_map) || ((hold_count == 2'd1) && select_map);
+  assign read_load = (execute && !write_q && !select_map) || map_capture;
 
   csv_clock_gate u_gate_read (
     .clk     (clk),
@@ -315,7 +328,7 @@ module csv_regs
   );
 
   always_ff @(posedge clock_read) begin
-    response_rdata <= select_map ? map_rdata : read_value;
+    response_rdata <= map_capture ? map_rdata : read_value;
   end
 
 endmodule
