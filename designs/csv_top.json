@@ -64,6 +64,7 @@
       "+test=phase",
       "+test=resets",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=resets +test_mode=1",
       "+test=cuts +verilator+rand+reset+2 +verilator+seed+2",
       "+test=axi"
     ],

@@ -10,7 +10,7 @@ import csv_model as m  # noqa: E402
 COMMAND = "python3 model/gen_cases.py"
 GAP = 32                # clk edges between fixed transfers
 SWAP_GAP = 40
-FLEX_SPAN = 48          # clk edges allowed for a transfer taken when ready
+FLEX_SPAN = 20          # clk edges within which a transfer after a reset must be taken
 
 
 def threshold(large_min, min_layers, window):

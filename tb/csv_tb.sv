@@ -167,6 +167,8 @@ module csv_tb;
   logic [1:0]  r_last_resp = '0;
   logic [31:0] r_last_data = '0;
   int    rst_low = 0;
+  int    rst_high = 0;
+  int    idle_edge = 0;
   int    latency_min = 1 << 30;
   int    latency_max = -1;
   int    slot_queue [$];
@@ -408,6 +410,7 @@ module csv_tb;
 
     edge_next = cycle + 1;
     rst_low = rst_n ? 0 : rst_low + 1;
+    rst_high = rst_n ? rst_high + 1 : 0;
     if (cycle < axi_from)
       return;
 
@@ -423,6 +426,11 @@ module csv_tb;
       fail("ready high while the core is in reset");
     if (edge_next % 2)
       return;
+
+    // ready again in the aclk cycle after a response
+    if (edge_next == idle_edge && rst_high > 32 && !aw_done && !w_done && b_pending.size() == 0 &&
+        r_pending.size() == 0 && (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1 || s_axi_arready !== 1'b1))
+      fail($sformatf("slave not ready at edge %0d, two aclk cycles after a response", edge_next));
 
     // one transfer at a time
     if ((aw_done || w_done || b_pending.size() > 0 || r_pending.size() > 0) && s_axi_arready !== 1'b0)
@@ -496,6 +504,7 @@ module csv_tb;
         index = b_pending.pop_front();
         void'(b_taken.pop_front());
         b_held = 0;
+        idle_edge = edge_next + 4;
         if (!writes[index].allowed[s_axi_bresp[1]] || s_axi_bresp[0] !== 1'b0)
           fail($sformatf("bresp %0d for the write of %h to %h", s_axi_bresp, writes[index].data, writes[index].addr));
       end else begin
@@ -527,6 +536,7 @@ module csv_tb;
         taken = r_taken.pop_front();
         item = reads[index];
         r_held = 0;
+        idle_edge = edge_next + 4;
         if (!item.allowed[s_axi_rresp[1]] || s_axi_rresp[0] !== 1'b0)
           fail($sformatf("rresp %0d (rdata %h) for the read of %h taken at edge %0d", s_axi_rresp, s_axi_rdata,
                          item.addr, taken));
@@ -586,6 +596,7 @@ module csv_tb;
   // MAIN
   initial begin
     real quarter;
+    int  mode;
 
     if (!$value$plusargs("test=%s", test)) begin
       $display("BENCH FAIL no +test given");
@@ -593,6 +604,8 @@ module csv_tb;
     end
     if (!$value$plusargs("period_ns=%f", period))
       period = 12.5;
+    if ($value$plusargs("test_mode=%d", mode))
+      test_mode = mode[0];
     read_case();
     foreach (slot_of[at])
       slot_queue.push_back(slot_of[at]);
