@@ -227,9 +227,9 @@ module csv_regs
   assign map_wmask  = wstrb_q;
 
   // CONTROL
-  // Both configuration gates also open while the core is in reset, so that a
-  // simulation which starts in reset, and so sees no reset edge, still loads
-  // the reset values.
+  // Both configuration gates also open while the core is in reset. A
+  // simulation whose reset never shows a falling edge, because the
+  // synchronizer starts at 0, then still loads the reset values.
   csv_clock_gate u_gate_control (
     .clk     (clk),
     .enable  (control_write || !rst_n),
