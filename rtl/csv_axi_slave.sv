@@ -1,4 +1,4 @@
-// AXI4-Lite slave on aclk, holding one transfer at a time for the core.
+// AXI4-Lite slave on aclk and the request toggle towards the core.
 module csv_axi_slave (
   input  logic          aclk,
   input  logic          aresetn,
@@ -129,8 +129,8 @@ module csv_axi_slave (
   end
 
   // REQUEST TOGGLE
-  // No asynchronous reset here: the toggle and payload must stay put for a
-  // transfer taken just before aresetn fell.
+  // The toggle and the payload have no asynchronous reset, so that they stay
+  // put for a transfer taken just before aresetn fell.
   always_ff @(posedge aclk) begin
     if (core_reset) begin
       request_toggle <= 1'b0;

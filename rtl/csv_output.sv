@@ -83,8 +83,8 @@ module csv_output
   end
 
   // MERGE
-  // Only a live slot in its output cycle shows its fields; every other cycle
-  // drives zeros.
+  // Only a live slot shows its fields, and only in its output cycle. Every
+  // other cycle drives zeros.
   assign shown = live & {STUBS{output_first}};
 
   for (genvar stub = 0; stub < STUBS; stub++) begin : g_mask

@@ -126,7 +126,7 @@ module csv_top
   // RESETS
   // Each reset reaches the ordinary flops of its own clock. The toggles between
   // the clocks are cleared by the combined reset, which is synchronized into
-  // each clock on both edges.
+  // each clock for both assertion and release.
   csv_reset_sync u_reset_core (
     .clk       (clk),
     .rst_n_in  (rst_n),
