@@ -325,7 +325,9 @@ The slave holds one transfer at a time.
   read and a write are taken at the same edge, the write is executed first.
 * The core commits a transfer taken at edge ``a`` at ``clk`` edge ``a+2``: it
   registers the request at ``a+1`` and executes it at ``a+2``. A read returns
-  the register as it stood just before edge ``a+2``. A set of a
+  the register as it stood just before its commit edge. A read taken at the
+  same edge as a write, or while a write waits for its data, is committed only
+  after that write has been acknowledged. A set of a
   sticky bit at the same edge as a write-1-to-clear wins.
 * The response follows the commit; its exact cycle is free. ``bresp`` and
   ``rresp`` are 0 (OKAY) or 2 (SLVERR). The response is held until ``bready`` or
@@ -344,7 +346,8 @@ three ``aclk`` edges, and clear it there.
 * ``rst_n`` alone clears the configuration, mask, status and overflow
   registers, the lock and the crossing pipeline, makes pair A active and the
   map not valid, and keeps the macros' contents. Outputs are 0 from the fall of
-  ``rst_n`` until the first slot in lock after it leaves. The partitions see the
+  ``rst_n`` until the first slot after it leaves; that slot may be out of lock,
+  with ``vstub_first`` high and every other output 0. The partitions see the
   synchronized core reset.
 * While the core is in reset, the slave accepts no transfer. A transfer that
   the core had not acknowledged when ``rst_n`` fell is answered with SLVERR.

@@ -235,7 +235,10 @@ asserted asynchronously and released through its own ``csv_reset_sync``. The
 request and answer toggles are cleared by the combined reset, which
 ``csv_sync`` carries into each clock on both edges. In each clock the detection
 of a new request (or of an answer) is blocked while that synchronized reset is
-set, and the toggle of that clock is cleared synchronously. The ``clk`` side
+set, and the toggle of that clock is cleared synchronously one cycle after the
+block starts. Clearing the answer toggle on the same edge as the block let the
+slave see equal toggles before it saw the reset, so a transfer cut by ``rst_n``
+could end with OKAY. The ``clk`` side
 blocks within three ``clk`` edges of the reset falling, while the ``aclk`` side
 clears its toggle no earlier than the fourth, so the core never sees the toggles
 unequal through a reset. The slave also uses the synchronized combined reset as
