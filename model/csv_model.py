@@ -361,7 +361,6 @@ def simulate(stim, judge_from=0):
 
     regs = Registers()
     result = Result()
-    pending_reads = []
     for edge in range(1, length + 1):
         cycle = edge - 1
         if rst[cycle] == 0:

@@ -76,13 +76,11 @@ class Builder:
         return edge
 
     def write(self, addr, data, strobe=0xF, edge=None, data_edge=None, wait=0, gap=GAP):
-        address_edge = edge if edge is not None else None
-        if data_edge is not None and address_edge is not None:
-            first = self.take(min(address_edge, data_edge), gap + abs(address_edge - data_edge) + 2 * wait)
-            address_edge, data_edge = (first, data_edge) if address_edge <= data_edge else (address_edge, first)
+        if data_edge is None:
+            address_edge = data_edge = self.take(edge, gap + 2 * wait)
         else:
-            address_edge = self.take(address_edge, gap + 2 * wait)
-            data_edge = address_edge
+            self.take(min(edge, data_edge), gap + abs(edge - data_edge) + 2 * wait)
+            address_edge = edge
         transfer = m.Transfer("W", addr, data, strobe, address_edge, data_edge, wait)
         self.stim.transfers.append(transfer)
         self.track(addr, data, strobe)
@@ -334,8 +332,8 @@ def case_config():
     end = config_segment(b, start, 260, addresses, settings[5:] + settings[:5], 38)
     b.axi_free = end + 40
     b.read(m.CONTROL)
-    for index in range(m.MASK_WORDS):
-        b.read(m.MASK_BASE + 4 * index, gap=24) if index in (13, 14, 25, 42) else None
+    for index in (13, 14, 25, 42):
+        b.read(m.MASK_BASE + 4 * index)
     return b
 
 
@@ -412,12 +410,12 @@ def case_neighbour():
     rng = b.rng
     b.write(m.THRESHOLD, threshold(3, 3, 1))
     words = {}
-    # R1: select alternates between crossings
+    # select alternating between crossings
     words[8] = m.encode_word([0] * 6, 20, 1, 0)
     words[9] = m.encode_word([0] * 6, 40, 1, 1)
     words[10] = m.encode_word([1, -1, 2, -2, 3, -3], 30, 1, 0)
     words[11] = m.encode_word([-1, 1, -2, 2, -3, 3], 12, 1, 1)
-    # R2: eta boundary and the ends of the strip axis
+    # eta boundary and the ends of the strip axis
     words[16] = m.encode_word([0] * 6, 20, 1, 1)
     words[17] = m.encode_word([0] * 6, 63, 1, 1)
     words[18] = m.encode_word([0] * 6, 0, 1, 0)
@@ -434,7 +432,7 @@ def case_neighbour():
     b.swap(veto=1)
     start = b.even(b.axi_free + 20)
 
-    # R1: stubs 0 and 1 alternate the neighbour select, hits in layers 3 to 5 only
+    # stubs 0 and 1 alternate the neighbour select, hits in layers 3 to 5 only
     cycle = start
     for index in range(40):
         grid = empty_grid()
@@ -451,13 +449,12 @@ def case_neighbour():
         b.crossing(cycle, grid, stubs)
         cycle += 2
 
-    # R2 cases, each with a sweep of sectors
+    # boundary cases, each over every sector
     def boundary(address, sector, layer_hits):
         grid = empty_grid()
         for target, layer, centre, size in layer_hits:
             grid[target][layer] |= cluster_at(centre, size)
-        stubs = [(slot, sector, address >> 3, address & 7) for slot in range(4)]
-        stubs = [(slot, (sector + slot) % 4 if slot else sector, address >> 3, address & 7) for slot in range(4)]
+        stubs = [(slot, (sector + slot) % 4, address >> 3, address & 7) for slot in range(4)]
         return grid, stubs
 
     plans = []
@@ -586,6 +583,9 @@ def case_clusters():
             words[address] = probe_word([max(0, min(63, t)) for t in targets])
             addresses.append(address)
         plans.append(addresses)
+    spread = list(range(384, 512))
+    for address in spread:
+        words[address] = random_word(rng, 7)
     b.load(words)
     b.swap(veto=1)
 
@@ -632,7 +632,82 @@ def case_clusters():
     # hit_first runs through every group
     for cycle in range(stream, start + 12, 2):
         b.stim.first[cycle] = 1
+
+    # random patterns in every layer, masks and thresholds changing under traffic
+    b.axi_free = max(b.axi_free, start + 40)
+    for index in range(m.MASK_WORDS):
+        b.write(m.MASK_BASE + 4 * index, rng.getrandbits(32) & rng.getrandbits(32) & rng.getrandbits(32))
+    start = b.even(b.axi_free + 12)
+    crossings = 700
+    for index in range(crossings):
+        grid = empty_grid()
+        for sector in range(m.SECTORS):
+            for layer in range(m.LAYERS):
+                mode = rng.random()
+                if mode < 0.3:
+                    grid[sector][layer] = rng.getrandbits(64) & rng.getrandbits(64)
+                elif mode < 0.6:
+                    grid[sector][layer] = rng.getrandbits(64) | rng.getrandbits(64)
+                else:
+                    bits = 0
+                    for _ in range(rng.randint(0, 8)):
+                        first = rng.randrange(64)
+                        bits |= run_bits(first, first + rng.randint(0, 16))
+                    grid[sector][layer] = bits
+        stubs = random_stubs(rng, spread)
+        for slot, sector, key, bend in stubs:
+            shower(rng, grid, b.word(m.map_address(key, bend)), sector, range(6), (1, 20), 2, 0.4)
+        b.crossing(start + 2 * index, grid, stubs)
+    edge = b.even(start - 10)
+    while edge < start + 2 * crossings - 20:
+        if rng.random() < 0.6:
+            large_min = rng.choice((0, 1, 2, 3, 4, 5, 6, 8, 11, 16, 23, 40, 63, 64, 65, 100))
+            b.write(m.THRESHOLD, threshold(large_min, rng.randint(0, 7), rng.randint(0, 15)), edge=edge)
+        else:
+            b.write(m.MASK_BASE + 4 * rng.randrange(m.MASK_WORDS), rng.getrandbits(32) & rng.getrandbits(32), edge=edge)
+        edge += 34
+    b.axi_free = max(b.axi_free, start + 2 * crossings + 20)
+    b.read(m.OVERFLOW)
+
+    # runs centred on the stub windows, ranked around the K-th large run
+    for index in range(m.MASK_WORDS):
+        b.write(m.MASK_BASE + 4 * index, 0)
+    for block in range(12):
+        large_min = 2 + block % 4
+        b.write(m.THRESHOLD, threshold(large_min, 1 + block % 6, block // 8))
+        start = b.even(b.axi_free + 4)
+        for index in range(24):
+            sector = (block + index) % m.SECTORS
+            stubs = [(slot, sector, key, bend) for slot, _, key, bend in random_stubs(rng, spread)]
+            grid = empty_grid()
+            noise(rng, grid, 3)
+            for layer in range(m.LAYERS):
+                centres = []
+                for slot, _, key, bend in stubs:
+                    offsets, pad, enable, select = m.decode_word(b.word(m.map_address(key, bend)))
+                    centres.append(max(0, min(63, pad + offsets[layer])))
+                grid[sector][layer] = ranked_runs(rng, centres, large_min)
+            b.crossing(start + 2 * index, grid, stubs)
+        b.axi_free = max(b.axi_free, start + 60)
     return b
+
+
+def ranked_runs(rng, centres, large_min):
+    """A layer with runs on the given centres among other large and short runs."""
+    bits = 0
+    taken = 0
+    wanted = list(centres)
+    rng.shuffle(wanted)
+    for _ in range(rng.randint(2, 7)):
+        wanted.append(rng.randrange(64))
+    for centre in wanted:
+        size = rng.randint(large_min, large_min + 3) if rng.random() < 0.7 else rng.randint(1, max(1, large_min - 1))
+        run = cluster_at(centre, size)
+        guard = run | run << 1 | run >> 1
+        if run and not guard & taken:
+            bits |= run
+            taken |= run
+    return bits
 
 
 # PHASE

@@ -1,4 +1,3 @@
-// Self-checking testbench of csv_top, driven and checked from generated case files.
 module csv_tb;
   timeunit 1ns;
   timeprecision 1ps;
