@@ -66,7 +66,8 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+1",
       "+test=resets +test_mode=1",
       "+test=cuts +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=axi"
+      "+test=axi",
+      "+test=ordering"
     ],
     "timescale": "1ns/1ps"
   },

@@ -356,8 +356,9 @@ def simulate(stim, judge_from=0):
     for index, transfer in enumerate(stim.transfers):
         transfer.index = index
     commits = {}
-    for transfer in transfers:
-        plan_transfer(transfer, rst, ares, live, commits)
+    writes = [t for t in transfers if t.kind == "W"]
+    for transfer in writes + [t for t in transfers if t.kind == "R"]:
+        plan_transfer(transfer, rst, ares, live, commits, writes)
 
     regs = Registers()
     result = Result()
@@ -388,7 +389,7 @@ def simulate(stim, judge_from=0):
         lock = int(edge >= 3 and locked[edge - 3])
         clear_error = 0
         clear_overflow = 0
-        for transfer in commits.get(edge, []):
+        for transfer in sorted(commits.get(edge, []), key=lambda t: t.kind != "W"):
             if not transfer.executed:
                 continue
             if transfer.kind == "W":
@@ -427,7 +428,7 @@ def simulate(stim, judge_from=0):
     return result
 
 
-def plan_transfer(transfer, rst, ares, live, commits):
+def plan_transfer(transfer, rst, ares, live, commits, writes):
     """Decide whether a transfer is taken and executed, and its commit edge."""
     start = transfer.start
     end = transfer.deadline if transfer.flexible else transfer.taken
@@ -446,6 +447,11 @@ def plan_transfer(transfer, rst, ares, live, commits):
         if any(rst[cycle] == 0 for cycle in window):
             raise ModelError("flexible transfer %d meets rst_n" % transfer.index)
         taken = transfer.deadline
+    if transfer.kind == "R":
+        # a read taken with a write, or while it waits for data, follows it
+        for write in writes:
+            if not write.dropped and not write.flexible and write.start <= taken <= write.taken:
+                taken = write.taken
     transfer.commit = taken + 2
     transfer.executed = rst[taken] == 1 and rst[taken + 1] == 1
     commits.setdefault(transfer.commit, []).append(transfer)
@@ -502,8 +508,8 @@ def execute_read(regs, before, transfer, lock, same_edge):
         transfer.expect = (0, 0, WORD)
         return
     transfer.allowed = (OKAY,)
-    # a write taken at the same edge is executed first
-    source = regs if any(t.kind == "W" and t.taken == transfer.taken for t in same_edge) else before
+    # a write committed at the same edge goes first
+    source = regs if any(t.kind == "W" for t in same_edge) else before
     if addr <= MAP_TOP:
         word = source.word(1 - source.active, 0, addr >> 2)
         if len(word) > 2:

@@ -92,10 +92,10 @@ class Builder:
         self.stim.transfers.append(transfer)
         return transfer
 
-    def pair(self, write_addr, write_data, read_addr, edge=None):
-        """A write and a read taken at the same edge."""
-        edge = self.take(edge, GAP)
-        self.stim.transfers.append(m.Transfer("W", write_addr, write_data, 0xF, edge, edge))
+    def pair(self, write_addr, write_data, read_addr, edge=None, data_delay=0):
+        """A read taken with the address of a write, its data at the same edge or later."""
+        edge = self.take(edge, GAP + data_delay)
+        self.stim.transfers.append(m.Transfer("W", write_addr, write_data, 0xF, edge, edge + data_delay))
         self.stim.transfers.append(m.Transfer("R", read_addr, address_edge=edge, data_edge=edge))
         self.track(write_addr, write_data, 0xF)
 
@@ -1074,6 +1074,31 @@ def case_axi():
     return b
 
 
+# READ AND WRITE ORDER
+def case_ordering():
+    b = Builder("ordering", 10)
+    release = b.boot()
+    b.axi_free = b.even(release + 30)
+    b.write(m.THRESHOLD, threshold(9, 4, 6))
+    b.write(m.MASK_BASE + 4 * 5, 0x11111111)
+    b.write(0x048, 0x22222222)
+
+    # a read taken with the address of a write waits for its data
+    for delay in (2, 4, 6, 10):
+        b.pair(m.THRESHOLD, threshold(delay, 5, 11), m.THRESHOLD, data_delay=delay)
+        b.pair(m.MASK_BASE + 4 * 5, 0x0F0F0000 | delay, m.MASK_BASE + 4 * 5, data_delay=delay)
+        b.pair(0x048, 0x48480000 | delay, 0x048, data_delay=delay)
+    b.pair(m.CONTROL, 3, m.STATUS, data_delay=6)
+    for addr in (m.THRESHOLD, m.MASK_BASE + 4 * 5, m.STATUS, m.CONTROL):
+        b.read(addr)
+
+    # a crossing, so that the latency is measured here too
+    start = b.even(b.axi_free + 4)
+    for index in range(4):
+        b.crossing(start + 2 * index)
+    return b
+
+
 CASES = {
     "workload": case_workload,
     "config": case_config,
@@ -1084,6 +1109,7 @@ CASES = {
     "resets": case_resets,
     "cuts": case_cuts,
     "axi": case_axi,
+    "ordering": case_ordering,
 }
 
 
