@@ -128,8 +128,8 @@ class Builder:
         return self.words[self.active][address]
 
     # crossings
-    def crossing(self, cycle, grid=None, stubs=(), first=True):
-        """grid[s][l] is the 64-bit hit pattern of layer l of sector s."""
+    def crossing(self, cycle, grid=None, stubs=(), first=True, idle=0):
+        """grid[s][l] is the 64-bit hit pattern of layer l of sector s; idle slots keep their fields."""
         if first:
             self.stim.first[cycle] = 1
         if grid is not None:
@@ -143,7 +143,8 @@ class Builder:
                 if any(words):
                     self.stim.hits[cycle + half] = words
         if stubs:
-            self.stim.stubs[cycle] = pack_stubs(stubs)
+            valid, sector, key, bend = pack_stubs(stubs)
+            self.stim.stubs[cycle] = (valid & ~idle, sector, key, bend)
         self.end = max(self.end, cycle + m.OUTPUT_DELAY + 2)
 
     def finish(self, tail=16):
@@ -286,7 +287,7 @@ def config_segment(b, start, crossings, addresses, settings, write_gap):
             word = b.word(m.map_address(key, bend))
             layers = [layer for layer in range(m.LAYERS) if rng.random() < 0.8]
             shower(rng, grid, word, sector, layers, size_range=(2, 26), jitter=4, neighbour_share=0.2)
-        b.crossing(cycle, grid, stubs)
+        b.crossing(cycle, grid, stubs, idle=rng.getrandbits(4) if rng.random() < 0.3 else 0)
     edge = b.even(start - 12)
     step = 0
     while edge < start + 2 * crossings - 10:
@@ -728,7 +729,7 @@ def case_phase():
         stubs = random_stubs(rng, addresses)
         for slot, sector, key, bend in stubs:
             shower(rng, grid, b.word(m.map_address(key, bend)), sector, range(6), (3, 8), 1)
-        b.crossing(cycle, grid, stubs, first=pulse)
+        b.crossing(cycle, grid, stubs, first=pulse, idle=rng.getrandbits(4) if rng.random() < 0.3 else 0)
         b.stim.stubs[cycle + 1] = pack_stubs(random_stubs(rng, addresses))
 
     def run(begin, count):
@@ -829,7 +830,7 @@ def pair_traffic(b, start, crossings, addresses):
             word = b.words[pair].get(address)
             if word is not None:
                 shower(rng, grid, word, sector, range(6), (3, 7), 1)
-        b.crossing(cycle, grid, stubs)
+        b.crossing(cycle, grid, stubs, idle=rng.getrandbits(4) if rng.random() < 0.2 else 0)
     return start + 2 * crossings
 
 
