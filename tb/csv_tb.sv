@@ -150,7 +150,6 @@ module csv_tb;
   bit    w_done = 1'b0;
   int    aw_edge_seen = 0;
   int    w_edge_seen = 0;
-  bit    read_driving = 1'b0;
   bit    aw_fire = 1'b0;
   bit    w_fire = 1'b0;
   bit    ar_fire = 1'b0;
@@ -318,7 +317,6 @@ module csv_tb;
       end
       if (read_next < reads.size() && reads[read_next].address_edge - 1 <= cycle) begin
         read_next++;
-        read_driving = 1'b0;
       end
       b_pending.delete();
       b_taken.delete();
@@ -423,7 +421,7 @@ module csv_tb;
     end
     if (rst_low >= 8 && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
       fail("ready high while the core is in reset");
-    if (edge_next % 2)
+    if (edge_next % 2 != 0)
       return;
 
     // ready again in the aclk cycle after a response
