@@ -147,7 +147,9 @@ After ``rst_n`` the machine is unlocked. A *crossing slot* starts in cycle
 slot as a crossing: its partitions take ``c`` as half 0, and ``vstub_first``
 rises for it. A slot is *in lock* only when, in addition, ``f`` was 0 in cycle
 ``c-1``, 1 in cycle ``c`` and 0 in cycle ``c+1``. The locking crossing is never
-a slot, and so never in lock. Only a slot in lock can output a valid or vetoed
+in lock. It is a slot only where the old lock had already issued one, for
+example when an extra ``hit_first`` in a half-1 cycle drops the lock and the
+next half-0 cycle takes it again. Only a slot in lock can output a valid or vetoed
 stub, and only such a slot sets overflow bits. The lock bit of the status
 register reads the machine's state; the update caused by ``f`` in cycle ``c``
 is seen by a read committed at edge ``c+3`` or later, and a phase error from

@@ -13,3 +13,7 @@ sdc = ["constraints/csv_sector.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/csv_sector.shift.sdc"]
+
+# The partition's bench builds the whole top, which holds the map macros.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
