@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Run-time views of the map macro: Liberty without the input slew limit, LEF with gate area on inputs.
 set -euo pipefail
 
 out=${1:?output folder}

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# ORFS synthesis of one level into build/LEVEL/synth.v.
 set -euo pipefail
 
 level=$1

@@ -17,3 +17,9 @@ sdc = ["constraints/csv_sector.shift.sdc"]
 # The partition's bench builds the whole top, which holds the map macros.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop becomes its scan twin after synthesis, and the chains are stitched after placement"

@@ -14,11 +14,24 @@ sdc = ["constraints/csv_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/csv_top.shift.sdc"]
 
+# The layout is made with a copy of the macro's LEF that gives its inputs a gate
+# area (flow/sram_views.sh), so that the router protects them.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/csv_top/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "csv_sector"
 lef = "build/csv_sector/csv_sector.lef"
 gds = "build/csv_sector/final.gds"
 lib = { slow = "build/csv_sector/csv_sector_ss_100C_1v60.lib", typical = "build/csv_sector/csv_sector_tt_025C_1v80.lib", fast = "build/csv_sector/csv_sector_ff_n40C_1v95.lib" }
+
+[[timing.macro_pin]]
+name = ["u_map.u_map_*.u_macro/addr0*", "u_map.u_map_*.u_macro/wmask0*", "u_map.u_map_*.u_macro/addr1*"]
+reason = "the macro's Liberty is characterized to 0.04 ns input slew only, which no buffer meets, so these pins are held to the SDC's 1.0 ns limit"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop becomes its scan twin after synthesis, and the chains are stitched after placement"

@@ -24,7 +24,7 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 12500
 export SYNTH_HIERARCHICAL = 0
-export SYNTH_CANONICALIZE_TCL = $(ROOT)/flow/synth_keep.tcl
+export SYNTH_CANONICALIZE_TCL = $(ROOT)/flow/synth_hook.tcl
 
 # Enable flops have no place in a design that gates its clocks, and their scan
 # twins cost twice the setup of a plain scan flop.

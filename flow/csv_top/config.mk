@@ -5,7 +5,8 @@ export DESIGN_NICKNAME = csv_top
 export PLATFORM = sky130hd
 
 # SOURCES
-# The partition is hardened on its own and is a black box here.
+# The partition is hardened on its own and is a black box here. Its units are
+# read all the same, because the front end resolves every module name.
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(addprefix $(ROOT)/rtl/, \
   csv_pkg.sv \
@@ -13,6 +14,10 @@ export VERILOG_FILES = $(addprefix $(ROOT)/rtl/, \
   csv_sync.sv \
   csv_reset_sync.sv \
   csv_sram_512x32.sv \
+  csv_sector_input.sv \
+  csv_mask.sv \
+  csv_cluster_former.sv \
+  csv_accumulator.sv \
   csv_sector.sv \
   csv_stub_input.sv \
   csv_map.sv \
@@ -34,7 +39,7 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 12500
 export SYNTH_HIERARCHICAL = 0
-export SYNTH_CANONICALIZE_TCL = $(ROOT)/flow/synth_keep.tcl
+export SYNTH_CANONICALIZE_TCL = $(ROOT)/flow/synth_hook.tcl
 
 # Enable flops have no place in a design that gates its clocks, and their scan
 # twins cost twice the setup of a plain scan flop.

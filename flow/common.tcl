@@ -1,0 +1,163 @@
+set_thread_count 8
+
+set level $::env(LEVEL)
+set build build/$level
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram sky130_sram_2kbyte_1rw1r_32x512_8
+source flow/$level/settings.tcl
+if {[info exists ::env(SETTINGS)]} {
+  source $::env(SETTINGS)
+}
+
+# Timing and placement stages work at the slow corner unless told otherwise.
+set corner ss_100C_1v60
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+
+# Delay cells are kept for hold repair once the clock tree is built.
+set dont_use {
+  sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
+  sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+  sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate4sd* sky130_fd_sc_hd__dlymetal6s*
+}
+
+proc read_libraries {} {
+  global level cell_libs corner sram
+  read_liberty $cell_libs/sky130_fd_sc_hd__$corner.lib
+  if {$level eq "csv_top"} {
+    read_liberty build/csv_top/sram/${sram}_TT_1p8V_25C.lib
+    read_liberty build/csv_sector/csv_sector_$corner.lib
+  }
+}
+
+proc load_netlist {} {
+  global level platform sram
+  read_lef $platform/lef/sky130_fd_sc_hd.tlef
+  read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+  if {$level eq "csv_top"} {
+    read_lef build/csv_top/sram/$sram.lef
+    read_lef build/csv_sector/csv_sector.lef
+  }
+  read_libraries
+  read_verilog build/$level/synth.v
+  link_design $level
+}
+
+# Liberty comes first, so that the database links to it.
+proc load_db {name} {
+  global build
+  read_libraries
+  read_db $build/$name
+}
+
+proc save_db {name} {
+  global build
+  write_db $build/$name
+}
+
+# A constraint that matches no object is an error, not a warning.
+proc read_constraints {mode} {
+  global level
+  tee -variable ::sdc_messages [list read_sdc constraints/$level.$mode.sdc]
+  set messages $::sdc_messages
+  set missing [regexp -all -line -inline {^.*not found.*$} $messages]
+  if {[llength $missing]} {
+    error "constraints/$level.$mode.sdc names objects that do not exist:\n[join $missing \n]"
+  }
+}
+
+proc set_parasitics {} {
+  global platform min_layer max_layer clock_min_layer
+  source $platform/setRC.tcl
+  set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+}
+
+# Scan twin of a flop master, or "" for any other cell.
+proc scan_twin {master} {
+  if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+_[0-9]+)$} [$master getName] -> base]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster sky130_fd_sc_hd__s$base]
+  if {$twin eq "NULL"} {
+    error "[$master getName] has no scan twin"
+  }
+  return $twin
+}
+
+proc area_um2 {master} {
+  return [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]
+}
+
+# Supply pins left without a net, as INSTANCE/PIN.
+proc open_supply_pins {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $open
+}
+
+# Pins in the given order, evenly spread between lo and hi (um) along one die
+# edge, each on the nearest free track of the layer.
+proc spread_pins {names side layer lo hi} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set grid [$block findTrackGrid $tech_layer]
+  set width [expr {[$tech_layer getWidth] / 1000.0}]
+  if {$side in {west east}} {
+    lassign [$grid getGridPatternY 0] origin count step
+    set size [list 1.0 $width]
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+    set size [list $width 1.0]
+  }
+  set count [llength $names]
+  set pitch [expr {$count > 1 ? ($hi - $lo) / ($count - 1) : 0.0}]
+  set last -1
+  set index 0
+  foreach name $names {
+    set along [expr {round(($lo + $index * $pitch) * 1000)}]
+    set track [expr {max($last + 1, round(double($along - $origin) / $step))}]
+    set along [expr {($origin + $track * $step) / 1000.0}]
+    switch $side {
+      west  { set location [list [expr {[$die xMin] / 1000.0}] $along] }
+      east  { set location [list [expr {[$die xMax] / 1000.0}] $along] }
+      south { set location [list $along [expr {[$die yMin] / 1000.0}]] }
+      north { set location [list $along [expr {[$die yMax] / 1000.0}]] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    set last $track
+    incr index
+  }
+}
+
+# Port names that match any of the patterns, in pattern order and bit order.
+proc ports {args} {
+  set names {}
+  foreach pattern $args {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$bterm getName]] && [$bterm getName] ni $names} {
+        lappend found [$bterm getName]
+      }
+    }
+    if {![llength $found]} {
+      error "no port matches $pattern"
+    }
+    lappend names {*}[lsort -dictionary $found]
+  }
+  return $names
+}
+
+proc report_file {name} {
+  global build
+  file mkdir $build/reports
+  return $build/reports/$name
+}

@@ -1,0 +1,22 @@
+# FLOORPLAN
+set utilization 0.50
+set aspect 2.0                  ;# core width over height
+set allowance 0.13              ;# taps, port buffers and repair over the scan netlist
+set core_margin {10.12 10.88}   ;# x, y between die and core
+
+# PINS
+set pin_layer met3
+
+# POWER GRID
+set strap_layer met4
+set strap_width 1.6
+set strap_pitch 40.48
+set tap_distance 14
+
+# PLACEMENT
+set place_density 0.62
+
+# ROUTING
+set min_layer met1
+set clock_min_layer met3
+set max_layer met4

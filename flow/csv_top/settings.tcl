@@ -1,0 +1,31 @@
+# FLOORPLAN
+set core_margin {10.12 10.88}   ;# x, y between die and core
+set edge_margin 40.0            ;# north and south of the macro columns
+set partition_inset 30.0        ;# west die edge to the partitions
+set channel 40.0                ;# between partitions
+set logic_column 390.0          ;# least width between partitions and SRAMs
+set band 80.0                   ;# between the SRAMs of one copy
+set gap 60.0                    ;# between the two copies
+set east_strip 60.0             ;# SRAMs to the east die edge
+set halo 5.0                    ;# keep-out around every macro
+set sram_orient {a0 MX b0 R0 a1 MX b1 R0}
+set max_aspect 1.2
+set min_aspect 1.0
+
+# PINS
+set pin_layer met3
+set north_layer met2
+
+# POWER GRID
+set strap_width 1.6
+set met4_pitch 40.48
+set met5_pitch 40.8
+set tap_distance 14
+
+# PLACEMENT
+set place_density 0.55
+
+# ROUTING
+set min_layer met1
+set clock_min_layer met3
+set max_layer met5

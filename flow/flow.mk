@@ -1,0 +1,136 @@
+# PHYSICAL FLOW
+# Every stage runs through flow/stage.sh, which skips it while the hash of its
+# command and input files matches the stamp beside its output. Dates play no part.
+STAGE := flow/stage.sh
+OPENROAD := openroad -no_init -exit
+SECTOR := build/csv_sector
+TOP := build/csv_top
+SRAM_LIB := $(TOP)/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SRAM_LEF := $(TOP)/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+SECTOR_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+rtl_of = $(addprefix rtl/,$(shell grep -o 'csv_[a-z0-9_]*\.sv' flow/$(1)/config.mk))
+flow_common = flow/stage.sh flow/common.tcl flow/$(1)/settings.tcl
+
+.PHONY: flow flow-sector flow-top ci-flow check-floorplan check-floorplan-sector check-floorplan-top \
+  check-floorplan-bad timing timing-sector timing-top abstract-sector clean-flow FORCE
+
+flow: flow-sector flow-top
+flow-sector: timing-sector abstract-sector
+flow-top: timing-top
+
+# SYNTHESIS
+$(SECTOR)/synth.v: FORCE
+	@mkdir -p $(SECTOR)
+	@$(STAGE) $@ flow/synth.sh flow/synth_hook.tcl flow/csv_sector/config.mk \
+	  constraints/csv_sector.func.sdc $(call rtl_of,csv_sector) -- flow/synth.sh csv_sector
+
+$(SRAM_LIB): FORCE
+	@mkdir -p $(TOP)
+	@$(STAGE) $@ flow/sram_views.sh -- flow/sram_views.sh $(TOP)/sram
+
+$(TOP)/synth.v: $(SRAM_LIB) FORCE
+	@$(STAGE) $@ flow/synth.sh flow/synth_hook.tcl flow/csv_top/config.mk \
+	  constraints/csv_top.func.sdc $(SRAM_LIB) $(call rtl_of,csv_top) -- flow/synth.sh csv_top
+
+# PARTITION
+$(SECTOR)/2_floorplan.odb: $(SECTOR)/synth.v FORCE
+	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/csv_sector/floorplan.tcl -- \
+	  env LEVEL=csv_sector $(OPENROAD) flow/csv_sector/floorplan.tcl
+
+$(SECTOR)/3_pdn.odb: $(SECTOR)/2_floorplan.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/csv_sector/pdn.tcl -- \
+	  env LEVEL=csv_sector $(OPENROAD) flow/csv_sector/pdn.tcl
+
+$(SECTOR)/3_scan.odb: $(SECTOR)/3_pdn.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/scan.tcl -- \
+	  env LEVEL=csv_sector $(OPENROAD) flow/scan.tcl
+
+$(SECTOR)/4_gpl.odb: $(SECTOR)/3_scan.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/place_global.tcl constraints/csv_sector.func.sdc -- \
+	  env LEVEL=csv_sector $(OPENROAD) flow/place_global.tcl
+
+$(SECTOR)/4_place.odb: $(SECTOR)/4_gpl.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/place_detail.tcl constraints/csv_sector.func.sdc -- \
+	  env LEVEL=csv_sector $(OPENROAD) flow/place_detail.tcl
+
+$(SECTOR)/csv_sector.lef: $(SECTOR)/4_place.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/abstract_lef.tcl -- \
+	  env LEVEL=csv_sector $(OPENROAD) flow/abstract_lef.tcl
+
+$(SECTOR)/csv_sector_%.lib: $(SECTOR)/4_place.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/abstract_lib.tcl constraints/csv_sector.func.sdc -- \
+	  env LEVEL=csv_sector CORNER=$* $(OPENROAD) flow/abstract_lib.tcl
+
+abstract-sector: $(SECTOR)/csv_sector.lef $(foreach corner,$(SECTOR_CORNERS),$(SECTOR)/csv_sector_$(corner).lib)
+
+# TOP
+TOP_VIEWS := $(SRAM_LIB) $(SECTOR)/csv_sector.lef $(SECTOR)/csv_sector_ss_100C_1v60.lib
+
+$(TOP)/2_floorplan.odb: $(TOP)/synth.v $(TOP_VIEWS) FORCE
+	@$(STAGE) $@ $(call flow_common,csv_top) $(TOP)/synth.v $(TOP_VIEWS) $(SRAM_LEF) \
+	  flow/csv_top/floorplan.tcl -- env LEVEL=csv_top $(OPENROAD) flow/csv_top/floorplan.tcl
+
+$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/csv_top/pdn.tcl -- \
+	  env LEVEL=csv_top $(OPENROAD) flow/csv_top/pdn.tcl
+
+$(TOP)/3_scan.odb: $(TOP)/3_pdn.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/scan.tcl -- \
+	  env LEVEL=csv_top $(OPENROAD) flow/scan.tcl
+
+$(TOP)/4_gpl.odb: $(TOP)/3_scan.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/place_global.tcl constraints/csv_top.func.sdc -- \
+	  env LEVEL=csv_top $(OPENROAD) flow/place_global.tcl
+
+$(TOP)/4_place.odb: $(TOP)/4_gpl.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/place_detail.tcl constraints/csv_top.func.sdc -- \
+	  env LEVEL=csv_top $(OPENROAD) flow/place_detail.tcl
+
+# TIMING AT THE SLOW CORNER
+$(SECTOR)/reports/timing_%.txt: $(SECTOR)/4_place.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/timing.tcl constraints/csv_sector.$*.sdc -- \
+	  env LEVEL=csv_sector MODE=$* $(OPENROAD) flow/timing.tcl
+
+$(TOP)/reports/timing_%.txt: $(TOP)/4_place.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/timing.tcl constraints/csv_top.$*.sdc -- \
+	  env LEVEL=csv_top MODE=$* $(OPENROAD) flow/timing.tcl
+
+timing-sector: $(SECTOR)/reports/timing_func.txt $(SECTOR)/reports/timing_shift.txt
+timing-top: $(TOP)/reports/timing_func.txt $(TOP)/reports/timing_shift.txt
+timing: timing-sector timing-top
+
+# CONTINUOUS INTEGRATION
+# The partition through global placement, held to its constraints, supplies and floorplan.
+$(SECTOR)/reports/check_%.txt: $(SECTOR)/4_gpl.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/check.tcl constraints/csv_sector.$*.sdc -- \
+	  env LEVEL=csv_sector MODE=$* DATABASE=4_gpl.odb $(OPENROAD) flow/check.tcl
+
+ci-flow: $(SECTOR)/reports/check_func.txt $(SECTOR)/reports/check_shift.txt
+	env LEVEL=csv_sector DATABASE=4_gpl.odb $(OPENROAD) scripts/check_floorplan.tcl
+	$(MAKE) --no-print-directory check-floorplan-bad
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: check-floorplan-sector check-floorplan-top
+
+check-floorplan-sector: $(SECTOR)/4_place.odb
+	env LEVEL=csv_sector DATABASE=4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-top: $(TOP)/4_place.odb
+	env LEVEL=csv_top DATABASE=4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Settings that route the partition on met5 must be refused.
+check-floorplan-bad: $(SECTOR)/4_gpl.odb
+	@if env LEVEL=csv_sector DATABASE=4_gpl.odb SETTINGS=tests/cases/floorplan_layers.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(SECTOR)/reports/check_floorplan_bad.txt 2>&1; then \
+	  echo "the floorplan check passed settings that break the layer rule"; exit 1; \
+	elif grep -q 'FAIL routing' $(SECTOR)/reports/check_floorplan_bad.txt; then \
+	  echo "the floorplan check refused tests/cases/floorplan_layers.tcl as it must"; \
+	else \
+	  cat $(SECTOR)/reports/check_floorplan_bad.txt; echo "the floorplan check failed for another reason"; exit 1; \
+	fi
+
+clean-flow:
+	rm -rf $(SECTOR) $(TOP)
+
+FORCE:

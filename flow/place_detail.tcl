@@ -1,0 +1,21 @@
+source flow/common.tcl
+load_db 4_gpl.odb
+read_constraints func
+set_parasitics
+set_dont_use $dont_use
+estimate_parasitics -placement
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin 0.1
+
+# DETAILED PLACEMENT
+# conb_1 beside some cells breaks npc.2, so it keeps a site free on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+global_connect
+save_db 4_place.odb

@@ -1,0 +1,22 @@
+source flow/common.tcl
+load_db 3_scan.odb
+read_constraints func
+set_parasitics
+set_dont_use $dont_use
+
+# PORT BUFFERS
+# Synthesis buffers go, so that repair can buffer from placed positions.
+remove_buffers
+buffer_ports -buffer_cell sky130_fd_sc_hd__buf_2
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+
+set report [open [report_file global_place.txt] w]
+puts $report "wns [format %.3f [sta::worst_slack -max]] ns"
+puts $report "tns [format %.3f [sta::total_negative_slack -max]] ns"
+close $report
+
+global_connect
+save_db 4_gpl.odb
