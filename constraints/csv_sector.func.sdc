@@ -6,11 +6,13 @@ set_clock_uncertainty -setup 0.4 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # The top delivers the clock to this pin at T - I = 1.5 ns, so that the
-# partition registers see it at T = 3.5 ns with their own tree of I = 2.0 ns.
-# Views for the top are written without it, because the top's tree supplies it.
+# partition registers see it at T = 3.5 ns through their own tree of I = 2.0 ns.
+# Views for the top are written without the source part, which the top's tree
+# supplies. The network part stands for the tree until it is built.
 if {![info exists ::csv_view]} {
   set_clock_latency -source 1.5 [get_clocks clk]
 }
+set_clock_latency 2.0 [get_clocks clk]
 
 # TEST
 # Scan shift is timed in the shift mode, so the scan enable is held low here.

@@ -5,6 +5,9 @@ create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.4 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
+# The insertion target of the partition tree stands for the tree until it is built.
+set_clock_latency 2.0 [get_clocks clk]
+
 # TEST
 # The tester holds the scan enable high for the whole shift.
 set_case_analysis 1 [get_ports scan_en]
