@@ -28,4 +28,75 @@ module csv_sector
   input  logic [6:0]                    cfg_large_min
 );
 
+  logic [LANES*STRIPS-1:0]           hit_q;
+  logic                              phase_first_q;
+  logic [LANES*STRIPS-1:0]           masked;
+  logic [6:0]                        large_min;
+  logic [LANES*MAX_CLUSTERS-1:0]     cluster_valid;
+  logic [6*LANES*MAX_CLUSTERS-1:0]   cluster_centre;
+  logic [6*LANES-1:0]                run_count;
+  logic [7*LANES-1:0]                set_count;
+  logic [LANES-1:0]                  overflow;
+
+  // SCAN
+  assign scan_out = '0;
+
+  // INPUT REGISTER
+  csv_sector_input u_input (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hit_data      (hit_data),
+    .phase_first   (phase_first),
+    .hit_q         (hit_q),
+    .phase_first_q (phase_first_q)
+  );
+
+  // HOT-STRIP MASK
+  csv_mask u_mask (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .phase_first    (phase_first),
+    .hit_q          (hit_q),
+    .masked         (masked),
+    .cfg_mask_we    (cfg_mask_we),
+    .cfg_mask_addr  (cfg_mask_addr),
+    .cfg_mask_wdata (cfg_mask_wdata),
+    .cfg_mask_rdata (cfg_mask_rdata),
+    .cfg_large_min  (cfg_large_min),
+    .large_min      (large_min)
+  );
+
+  // CLUSTER FORMERS
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    csv_cluster_former u_former (
+      .clk            (clk),
+      .strips         (masked[STRIPS*lane +: STRIPS]),
+      .large_min      (large_min),
+      .cluster_valid  (cluster_valid[MAX_CLUSTERS*lane +: MAX_CLUSTERS]),
+      .cluster_centre (cluster_centre[6*MAX_CLUSTERS*lane +: 6*MAX_CLUSTERS]),
+      .run_count      (run_count[6*lane +: 6]),
+      .set_count      (set_count[7*lane +: 7]),
+      .overflow       (overflow[lane])
+    );
+  end
+
+  // SUMS AND OUTPUT REGISTER
+  csv_accumulator u_accumulator (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .phase_first_q  (phase_first_q),
+    .cluster_valid  (cluster_valid),
+    .cluster_centre (cluster_centre),
+    .run_count      (run_count),
+    .set_count      (set_count),
+    .overflow       (overflow),
+    .lc_first       (lc_first),
+    .lc_valid       (lc_valid),
+    .lc_centre      (lc_centre),
+    .lc_overflow    (lc_overflow),
+    .lc_count       (lc_count),
+    .lc_size        (lc_size)
+  );
+
 endmodule

@@ -1,0 +1,100 @@
+// Staged and active hot-strip mask, and the AND with the current half.
+module csv_mask
+  import csv_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+
+  // HITS
+  input  logic                       phase_first,     // cycle before E0
+  input  logic [LANES*STRIPS-1:0]    hit_q,
+  output logic [LANES*STRIPS-1:0]    masked,
+
+  // CONFIGURATION
+  input  logic                       cfg_mask_we,
+  input  logic [3:0]                 cfg_mask_addr,
+  input  logic [31:0]                cfg_mask_wdata,
+  output logic [31:0]                cfg_mask_rdata,
+  input  logic [6:0]                 cfg_large_min,
+  output logic [6:0]                 large_min
+);
+
+  localparam int WORDS = 2 * LAYERS;
+
+  logic [32*WORDS-1:0]       staged;
+  logic [WORDS-1:0]          staged_clk;
+  logic [LANES*STRIPS-1:0]   active_upper;    // layers 3 to 5
+  logic                      active_clk;
+  logic [LANES*STRIPS-1:0]   half_mask_q;
+
+  // STAGED WORDS
+  for (genvar word = 0; word < WORDS; word++) begin : g_staged
+    logic        write;
+    logic [31:0] word_q;
+
+    assign write = cfg_mask_we && (cfg_mask_addr == 4'(word));
+
+    csv_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (write),
+      .scan_en (scan_en),
+      .gclk    (staged_clk[word])
+    );
+
+    always_ff @(posedge staged_clk[word] or negedge rst_n) begin
+      if (!rst_n) begin
+        word_q <= '0;
+      end else begin
+        word_q <= cfg_mask_wdata;
+      end
+    end
+
+    assign staged[32*word +: 32] = word_q;
+  end
+
+  // READ BACK
+  always_comb begin
+    cfg_mask_rdata = '0;
+    for (int word = 0; word < WORDS; word++) begin
+      if (cfg_mask_addr == 4'(word)) begin
+        cfg_mask_rdata = staged[32*word +: 32];
+      end
+    end
+  end
+
+  // CROSSING SNAPSHOT
+  csv_clock_gate u_active_gate (
+    .clk     (clk),
+    .enable  (phase_first),
+    .scan_en (scan_en),
+    .gclk    (active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_upper <= '0;
+      large_min <= '0;
+    end else begin
+      active_upper <= staged[LANES*STRIPS +: LANES*STRIPS];
+      large_min <= cfg_large_min;
+    end
+  end
+
+  // HALF MASK REGISTER
+  // Layers 0 to 2 of the snapshot go straight into the half register, because they are used in the cycle after E0 only.
+  // This keeps the half select off the E1 path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_mask_q <= '0;
+    end else if (phase_first) begin
+      half_mask_q <= staged[0 +: LANES*STRIPS];
+    end else begin
+      half_mask_q <= active_upper;
+    end
+  end
+
+  // MASK THE CURRENT HALF
+  assign masked = hit_q & ~half_mask_q;
+
+endmodule
