@@ -47,6 +47,7 @@ module csv_axi_slave (
   logic          data_handshake;
   logic          read_handshake;
 
+  logic          write_open;
   logic          write_complete;
   logic          issue_write;
   logic          issue_read;
@@ -69,8 +70,9 @@ module csv_axi_slave (
   logic [11:0]   read_address;
 
   // READY
-  // Nothing is taken while a transfer is held, a response waits or the core
-  // is in reset.
+  // Nothing is taken while a transfer is in flight, a response waits or the
+  // core is in reset. A held read keeps the write channels open, because it
+  // waits for the other part of the write taken with it.
   always_ff @(posedge aclk or negedge aresetn) begin
     if (!aresetn) begin
       alive <= 1'b0;
@@ -79,7 +81,7 @@ module csv_axi_slave (
     end
   end
 
-  assign accept = alive && !core_reset && !pending && !read_held && !s_axi_bvalid && !s_axi_rvalid;
+  assign accept = alive && !core_reset && !pending && !s_axi_bvalid && !s_axi_rvalid;
 
   assign s_axi_awready = accept && !address_held;
   assign s_axi_wready  = accept && !data_held;
@@ -90,10 +92,12 @@ module csv_axi_slave (
   assign read_handshake    = s_axi_arvalid && s_axi_arready;
 
   // ISSUE
-  // A write taken at the same edge as a read goes first.
+  // A read taken with either part of a write is held until that write has
+  // been acknowledged, so that it returns the written value.
+  assign write_open     = address_held || data_held || address_handshake || data_handshake;
   assign write_complete = (address_held || address_handshake) && (data_held || data_handshake);
   assign issue_write    = !pending && write_complete;
-  assign issue_read     = !pending && !write_complete && (read_held || read_handshake);
+  assign issue_read     = !pending && !write_open && (read_held || read_handshake);
   assign send           = (issue_write || issue_read) && !core_reset;
   assign refuse         = (issue_write || issue_read) && core_reset;
 
