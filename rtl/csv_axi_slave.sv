@@ -134,7 +134,11 @@ module csv_axi_slave (
 
   // REQUEST TOGGLE
   // The toggle and the payload have no asynchronous reset, so that they stay
-  // put for a transfer taken just before aresetn fell.
+  // put for a transfer taken just before aresetn fell. The clear comes one
+  // aclk cycle after core_reset rises, at clk edge 5 to 8 (edge 1 is the first
+  // after the combined reset falls), so the core samples the cleared toggle
+  // from edge 6 on. Its reset_seen rises at edge 3 at the latest and blocks
+  // detection from edge 4, so the clear never reads as a request.
   always_ff @(posedge aclk) begin
     if (core_reset) begin
       request_toggle <= 1'b0;

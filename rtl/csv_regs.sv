@@ -51,7 +51,7 @@ module csv_regs
   localparam logic [9:0] STATUS    = 10'h302;
   localparam logic [9:0] OVERFLOW  = 10'h303;
 
-  logic                    reset_seen_late;
+  logic [2:0]              reset_history;
   logic                    idle;
   logic                    detect;
   logic                    execute;
@@ -204,15 +204,22 @@ module csv_regs
   end
 
   // ACKNOWLEDGE
-  // The toggle is cleared one cycle after detection is blocked. The slave sees
-  // the combined reset up to two clk edges after the core does, and an earlier
-  // clear would show it equal toggles, and so a false completion, first.
+  // The toggle is cleared at the fourth clk edge after reset_seen rises, so
+  // that the slave stops looking for a completion first. Counting edge 1 as
+  // the first clk edge after the combined reset falls, reset_seen rises at
+  // edge 2 or 3 and the clear lands at edge 6 or 7. The slave's core_reset
+  // rises at edge 3 to 6 (first aclk edge 1 or 2, then two aclk edges, one
+  // more if its first stage resolves late), and every later aclk edge blocks
+  // its completion check. The cleared toggle is first sampled at an aclk edge
+  // after edge 6, so never by an open check. At the minimum reset length
+  // reset_seen stays set for at least seven cycles, so the clear always
+  // happens.
   always_ff @(posedge clk) begin
-    reset_seen_late <= reset_seen;
+    reset_history <= {reset_history[1:0], reset_seen};
   end
 
   always_ff @(posedge clk) begin
-    if (reset_seen_late) begin
+    if (&reset_history) begin
       acknowledge_toggle <= 1'b0;
     end else if (finish) begin
       acknowledge_toggle <= !acknowledge_toggle;
