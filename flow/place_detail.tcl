@@ -6,7 +6,9 @@ set_dont_use $dont_use
 estimate_parasitics -placement
 
 # REPAIR
-repair_design
+# Capacitance is repaired with a margin, because routing adds to the placement
+# estimate. The map macros' dout0 pins allow 27.6 fF, about 110 um of met3.
+repair_design -cap_margin 20
 repair_timing -setup -setup_margin 0.1
 
 # DETAILED PLACEMENT

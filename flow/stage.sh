@@ -12,10 +12,11 @@ done
 shift
 
 # The stamp beside the output holds the hash of the command and of the inputs'
-# content, so a stage runs again only when one of them really changed.
+# content, and that of the output, so a stage runs again only when one of them
+# really changed.
 stamp=$output.stamp
 hash=$({ printf '%s\n' "$*"; sha256sum "${inputs[@]}"; } | sha256sum | cut -d' ' -f1)
-if [ -e "$output" ] && [ -e "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
+if [ -e "$output" ] && [ -e "$stamp" ] && [ "$(cat "$stamp")" = "$hash $(sha256sum < "$output" | cut -d' ' -f1)" ]; then
   echo "$output is up to date"
   exit 0
 fi
@@ -37,4 +38,4 @@ fi
 seconds=$(( $(date +%s) - start ))
 echo "elapsed $seconds s" >> "$log"
 echo "$output built in $seconds s"
-echo "$hash" > "$stamp"
+echo "$hash $(sha256sum < "$output" | cut -d' ' -f1)" > "$stamp"
