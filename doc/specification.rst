@@ -233,18 +233,26 @@ Resets
 ``rst_n`` resets the core and the partitions, ``aresetn`` the AXI slave. Each is
 asserted asynchronously and released through its own ``csv_reset_sync``. The
 request and answer toggles are cleared by the combined reset, which
-``csv_sync`` carries into each clock on both edges. In each clock the detection
-of a new request (or of an answer) is blocked while that synchronized reset is
-set, and the toggle of that clock is cleared synchronously one cycle after the
-block starts. Clearing the answer toggle on the same edge as the block let the
-slave see equal toggles before it saw the reset, so a transfer cut by ``rst_n``
-could end with OKAY. The ``clk`` side
-blocks within three ``clk`` edges of the reset falling, while the ``aclk`` side
-clears its toggle no earlier than the fourth, so the core never sees the toggles
-unequal through a reset. The slave also uses the synchronized combined reset as
-its view of the core's reset. The minimum reset length of 8 ``clk`` cycles
-covers the ``aclk`` synchronizer (up to three ``aclk`` edges) and the clear that
-follows it.
+``csv_sync`` carries into each clock on both edges. The slave also uses the
+synchronized combined reset as its view of the core's reset. Each synchronizer
+may resolve one edge late, so we count ``clk`` edges from the first one after
+the combined reset falls:
+
+* The core blocks request detection from edge 3 or 4 and clears its answer
+  toggle at edge 6 or 7, after it has seen the synchronized reset on four
+  consecutive edges.
+* The slave sees the core's reset at an ``aclk`` edge between edges 3 and 6,
+  and makes its last completion check there, with the answer toggle from
+  before it. The cleared answer is first sampled after that, so it can never
+  end a cut transfer with OKAY.
+* The slave clears its request toggle one ``aclk`` cycle after it sees the
+  reset (edges 5 to 8), when the core has already blocked detection, so the
+  clear never looks like a request.
+
+Clearing the answer toggle on the edge after the block, as first built, let a
+slave whose synchronizer resolved late end a cut transfer with OKAY. The
+minimum reset length of 8 ``clk`` cycles leaves the synchronized reset set for
+at least seven edges, which covers both clears.
 
 Modes and scan
 --------------
