@@ -1,7 +1,11 @@
 import dataclasses
+import pathlib
+import re
 
 # SIZES
-K = 4                      # kept clusters per layer per crossing
+# The RTL package sets the number of kept clusters once; the model follows it.
+PACKAGE = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "csv_pkg.sv"
+K = int(re.search(r"MAX_CLUSTERS\s*=\s*(\d+)", PACKAGE.read_text()).group(1))
 STRIPS = 64
 SECTORS = 4
 STUBS = 4

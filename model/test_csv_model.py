@@ -24,15 +24,19 @@ class ClusterRule(unittest.TestCase):
         self.assertTrue(result.overflow)
 
     def test_first_k_large_runs_from_strip_zero(self):
-        result = model.cluster_layer(bits((0, 1), (4, 5), (8, 9), (12, 13), (62, 63)), 2)
-        self.assertEqual(result.centres, [0, 4, 8, 12])
+        pairs = [(4 * run, 4 * run + 1) for run in range(model.K + 1)] + [(62, 63)]
+        result = model.cluster_layer(bits(*pairs), 2)
+        self.assertEqual(result.centres, [4 * run for run in range(model.K)])
 
     def test_large_min_limits(self):
         full = bits((0, 63))
         self.assertEqual(model.cluster_layer(full, 64).centres, [31])
         self.assertEqual(model.cluster_layer(full, 65).centres, [])
         self.assertEqual(model.cluster_layer(bits((3, 3)), 0).centres, [3])
-        self.assertFalse(model.cluster_layer(bits((0, 0), (2, 2), (4, 4), (6, 6)), 0).overflow)
+        singles = [(2 * run, 2 * run) for run in range(model.K)]
+        self.assertFalse(model.cluster_layer(bits(*singles), 0).overflow)
+        singles.append((2 * model.K, 2 * model.K))
+        self.assertTrue(model.cluster_layer(bits(*singles), 0).overflow)
 
 
 class PhaseMachine(unittest.TestCase):

@@ -2,7 +2,7 @@
 package csv_pkg;
 
   // SIZING
-  localparam int MAX_CLUSTERS = 4;   // kept clusters per layer per crossing
+  localparam int MAX_CLUSTERS = 3;   // kept clusters per layer per crossing
   localparam int STRIPS = 64;        // strip pairs per layer
   localparam int LANES = 3;          // layers per half
   localparam int SECTORS = 4;
