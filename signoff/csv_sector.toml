@@ -23,3 +23,48 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "every flop becomes its scan twin after synthesis, and the chains are stitched after placement"
+
+# PORT BUDGETS OF THE PARTITION
+# Derived in the specification's budget section; they hold in all four placed positions.
+[[timing.port]]
+name = ["hit_data*"]
+modes = ["func"]
+input_ns = [0.0, 5.7]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["phase_first", "cfg_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 6.25]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+optional = true
+
+[[timing.port]]
+name = ["lc_*", "cfg_mask_rdata*"]
+modes = ["func"]
+output_ns = [0.0, 9.5]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["clk"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
