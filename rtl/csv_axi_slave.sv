@@ -66,6 +66,7 @@ module csv_axi_slave (
   logic          clock_data;
   logic          clock_read;
   logic          clock_issue;
+  logic          clock_rdata;
   logic [11:0]   write_address;
   logic [11:0]   read_address;
 
@@ -198,6 +199,25 @@ module csv_axi_slave (
   // RESPONSES
   assign s_axi_bresp = {write_error, 1'b0};
   assign s_axi_rresp = {read_error, 1'b0};
-  assign s_axi_rdata = (s_axi_rvalid && !read_error) ? response_rdata : 32'd0;
+
+  // READ DATA
+  // The core's word is copied when the response is raised and cleared at the
+  // handshake, so that no clk register drives the port.
+  csv_clock_gate u_gate_rdata (
+    .clk     (aclk),
+    .enable  (read_response || (s_axi_rvalid && s_axi_rready)),
+    .scan_en (scan_en),
+    .gclk    (clock_rdata)
+  );
+
+  always_ff @(posedge clock_rdata or negedge aresetn) begin
+    if (!aresetn) begin
+      s_axi_rdata <= 32'd0;
+    end else if (read_response && !error) begin
+      s_axi_rdata <= response_rdata;
+    end else begin
+      s_axi_rdata <= 32'd0;
+    end
+  end
 
 endmodule
