@@ -24,6 +24,7 @@ module csv_mask
 
   logic [32*WORDS-1:0]       staged;
   logic [WORDS-1:0]          staged_clk;
+  logic [31:0]               read_word;
   logic [LANES*STRIPS-1:0]   active_upper;    // layers 3 to 5
   logic                      active_clk;
   logic [LANES*STRIPS-1:0]   half_mask_q;
@@ -55,12 +56,18 @@ module csv_mask
 
   // READ BACK
   always_comb begin
-    cfg_mask_rdata = '0;
+    read_word = '0;
     for (int word = 0; word < WORDS; word++) begin
       if (cfg_mask_addr == 4'(word)) begin
-        cfg_mask_rdata = staged[32*word +: 32];
+        read_word = staged[32*word +: 32];
       end
     end
+  end
+
+  // This register has no reset, so that a read committed just before rst_n
+  // falls still hands its word to the top one edge later.
+  always_ff @(posedge clk) begin
+    cfg_mask_rdata <= read_word;
   end
 
   // CROSSING SNAPSHOT

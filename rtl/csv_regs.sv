@@ -86,7 +86,8 @@ module csv_regs
   logic                    threshold_write;
   logic                    swap;
   logic                    map_read;
-  logic                    map_capture;
+  logic                    mask_read;
+  logic                    late_capture;
   logic                    read_load;
   logic [31:0]             read_value;
 
@@ -181,6 +182,7 @@ module csv_regs
   assign threshold_write = write_any && select_threshold;
   assign swap            = control_write && wdata_q[1];
   assign map_read        = execute && !write_q && select_map;
+  assign mask_read       = execute && !write_q && select_mask;
 
   // A swap waits until the slots that took the old pair have done their
   // reads, so that no register access can reach a macro still being read.
@@ -196,11 +198,12 @@ module csv_regs
 
   assign finish = (execute && !swap) || (hold_count == 2'd1);
 
-  // A map word leaves the macro after the falling edge of the commit cycle and
-  // is taken one edge later. This flop has no reset, so that a read already
+  // A map word leaves the macro after the falling edge of the commit cycle,
+  // and a mask word leaves the partition's register at the commit edge. Both
+  // are taken one edge later. This flop has no reset, so that a read already
   // acknowledged still gets its word when rst_n falls in between.
   always_ff @(posedge clk) begin
-    map_capture <= map_read;
+    late_capture <= map_read || mask_read;
   end
 
   // ACKNOWLEDGE
@@ -320,12 +323,9 @@ module csv_regs
     if (select_overflow) begin
       read_value[6*SECTORS-1:0] = overflow;
     end
-    if (select_mask) begin
-      read_value = mask_rdata[sector_q];
-    end
   end
 
-  assign read_load = (execute && !write_q && !select_map) || map_capture;
+  assign read_load = (execute && !write_q && !select_map && !select_mask) || late_capture;
 
   csv_clock_gate u_gate_read (
     .clk     (clk),
@@ -335,7 +335,13 @@ module csv_regs
   );
 
   always_ff @(posedge clock_read) begin
-    response_rdata <= map_capture ? map_rdata : read_value;
+    if (!late_capture) begin
+      response_rdata <= read_value;
+    end else if (select_mask) begin
+      response_rdata <= mask_rdata[sector_q];
+    end else begin
+      response_rdata <= map_rdata;
+    end
   end
 
 endmodule
