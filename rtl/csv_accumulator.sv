@@ -3,8 +3,6 @@ module csv_accumulator
   import csv_pkg::*;
 (
   input  logic                              clk,
-  input  logic                              rst_n,
-  input  logic                              phase_first_q,    // E0
 
   // LANES
   input  logic [LANES*MAX_CLUSTERS-1:0]     cluster_valid,    // E3
@@ -14,7 +12,6 @@ module csv_accumulator
   input  logic [LANES-1:0]                  overflow,         // E1 to E2
 
   // LARGE CLUSTERS
-  output logic                              lc_first,
   output logic [LANES*MAX_CLUSTERS-1:0]     lc_valid,
   output logic [6*LANES*MAX_CLUSTERS-1:0]   lc_centre,
   output logic [5:0]                        lc_overflow,
@@ -22,7 +19,6 @@ module csv_accumulator
   output logic [8:0]                        lc_size
 );
 
-  logic [2:0]        phase_delay;                       // E1 to E3
   logic [6:0]        half_runs;
   logic [7:0]        half_sets;
   logic [6:0]        half_runs_q;
@@ -34,17 +30,6 @@ module csv_accumulator
   logic [6:0]        early_runs_q;
   logic [7:0]        early_sets_q;
   logic [LANES-1:0]  early_overflow_q;
-
-  // CROSSING MARKER
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase_delay <= '0;
-      lc_first <= 1'b0;
-    end else begin
-      phase_delay <= {phase_delay[1:0], phase_first_q};
-      lc_first <= phase_delay[2];
-    end
-  end
 
   // LANE SUMS
   always_comb begin

@@ -13,7 +13,6 @@ module csv_sector
   input  logic                          phase_first,
 
   // LARGE CLUSTERS
-  output logic                          lc_first,
   output logic [3*MAX_CLUSTERS-1:0]     lc_valid,
   output logic [18*MAX_CLUSTERS-1:0]    lc_centre,
   output logic [5:0]                    lc_overflow,
@@ -29,7 +28,6 @@ module csv_sector
 );
 
   logic [LANES*STRIPS-1:0]           hit_q;
-  logic                              phase_first_q;
   logic [LANES*STRIPS-1:0]           masked;
   logic [6:0]                        large_min;
   logic [LANES*MAX_CLUSTERS-1:0]     cluster_valid;
@@ -48,7 +46,7 @@ module csv_sector
     .hit_data      (hit_data),
     .phase_first   (phase_first),
     .hit_q         (hit_q),
-    .phase_first_q (phase_first_q)
+    .phase_first_q ()
   );
 
   // HOT-STRIP MASK
@@ -84,14 +82,11 @@ module csv_sector
   // SUMS AND OUTPUT REGISTER
   csv_accumulator u_accumulator (
     .clk            (clk),
-    .rst_n          (rst_n),
-    .phase_first_q  (phase_first_q),
     .cluster_valid  (cluster_valid),
     .cluster_centre (cluster_centre),
     .run_count      (run_count),
     .set_count      (set_count),
     .overflow       (overflow),
-    .lc_first       (lc_first),
     .lc_valid       (lc_valid),
     .lc_centre      (lc_centre),
     .lc_overflow    (lc_overflow),
