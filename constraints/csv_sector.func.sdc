@@ -44,15 +44,12 @@ set from_top [get_ports {phase_first cfg_mask_we cfg_mask_addr* cfg_mask_wdata* 
 set_input_delay {*}$outside -max 6.25 $from_top
 set_input_delay {*}$outside -min 0.0 $from_top
 
-set_output_delay {*}$outside -max 2.5 [get_ports cfg_mask_rdata*]
-set_output_delay {*}$outside -min 0.0 [get_ports cfg_mask_rdata*]
-
 # RESET
 set_input_delay {*}$outside -max 6.25 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
-# LARGE CLUSTERS
-set to_top [get_ports {lc_first lc_valid* lc_centre* lc_overflow* lc_count* lc_size*}]
+# LARGE CLUSTERS AND MASK READ DATA
+set to_top [get_ports {lc_valid* lc_centre* lc_overflow* lc_count* lc_size* cfg_mask_rdata*}]
 set_output_delay {*}$outside -max 9.5 $to_top
 set_output_delay {*}$outside -min 0.0 $to_top
 

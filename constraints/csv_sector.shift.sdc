@@ -36,7 +36,7 @@ set inputs [get_ports {hit_data* phase_first cfg_mask_we cfg_mask_addr* cfg_mask
 set_input_delay {*}$outside -max 16.0 $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
 
-set outputs [get_ports {lc_first lc_valid* lc_centre* lc_overflow* lc_count* lc_size* cfg_mask_rdata*}]
+set outputs [get_ports {lc_valid* lc_centre* lc_overflow* lc_count* lc_size* cfg_mask_rdata*}]
 set_output_delay {*}$outside -max 16.0 $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
 

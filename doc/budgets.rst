@@ -75,6 +75,41 @@ Partition ports
      - input 6.25 / 0 ns
      - Half the period for a top register's clock-to-output and up to 1.9 mm
        of buffered wire from ``csv_regs`` at the north end of the logic column
+   * - ``lc_*``, ``cfg_mask_rdata``
+     - output 9.5 / 0 ns
+     - The partition gets 3.0 ns from its clock to the pin (output register and
+       port buffer). The top keeps 9.1 ns after its uncertainty for the wire to
+       the crossbar, the sector select and the checker input register, or to
+       the read register of ``csv_regs``.
+   * - ``scan_in``, ``scan_out``
+     - own chain clock
+     - 40% of the period, 16 ns in ``shift``
+     - Tester strobe
+   * - ``rst_n``, ``aresetn``
+     - none
+     - bound of 10 ns (``func``) or 20 ns (``shift``)
+     - Asynchronous, released through a synchronizer
+
+In ``shift`` the functional ports are strobed like the scan ports at 16 ns.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget (max / min)
+     - Derivation
+   * - ``hit_data``
+     - input 5.7 / 0 ns
+     - The top's 5.0 ns plus 0.7 ns for its port buffer and the 30 um to the
+       partition pin
+   * - ``phase_first``, ``cfg_mask_we``, ``cfg_mask_addr``, ``cfg_mask_wdata``,
+       ``cfg_large_min``, ``rst_n``
+     - input 6.25 / 0 ns
+     - Half the period for a top register's clock-to-output and up to 1.9 mm
+       of buffered wire from ``csv_regs`` at the north end of the logic column
    * - ``lc_*``
      - output 9.5 / 0 ns
      - The partition gets 3.0 ns from its clock to the pin (output register and

@@ -89,7 +89,7 @@ edge behind on the hit path.
      - cluster centres
      - map registers of stubs 0 and 1; SRAM captures stubs 2 and 3
    * - E4
-     - partition output register (``lc_first`` high after it)
+     - partition output register
      - map registers of stubs 2 and 3
    * - E5
      - checker input register (half 0)
@@ -145,10 +145,6 @@ Partition interface
      - in
      - 1
      - High in the cycle in which ``hit_data`` carries half 0 of a crossing slot
-   * - ``lc_first``
-     - out
-     - 1
-     - High in cycle ``c+5``, five cycles after ``phase_first``
    * - ``lc_valid``
      - out
      - ``3K``
@@ -177,13 +173,17 @@ Partition interface
    * - ``cfg_mask_rdata``
      - out
      - 32
-     - Staged mask word ``cfg_mask_addr``, combinational
+     - Staged mask word at ``cfg_mask_addr``, registered: the word at the
+       address of cycle ``t`` leaves in cycle ``t+1``
    * - ``cfg_large_min``
      - in
      - 7
      - Sampled with the active mask at E0
 
 A cycle in which ``phase_first`` is low is taken as half 1 of the last half 0.
+The partition has no output that marks half 0: the top times the outputs from
+its own slot pipeline. The mask read data is registered, so no path crosses
+the partition from an input to an output.
 The outputs in cycles other than those named above are free, and the top does
 not read them. The active mask loads from the staged words at the edge at
 which ``phase_first`` is high, so a crossing sees the staged words as they

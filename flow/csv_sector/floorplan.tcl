@@ -33,7 +33,7 @@ set low $margin_y
 set high [expr {$margin_y + $core_height}]
 spread_pins [ports hit_data*] west $pin_layer $low $high
 
-set east [ports lc_first lc_valid* lc_centre* lc_overflow* lc_count* lc_size* \
+set east [ports lc_valid* lc_centre* lc_overflow* lc_count* lc_size* \
   clk rst_n phase_first scan_en scan_in* scan_out* \
   cfg_mask_we cfg_mask_addr* cfg_mask_wdata* cfg_mask_rdata* cfg_large_min*]
 if {[llength $east] + [llength [ports hit_data*]] != [llength [[ord::get_db_block] getBTerms]]} {
