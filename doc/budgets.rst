@@ -79,48 +79,8 @@ Partition ports
      - output 9.5 / 0 ns
      - The partition gets 3.0 ns from its clock to the pin (output register and
        port buffer). The top keeps 9.1 ns after its uncertainty for the wire to
-       the crossbar, the sector select and the checker input register, or to
-       the read register of ``csv_regs``.
-   * - ``scan_in``, ``scan_out``
-     - own chain clock
-     - 40% of the period, 16 ns in ``shift``
-     - Tester strobe
-   * - ``rst_n``, ``aresetn``
-     - none
-     - bound of 10 ns (``func``) or 20 ns (``shift``)
-     - Asynchronous, released through a synchronizer
-
-In ``shift`` the functional ports are strobed like the scan ports at 16 ns.
-
-Partition ports
-~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Budget (max / min)
-     - Derivation
-   * - ``hit_data``
-     - input 5.7 / 0 ns
-     - The top's 5.0 ns plus 0.7 ns for its port buffer and the 30 um to the
-       partition pin
-   * - ``phase_first``, ``cfg_mask_we``, ``cfg_mask_addr``, ``cfg_mask_wdata``,
-       ``cfg_large_min``, ``rst_n``
-     - input 6.25 / 0 ns
-     - Half the period for a top register's clock-to-output and up to 1.9 mm
-       of buffered wire from ``csv_regs`` at the north end of the logic column
-   * - ``lc_*``
-     - output 9.5 / 0 ns
-     - The partition gets 3.0 ns from its clock to the pin (output register and
-       port buffer). The top keeps 9.1 ns after its uncertainty for the wire to
-       the crossbar, the sector select and the checker input register.
-   * - ``cfg_mask_rdata``
-     - output 2.5 / 0 ns
-     - The read is combinational from ``cfg_mask_addr``. Of the 5.85 ns left
-       after the 6.25 ns address budget and the uncertainty, the partition's
-       word select gets 3.35 ns and the top 2.5 ns for the wire back to its
-       read register, the 4:1 sector select and setup.
+       the crossbar, the sector select and the checker input register, or back
+       to the read register of ``csv_regs``.
    * - ``scan_in``, ``scan_out``
      - 40% of the period, 16 ns in ``shift``
      - Tester strobe through the top's scan pins

@@ -14,16 +14,18 @@ puts $out "tns [format %.3f [sta::total_negative_slack -max]] ns"
 puts $out "hold wns [format %.3f [sta::worst_slack -min]] ns"
 
 # FAILING PATHS BY UNIT
-# Units are the first level of the RTL hierarchy in the flat instance names.
+# A unit is a port bus, or the first level of the RTL hierarchy in an instance name.
 proc unit {pin} {
   set name [get_full_name $pin]
-  if {[regexp {^\\?(u_[A-Za-z0-9_]+)} $name -> unit]} {
-    return $unit
+  if {[string first / $name] < 0} {
+    regsub {\[[0-9]+\]$} $name {} name
+    return $name
   }
-  return $name
+  regexp {^((?:g_[^./]+\.)?[^./]+)} $name -> unit
+  return $unit
 }
 set groups [dict create]
-foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack] {
   set key "[unit [get_property $path startpoint]] -> [unit [get_property $path endpoint]]"
   set slack [get_property $path slack]
   if {![dict exists $groups $key]} {
@@ -32,7 +34,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
   lassign [dict get $groups $key] count worst
   dict set groups $key [list [incr count] [expr {min($worst, $slack)}]]
 }
-puts $out "\nfailing endpoints by start and end unit"
+puts $out "\nfailing endpoints by start and end unit, count and worst slack"
 foreach {key value} [lsort -stride 2 -real -index {1 1} $groups] {
   puts $out [format "%-60s %6d %8.3f" $key {*}$value]
 }

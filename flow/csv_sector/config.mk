@@ -23,8 +23,8 @@ export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 12500
-# Kept hierarchy maps the combinational mask read of csv_mask 0.3 ns faster
-# after placement than flat synthesis, for 1% more cells.
+# Kept hierarchy leaves about 0.3 ns more setup slack after placement than flat
+# synthesis, for about the same cell count.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_CANONICALIZE_TCL = $(ROOT)/flow/synth_hook.tcl
 
