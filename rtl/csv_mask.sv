@@ -17,7 +17,7 @@ module csv_mask
   input  logic [31:0]                cfg_mask_wdata,
   output logic [31:0]                cfg_mask_rdata,
   input  logic [6:0]                 cfg_large_min,
-  output logic [6:0]                 large_min
+  output logic [7*LANES-1:0]         large_min        // one copy per lane
 );
 
   localparam int WORDS = 2 * LAYERS;
@@ -25,9 +25,9 @@ module csv_mask
   logic [32*WORDS-1:0]       staged;
   logic [WORDS-1:0]          staged_clk;
   logic [31:0]               read_word;
+  logic [LANES*STRIPS-1:0]   active_lower;    // layers 0 to 2
   logic [LANES*STRIPS-1:0]   active_upper;    // layers 3 to 5
   logic                      active_clk;
-  logic [LANES*STRIPS-1:0]   half_mask_q;
 
   // STAGED WORDS
   for (genvar word = 0; word < WORDS; word++) begin : g_staged
@@ -80,28 +80,46 @@ module csv_mask
 
   always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
+      active_lower <= '0;
       active_upper <= '0;
-      large_min <= '0;
     end else begin
+      active_lower <= staged[0 +: LANES*STRIPS];
       active_upper <= staged[LANES*STRIPS +: LANES*STRIPS];
-      large_min <= cfg_large_min;
     end
   end
 
-  // HALF MASK REGISTER
-  // Layers 0 to 2 of the snapshot go straight into the half register, because they are used in the cycle after E0 only.
-  // This keeps the half select off the E1 path.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      half_mask_q <= '0;
-    end else if (phase_first) begin
-      half_mask_q <= staged[0 +: LANES*STRIPS];
-    end else begin
-      half_mask_q <= active_upper;
-    end
-  end
+  // LANE COPIES
+  // Each lane has its own large_min and its own half select, the latter being
+  // phase_first registered at E0. They are kept apart in synthesis, so that no
+  // register drives the networks of more than one lane.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [6:0]           large_min_q;
+    logic                 half_first_q;     // E0 to E1
+    logic [STRIPS-1:0]    half_mask;
 
-  // MASK THE CURRENT HALF
-  assign masked = hit_q & ~half_mask_q;
+    (* keep *)
+    always_ff @(posedge active_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        large_min_q <= '0;
+      end else begin
+        large_min_q <= cfg_large_min;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        half_first_q <= 1'b0;
+      end else begin
+        half_first_q <= phase_first;
+      end
+    end
+
+    assign large_min[7*lane +: 7] = large_min_q;
+
+    // MASK THE CURRENT HALF
+    assign half_mask = half_first_q ? active_lower[STRIPS*lane +: STRIPS] : active_upper[STRIPS*lane +: STRIPS];
+    assign masked[STRIPS*lane +: STRIPS] = hit_q[STRIPS*lane +: STRIPS] & ~half_mask;
+  end
 
 endmodule

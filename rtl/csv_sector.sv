@@ -29,7 +29,7 @@ module csv_sector
 
   logic [LANES*STRIPS-1:0]           hit_q;
   logic [LANES*STRIPS-1:0]           masked;
-  logic [6:0]                        large_min;
+  logic [7*LANES-1:0]                large_min;
   logic [LANES*MAX_CLUSTERS-1:0]     cluster_valid;
   logic [6*LANES*MAX_CLUSTERS-1:0]   cluster_centre;
   logic [6*LANES-1:0]                run_count;
@@ -70,7 +70,7 @@ module csv_sector
     csv_cluster_former u_former (
       .clk            (clk),
       .strips         (masked[STRIPS*lane +: STRIPS]),
-      .large_min      (large_min),
+      .large_min      (large_min[7*lane +: 7]),
       .cluster_valid  (cluster_valid[MAX_CLUSTERS*lane +: MAX_CLUSTERS]),
       .cluster_centre (cluster_centre[6*MAX_CLUSTERS*lane +: 6*MAX_CLUSTERS]),
       .run_count      (run_count[6*lane +: 6]),
