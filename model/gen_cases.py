@@ -587,6 +587,16 @@ def case_clusters():
     spread = list(range(384, 512))
     for address in spread:
         words[address] = random_word(rng, 7)
+    segments = selection_plan(random.Random(51)) + reach_plan()
+    probe_address = {}
+    for large_min, crossings in segments:
+        for grid, stubs in crossings:
+            for slot, sector, targets in stubs:
+                if targets not in probe_address:
+                    probe_address[targets] = 4 * len(groups) + len(probe_address)
+                    words[probe_address[targets]] = probe_word(list(targets))
+    if 4 * len(groups) + len(probe_address) > spread[0]:
+        raise m.ModelError("%d probe words overlap the spread words" % len(probe_address))
     b.load(words)
     b.swap(veto=1)
 
@@ -690,7 +700,140 @@ def case_clusters():
                 grid[sector][layer] = ranked_runs(rng, centres, large_min)
             b.crossing(start + 2 * index, grid, stubs)
         b.axi_free = max(b.axi_free, start + 60)
+
+    # every mask bit set over a full layer, then cleared
+    stream = Stream(b, b.even(b.axi_free + 4))
+    full_stubs = [(slot, slot, plans[0][slot] >> 3, plans[0][slot] & 7) for slot in range(4)]
+    for value in (m.WORD, 0):
+        for index in range(m.MASK_WORDS):
+            b.write(m.MASK_BASE + 4 * index, value, edge=b.even(max(b.axi_free, stream.cycle)))
+            stream.wait(b.axi_free)
+        for pattern in (full, alternating, full ^ alternating):
+            stream.send([[pattern] * 6 for _ in range(4)], full_stubs)
+
+    # kept-cluster ranking and run length, each probed at the centres it should keep
+    for large_min, crossings in segments:
+        edge = b.even(max(b.axi_free, stream.cycle))
+        b.write(m.THRESHOLD, threshold(large_min, 6, 0), edge=edge)
+        stream.wait(edge + 4)
+        for grid, stubs in crossings:
+            address = [probe_address[targets] for slot, sector, targets in stubs]
+            stream.send(grid, [(slot, sector, at >> 3, at & 7) for (slot, sector, targets), at in zip(stubs, address)])
+    b.axi_free = max(b.axi_free, stream.cycle + 20)
+    b.read(m.OVERFLOW)
     return b
+
+
+class Stream:
+    """Back-to-back crossings from a locking one; idle crossings hold the lock."""
+
+    def __init__(self, b, cycle):
+        self.b = b
+        self.cycle = cycle
+        self.send()
+
+    def send(self, grid=None, stubs=()):
+        self.b.crossing(self.cycle, grid, stubs)
+        self.cycle += 2
+
+    def wait(self, cycle):
+        while self.cycle < cycle:
+            self.send()
+
+
+def shifted(base, turn, stride=1):
+    """Targets of the six layers; the turn moves every position through every former."""
+    return tuple(base + stride * ((layer + turn) % 6) for layer in range(m.LAYERS))
+
+
+def selection_plan(rng):
+    """Single strips for the ranking of kept clusters, as (large_min, crossings)."""
+    # every pair with a gap, in every sector
+    jobs = []
+    for distance in range(2, m.STRIPS):
+        last = m.STRIPS - 6 - distance
+        bases = sorted(set(range(0, last + 1, 6)) | {last}) if last >= 0 else [0]
+        for base in bases:
+            for turn in range(3):
+                low = tuple(min(strip, m.STRIPS - 1 - distance) for strip in shifted(base, turn))
+                high = tuple(strip + distance for strip in low)
+                for sector in range(m.SECTORS):
+                    jobs.append((sector, [low, high]))
+    pairs = []
+    for index in range(0, len(jobs), 2):
+        grid = empty_grid()
+        stubs = []
+        for part, (sector, targets) in enumerate(jobs[index:index + 2]):
+            for layer in range(m.LAYERS):
+                grid[sector][layer] = sum(1 << strips[layer] for strips in targets)
+            stubs += [(2 * part + probe, sector, strips) for probe, strips in enumerate(targets)]
+        pairs.append((grid, stubs))
+
+    # triples, some with a fourth strip that no cluster slot keeps
+    triples = []
+    for index in range(400):
+        gaps = [rng.choice((2, 2, 2, 3, 4, rng.randint(2, 20))) for _ in range(3)]
+        first = rng.randint(0, 58 - sum(gaps[:2]))
+        strips = [first, first + gaps[0], first + gaps[0] + gaps[1]]
+        if strips[2] + gaps[2] <= 58 and rng.random() < 0.5:
+            strips.append(strips[2] + gaps[2])
+        turn = rng.randrange(3)
+        sector = index % m.SECTORS
+        targets = [shifted(strip, turn) for strip in strips]
+        grid = empty_grid()
+        for layer in range(m.LAYERS):
+            grid[sector][layer] = sum(1 << strip[layer] for strip in targets)
+        if len(targets) == 3:
+            targets.append(tuple(strip + 1 for strip in targets[0]))
+        triples.append((grid, [(slot, sector, strips) for slot, strips in enumerate(targets)]))
+    return [(1, pairs), (0, triples)]
+
+
+def reach_plan():
+    """Runs one strip pair shorter than large_min and exactly as long, for every large_min.
+
+    Up to 32 a short run lies one strip pair below a large one, and the probe
+    sits at the large run's centre, which moves when either run changes class.
+    Longer runs stand alone, and a short one is probed where a lone run end
+    would place its cluster.
+    """
+    def blocks(count, stride):
+        """(base, last) of six positions each, stride apart, covering 0 to count-1."""
+        bases = []
+        for phase in range(min(stride, count)):
+            last = phase + stride * ((count - 1 - phase) // stride)
+            top = last - 5 * stride
+            if top < phase:
+                bases.append((phase, last))
+            else:
+                bases += [(base, last) for base in sorted(set(range(phase, top + 1, 6 * stride)) | {top})]
+        return bases
+
+    segments = []
+    for large_min in range(1, m.STRIPS + 1):
+        size = large_min
+        if 2 * size <= m.STRIPS:
+            tests = [(1, m.STRIPS - 2 * size + 1,
+                      lambda at: run_bits(at, at + size - 2) | run_bits(at + size, at + 2 * size - 1),
+                      lambda at: at + size + (size - 1) // 2)]
+        else:
+            tests = [(1, m.STRIPS - size + 1,
+                      lambda at: run_bits(at, at + size - 1),
+                      lambda at: at + (size - 1) // 2),
+                     (2, m.STRIPS - size + 2,
+                      lambda at: run_bits(at, at + size - 2),
+                      lambda at: (at + size - 2) >> 1)]
+        crossings = []
+        for stride, count, pattern, target in tests:
+            for base, last in blocks(count, stride):
+                for turn in range(3):
+                    positions = [min(at, last) for at in shifted(base, turn, stride)]
+                    targets = tuple(target(at) for at in positions)
+                    layers = [pattern(at) for at in positions]
+                    grid = [list(layers) for _ in range(m.SECTORS)]
+                    crossings.append((grid, [(slot, slot, targets) for slot in range(m.STUBS)]))
+        segments.append((large_min, crossings))
+    return segments
 
 
 def ranked_runs(rng, centres, large_min):
