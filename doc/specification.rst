@@ -25,7 +25,7 @@ the partitions, the four map SRAMs and the logic between them.
      - Job
    * - ``csv_sector_input``
      - partition
-     - West input register for ``hit_data`` and ``phase_first``
+     - West input register for ``hit_data``
    * - ``csv_mask``
      - partition
      - Staged and active hot-strip mask (384 bits each) and the AND with the hits

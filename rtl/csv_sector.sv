@@ -41,12 +41,9 @@ module csv_sector
 
   // INPUT REGISTER
   csv_sector_input u_input (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .hit_data      (hit_data),
-    .phase_first   (phase_first),
-    .hit_q         (hit_q),
-    .phase_first_q ()
+    .clk      (clk),
+    .hit_data (hit_data),
+    .hit_q    (hit_q)
   );
 
   // HOT-STRIP MASK
