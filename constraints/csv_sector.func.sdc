@@ -15,8 +15,12 @@ if {![info exists ::csv_view]} {
 set_clock_latency 2.0 [get_clocks clk]
 
 # TEST
-# Scan shift is timed in the shift mode, so the scan enable is held low here.
-set_case_analysis 0 [get_ports scan_en]
+# Placement leaves the scan enable free (csv_flow), so that its net is buffered
+# like any other.
+if {![info exists ::csv_flow]} {
+  # Scan shift is timed in the shift mode, so the scan enable is held low here.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # DRIVERS AND LOADS
 # Views for the top are written without drivers, because the top's own cells

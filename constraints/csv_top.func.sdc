@@ -14,9 +14,14 @@ set_clock_uncertainty -setup 0.75 -from [get_clocks clk] -to [get_clocks aclk]
 set_clock_uncertainty -setup 0.75 -from [get_clocks aclk] -to [get_clocks clk]
 
 # TEST
-# Functional operation: reset synchronizers in the path, clock gates on their enables.
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# Placement leaves both test pins free (csv_flow), so that the scan enable net
+# and the bypassed resets are buffered like any other net.
+if {![info exists ::csv_flow]} {
+  # Functional operation keeps the reset synchronizers in the path.
+  set_case_analysis 0 [get_ports test_mode]
+  # The clock gates follow their enables and the chains hold.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]

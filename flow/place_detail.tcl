@@ -1,5 +1,8 @@
 source flow/common.tcl
 load_db 4_gpl.odb
+
+# Test pins stay free during placement, see the constraints.
+set ::csv_flow 1
 read_constraints func
 set_parasitics
 set_dont_use $dont_use

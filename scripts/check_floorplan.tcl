@@ -121,7 +121,39 @@ result routing [expr {$max_layer eq $allowed && $min_layer eq "met1" && ![llengt
   "settings route $min_layer to $max_layer, target met1 to $allowed, [llength [lsort -unique $above]] objects above $allowed"
 
 # SCAN
-# Every edge-triggered register is a scan flop with its enable on scan_en.
+# Every edge-triggered register is a scan flop whose enable comes from the
+# scan_en port, through buffers only.
+proc buffered_from {net port_net} {
+  global buffer_source
+  set seen 0
+  while {$net ne $port_net} {
+    if {[dict exists $buffer_source $net]} {
+      return [dict get $buffer_source $net]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![[get_lib_cells */[[[$driver getInst] getMaster] getName]] is_buffer] || [incr seen] > 64} {
+      return 0
+    }
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "" || $input eq "NULL"} {
+      return 0
+    }
+    set net $input
+  }
+  return 1
+}
+
+set buffer_source [dict create]
 set plain {}
 set unconnected {}
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -135,7 +167,14 @@ foreach inst [all_registers -edge_triggered -cells] {
   set enable [$db_inst findITerm SCE]
   if {$enable eq "NULL" || [$db_inst findITerm SCD] eq "NULL"} {
     lappend plain [$db_inst getName]
-  } elseif {[$enable getNet] ne $scan_enable} {
+    continue
+  }
+  set net [$enable getNet]
+  set ok [expr {$net ne "NULL" && [buffered_from $net $scan_enable]}]
+  if {$net ne "NULL"} {
+    dict set buffer_source $net $ok
+  }
+  if {!$ok} {
     lappend unconnected [$db_inst getName]
   }
 }
