@@ -1,6 +1,12 @@
 # PHYSICAL FLOW
 # Every stage runs through flow/stage.sh, which skips it while the hash of its
 # command and input files matches the stamp beside its output. Dates play no part.
+#
+# Each level writes to build/LEVEL: synth.v (ORFS synthesis), 2_floorplan.odb
+# (die, rows, tracks, macros, pins), 3_pdn.odb (taps, grid), 3_scan.odb (scan
+# flops), 4_gpl.odb (port buffers, global placement, tie cells) and 4_place.odb
+# (repair, detailed placement), with reports/ and logs/ beside them. The
+# partition adds its views csv_sector.lef and csv_sector_CORNER.lib.
 STAGE := flow/stage.sh
 OPENROAD := openroad -no_init -exit
 SECTOR := build/csv_sector
