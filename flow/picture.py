@@ -7,13 +7,15 @@ lef_files = lef_files.split()
 
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = [name for name in lef_files if os.path.exists(name)]
+options.lefdef_config.produce_cell_outlines = True
+options.lefdef_config.cell_outline_layer = "CELLS (200/0)"
 
 view = pya.LayoutView()
 view.load_layout(def_file, options, True)
 view.max_hier()
 
-# The straps on met4 and met5 would hide the cells below them.
-hidden = ("met4 ", "met5", "via3", "via4")
+# Rails and straps would hide the cells, so only cell outlines, pins and met2 and met3 are drawn.
+hidden = ("met1", "met4", "met5", "via", "OUTLINE")
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
