@@ -265,3 +265,49 @@ enables, so that scan observes them. Every flop is a scan flop and the SRAMs
 are not scanned. Chains never mix the two clocks and never end on a
 synchronizer's first stage. Each partition has two chains on ``clk``; the top
 has four on ``clk`` and one on ``aclk``.
+
+Floorplan
+---------
+
+The figures below come from the trial placement (commit d04f9e4, run record
+"Trial placement of both levels").
+
+Partition. Synthesis gives 130,858 um2 of cells; with scan flops the cells
+take 144,584 um2. At 50% utilization, with taps and repair on top, the core is
+806.84 x 405.28 um (2.0:1 east-west) and the die 827.08 x 427.04 um, and the
+placed utilization is 50.3%. Hits enter on the west edge, every other pin is on
+the east edge facing the top logic. The partition routes on met1 to met4 and
+has its supply pins on met4.
+
+Top. The die is 1990.88 x 1966.56 um (1.012:1):
+
+* The four partitions stand in one column on the west edge, ``u_sector0`` in
+  the south, all R0, 30 um in from the die edge for the top's port buffers.
+  Four partitions of 427.04 um and three channels of 38.08 um (the largest
+  whole number of rows under 40 um) fill the column.
+* A logic column of 390 um east of the partitions holds the stub path, the
+  crossbar, the checkers and the output stage, with the AXI slave and
+  registers at its north end below the AXI pins.
+* The SRAMs stand in one column from x = 1247.59 um, south to north
+  ``u_map_a0`` (MX), ``u_map_b0`` (R0), ``u_map_a1`` (MX), ``u_map_b1`` (R0). Port
+  0's control pins face the logic on the west edge of each macro. The macros of
+  one copy face each other across a band of 81.2 um that keeps standard-cell
+  rows along both macro edges, so a buffer or the first map register can stand
+  near every ``dout0`` pin (27.6 fF limit). The gap between ``u_map_b0`` and
+  ``u_map_a1`` is 62.2 um.
+* An east strip of 60 um carries the vetoed-stub pins, spread along it. The
+  stub pins sit one track apart in the middle channel between partitions.
+* The top routes on met1 to met5 with power on met4 and met5.
+
+Port budgets and the clock arrival at the partition pin are derived in the
+budget note.
+
+Power
+-----
+
+The partition grid is met1 rails and met4 straps, with its power pins on met4.
+The top has met1 rails in its standard-cell area, met4 straps where neither a
+partition nor an SRAM lies, and met5 straps over the whole die that join the
+partitions' met4 pins and the SRAMs' rings. The 3% static IR drop limit is
+shared out as 1.0% inside the partition and 2.0% in the top, with 5 mW for
+each SRAM.
