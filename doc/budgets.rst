@@ -1,5 +1,5 @@
 Timing budgets
---------------
+==============
 
 Every port delay counts from the mean clock arrival at the registers of its own
 level, so a budget is the time that the other level may use outside the pin. All

@@ -299,8 +299,8 @@ Top. The die is 1990.88 x 1966.56 um (1.012:1):
   stub pins sit one track apart in the middle channel between partitions.
 * The top routes on met1 to met5 with power on met4 and met5.
 
-Port budgets and the clock arrival at the partition pin are derived in the
-budget note.
+Port budgets and the clock arrival at the partition pin are derived in
+"Timing budgets".
 
 Power
 -----
