@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, by working
-concrete cases through it. A second review of the plan added cases 10 to 12.
+concrete cases through it. A second review of the plan added cases 10 to 12, and rows 13 to 17 were
+found while the design was built.
 Each row below is a fault that held for the plan, with the fix that the
 specification now carries and the test or run that covers it. Bench runs are
 named by their plusargs.
@@ -57,7 +58,7 @@ named by their plusargs.
      - high
      - Both toggles are cleared by a combined reset; the slave sees the core
        reset through an ``aclk`` register and ends a held transfer with SLVERR.
-     - bench ``test=resets``
+     - bench ``test=resets`` and ``test=cuts``
    * - 7
      - A phase error cannot be recovered without ``rst_n``; partitions fed from
        the raw ``hit_first`` would move their half select on one glitch.
@@ -98,7 +99,9 @@ named by their plusargs.
      - The combined reset is synchronized into each clock on both edges;
        detection is blocked first and the toggles are cleared synchronously;
        the payload has no reset.
-     - bench ``test=resets``
+     - bench ``test=cuts`` (every cut cycle of a write, read, swap and map
+       write); the late-resolving synchronizer was shown only on a scratch
+       copy with an extra stage
    * - 12
      - Clock gates held open by ``test_mode`` in capture leave every load
        enable untested by scan, so a stuck enable ships.
@@ -106,3 +109,38 @@ named by their plusargs.
      - The gate's test pin is driven by ``scan_en``; ``test_mode`` only
        bypasses the reset synchronizers.
      - scan shift simulation (capture with ``scan_en`` low)
+   * - 13
+     - The plan keeps short runs after the large ones, but the partition sends
+       only large clusters, so the kept short runs reach no output and their
+       logic would serve nothing.
+     - low
+     - The partition selects only the first ``K`` large runs; overflow still
+       counts runs of every size.
+     - bench ``test=clusters``
+   * - 14
+     - The swap bit "reads 1 while pending" can never be seen, because the
+       slave holds one transfer at a time and answers the swap only after it.
+     - low
+     - The swap bit reads 0.
+     - bench ``test=map``
+   * - 15
+     - The mask read data was combinational from the address pins, a
+       feed-through that took two port budgets in one cycle and missed setup
+       by 1.1 ns at placement.
+     - medium
+     - The partition registers its read data; the top takes it one edge later.
+     - trial placement record
+   * - 16
+     - ``lc_first`` and the partition's ``test_mode`` pin had no reader, so
+       their logic served nothing.
+     - low
+     - Both ports are gone; the top times partition outputs from its own slot
+       pipeline and the partition has no reset synchronizer.
+     - mutants of the partition
+   * - 17
+     - An AXI read answered from a ``clk`` register onto ``s_axi_rdata``, whose
+       budget is on ``aclk``, could start half an ``aclk`` period before the
+       capture (-0.74 ns).
+     - medium
+     - Every AXI output leaves from an ``aclk`` register.
+     - trial placement record
