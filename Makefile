@@ -18,8 +18,8 @@ cases:
 	python3 model/gen_cases.py
 
 # FUNCTION
-# Bench, mutants and lock of each level; coverage joins at RTL freeze.
-FUNCTION_CHECKS := lock,design,bench,mutants
+# Lock, bench, coverage and mutants of each level.
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 function: function-sector function-top
 
@@ -44,3 +44,4 @@ early-top: build/csv_top/synth.v abstract-sector
 ci: model-test
 	$(MAKE) --no-print-directory -j3 function-sector function-top ci-flow
 	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan-top
