@@ -35,6 +35,7 @@ class Netlist:
         self.cells = {}
         self.driver = {}
         self.alias = {}
+        wires = set()
         with open(path) as handle:
             text = re.sub(r"//[^\n]*", "", handle.read())
         for statement in text.split(";"):
@@ -59,6 +60,7 @@ class Netlist:
                 self.ports.append((direction, name, width))
                 continue
             if statement.startswith("wire "):
+                wires.add(clean(statement.split(None, 1)[1].strip().split("]")[-1].strip()))
                 continue
             assign = ASSIGN.match(statement)
             if assign:
@@ -76,6 +78,9 @@ class Netlist:
                     self.driver[net] = (name, pin)
         if self.module is None:
             fail(f"{path} holds no module")
+        clashes = sorted(wires & set(self.cells))
+        if clashes:
+            fail(f"{path}: {len(clashes)} instances have the name of a net, which Verilog forbids, first {clashes[0]}")
 
     def clock_source(self, net):
         """Clock gate or port that drives a clock net, through clock buffers."""
