@@ -2,13 +2,17 @@
 # Logs go to build/checks. Each check has a bad input that it must refuse.
 CHECKS := build/checks
 
-.PHONY: checks check-xprop check-xprop-bad check-scan check-scan-sector check-scan-top check-scan-bad
+.PHONY: checks check-xprop check-xprop-bad check-xprop-netlist check-scan check-scan-sector check-scan-top check-scan-bad
 
-checks: check-xprop check-xprop-bad check-scan check-scan-bad
+checks: check-xprop check-xprop-bad check-xprop-netlist check-scan check-scan-bad
 
 # FOUR-STATE RESET CHECK
 check-xprop:
 	scripts/check_xprop.sh good
+
+# The same bench on the final netlists of the top and the partition.
+check-xprop-netlist:
+	scripts/check_xprop.sh netlist
 
 # The slave's pending flag without its reset must leave the readies unknown.
 check-xprop-bad:

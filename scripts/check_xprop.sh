@@ -3,6 +3,7 @@ set -euo pipefail
 
 variant=${1:-good}
 seed=${2:-1}
+database=${DATABASE:-6_final.odb}
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$root/build/checks/xprop/$variant
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -10,11 +11,14 @@ sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1r
 mkdir -p "$work"
 cd "$root"
 
+# Messages go to stderr, because the netlist helper answers on stdout.
+fail() {
+  echo "XPROP FAIL $*" >&2
+  exit 1
+}
+
 for file in "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram"; do
-  if [[ ! -f $file ]]; then
-    echo "XPROP FAIL $file is missing"
-    exit 1
-  fi
+  [[ -f $file ]] || fail "$file is missing"
 done
 
 # SRAM MODEL
@@ -23,40 +27,59 @@ done
 sed -e '/^reg \[DATA_WIDTH-1:0\] *mem \[0:RAM_DEPTH-1\];/d' \
     -e 's/^\(  reg  csb0_reg;\)/  reg [DATA_WIDTH-1:0] mem [0:RAM_DEPTH-1];\n\1/' \
     "$sram" > "$work/sram_model.v"
-if [[ $(grep -c 'mem \[0:RAM_DEPTH-1\]' "$work/sram_model.v") -ne 1 ]]; then
-  echo "XPROP FAIL the mem declaration of $sram was not moved"
-  exit 1
-fi
+[[ $(grep -c 'mem \[0:RAM_DEPTH-1\]' "$work/sram_model.v") -eq 1 ]] || fail "the mem declaration of $sram was not moved"
 
-# RTL
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("designs/csv_top.json"))["files"]))')
-
-# The bad variant drops the asynchronous reset of the slave's pending flag,
-# which must show as unknown readies after the resets.
-if [[ $variant == bad ]]; then
-  mutant=$work/csv_axi_slave.sv
-  sed -e '/^      pending      <= 1.b0;$/d' rtl/csv_axi_slave.sv > "$mutant"
-  if cmp -s "$mutant" rtl/csv_axi_slave.sv; then
-    echo "XPROP FAIL the bad variant left rtl/csv_axi_slave.sv unchanged"
-    exit 1
+# NETLISTS
+# The flow's final.v is taken when it is at least as new as its database,
+# otherwise the netlist is written from the database.
+netlist_of() {
+  local name=$1
+  local build=$root/build/$name
+  local written=$work/$name.v
+  if [[ $database == 6_final.odb && -f $build/final.v && ! $build/final.v -ot $build/$database ]]; then
+    echo "$build/final.v"
+    return
   fi
-  rtl=("${rtl[@]/rtl\/csv_axi_slave.sv/$mutant}")
-elif [[ $variant != good ]]; then
-  echo "XPROP FAIL unknown variant $variant"
-  exit 1
-fi
+  [[ -f $build/$database ]] || fail "no netlist of $name: neither build/$name/final.v nor build/$name/$database exists"
+  printf 'read_db %s\nwrite_verilog %s\n' "$build/$database" "$written" > "$work/write_$name.tcl"
+  openroad -no_init -exit "$work/write_$name.tcl" > "$work/write_$name.log" 2>&1 ||
+    fail "writing the netlist of $name from $database failed, see $work/write_$name.log"
+  echo "$written"
+}
+
+# DESIGN
+# good and bad run the RTL, netlist runs the final netlists of the top and the
+# partition in function mode. The bad variant drops the asynchronous reset of
+# the slave's pending flag, which must show as unknown readies after the resets.
+defines=()
+mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("designs/csv_top.json"))["files"]))')
+case $variant in
+  good) ;;
+  bad)
+    mutant=$work/csv_axi_slave.sv
+    sed -e '/^      pending      <= 1.b0;$/d' rtl/csv_axi_slave.sv > "$mutant"
+    cmp -s "$mutant" rtl/csv_axi_slave.sv && fail "the bad variant left rtl/csv_axi_slave.sv unchanged"
+    design=("${design[@]/rtl\/csv_axi_slave.sv/$mutant}")
+    ;;
+  netlist)
+    top=$(netlist_of csv_top)
+    sector=$(netlist_of csv_sector)
+    design=("$top" "$sector")
+    defines=(-DNETLIST)
+    ;;
+  *) fail "unknown variant $variant" ;;
+esac
 
 # SIMULATION
 image=$work/sim.vvp
 log=$work/sim.log
-iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s csv_xprop_tb -o "$image" \
+iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 "${defines[@]}" -s csv_xprop_tb -o "$image" \
   "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$work/sram_model.v" \
-  "${rtl[@]}" tb/xprop/csv_xprop_tb.sv
+  "${design[@]}" tb/xprop/csv_xprop_tb.sv || fail "the $variant design does not compile"
 status=0
 timeout 600 vvp -n "$image" +seed="$seed" > "$log" 2>&1 || status=$?
 cat "$log"
 if [[ $status -eq 0 ]] && grep -q '^XPROP PASS' "$log" && ! grep -q '^XPROP FAIL' "$log"; then
   exit 0
 fi
-echo "XPROP FAIL $variant run, exit status $status, log $log"
-exit 1
+fail "$variant run, exit status $status, log $log"

@@ -64,11 +64,26 @@ module csv_xprop_tb;
 
   csv_top dut (.*);
 
+  // MACROS
+  // The final netlist keeps the macro names as escaped identifiers, so every
+  // use below leaves a space before the pin.
+`ifdef NETLIST
+  `define MACRO_A0 dut.\u_map.u_map_a0.u_macro
+  `define MACRO_A1 dut.\u_map.u_map_a1.u_macro
+  `define MACRO_B0 dut.\u_map.u_map_b0.u_macro
+  `define MACRO_B1 dut.\u_map.u_map_b1.u_macro
+`else
+  `define MACRO_A0 dut.u_map.u_map_a0.u_macro
+  `define MACRO_A1 dut.u_map.u_map_a1.u_macro
+  `define MACRO_B0 dut.u_map.u_map_b0.u_macro
+  `define MACRO_B1 dut.u_map.u_map_b1.u_macro
+`endif
+
   // Every map read is printed by the macro model unless it is told otherwise.
-  defparam dut.u_map.u_map_a0.u_macro.VERBOSE = 0;
-  defparam dut.u_map.u_map_a1.u_macro.VERBOSE = 0;
-  defparam dut.u_map.u_map_b0.u_macro.VERBOSE = 0;
-  defparam dut.u_map.u_map_b1.u_macro.VERBOSE = 0;
+  defparam `MACRO_A0 .VERBOSE = 0;
+  defparam `MACRO_A1 .VERBOSE = 0;
+  defparam `MACRO_B0 .VERBOSE = 0;
+  defparam `MACRO_B1 .VERBOSE = 0;
 
   // RUN STATE
   int cycle = 0;
@@ -76,7 +91,7 @@ module csv_xprop_tb;
   int errors = 0;
   int live_before_swap = 0;
   int live_after_swap = 0;
-  int unknown_reads = 0;
+  int unwritten_reads = 0;
   bit swap_sent = 1'b0;
   bit stream_done = 1'b0;
   int seed = 1;
@@ -188,8 +203,8 @@ module csv_xprop_tb;
   always @(negedge clk) begin
     if (release_cycle >= 0 && cycle >= release_cycle + SETTLE_CYCLES)
       check_outputs();
-    if (release_cycle >= 0 && !swap_sent && dut.u_map.slot_stage[5] === 1'b1 && $isunknown(dut.u_map.lower_next))
-      unknown_reads++;
+    if (release_cycle >= 0 && !swap_sent && `MACRO_A0 .csb0 === 1'b0 && `MACRO_A0 .web0 === 1'b1)
+      unwritten_reads++;
   end
 
   task automatic check_outputs();
@@ -318,10 +333,10 @@ module csv_xprop_tb;
     // RESULTS
     if (live_before_swap == 0 || live_after_swap == 0)
       fail($sformatf("%0d live slots before the swap and %0d after", live_before_swap, live_after_swap));
-    if (unknown_reads == 0)
-      fail("no unknown word was read from the macros");
-    $display("%0d cycles, released at %0d, %0d live slots before the swap, %0d after, %0d unknown map reads, %0d errors",
-             cycle, release_cycle, live_before_swap, live_after_swap, unknown_reads, errors);
+    if (unwritten_reads == 0)
+      fail("no slot read the unwritten map");
+    $display("%0d cycles, released at %0d, %0d live slots before the swap, %0d after, %0d reads of the unwritten map, %0d errors",
+             cycle, release_cycle, live_before_swap, live_after_swap, unwritten_reads, errors);
     if (errors == 0) begin
       $display("XPROP PASS");
       $finish(0);
