@@ -3,7 +3,7 @@ set -euo pipefail
 
 level=${1:?level csv_sector or csv_top}
 variant=${2:-good}
-database=${DATABASE:-6_final.odb}
+database=${DATABASE:-final.odb}
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$root/build/checks/scan/$level-$variant
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -28,7 +28,7 @@ netlist_of() {
   local name=$1
   local build=$root/build/$name
   local written=$work/$name.v
-  if [[ $database == 6_final.odb && -f $build/final.v && ! $build/final.v -ot $build/$database ]]; then
+  if [[ $database == final.odb && -f $build/final.v && ! $build/final.v -ot $build/$database ]]; then
     echo "$build/final.v"
     return
   fi
