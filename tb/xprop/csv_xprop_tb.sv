@@ -232,8 +232,9 @@ module csv_xprop_tb;
     end
 
     live = vstub_valid | vstub_veto;
-    if (!swap_sent && vstub_veto !== 4'd0)
-      fail($sformatf("vstub_veto %b while the map is not valid", vstub_veto));
+    // Before the swap the map is not valid, and the swap turns the veto off.
+    if (vstub_veto !== 4'd0)
+      fail($sformatf("vstub_veto %b, but no slot may be vetoed", vstub_veto));
     for (int slot = 0; slot < 4; slot++) begin
       if (live[slot] !== 1'b1) begin
         if ({vstub_sector[2*slot +: 2], vstub_key[6*slot +: 6], vstub_bend[3*slot +: 3], vstub_layers[3*slot +: 3],
