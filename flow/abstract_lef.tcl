@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_db 4_place.odb
+load_db final.odb
 
 # ABSTRACT
 # Every layer that the block uses is blocked whole for the top.

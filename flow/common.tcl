@@ -161,3 +161,79 @@ proc report_file {name} {
   file mkdir $build/reports
   return $build/reports/$name
 }
+
+# Slow and fast corners in one session, for the stages that repair hold.
+proc load_db_corners {name} {
+  global level cell_libs sram build
+  define_corners slow fast
+  foreach corner {slow fast} library {ss_100C_1v60 ff_n40C_1v95} {
+    read_liberty -corner $corner $cell_libs/sky130_fd_sc_hd__$library.lib
+    if {$level eq "csv_top"} {
+      read_liberty -corner $corner build/csv_top/sram/${sram}_TT_1p8V_25C.lib
+      read_liberty -corner $corner build/csv_sector/csv_sector_$library.lib
+    }
+  }
+  read_db $build/$name
+}
+
+# Clock arrival at a pin in ns, midway between early and late, at one corner.
+proc clock_arrival {pin_name {corner slow}} {
+  sta::worst_slack_cmd max
+  set pin [get_pins $pin_name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  dict for {clock corners} $times {
+    return [expr {[dict get $corners $corner] * 1e9}]
+  }
+  error "no clock reaches $pin_name"
+}
+
+# Delay cells go in ahead of a pin until the clock arrives there within 0.1 ns
+# of the target. The measure is a command that returns ns. A cell that
+# overshoots is swapped for the next smaller one, or taken out again.
+proc pad_clock {pin_name measure target location} {
+  set cells {
+    sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__clkdlybuf4s50_1
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
+  }
+  set added 0
+  while {1} {
+    estimate_parasitics -placement
+    set missing [expr {$target - [{*}$measure]}]
+    if {$missing < 0.1} {
+      return $added
+    }
+    set pin [get_pins $pin_name]
+    set net [get_nets -of_objects $pin]
+    insert_buffer -buffer_cell [lindex $cells 0] -net $net -load_pins $pin -location $location \
+      -buffer_name clock_delay -net_name clock_delay
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set inst [get_cells -of_objects $driver]
+    foreach cell $cells {
+      replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+      estimate_parasitics -placement
+      if {[{*}$measure] < $target + 0.1} {
+        break
+      }
+    }
+    if {[{*}$measure] >= $target + 0.1} {
+      remove_buffers [get_full_name $inst]
+      return $added
+    }
+    incr added
+    if {$added > 20} {
+      error "the clock at $pin_name is still $missing ns early after 20 delay cells"
+    }
+  }
+}
+
+# Standard-cell area in um2, macros left out.
+proc standard_cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isFiller]} {
+      set area [expr {$area + [area_um2 $master]}]
+    }
+  }
+  return $area
+}

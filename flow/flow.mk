@@ -5,8 +5,11 @@
 # Each level writes to build/LEVEL: synth.v (ORFS synthesis), 2_floorplan.odb
 # (die, rows, tracks, macros, pins), 3_pdn.odb (taps, grid), 3_scan.odb (scan
 # flops), 4_gpl.odb (port buffers, global placement, tie cells) and 4_place.odb
-# (repair, detailed placement), with reports/ and logs/ beside them. The
-# partition adds its views csv_sector.lef and csv_sector_CORNER.lib.
+# (repair, detailed placement), 4_stitch.odb (scan chains, with scan_chains.txt),
+# 5_cts.odb (clock tree, timing repair), 6_grt.odb (global route, antennas),
+# 6_route.odb (detailed route, fill) and final.odb with final.def, final.v,
+# final.spef and final.gds, and reports/ and logs/ beside them. The partition
+# adds its views csv_sector.lef and csv_sector_CORNER.lib from its final database.
 STAGE := flow/stage.sh
 OPENROAD := openroad -no_init -exit
 SECTOR := build/csv_sector
@@ -19,11 +22,12 @@ rtl_of = $(addprefix rtl/,$(shell grep -o 'csv_[a-z0-9_]*\.sv' flow/$(1)/config.
 flow_common = flow/stage.sh flow/common.tcl flow/$(1)/settings.tcl
 
 .PHONY: flow flow-sector flow-top ci-flow check-floorplan check-floorplan-sector check-floorplan-top \
-  check-floorplan-bad timing timing-sector timing-top abstract-sector clean-flow FORCE
+  check-floorplan-bad timing timing-sector timing-top abstract-sector abstract-top skew-top \
+  handoff handoff-sector handoff-top signoff signoff-sector signoff-top clean-flow FORCE
 
 flow: flow-sector flow-top
 flow-sector: timing-sector abstract-sector
-flow-top: timing-top
+flow-top: timing-top $(TOP)/final.gds
 
 # SYNTHESIS
 $(SECTOR)/synth.v: FORCE
@@ -60,18 +64,41 @@ $(SECTOR)/4_place.odb: $(SECTOR)/4_gpl.odb FORCE
 	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/place_detail.tcl constraints/csv_sector.func.sdc -- \
 	  env LEVEL=csv_sector $(OPENROAD) flow/place_detail.tcl
 
-$(SECTOR)/csv_sector.lef: $(SECTOR)/4_place.odb FORCE
+$(SECTOR)/4_stitch.odb: $(SECTOR)/4_place.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/scan_stitch.tcl constraints/csv_sector.func.sdc -- \
+	  env LEVEL=csv_sector $(OPENROAD) flow/scan_stitch.tcl
+
+$(SECTOR)/5_cts.odb: $(SECTOR)/4_stitch.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/cts.tcl flow/csv_sector/clock.tcl constraints/csv_sector.func.sdc -- \
+	  env LEVEL=csv_sector $(OPENROAD) flow/cts.tcl
+
+$(SECTOR)/6_grt.odb: $(SECTOR)/5_cts.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/route_global.tcl constraints/csv_sector.func.sdc -- \
+	  env LEVEL=csv_sector $(OPENROAD) flow/route_global.tcl
+
+$(SECTOR)/6_route.odb: $(SECTOR)/6_grt.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/route_detail.tcl -- \
+	  env LEVEL=csv_sector $(OPENROAD) flow/route_detail.tcl
+
+$(SECTOR)/final.odb: $(SECTOR)/6_route.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/final.tcl constraints/csv_sector.func.sdc -- \
+	  env LEVEL=csv_sector $(OPENROAD) flow/final.tcl
+
+$(SECTOR)/final.gds: $(SECTOR)/final.odb FORCE
+	@$(STAGE) $@ flow/gds.sh $< -- flow/gds.sh csv_sector
+
+$(SECTOR)/csv_sector.lef: $(SECTOR)/final.odb FORCE
 	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/abstract_lef.tcl -- \
 	  env LEVEL=csv_sector $(OPENROAD) flow/abstract_lef.tcl
 
-$(SECTOR)/csv_sector_%.lib: $(SECTOR)/4_place.odb FORCE
+$(SECTOR)/csv_sector_%.lib: $(SECTOR)/final.odb FORCE
 	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/abstract_lib.tcl constraints/csv_sector.func.sdc -- \
 	  env LEVEL=csv_sector CORNER=$* $(OPENROAD) flow/abstract_lib.tcl
 
-abstract-sector: $(SECTOR)/csv_sector.lef $(foreach corner,$(SECTOR_CORNERS),$(SECTOR)/csv_sector_$(corner).lib)
+abstract-sector: $(SECTOR)/final.gds $(SECTOR)/csv_sector.lef $(foreach corner,$(SECTOR_CORNERS),$(SECTOR)/csv_sector_$(corner).lib)
 
 # TOP
-TOP_VIEWS := $(SRAM_LIB) $(SECTOR)/csv_sector.lef $(SECTOR)/csv_sector_ss_100C_1v60.lib
+TOP_VIEWS := $(SRAM_LIB) $(SECTOR)/csv_sector.lef $(foreach corner,$(SECTOR_CORNERS),$(SECTOR)/csv_sector_$(corner).lib)
 
 $(TOP)/2_floorplan.odb: $(TOP)/synth.v $(TOP_VIEWS) FORCE
 	@$(STAGE) $@ $(call flow_common,csv_top) $(TOP)/synth.v $(TOP_VIEWS) $(SRAM_LEF) \
@@ -92,6 +119,86 @@ $(TOP)/4_gpl.odb: $(TOP)/3_scan.odb FORCE
 $(TOP)/4_place.odb: $(TOP)/4_gpl.odb FORCE
 	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/place_detail.tcl constraints/csv_top.func.sdc -- \
 	  env LEVEL=csv_top $(OPENROAD) flow/place_detail.tcl
+
+$(TOP)/4_stitch.odb: $(TOP)/4_place.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/scan_stitch.tcl constraints/csv_top.func.sdc -- \
+	  env LEVEL=csv_top $(OPENROAD) flow/scan_stitch.tcl
+
+$(TOP)/5_cts.odb: $(TOP)/4_stitch.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) $(SECTOR)/csv_sector_ss_100C_1v60.insertion \
+	  flow/cts.tcl flow/csv_top/clock.tcl constraints/csv_top.func.sdc -- \
+	  env LEVEL=csv_top $(OPENROAD) flow/cts.tcl
+
+$(TOP)/6_grt.odb: $(TOP)/5_cts.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/route_global.tcl constraints/csv_top.func.sdc -- \
+	  env LEVEL=csv_top $(OPENROAD) flow/route_global.tcl
+
+$(TOP)/6_route.odb: $(TOP)/6_grt.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/route_detail.tcl -- \
+	  env LEVEL=csv_top $(OPENROAD) flow/route_detail.tcl
+
+$(TOP)/final.odb: $(TOP)/6_route.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/final.tcl constraints/csv_top.func.sdc -- \
+	  env LEVEL=csv_top $(OPENROAD) flow/final.tcl
+
+$(TOP)/final.gds: $(TOP)/final.odb $(SECTOR)/final.gds FORCE
+	@$(STAGE) $@ flow/gds.sh $< $(SECTOR)/final.gds $(SRAM_LEF) $(SECTOR)/csv_sector.lef -- \
+	  flow/gds.sh csv_top $(SRAM_LEF) $(SECTOR)/csv_sector.lef
+
+# CLOCK ARRIVAL ACROSS BOTH LEVELS
+# Insertion delay and skew of the top registers, the map macros' clk0 pins and
+# the partition registers, at the slow and the fast corner.
+$(TOP)/reports/skew_%.txt: $(TOP)/final.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) $(SECTOR)/csv_sector_$*.insertion flow/skew.tcl \
+	  constraints/csv_top.func.sdc -- env LEVEL=csv_top CORNER=$* $(OPENROAD) flow/skew.tcl
+
+skew-top: $(TOP)/reports/skew_ss_100C_1v60.txt $(TOP)/reports/skew_ff_n40C_1v95.txt
+
+# VIEWS OF THE TOP
+$(TOP)/csv_top.lef: $(TOP)/final.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/abstract_lef.tcl -- \
+	  env LEVEL=csv_top $(OPENROAD) flow/abstract_lef.tcl
+
+$(TOP)/csv_top_%.lib: $(TOP)/final.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/abstract_lib.tcl constraints/csv_top.func.sdc -- \
+	  env LEVEL=csv_top CORNER=$* $(OPENROAD) flow/abstract_lib.tcl
+
+abstract-top: $(TOP)/final.gds $(TOP)/csv_top.lef $(foreach corner,$(SECTOR_CORNERS),$(TOP)/csv_top_$(corner).lib)
+
+# HAND-OFF
+# GDS, LEF, Liberty for each corner, netlist, SPEF and the constraints of each level.
+HANDOFF := build/handoff
+
+handoff: handoff-sector handoff-top
+
+handoff-sector: abstract-sector
+	@$(call copy_views,csv_sector)
+
+handoff-top: abstract-top
+	@$(call copy_views,csv_top)
+
+define copy_views
+rm -rf $(HANDOFF)/$(1)
+mkdir -p $(HANDOFF)/$(1)
+cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+cp build/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).lef
+cp $(foreach corner,$(SECTOR_CORNERS),build/$(1)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
+cp build/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef
+cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+echo "hand-off of $(1) in $(HANDOFF)/$(1)"
+endef
+
+# SIGN-OFF
+# Every level to GDS, the partition's sign-off before the top's, which reads
+# its report, and the project's own checks of clock arrival and floorplan.
+signoff: signoff-sector signoff-top
+
+signoff-sector: abstract-sector
+	signoff run signoff/csv_sector.toml
+
+signoff-top: signoff-sector $(TOP)/final.gds skew-top check-floorplan
+	signoff run signoff/csv_top.toml
 
 # TIMING AT THE SLOW CORNER
 $(SECTOR)/reports/timing_%.txt: $(SECTOR)/4_place.odb FORCE

@@ -20,3 +20,7 @@ set place_density 0.62
 set min_layer met1
 set clock_min_layer met3
 set max_layer met4
+set route_adjustment 0.2     ;# share of each layer kept free in global routing
+
+# SCAN CHAINS
+set scan_chains {{clk 0} {clk 1}}   ;# clock and port bit of each chain

@@ -29,3 +29,13 @@ set place_density 0.55
 set min_layer met1
 set clock_min_layer met3
 set max_layer met5
+set route_adjustment 0.2     ;# share of each layer kept free in global routing
+
+# SCAN CHAINS
+# Bits 0 to 7 pass through the partitions' own chains.
+set scan_chains {{clk 8} {clk 9} {clk 10} {clk 11} {aclk 12}}   ;# clock and port bit of each chain
+
+# CLOCK TREE
+set clock_target 3.5   ;# ns at the slow corner, top registers and map macros
+set max_insertion 6.0  ;# ns, the specification's limit at every corner
+set max_skew 0.8       ;# ns, across both levels

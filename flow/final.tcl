@@ -1,0 +1,26 @@
+source flow/common.tcl
+load_db 6_route.odb
+
+# DATABASE AND VIEWS
+# The DEF is written before extraction, which drops the router's patches.
+save_db final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+write_verilog -include_pwr_gnd $build/final_power.v
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+
+# REPORT
+read_constraints func
+set_propagated_clock [all_clocks]
+set report [report_file final.txt]
+set out [open $report w]
+puts $out "level $level, mode func, corner $corner, extracted parasitics"
+puts $out "wns [format %.3f [sta::worst_slack -max]] ns"
+puts $out "hold wns [format %.3f [sta::worst_slack -min]] ns"
+close $out
+report_clock_latency >> $report
+report_design_area >> $report

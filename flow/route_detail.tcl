@@ -1,0 +1,17 @@
+source flow/common.tcl
+load_db 6_grt.odb
+
+# DETAILED ROUTE
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+detailed_route -output_drc [report_file route_drc.rpt] -droute_end_iter 64 -verbose 1
+
+# FILL
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement -verbose
+global_connect
+
+set open [open_supply_pins]
+if {[llength $open]} {
+  error "[llength $open] supply pins have no net, first [lindex $open 0]"
+}
+save_db 6_route.odb
