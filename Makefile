@@ -9,6 +9,8 @@ SIGNOFF_OUT := build/signoff-runs
 all: ci
 
 -include flow/flow.mk
+-include flow/checks.mk
+-include flow/targets.mk
 
 # REFERENCE MODEL
 model-test:
