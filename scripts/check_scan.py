@@ -78,9 +78,7 @@ class Netlist:
                     self.driver[net] = (name, pin)
         if self.module is None:
             fail(f"{path} holds no module")
-        clashes = sorted(wires & set(self.cells))
-        if clashes:
-            fail(f"{path}: {len(clashes)} instances have the name of a net, which Verilog forbids, first {clashes[0]}")
+        self.clashes = sorted(wires & set(self.cells))
 
     def clock_source(self, net):
         """Clock gate or port that drives a clock net, through clock buffers."""
@@ -133,23 +131,60 @@ def escape(name):
     return name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} "
 
 
+# An instance that has the name of a net is renamed in a run-time copy, so
+# that the rest of the netlist can still be simulated. Exit status 2 says that
+# the original is not legal Verilog.
+def rename(source, target):
+    netlist = Netlist(source)
+    clashes = set(netlist.clashes)
+
+    def replace(match):
+        name = clean(match.group(2).strip())
+        if name not in clashes:
+            return match.group(0)
+        return f"{match.group(1)}{escape(name + '_cell')}{match.group(3)}"
+
+    with open(source) as handle:
+        text = handle.read()
+    text = re.sub(r"^(\s*\w+\s+)(\\\S+ |\w+)(\s*\()", replace, text, flags=re.M)
+    with open(target, "w") as handle:
+        handle.write(text)
+    if clashes:
+        print(f"SCAN FAIL {source}: {len(clashes)} instances have the name of a net, which Verilog forbids, "
+              f"first {min(clashes)}")
+        sys.exit(2)
+
+
+def load(path):
+    netlist = Netlist(path)
+    if netlist.clashes:
+        fail(f"{path}: {len(netlist.clashes)} instances have the name of a net, first {netlist.clashes[0]}")
+    return netlist
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--chains", required=True)
+    parser.add_argument("--rename", nargs=2, metavar=("NETLIST", "COPY"))
+    parser.add_argument("--netlist")
+    parser.add_argument("--chains")
     parser.add_argument("--sector-netlist")
     parser.add_argument("--sector-chains")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out")
     arguments = parser.parse_args()
+    if arguments.rename:
+        rename(*arguments.rename)
+        return
+    if not (arguments.netlist and arguments.chains and arguments.out):
+        parser.error("--netlist, --chains and --out are needed")
 
-    top = Netlist(arguments.netlist)
+    top = load(arguments.netlist)
     chains = read_chains(arguments.chains)
     sector = None
     sector_instances = sorted(name for name, (master, _) in top.cells.items() if master == "csv_sector")
     if sector_instances:
         if not arguments.sector_netlist or not arguments.sector_chains:
             fail("the netlist holds partitions, but no partition netlist or chain list was given")
-        sector = Netlist(arguments.sector_netlist)
+        sector = load(arguments.sector_netlist)
         sector_chains = read_chains(arguments.sector_chains)
         for instance in sector_instances:
             index = int(re.search(r"(\d+)$", instance).group(1))

@@ -39,18 +39,38 @@ netlist_of() {
   echo "$written"
 }
 
+# Instances that have the name of a net are renamed in a copy, which is
+# simulated all the same, and the run fails at the end.
+illegal_names=()
+legal_copy() {
+  local name=$1
+  local source=$2
+  local copy=$work/legal_$name.v
+  local status=0
+  python3 scripts/check_scan.py --rename "$source" "$copy" >&2 || status=$?
+  case $status in
+    0) ;;
+    2) illegal_names+=("$source") ;;
+    *) fail "$source cannot be read" ;;
+  esac
+}
+
 chains_of() {
   local name=$1
   [[ -f build/$name/scan_chains.txt ]] || fail "build/$name/scan_chains.txt is missing"
   echo "build/$name/scan_chains.txt"
 }
 
-netlist=$(netlist_of "$level")
+source=$(netlist_of "$level")
+legal_copy "$level" "$source"
+netlist=$work/legal_$level.v
 chains=$(chains_of "$level")
 sources=("$netlist")
 extra=()
 if [[ $level == csv_top ]]; then
-  sector_netlist=$(netlist_of csv_sector)
+  source=$(netlist_of csv_sector)
+  legal_copy csv_sector "$source"
+  sector_netlist=$work/legal_csv_sector.v
   sector_chains=$(chains_of csv_sector)
   sources+=("$sector_netlist")
   extra=(--sector-netlist "$sector_netlist" --sector-chains "$sector_chains")
@@ -84,7 +104,9 @@ iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s csv_scan_tb -I "$work" -o "$work
 status=0
 timeout 1200 vvp -n "$work/sim.vvp" > "$work/sim.log" 2>&1 || status=$?
 cat "$work/sim.log"
-if [[ $status -eq 0 ]] && grep -q '^SCAN PASS' "$work/sim.log" && ! grep -q '^SCAN FAIL' "$work/sim.log"; then
-  exit 0
+if ! [[ $status -eq 0 ]] || ! grep -q '^SCAN PASS' "$work/sim.log" || grep -q '^SCAN FAIL' "$work/sim.log"; then
+  fail "$level $variant run, exit status $status, log $work/sim.log"
 fi
-fail "$level $variant run, exit status $status, log $work/sim.log"
+if [[ ${#illegal_names[@]} -gt 0 ]]; then
+  fail "the shift and capture passed on renamed copies, but instances have the names of nets in ${illegal_names[*]}"
+fi

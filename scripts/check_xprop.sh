@@ -47,6 +47,22 @@ netlist_of() {
   echo "$written"
 }
 
+# Instances that have the name of a net are renamed in a copy, which is
+# simulated all the same, and the run fails at the end.
+illegal_names=()
+legal_copy() {
+  local name=$1
+  local source=$2
+  local copy=$work/legal_$name.v
+  local status=0
+  python3 scripts/check_scan.py --rename "$source" "$copy" >&2 || status=$?
+  case $status in
+    0) ;;
+    2) illegal_names+=("$source") ;;
+    *) fail "$source cannot be read" ;;
+  esac
+}
+
 # DESIGN
 # good and bad run the RTL, netlist runs the final netlists of the top and the
 # partition in function mode. The bad variant drops the asynchronous reset of
@@ -62,9 +78,11 @@ case $variant in
     design=("${design[@]/rtl\/csv_axi_slave.sv/$mutant}")
     ;;
   netlist)
-    top=$(netlist_of csv_top)
-    sector=$(netlist_of csv_sector)
-    design=("$top" "$sector")
+    source=$(netlist_of csv_top)
+    legal_copy csv_top "$source"
+    source=$(netlist_of csv_sector)
+    legal_copy csv_sector "$source"
+    design=("$work/legal_csv_top.v" "$work/legal_csv_sector.v")
     defines=(-DNETLIST)
     ;;
   *) fail "unknown variant $variant" ;;
@@ -79,7 +97,9 @@ iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 "${defines[@]}" -s csv_xprop_tb -o 
 status=0
 timeout 600 vvp -n "$image" +seed="$seed" > "$log" 2>&1 || status=$?
 cat "$log"
-if [[ $status -eq 0 ]] && grep -q '^XPROP PASS' "$log" && ! grep -q '^XPROP FAIL' "$log"; then
-  exit 0
+if ! [[ $status -eq 0 ]] || ! grep -q '^XPROP PASS' "$log" || grep -q '^XPROP FAIL' "$log"; then
+  fail "$variant run, exit status $status, log $log"
 fi
-fail "$variant run, exit status $status, log $log"
+if [[ ${#illegal_names[@]} -gt 0 ]]; then
+  fail "the run passed on renamed copies, but instances have the names of nets in ${illegal_names[*]}"
+fi
