@@ -62,7 +62,7 @@ def read_spef(path):
         elif section == "name_map" and re.match(r"^\*\d+\s", line):
             key, value = line.split(None, 1)
             name_map[key] = value.strip()
-        elif section == "ports":
+        elif section == "ports" and not re.match(r"^\*[A-Z_]+\b", line):
             ports.append(line)
         else:
             if line.startswith("*DESIGN "):
