@@ -68,7 +68,7 @@ target-flat-bad: $(TARGET_LOGS)/flat/ss_100C_1v60.spef
 	$(call expect_failures,env CORNER=ss_100C_1v60 MODE=func SPEF=$< SIGNOFF_RESULTS=$(TARGET_RESULTS) \
 	  LIMITS=tests/cases/targets_flat_limits.tcl EXTRA_SDC=tests/cases/targets_clock_slew.sdc \
 	  sta -no_init -exit scripts/target_flat.tcl,$(TARGET_LOGS)/flat/bad.log,flat timing,\
-	  setup_wns setup_tns hold_wns hold_tns insertion skew_clk skew_aclk clock_slew)
+	  annotation setup_wns setup_tns hold_wns hold_tns insertion skew_clk skew_aclk clock_slew)
 
 target-layout-bad:
 	@mkdir -p $(TARGET_LOGS)/layout

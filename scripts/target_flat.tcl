@@ -7,13 +7,15 @@ if {[info exists ::env(SIGNOFF_RESULTS)]} {
 set sram_cell sky130_sram_2kbyte_1rw1r_32x512_8
 
 # LIMITS
-# The specification's targets, in ns. A limits file given in LIMITS may change them.
+# The specification's targets, in ns, and no driver without its parasitics. A
+# limits file given in LIMITS may change them.
 set limit(setup_wns) 0.0
 set limit(setup_tns) 0.0
 set limit(hold_wns) 0.0
 set limit(hold_tns) 0.0
 set limit(insertion) 6.0
 set limit(skew) 0.8
+set limit(incomplete_drivers) 0
 if {[info exists ::env(LIMITS)]} {
   source $::env(LIMITS)
 }
@@ -99,8 +101,8 @@ foreach line [split $annotation \n] {
 }
 regexp {Found (\d+) unannotated} $annotation -> unannotated
 regexp {Found (\d+) partially unannotated} $annotation -> partial
-result annotation [expr {![llength $missing]}] \
-  "[llength $missing] drivers with loads lack parasitics or part of them ($unannotated unannotated, $partial partly annotated in all), first [lrange $missing 0 4]"
+result annotation [expr {[llength $missing] <= $limit(incomplete_drivers)}] \
+  "[llength $missing] drivers with loads lack parasitics or part of them ($unannotated unannotated, $partial partly annotated in all), limit $limit(incomplete_drivers), first [lrange $missing 0 4]"
 foreach name $missing {
   puts "  incomplete parasitics at $name"
 }
