@@ -5,6 +5,13 @@ set build build/$level
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram sky130_sram_2kbyte_1rw1r_32x512_8
+
+# The top reads the partition's views from the routed partition; CI points it
+# at views of the placed partition instead.
+set sector_views build/csv_sector
+if {[info exists ::env(SECTOR_VIEWS)]} {
+  set sector_views $::env(SECTOR_VIEWS)
+}
 source flow/$level/settings.tcl
 if {[info exists ::env(SETTINGS)]} {
   source $::env(SETTINGS)
@@ -24,21 +31,21 @@ set dont_use {
 }
 
 proc read_libraries {} {
-  global level cell_libs corner sram
+  global level cell_libs corner sram sector_views
   read_liberty $cell_libs/sky130_fd_sc_hd__$corner.lib
   if {$level eq "csv_top"} {
     read_liberty build/csv_top/sram/${sram}_TT_1p8V_25C.lib
-    read_liberty build/csv_sector/csv_sector_$corner.lib
+    read_liberty $sector_views/csv_sector_$corner.lib
   }
 }
 
 proc load_netlist {} {
-  global level platform sram
+  global level platform sram sector_views
   read_lef $platform/lef/sky130_fd_sc_hd.tlef
   read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
   if {$level eq "csv_top"} {
     read_lef build/csv_top/sram/$sram.lef
-    read_lef build/csv_sector/csv_sector.lef
+    read_lef $sector_views/csv_sector.lef
   }
   read_libraries
   read_verilog build/$level/synth.v
@@ -164,13 +171,13 @@ proc report_file {name} {
 
 # Slow and fast corners in one session, for the stages that repair hold.
 proc load_db_corners {name} {
-  global level cell_libs sram build
+  global level cell_libs sram build sector_views
   define_corners slow fast
   foreach corner {slow fast} library {ss_100C_1v60 ff_n40C_1v95} {
     read_liberty -corner $corner $cell_libs/sky130_fd_sc_hd__$library.lib
     if {$level eq "csv_top"} {
       read_liberty -corner $corner build/csv_top/sram/${sram}_TT_1p8V_25C.lib
-      read_liberty -corner $corner build/csv_sector/csv_sector_$library.lib
+      read_liberty -corner $corner $sector_views/csv_sector_$library.lib
     }
   }
   read_db $build/$name

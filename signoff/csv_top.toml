@@ -1,6 +1,10 @@
 include = "signoff/csv_top.limits.toml"
 design = "designs/csv_top.json"
 
+# Where the partition's views are; CI gives views of the placed partition.
+[vars]
+sector_views = "build/csv_sector"
+
 [files]
 synth = "build/csv_top/synth.v"
 odb = "build/csv_top/final.odb"
@@ -22,9 +26,9 @@ lef = "build/csv_top/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "csv_sector"
-lef = "build/csv_sector/csv_sector.lef"
+lef = "$sector_views/csv_sector.lef"
 gds = "build/csv_sector/final.gds"
-lib = { slow = "build/csv_sector/csv_sector_ss_100C_1v60.lib", typical = "build/csv_sector/csv_sector_tt_025C_1v80.lib", fast = "build/csv_sector/csv_sector_ff_n40C_1v95.lib" }
+lib = { slow = "$sector_views/csv_sector_ss_100C_1v60.lib", typical = "$sector_views/csv_sector_tt_025C_1v80.lib", fast = "$sector_views/csv_sector_ff_n40C_1v95.lib" }
 
 [[timing.macro_pin]]
 name = ["u_map.u_map_*.u_macro/addr0*", "u_map.u_map_*.u_macro/wmask0*", "u_map.u_map_*.u_macro/addr1*"]
