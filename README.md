@@ -43,11 +43,28 @@ on the SRAM's typical-only view, so it is an estimate.
 Tools needed: the machine's `signoff` command (the project's sign-off),
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout, Python 3 and the sky130A PDK in
-`$PDK_ROOT`.
+`$PDK_ROOT`. Nothing else is installed.
 
 The test command, which CI runs through `.ci/run`, is
 
     make ci
+
+It runs the model's self-tests, the sign-off command's lock, design, bench,
+coverage and mutant checks at both levels, the partition's flow through
+placement with its constraint, supply and macro checks, the floorplan and scan
+check of both levels (each also fed a bad input that it must refuse), and the
+early sign-off of both levels. It takes about ten minutes.
+
+| Target | Result |
+|---|---|
+| `make flow` | both levels from RTL to GDS, each stage saved under `build/` |
+| `make signoff` | `flow`, then `signoff run` of the partition and the top, then the project's own checks |
+| `make checks` | four-state reset simulation and scan shift simulation |
+| `make targets` | flat timing across both levels, insertion delay, skew, hold-buffer share, outline and channels |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/` |
+| `make cases` | regenerates `tests/cases/` from the reference model |
+
+A stage runs again only when the content of its inputs changes.
 
 ## Layout
 
