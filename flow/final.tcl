@@ -1,6 +1,15 @@
 source flow/common.tcl
 load_db 6_route.odb
 
+# UNIQUE NAMES
+# A net that bears an instance's name stops netlist readers, so it is renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 # DATABASE AND VIEWS
 # The DEF is written before extraction, which drops the router's patches.
 save_db final.odb
@@ -14,6 +23,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 
 # REPORT
+set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
 set report [report_file final.txt]

@@ -191,8 +191,12 @@ endef
 
 # SIGN-OFF
 # Every level to GDS, the partition's sign-off before the top's, which reads
-# its report, and the project's own checks of clock arrival and floorplan.
+# its report, then the project's own checks: clock arrival, floorplan, scan
+# shift, four-state reset, flat timing and the layout targets. Each check runs
+# even when an earlier one failed.
 signoff: signoff-sector signoff-top
+	$(MAKE) --no-print-directory -k -f flow/checks.mk checks
+	$(MAKE) --no-print-directory -k -f flow/targets.mk targets
 
 signoff-sector: abstract-sector
 	signoff run signoff/csv_sector.toml

@@ -5,6 +5,14 @@ load_db 6_grt.odb
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 detailed_route -output_drc [report_file route_drc.rpt] -droute_end_iter 64 -verbose 1
 
+# ANTENNAS
+# Detailed routing can lengthen a net past the rule that global routing met.
+# Diodes go in where it did, and only the changed nets are routed again.
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  detailed_route -output_drc [report_file route_drc.rpt] -droute_end_iter 64 -verbose 1
+}
+
 # FILL
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement -verbose

@@ -10,19 +10,22 @@ unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_hd_
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # GLOBAL ROUTE
-set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+dict for {layer share} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $share
+}
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file [report_file congestion.rpt] -verbose
 
 # REPAIR ON ROUTED PARASITICS
+# Antenna diodes come later and load weak drivers, so slew keeps a wide margin here.
 estimate_parasitics -global_routing
-repair_design -cap_margin 10
+repair_design -slew_margin 50 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file congestion_repair.rpt]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.02 -max_buffer_percent 20
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file congestion_timing.rpt]

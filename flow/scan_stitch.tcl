@@ -174,7 +174,7 @@ foreach name $stitched {
   set net [$bterm getNet]
   set buffer_name [string map {[ _ ] ""} $name]_buffer
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] $buffer_name]
-  set inner [odb::dbNet_create $block $buffer_name]
+  set inner [odb::dbNet_create $block ${buffer_name}_net]
   if {[$bterm getIoType] eq "INPUT"} {
     foreach iterm [$net getITerms] {
       $iterm disconnect

@@ -1,6 +1,13 @@
 include = "signoff/csv_top.limits.toml"
 design = "designs/csv_top.json"
 
+# aclk is divided from the source of clk outside the block, and its edges fall
+# on every other edge of clk, so the two are timed as one synchronous pair.
+related_clocks = [["clk", "aclk"]]
+
+# drc on the whole die runs long.
+patience = 3
+
 # Where the partition's views are; CI gives views of the placed partition.
 [vars]
 sector_views = "build/csv_sector"

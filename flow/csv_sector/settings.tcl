@@ -20,7 +20,10 @@ set place_density 0.62
 set min_layer met1
 set clock_min_layer met3
 set max_layer met4
-set route_adjustment 0.2     ;# share of each layer kept free in global routing
+# Share of each layer kept free in global routing. Only met1 and met3 run
+# east-west, and the east-west wiring needs most of both, so more than the
+# platform's 0.2 on met1 overflows.
+set route_adjustment {met1 0.2 met2 0.2 met3 0.2 met4 0.2}
 
 # SCAN CHAINS
 set scan_chains {{clk 0} {clk 1}}   ;# clock and port bit of each chain

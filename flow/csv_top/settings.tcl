@@ -29,7 +29,7 @@ set place_density 0.55
 set min_layer met1
 set clock_min_layer met3
 set max_layer met5
-set route_adjustment 0.2     ;# share of each layer kept free in global routing
+set route_adjustment {met1 0.2 met2 0.2 met3 0.2 met4 0.2 met5 0.2}   ;# share of each layer kept free in global routing
 
 # SCAN CHAINS
 # Bits 0 to 7 pass through the partitions' own chains.
