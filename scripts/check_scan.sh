@@ -80,7 +80,7 @@ fi
 if [[ $variant == bad ]]; then
   awk '{ line[NR] = $0 } END { swap = line[12]; line[12] = line[14]; line[14] = swap; for (i = 1; i <= NR; i++) print line[i] }' \
     "$chains" > "$work/scan_chains.txt"
-  [[ $(sed -n 14p "$work/scan_chains.txt") == $(sed -n 12p "$chains") && $(sed -n 12p "$work/scan_chains.txt") != $(sed -n 12p "$chains") ]] ||
+  [[ "$(sed -n 14p "$work/scan_chains.txt")" == "$(sed -n 12p "$chains")" && "$(sed -n 12p "$work/scan_chains.txt")" != "$(sed -n 12p "$chains")" ]] ||
     fail "the bad chain list was not made"
   chains=$work/scan_chains.txt
 elif [[ $variant != good ]]; then
