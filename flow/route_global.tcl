@@ -10,6 +10,13 @@ unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_hd_
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # GLOBAL ROUTE
+# The tree's non-default rules stop the incremental router during repair
+# (GRT-0183, heap underflow on a clock net), so clock nets keep the default rule.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 dict for {layer share} $route_adjustment {
   set_global_routing_layer_adjustment $layer $share
 }
