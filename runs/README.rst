@@ -59,5 +59,17 @@ ideal clocks and placement parasitics. A dash means the stage was not reached.
      - 
      - 
 
-Records: ``sizing.rst`` (choice of ``MAX_CLUSTERS``), ``trial_placement.rst``
+   * - first whole sign-off
+     - 7436b70
+     - csv_sector
+     - GDS, sign-off FAIL (antenna, slack, electrical)
+     - -0.483 / +16.02
+     - -4.98
+     - +0.043 (ff)
+     - 0
+     - 0
+     - 174,079
+
+Records: ``partition_signoff.rst`` (the partition's first whole sign-off),
+``sizing.rst`` (choice of ``MAX_CLUSTERS``), ``trial_placement.rst``
 (the first placements of both levels and the long paths fixed in RTL).
