@@ -219,13 +219,20 @@ a toggle, so each request acts exactly once, whichever ``clk`` edge sees it
 first. No synchronizer sits on the request, the answer or the payload; the
 only synchronizers carry the resets.
 
-The top tree reaches the four partition clock pins, the four SRAM ``clk0`` pins
-and the top registers. A partition's own tree has insertion delay ``I``, so the
-top delivers the clock to each partition pin at ``T - I`` and places its own
-registers and the SRAM clock pins at ``T``. ``T`` is about 3.5 ns and never more
-than 6.0 ns; skew across both levels stays under 0.8 ns. ``aclk`` gets a small
-tree delayed at its root to the same ``T``, so the paths between the clocks see
-little skew.
+The top has its own branches to the partition clock pins and to the four SRAM
+``clk0`` pins, each a root buffer beside the clock port, a hub halfway along its
+sinks and a leaf buffer beside each sink. The tree builder serves only the top
+registers. Register groups more than 0.3 ns early get a buffer and delay cells,
+and each root is padded so that the top registers, the SRAM pins and the
+``aclk`` registers meet at ``T``, while each partition pin meets at ``T - I``,
+where ``I`` is the partition's own insertion delay. ``T`` must never exceed
+6.0 ns and skew across both levels must stay within 0.8 ns.
+
+The plan put ``T`` near 3.5 ns. On the routed layouts of the first full pass we
+measured ``I`` = 2.04 ns at ss and ``T`` = 4.28 ns, because the stock tree of the
+top registers alone takes about 3.9 ns. Skew across both levels was 0.69 ns at
+ss and 0.31 ns at ff after the clock tree, from placement estimates; the flat
+check across both levels measures it on extracted parasitics.
 
 Resets
 ------
@@ -265,6 +272,12 @@ enables, so that scan observes them. Every flop is a scan flop and the SRAMs
 are not scanned. Chains never mix the two clocks and never end on a
 synchronizer's first stage. Each partition has two chains on ``clk``; the top
 has four on ``clk`` and one on ``aclk``.
+
+Chains are stitched by location after placement. Each runs out from its pin
+edge and back in 20 um slices, and the chains of one clock share its flops
+equally. A synchronizer's stages enter a chain at the first stage and run
+straight to the second, so no chain ends on a first stage. The chain lists are
+written beside each level's database for the scan shift simulation.
 
 Floorplan
 ---------
