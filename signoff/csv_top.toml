@@ -66,3 +66,35 @@ output_ns = [0.0, 16.0]
 name = ["*"]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
+
+# RESET CROSSINGS
+# Both resets are asserted asynchronously. Each is released through its own
+# two-stage synchronizer, and their combination, which clears the request and
+# answer toggles, is synchronized into each clock on both edges. In shift mode
+# test_mode bypasses the synchronizers.
+[[crossing]]
+scheme = "reset"
+from = ["aresetn", "rst_n"]
+to = ["u_sync_axi.stage", "u_sync_core.stage"]
+modes = ["func"]
+reason = "the combined reset that clears the toggles, synchronized into aclk and clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core.stage"]
+modes = ["func"]
+reason = "the core reset, released through its own synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+to = ["u_reset_axi.stage"]
+modes = ["func"]
+reason = "the AXI reset, released through its own synchronizer on aclk"
+
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) and SLVERR (2), so bit 0 of each response is always 0"
