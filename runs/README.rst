@@ -70,6 +70,18 @@ ideal clocks and placement parasitics. A dash means the stage was not reached.
      - 0
      - 174,079
 
-Records: ``partition_signoff.rst`` (the partition's first whole sign-off),
+   * - first whole sign-off
+     - 042f36d
+     - csv_top
+     - GDS, sign-off FAIL (antenna, electrical, hold, clock slew, levels)
+     - +0.296 / +14.05
+     - 0
+     - -0.010 (ff)
+     - 0
+     - 0
+     - 181,814
+
+Records: ``top_signoff.rst`` (the top's first whole sign-off),
+``partition_signoff.rst`` (the partition's first whole sign-off),
 ``sizing.rst`` (choice of ``MAX_CLUSTERS``), ``trial_placement.rst``
 (the first placements of both levels and the long paths fixed in RTL).
