@@ -12,31 +12,31 @@ AXI4-Lite logic.
 
 Status: in development, **not signed off**. See "Targets" and "Open items".
 
-<img src="runs/csv_top_place.png" width="300" alt="Placed top level">
+<img src="runs/csv_top_route.png" width="300" alt="Routed top level">
 
 ## Targets
 
-Figures come from the runs named in each row, recorded in `runs/`. Trial
-placement is commit d04f9e4 (RTL of bbdd0c3); the bench figures are from
-`signoff run --only design,bench` on the commit that carries this table. Slack
-before the clock tree is with ideal clocks and placement parasitics, and rests
-on the SRAM's typical-only view, so it is an estimate.
+Figures come from the whole sign-off runs of the routed layouts, the partition
+at commit 7436b70 and the top at 042f36d (records in `runs/`), and from the
+bench. The top's slack is timed with the partition's Liberty views, not flat.
+Figures through the SRAMs rest on their typical-only view and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Frame throughput | 2 cycles per frame | 2 | bench, `test=workload` |
 | Latency, west to east register | at most 11 cycles, fixed | 10 in every crossing of every run | bench |
-| Setup, ss_100C_1v60, func | WNS >= 0 | partition +0.145 ns, top +1.864 ns (placed, ideal clocks) | trial placement |
-| Setup, ss_100C_1v60, shift | WNS >= 0 | partition +17.37 ns, top +15.61 ns (placed) | trial placement |
-| Hold, ff_n40C_1v95, both modes | WNS >= 0 | not measured; needs the clock tree | |
-| Insertion delay | at most 6.0 ns | not measured; needs the clock tree | |
-| Skew across both levels | at most 0.8 ns | not measured | |
-| Hold buffers | under 8% of cell area | not measured | |
-| Partition utilization | 50%, about 2:1 | 50.3%, core 806.84 x 405.28 um | trial placement |
-| Die aspect | 1:1 to 1.2:1 | 1.012:1, 1990.88 x 1966.56 um | trial placement |
-| Channels between partitions | at most 40 um | 38.08 um | trial placement |
-| Static IR drop | 1.0% partition, 2.0% top | not measured; needs routing | |
-| Sign-off | SIGNOFF PASS at both levels | not run whole; function checks pass | CI |
+| Setup, ss_100C_1v60, func | WNS >= 0 | partition **-0.483 ns** (26 endpoints), top +0.296 ns | sign-off |
+| Setup, ss_100C_1v60, shift | WNS >= 0 | partition +16.02 ns, top +14.05 ns | sign-off |
+| Hold, ff_n40C_1v95, both modes | WNS >= 0 | partition +0.043 ns, top **-0.010 ns** (one scan port path) | sign-off |
+| Insertion delay | at most 6.0 ns | 4.35 ns mean at the top registers, partition 2.04 ns at its pin | sign-off, flow |
+| Skew across both levels | at most 0.8 ns | 0.69 ns at ss from placement estimates; not yet measured flat | flow |
+| Hold buffers | under 8% of cell area | partition 1.1%, top 0.6% | flow |
+| Partition utilization | 50%, about 2:1 | 54.9%, core 806.84 x 405.28 um (1.99:1) | sign-off |
+| Die aspect | 1:1 to 1.2:1 | 1.012:1, 1990.88 x 1966.56 um | sign-off |
+| Channels between partitions | at most 40 um | 38.08 um | floorplan check |
+| Static IR drop | 1.0% partition, 2.0% top | 0.012% and 0.048% | sign-off |
+| DRC, LVS | clean | 0 markers and clean at both levels | sign-off |
+| Sign-off | SIGNOFF PASS at both levels | **FAIL** at both levels; misses in `signoff/pending` | sign-off |
 
 ## Using it
 
@@ -82,18 +82,26 @@ A stage runs again only when the content of its inputs changes.
 
 ## Status
 
-Closed: specification, interface and review table; reference model and
-generated cases; RTL of both levels at full size (`MAX_CLUSTERS` = 3); the
-self-checking testbench (12 runs, cycle-exact against the model); constraints
-by mode and level; synthesis, floorplan, power grid, scan flop replacement and
-placement of both levels with timing met at the slow corner before the clock
-tree.
+The design is **not signed off**.
 
-Open: scan stitching, clock trees, routing, GDS and the whole sign-off run at
-both levels; the project's scan shift simulation and four-state simulation;
-flat timing across both levels; coverage in CI (it passes today but joins CI
-at RTL freeze). Items that the sign-off runs already show as failing stand in
-`tb/pending` and `signoff/pending`.
+Closed: specification, interface note, budgets and review table; reference
+model and generated cases; RTL of both levels at full size (`MAX_CLUSTERS` = 3);
+the self-checking testbench (12 runs, cycle-exact against the model, 100% of
+lines and branches, all drawn mutants of the first draw caught); constraints by
+mode and level; synthesis, floorplan, power grid, scan, clock trees, routing
+and GDS of both levels; a first whole sign-off run at both levels, with DRC,
+LVS, equivalence, gate simulation, crossings and IR drop passing; the
+four-state reset simulation; the scan shift and capture simulation of the
+partition; CI.
+
+Open, each with its figure in `signoff/pending`: antenna, slew and capacitance
+misses at both levels (the SRAM input and `dout0` nets at the top); the
+partition's one setup miss on the mask read address; one hold miss on a scan
+port of the top; clock slew at the top's leaves; the scan and four-state
+simulations and the flat timing, insertion and skew checks on the top's final
+netlist, which have not run yet; the stitch that should keep each
+synchronizer's stages together. The partition's stage stamps were cleared
+after its layout was made, so `make` rebuilds it with the newer scripts.
 
 The locked planned sizes (`cells` in the limits) are 34,000 for the partition
 and 30,000 for the top, twice the requirements' estimates of 17,000 and 15,000;
