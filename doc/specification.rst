@@ -61,7 +61,10 @@ the partitions, the four map SRAMs and the logic between them.
      - Wrappers of the SRAM, the clock gate cell and the synchronizers
 
 ``MAX_CLUSTERS`` (``K``) is set once in ``csv_pkg`` and is never overridden at an
-instance.
+instance. It is 3, from the synthesis counts of every accepted value.
+
+The RTL is frozen at commit bbdd0c3. A later change needs a reason from a
+report, a review or a failing test.
 
 Pipeline
 --------

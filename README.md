@@ -82,7 +82,9 @@ A stage runs again only when the content of its inputs changes.
 
 ## Status
 
-The design is **not signed off**.
+The design is **not signed off**. RTL freeze is at commit bbdd0c3: the first
+whole sign-off runs called for no RTL change, and a later one needs a reason
+from a report, a review or a failing test.
 
 Closed: specification, interface note, budgets and review table; reference
 model and generated cases; RTL of both levels at full size (`MAX_CLUSTERS` = 3);
