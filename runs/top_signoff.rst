@@ -29,8 +29,13 @@ equivalence, RTL match, placement, macros, grid, routing, power, IR drop, DRC
   u_stub_input.fields_e4[32]/CLK; 96 of 1881 pins over``, behind the delay
   cells that balance early register groups.
 * ``levels``: the partition's run said FAIL.
-* ``record``: no row for the top yet; a second run with ``--record`` was
-  started.
+* ``record``: no row for the top yet.
+
+A second whole run at commit 79d7b3a, with the crossings, the allowed constant
+outputs and the pending rows in place, recorded the top's figures in
+``runs/signoff.csv``. It passed 25 checks, left antenna, slack, clocks,
+electrical and levels open, and failed only ``record``, on the pending row for
+the missing record, which that run had just made stale; the row is removed.
 
 Figures (the top is timed with the partition's Liberty views, not flat):
 

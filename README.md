@@ -36,7 +36,7 @@ Figures through the SRAMs rest on their typical-only view and are estimates.
 | Channels between partitions | at most 40 um | 38.08 um | floorplan check |
 | Static IR drop | 1.0% partition, 2.0% top | 0.012% and 0.048% | sign-off |
 | DRC, LVS | clean | 0 markers and clean at both levels | sign-off |
-| Sign-off | SIGNOFF PASS at both levels | **FAIL** at both levels; misses in `signoff/pending` | sign-off |
+| Sign-off | SIGNOFF PASS at both levels | partition **FAIL**; top **FAIL** at 79d7b3a only on a stale pending row, since removed, with every other miss open in `signoff/pending` | sign-off |
 
 ## Using it
 
