@@ -11,7 +11,7 @@ sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1r
 mkdir -p "$work"
 cd "$root"
 
-# Messages go to stderr, because the netlist and list helpers answer on stdout.
+# Messages go to stderr, because the netlist and list functions answer on stdout.
 fail() {
   echo "SCAN FAIL $*" >&2
   exit 1

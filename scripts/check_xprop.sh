@@ -11,7 +11,7 @@ sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1r
 mkdir -p "$work"
 cd "$root"
 
-# Messages go to stderr, because the netlist helper answers on stdout.
+# Messages go to stderr, because the netlist function answers on stdout.
 fail() {
   echo "XPROP FAIL $*" >&2
   exit 1
