@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_db 6_route.odb
+load_db 6_eco.odb
 
 # UNIQUE NAMES
 # A net that bears an instance's name stops netlist readers, so it is renamed.

@@ -7,7 +7,8 @@
 # flops), 4_gpl.odb (port buffers, global placement, tie cells) and 4_place.odb
 # (repair, detailed placement), 4_stitch.odb (scan chains, with scan_chains.txt),
 # 5_cts.odb (clock tree, timing repair), 6_grt.odb (global route, antennas),
-# 6_route.odb (detailed route, fill) and final.odb with final.def, final.v,
+# 6_route.odb (detailed route, fill), 6_eco.odb (repair on the extracted
+# layout, routing of the changed nets) and final.odb with final.def, final.v,
 # final.spef and final.gds, and reports/ and logs/ beside them. The partition
 # adds its views csv_sector.lef and csv_sector_CORNER.lib from its final database.
 STAGE := flow/stage.sh
@@ -80,7 +81,11 @@ $(SECTOR)/6_route.odb: $(SECTOR)/6_grt.odb FORCE
 	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/route_detail.tcl -- \
 	  env LEVEL=csv_sector $(OPENROAD) flow/route_detail.tcl
 
-$(SECTOR)/final.odb: $(SECTOR)/6_route.odb FORCE
+$(SECTOR)/6_eco.odb: $(SECTOR)/6_route.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/eco.tcl flow/extract.tcl constraints/csv_sector.func.sdc -- \
+	  env LEVEL=csv_sector $(OPENROAD) flow/eco.tcl
+
+$(SECTOR)/final.odb: $(SECTOR)/6_eco.odb FORCE
 	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/final.tcl constraints/csv_sector.func.sdc -- \
 	  env LEVEL=csv_sector $(OPENROAD) flow/final.tcl
 
@@ -117,7 +122,8 @@ $(TOP)/4_gpl.odb: $(TOP)/3_scan.odb FORCE
 	  env LEVEL=csv_top $(OPENROAD) flow/place_global.tcl
 
 $(TOP)/4_place.odb: $(TOP)/4_gpl.odb FORCE
-	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/place_detail.tcl constraints/csv_top.func.sdc -- \
+	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/place_detail.tcl flow/csv_top/place_hook.tcl \
+	  flow/csv_top/macro_buffers.tcl constraints/csv_top.func.sdc -- \
 	  env LEVEL=csv_top $(OPENROAD) flow/place_detail.tcl
 
 $(TOP)/4_stitch.odb: $(TOP)/4_place.odb FORCE
@@ -137,7 +143,11 @@ $(TOP)/6_route.odb: $(TOP)/6_grt.odb FORCE
 	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/route_detail.tcl -- \
 	  env LEVEL=csv_top $(OPENROAD) flow/route_detail.tcl
 
-$(TOP)/final.odb: $(TOP)/6_route.odb FORCE
+$(TOP)/6_eco.odb: $(TOP)/6_route.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/eco.tcl flow/extract.tcl constraints/csv_top.func.sdc -- \
+	  env LEVEL=csv_top $(OPENROAD) flow/eco.tcl
+
+$(TOP)/final.odb: $(TOP)/6_eco.odb FORCE
 	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/final.tcl constraints/csv_top.func.sdc -- \
 	  env LEVEL=csv_top $(OPENROAD) flow/final.tcl
 

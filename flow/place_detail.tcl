@@ -6,6 +6,11 @@ set ::csv_flow 1
 read_constraints func
 set_parasitics
 set_dont_use $dont_use
+puts "[pull_port_buffers] port buffers beside their pins"
+# A level may add its own steps here, before repair.
+if {[file exists flow/$level/place_hook.tcl]} {
+  source flow/$level/place_hook.tcl
+}
 estimate_parasitics -placement
 
 # REPAIR

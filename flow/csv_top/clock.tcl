@@ -142,10 +142,16 @@ foreach clock {clk aclk} {
         continue
       }
       set pins [get_pins [dict get $groups $net]]
-      set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getLocation] {expr {$value / 1000.0}}]
+      # The group's own buffer stands where the tree put the group's driver, and
+      # is of the same kind, so the wire to the registers keeps its load and slew.
+      set group_driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]
+      set location [lmap value [[sta::sta_to_db_inst $group_driver] getLocation] {expr {$value / 1000.0}}]
       if {![dict exists $heads $net]} {
         set load_pins $pins
-        set cell $buffer
+        set cell [get_property $group_driver ref_name]
+        if {![string match sky130_fd_sc_hd__clkbuf_* $cell]} {
+          set cell $buffer
+        }
       } else {
         set load_pins [get_pins [dict get $heads $net]]
         set cell [expr {$missing > 0.9 ? "sky130_fd_sc_hd__clkdlybuf4s50_1" : "sky130_fd_sc_hd__clkbuf_2"}]

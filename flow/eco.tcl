@@ -1,0 +1,141 @@
+source flow/common.tcl
+load_db_corners 6_route.odb
+
+# ECO ON THE ROUTED DATABASE
+# Antenna diodes and the router's detours come after the last repair on
+# estimated wires. This stage repairs slew, capacitance, setup and hold on the
+# extracted wires of the routed layout, moves only new and resized cells, and
+# routes again only the nets whose pins changed.
+set block [ord::get_db_block]
+set ::csv_flow 1
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+set_parasitics
+set_dont_use $dont_use
+unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_hd__clkdlybuf4s*}]
+
+# Extraction rewrites the wires in an order that the router cannot read back,
+# so the routed layout is extracted in a session of its own.
+exec env LEVEL=$level DATABASE=6_route.odb SPEF=$build/eco_before.spef \
+  openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco_before.spef
+}
+
+proc report_slack {label} {
+  global report
+  foreach corner {slow fast} {
+    puts $report [format "%s: %s setup wns %.3f ns, hold wns %.3f ns" $label $corner \
+      [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+  }
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts $report "$label: $slews slew and $caps capacitance violations"
+  flush $report
+}
+
+set report [open [report_file eco.txt] w]
+report_slack "routed"
+
+# Each net's pins and each instance's master and place, to find what the repair touched.
+proc snapshot {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $state
+}
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
+}
+set before [snapshot]
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -hold -hold_margin 0.02 -max_buffer_percent 20
+
+# PLACEMENT OF NEW AND RESIZED CELLS
+# Unchanged cells are locked, so that only the new and resized ones move.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING OF THE CHANGED NETS
+# A net whose pins changed, or whose cells moved, loses its wires and is routed again.
+set after [snapshot]
+set moved {}
+dict for {name state} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+    lappend moved $name
+  }
+}
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getName] in $moved} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr changed
+  }
+}
+puts $report "[llength $moved] cells new, resized or moved; $changed nets routed again"
+global_route -end_incremental -congestion_report_file [report_file congestion_eco.rpt]
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+detailed_route -output_drc [report_file eco_drc.rpt] -droute_end_iter 64 -verbose 1
+
+# ANTENNAS
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  detailed_route -output_drc [report_file eco_drc.rpt] -droute_end_iter 64 -verbose 1
+}
+
+# FILL
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement -verbose
+global_connect
+set open [open_supply_pins]
+if {[llength $open]} {
+  error "[llength $open] supply pins have no net, first [lindex $open 0]"
+}
+
+save_db 6_eco.odb
+
+# The database is saved before extraction, which rewrites its wires.
+exec env LEVEL=$level DATABASE=6_eco.odb SPEF=$build/eco_after.spef \
+  openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco_after.spef
+}
+report_slack "after the ECO"
+close $report
