@@ -7,6 +7,17 @@ load_db_corners 6_route.odb
 # extracted wires of the routed layout, moves only new and resized cells, and
 # routes again only the nets whose pins changed.
 set block [ord::get_db_block]
+
+# UNIQUE NAMES
+# A net that bears an instance's name loses its wires in SPEF readers, so it
+# is renamed before the first extraction.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+save_db eco_named.odb
+
 set ::csv_flow 1
 set ::clock_tree_built 1
 read_constraints func
@@ -17,7 +28,7 @@ unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_hd_
 
 # Extraction rewrites the wires in an order that the router cannot read back,
 # so the routed layout is extracted in a session of its own.
-exec env LEVEL=$level DATABASE=6_route.odb SPEF=$build/eco_before.spef \
+exec env LEVEL=$level DATABASE=eco_named.odb SPEF=$build/eco_before.spef \
   openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
 foreach corner {slow fast} {
   read_spef -corner $corner $build/eco_before.spef
@@ -53,6 +64,11 @@ set before [snapshot]
 set pins_before [dict create]
 foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
+}
+
+# A level may add its own steps here, before repair.
+if {[file exists flow/$level/eco_hook.tcl]} {
+  source flow/$level/eco_hook.tcl
 }
 
 # REPAIR

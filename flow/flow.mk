@@ -144,7 +144,8 @@ $(TOP)/6_route.odb: $(TOP)/6_grt.odb FORCE
 	  env LEVEL=csv_top $(OPENROAD) flow/route_detail.tcl
 
 $(TOP)/6_eco.odb: $(TOP)/6_route.odb FORCE
-	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/eco.tcl flow/extract.tcl constraints/csv_top.func.sdc -- \
+	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/eco.tcl flow/extract.tcl flow/csv_top/eco_hook.tcl \
+	  $(SECTOR)/csv_sector_ss_100C_1v60.insertion constraints/csv_top.func.sdc -- \
 	  env LEVEL=csv_top $(OPENROAD) flow/eco.tcl
 
 $(TOP)/final.odb: $(TOP)/6_eco.odb FORCE

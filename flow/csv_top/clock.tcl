@@ -26,7 +26,8 @@ proc place_buffer {name master input output location} {
 # A branch of its own from the clock port: a root buffer beside the port, a
 # hub halfway along the sinks, and a leaf buffer beside each sink, so that the
 # outer and the inner leaves are alike. Wire delay is small against a
-# buffer's on met3 and met4, so a buffer stands every 800 um at most.
+# buffer's on met3 and met4, so a buffer stands every 400 um at most, and
+# each leaf is as strong as the root, for a sharp edge at the sink.
 proc clock_branch {name sinks offset} {
   global root_buffer buffer
   set block [ord::get_db_block]
@@ -38,7 +39,7 @@ proc clock_branch {name sinks offset} {
   set trunk [odb::dbNet_create $block clk_$name]
   place_buffer clk_${name}_root $root_buffer [[$block findBTerm clk] getNet] $trunk $port_xy
   set span [expr {[lindex $port_xy 1] - $hub_y}]
-  set stops [expr {int(ceil($span / 800.0))}]
+  set stops [expr {int(ceil($span / 400.0))}]
   for {set stop 1} {$stop < $stops} {incr stop} {
     set next [odb::dbNet_create $block clk_${name}_$stop]
     set y [expr {[lindex $port_xy 1] - $stop * $span / $stops}]
@@ -48,19 +49,22 @@ proc clock_branch {name sinks offset} {
   set hub [odb::dbNet_create $block clk_${name}_hub]
   place_buffer clk_${name}_hub $root_buffer $trunk $hub [list $column_x $hub_y]
 
+  # Every leaf hangs behind as many buffers as the farthest one, so that the
+  # inner and the outer sinks are alike.
+  set reach [tcl::mathfunc::max {*}[lmap sink_y $sinks_y {expr {abs($sink_y - $hub_y)}}]]
+  set stops [expr {max(1, int(ceil($reach / 400.0)))}]
   set leaves {}
   foreach sink $sinks sink_y $sinks_y {
     set sink_name [[$sink getInst] getName]
     set net $hub
     set span [expr {$sink_y - $hub_y}]
-    set stops [expr {int(ceil(abs($span) / 800.0))}]
     for {set stop 1} {$stop < $stops} {incr stop} {
       set next [odb::dbNet_create $block clk_${sink_name}_$stop]
       place_buffer clk_${sink_name}_$stop $root_buffer $net $next [list $column_x [expr {$hub_y + $stop * $span / $stops}]]
       set net $next
     }
     set leaf [odb::dbNet_create $block clk_$sink_name]
-    lappend leaves [place_buffer clk_${sink_name}_leaf $buffer $net $leaf [list $column_x $sink_y]]
+    lappend leaves [place_buffer clk_${sink_name}_leaf $root_buffer $net $leaf [list $column_x $sink_y]]
     $sink connect $leaf
   }
   return $leaves
@@ -114,7 +118,7 @@ estimate_parasitics -placement
 # SKEW
 # The tree builder leaves whole gated trees up to a nanosecond ahead of the
 # rest. Registers are grouped by the net that clocks them, and a group more
-# than 0.3 ns ahead of the latest one gets a buffer of its own on that net,
+# than 0.15 ns ahead of the latest one gets a buffer of its own on that net,
 # and delay cells ahead of it in later passes. Nothing upstream is touched, so
 # no other group moves.
 proc group_mean {pins} {
@@ -134,11 +138,11 @@ foreach clock {clk aclk} {
   set delayed 0
   set means [dict map {net pins} $groups {group_mean $pins}]
   set latest [tcl::mathfunc::max {*}[dict values $means]]
-  for {set pass 0} {$pass < 4} {incr pass} {
+  for {set pass 0} {$pass < 6} {incr pass} {
     set added 0
     dict for {net mean} $means {
       set missing [expr {$latest - $mean}]
-      if {$missing < 0.3} {
+      if {$missing < 0.15} {
         continue
       }
       set pins [get_pins [dict get $groups $net]]
