@@ -75,7 +75,7 @@ if {[file exists flow/$level/eco_hook.tcl]} {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 20
 
 # PLACEMENT OF NEW AND RESIZED CELLS

@@ -82,7 +82,8 @@ $(SECTOR)/6_route.odb: $(SECTOR)/6_grt.odb FORCE
 	  env LEVEL=csv_sector $(OPENROAD) flow/route_detail.tcl
 
 $(SECTOR)/6_eco.odb: $(SECTOR)/6_route.odb FORCE
-	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/eco.tcl flow/extract.tcl constraints/csv_sector.func.sdc -- \
+	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/eco.tcl flow/extract.tcl flow/eco_clock.tcl \
+	  flow/csv_sector/eco_hook.tcl constraints/csv_sector.func.sdc -- \
 	  env LEVEL=csv_sector $(OPENROAD) flow/eco.tcl
 
 $(SECTOR)/final.odb: $(SECTOR)/6_eco.odb FORCE
@@ -144,7 +145,7 @@ $(TOP)/6_route.odb: $(TOP)/6_grt.odb FORCE
 	  env LEVEL=csv_top $(OPENROAD) flow/route_detail.tcl
 
 $(TOP)/6_eco.odb: $(TOP)/6_route.odb FORCE
-	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/eco.tcl flow/extract.tcl flow/csv_top/eco_hook.tcl \
+	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/eco.tcl flow/extract.tcl flow/eco_clock.tcl flow/csv_top/eco_hook.tcl \
 	  $(SECTOR)/csv_sector_ss_100C_1v60.insertion constraints/csv_top.func.sdc -- \
 	  env LEVEL=csv_top $(OPENROAD) flow/eco.tcl
 

@@ -10,6 +10,8 @@
 # early groups' branch buffers until every window's midpoint meets the latest
 # one, within 0.05 ns. Only delay is added; nothing is taken out.
 
+source flow/eco_clock.tcl
+
 set channel [open build/csv_sector/csv_sector_ss_100C_1v60.insertion]
 lassign [read $channel] sector_mean sector_min sector_max
 close $channel
@@ -37,39 +39,6 @@ proc branch_input {pattern} {
     error "expected one instance matching $pattern, found [llength $found]"
   }
   return [lindex $found 0]
-}
-
-# Delay cells ahead of a pin until the measure reaches the target within
-# 0.05 ns. New nets have no extracted wires, and the cells stand beside the pin.
-proc pad_extracted {pin_name measure target} {
-  set cells {
-    sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__clkdlybuf4s50_1
-    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
-  }
-  set added 0
-  while {[expr {$target - [{*}$measure]}] >= 0.05} {
-    set pin [get_pins $pin_name]
-    set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] {expr {$value / 1000.0}}]
-    insert_buffer -buffer_cell [lindex $cells 0] -net [get_nets -of_objects $pin] -load_pins $pin \
-      -location $location -buffer_name clock_align -net_name clock_align
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    set inst [get_cells -of_objects $driver]
-    foreach cell $cells {
-      replace_cell $inst [lindex [get_lib_cells */$cell] 0]
-      if {[{*}$measure] < $target + 0.05} {
-        break
-      }
-    }
-    if {[{*}$measure] >= $target + 0.05} {
-      remove_buffers [get_full_name $inst]
-      break
-    }
-    incr added
-    if {$added > 20} {
-      error "$pin_name is still early after 20 delay cells"
-    }
-  }
-  return $added
 }
 
 set groups {}
