@@ -66,14 +66,14 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
-# A level may add its own steps here, before repair.
+# REPAIR
+# Nets made before the incremental router starts get no guides and stay
+# unrouted, so the level's own steps come after it.
+remove_fillers
+global_route -start_incremental
 if {[file exists flow/$level/eco_hook.tcl]} {
   source flow/$level/eco_hook.tcl
 }
-
-# REPAIR
-remove_fillers
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 20

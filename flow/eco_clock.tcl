@@ -45,9 +45,9 @@ proc pins_mean {pins} {
 
 # Later clock for a group of registers: each clock net among their pins gets a
 # buffer of its own for them, of the driver's kind and at the driver's place,
-# and delay cells ahead of it until the group's mean arrival is later by the
-# given amount (ns). Returns the cells added.
-proc delay_registers {clock_pins amount} {
+# and delay cells ahead of it until the group's mean arrival reaches the
+# target (ns). Returns the cells added.
+proc delay_registers {clock_pins target} {
   set groups [dict create]
   foreach pin $clock_pins {
     dict lappend groups [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
@@ -55,6 +55,9 @@ proc delay_registers {clock_pins amount} {
   set added 0
   dict for {net pins} $groups {
     set before [pins_mean $pins]
+    if {$before >= $target - 0.05} {
+      continue
+    }
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
     set cell [get_property $driver ref_name]
     if {![string match sky130_fd_sc_hd__clkbuf_* $cell]} {
@@ -65,7 +68,7 @@ proc delay_registers {clock_pins amount} {
       -buffer_name useful_skew -net_name useful_skew
     set head [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $pins 0]]] -filter "direction == output"]]
     incr added
-    incr added [pad_extracted [get_full_name $head]/A [list pins_mean $pins] [expr {$before + $amount}]]
+    incr added [pad_extracted [get_full_name $head]/A [list pins_mean $pins] $target]
     puts $::report [format "useful skew: %d registers on %s from %.3f to %.3f ns" [llength $pins] $net $before [pins_mean $pins]]
   }
   return $added
