@@ -60,15 +60,86 @@ proc snapshot {} {
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
 }
-set before [snapshot]
-set pins_before [dict create]
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [net_pins $net]
+proc net_snapshot {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    dict set pins [$net getName] [net_pins $net]
+  }
+  return $pins
 }
 
-# REPAIR
+# Places the new and resized cells, with the unchanged ones locked, takes the
+# wires off every net whose pins changed or whose cells moved, and routes them
+# again. Returns the number of cells that changed.
+proc place_and_route_changes {before pins_before label} {
+  global report min_layer max_layer clock_min_layer
+  set block [ord::get_db_block]
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set after [snapshot]
+  set moved {}
+  dict for {name state} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+      lappend moved $name
+    }
+  }
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$touched} {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getName] in $moved} {
+          set touched 1
+          break
+        }
+      }
+    }
+    if {$touched && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr changed
+    }
+  }
+  puts $report "$label: [llength $moved] cells new, resized or moved; $changed nets routed again"
+  flush $report
+  global_route -end_incremental -congestion_report_file [report_file congestion_eco.rpt]
+  if {[llength $moved]} {
+    set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+    detailed_route -output_drc [report_file eco_drc.rpt] -droute_end_iter 64 -verbose 1
+  }
+  return [llength $moved]
+}
+
+# Detailed routing can lengthen a net past the rule that global routing met.
+proc repair_antennas_routed {} {
+  for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+    repair_antennas -iterations 5 -ratio_margin 30
+    detailed_route -output_drc [report_file eco_drc.rpt] -droute_end_iter 64 -verbose 1
+  }
+}
+
+# FIRST ROUND
 # Nets made before the incremental router starts get no guides and stay
 # unrouted, so the level's own steps come after it.
+set before [snapshot]
+set pins_before [net_snapshot]
 remove_fillers
 global_route -start_incremental
 if {[file exists flow/$level/eco_hook.tcl]} {
@@ -77,63 +148,27 @@ if {[file exists flow/$level/eco_hook.tcl]} {
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 20
+place_and_route_changes $before $pins_before "first round"
+repair_antennas_routed
 
-# PLACEMENT OF NEW AND RESIZED CELLS
-# Unchanged cells are locked, so that only the new and resized ones move.
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
+# SECOND ROUND
+# The diodes of the antenna repair load their nets after repair_design has
+# sized the drivers (1.8 ns of slew on one top net with 34 diodes), so the
+# routed layout is extracted again and slew and capacitance are repaired once
+# more; only a round that changes a cell routes again.
+save_db eco_mid.odb
+exec env LEVEL=$level DATABASE=eco_mid.odb SPEF=$build/eco_mid.spef \
+  openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco_mid.spef
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ROUTING OF THE CHANGED NETS
-# A net whose pins changed, or whose cells moved, loses its wires and is routed again.
-set after [snapshot]
-set moved {}
-dict for {name state} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-    lappend moved $name
-  }
-}
-set changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getInst] getName] in $moved} {
-        set touched 1
-        break
-      }
-    }
-  }
-  if {$touched && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr changed
-  }
-}
-puts $report "[llength $moved] cells new, resized or moved; $changed nets routed again"
-global_route -end_incremental -congestion_report_file [report_file congestion_eco.rpt]
-set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-detailed_route -output_drc [report_file eco_drc.rpt] -droute_end_iter 64 -verbose 1
-
-# ANTENNAS
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-  repair_antennas -iterations 5 -ratio_margin 30
-  detailed_route -output_drc [report_file eco_drc.rpt] -droute_end_iter 64 -verbose 1
+report_slack "after the first round"
+set before [snapshot]
+set pins_before [net_snapshot]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+if {[place_and_route_changes $before $pins_before "second round"]} {
+  repair_antennas_routed
 }
 
 # FILL

@@ -2,14 +2,16 @@
 # Procedures for the ECO stage's level hooks.
 
 # Delay cells ahead of a pin until the measure reaches the target within
-# 0.05 ns. New nets have no extracted wires, and the cells stand beside the pin.
-proc pad_extracted {pin_name measure target} {
+# 0.05 ns. Where even the smallest cell overshoots, it is taken out again, or,
+# with keep_nearer, kept if it ends nearer the target than the group was
+# without it. New nets have no extracted wires, and the cells stand beside the pin.
+proc pad_extracted {pin_name measure target {keep_nearer 0}} {
   set cells {
     sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__clkdlybuf4s50_1
     sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
   }
   set added 0
-  while {[expr {$target - [{*}$measure]}] >= 0.05} {
+  while {[set deficit [expr {$target - [{*}$measure]}]] >= 0.05} {
     set pin [get_pins $pin_name]
     set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] {expr {$value / 1000.0}}]
     insert_buffer -buffer_cell [lindex $cells 0] -net [get_nets -of_objects $pin] -load_pins $pin \
@@ -22,8 +24,13 @@ proc pad_extracted {pin_name measure target} {
         break
       }
     }
-    if {[{*}$measure] >= $target + 0.05} {
-      remove_buffers [get_full_name $inst]
+    set overshoot [expr {[{*}$measure] - $target}]
+    if {$overshoot >= 0.05} {
+      if {$keep_nearer && $overshoot < $deficit} {
+        incr added
+      } else {
+        remove_buffers [get_full_name $inst]
+      }
       break
     }
     incr added

@@ -74,3 +74,81 @@ Figures
 
 Not checked here: flat timing across both levels, and the top, whose routing
 had not finished. Picture: ``csv_sector_route.png``.
+
+Second layout: ECO stage and port buffers
+=========================================
+
+The partition was laid out again from placement at commit 8ca9331 and later,
+with each port buffer moved back beside its pin before repair, and with a new
+stage ``6_eco`` between detailed routing and the final database: repair of
+slew, capacitance, setup and hold on the extracted routed layout, routing of
+the changed nets only, and antenna repair after it. Each row below is a whole
+``signoff run signoff/csv_sector.toml`` of one layout; the last one was run
+with ``--record`` at commit c81c527 (figures in ``runs/signoff.csv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Verdict
+     - Setup func ss (ns)
+     - What else failed
+   * - port buffers at their pins, ECO without clock edits
+     - FAIL
+     - -0.158 (11 endpoints)
+     - only stale pending rows: antenna and electrical passed
+   * - read register clocked 0.35 ns later in the ECO
+     - FAIL
+     - +0.064
+     - one new clock net unrouted (made before the incremental router
+       started), and the delayed registers 0.41 ns after the mean arrival
+       where registers at ports may stand 0.3 ns from it
+   * - read register clocked to 0.22 ns after the mean
+     - OPEN
+     - -0.011 (3 endpoints)
+     - nothing; recorded
+   * - read register clocked to 0.26 ns after the mean, setup margin 0.2 ns
+     - FAIL
+     - -0.042 (1 endpoint)
+     - port skew 0.341 ns; this layout was dropped and the previous one made
+       again from the same inputs, with the same figures
+
+Lines from the recorded run::
+
+    slack     setup/func/ss_100C_1v60 -0.010683 ns, cfg_mask_addr[2] to
+              u_mask/cfg_mask_rdata[15]/D; 3 of 4401 endpoints miss
+    slack     hold/func/ff_n40C_1v95 0.069055 ns
+    clocks    port_skew/func/ss_100C_1v60/clk 0.20995 ns (at most 0.3)
+    clocks    slew/func/tt_025C_1v80 102.72 ps (at most 150)
+    antenna   0 nets break an antenna rule
+    electrical slew/func/ss_100C_1v60 0 pins over; worst 0.9056 ns (at most 1)
+    ir        drop/VPWR 0.012056 % (at most 1)
+    lvs       compared 57016 instances, 23131 nets and 364 ports; 0 opens, 0 shorts
+    SIGNOFF OPEN csv_sector (not signed off): 26 passed; open: slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (recorded run)
+     - Value
+   * - Setup WNS func, ss / tt / ff
+     - -0.011 / +2.901 / +4.011 ns
+   * - Setup WNS shift, ss / tt / ff
+     - +17.74 / +20.65 / +21.76 ns
+   * - Hold WNS, ss / tt / ff (both modes)
+     - +0.356 / +0.165 / +0.069 ns
+   * - Insertion, mean at the registers at ss (with the 1.5 ns source latency)
+     - 4.548 ns; 2.272 ns from the pin at a 0.3 ns pin slew (flow)
+   * - Registers at ports, farthest from the mean (ss)
+     - 0.210 ns (limit 0.3)
+   * - Cell area, power on the workload
+     - 186,490 um2, 9.82 mW
+   * - IR drop VPWR / VGND
+     - 0.012% / 0.009%
+   * - DRC, LVS, antenna
+     - 0, clean, 0
+
+The miss is the 12-word read select of the mask behind the 6.25 ns input
+budget of ``cfg_mask_addr``. Flat timing of the earlier layouts put these
+partition pins about 2.5 ns after the top's clock edge, so the budget gives
+the top far more than it uses.
