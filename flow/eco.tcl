@@ -155,7 +155,13 @@ repair_antennas_routed
 # The diodes of the antenna repair load their nets after repair_design has
 # sized the drivers (1.8 ns of slew on one top net with 34 diodes), so the
 # routed layout is extracted again and slew and capacitance are repaired once
-# more; only a round that changes a cell routes again.
+# more; only a round that changes a cell routes again. A level may add its own
+# steps to this round.
+set second_hook flow/$level/eco_second_hook.tcl
+if {[file exists $second_hook]} {
+  source $second_hook
+  second_round_before_extraction
+}
 save_db eco_mid.odb
 exec env LEVEL=$level DATABASE=eco_mid.odb SPEF=$build/eco_mid.spef \
   openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
@@ -166,7 +172,13 @@ report_slack "after the first round"
 set before [snapshot]
 set pins_before [net_snapshot]
 global_route -start_incremental
+if {[file exists $second_hook]} {
+  second_round_repair
+}
 repair_design -slew_margin 10 -cap_margin 10
+if {[file exists $second_hook]} {
+  repair_timing -hold -hold_margin 0.02 -max_buffer_percent 20
+}
 if {[place_and_route_changes $before $pins_before "second round"]} {
   repair_antennas_routed
 }

@@ -22,7 +22,7 @@ SECTOR_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 rtl_of = $(addprefix rtl/,$(shell grep -o 'csv_[a-z0-9_]*\.sv' flow/$(1)/config.mk))
 flow_common = flow/stage.sh flow/common.tcl flow/$(1)/settings.tcl
 
-.PHONY: flow flow-sector flow-top ci-flow check-floorplan check-floorplan-sector check-floorplan-top \
+.PHONY: pictures flow flow-sector flow-top ci-flow check-floorplan check-floorplan-sector check-floorplan-top \
   check-floorplan-bad timing timing-sector timing-top abstract-sector abstract-top skew-top \
   handoff handoff-sector handoff-top signoff signoff-sector signoff-top clean-flow FORCE
 
@@ -146,6 +146,7 @@ $(TOP)/6_route.odb: $(TOP)/6_grt.odb FORCE
 
 $(TOP)/6_eco.odb: $(TOP)/6_route.odb FORCE
 	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/eco.tcl flow/extract.tcl flow/eco_clock.tcl flow/csv_top/eco_hook.tcl \
+	  flow/csv_top/eco_second_hook.tcl \
 	  $(SECTOR)/csv_sector_ss_100C_1v60.insertion constraints/csv_top.func.sdc -- \
 	  env LEVEL=csv_top $(OPENROAD) flow/eco.tcl
 
@@ -263,3 +264,12 @@ clean-flow:
 	rm -rf $(SECTOR) $(TOP)
 
 FORCE:
+
+# PICTURES
+# The routed layout of each level, as committed in runs/ (flow/picture.py).
+PDK_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
+pictures: $(SECTOR)/final.odb $(TOP)/final.odb
+	klayout -zz -r flow/picture.py -rd def_file=$(SECTOR)/final.def -rd png_file=runs/csv_sector_route.png \
+	  -rd lef_files="$(PDK_LEF)/sky130_fd_sc_hd.tlef $(PDK_LEF)/sky130_fd_sc_hd_merged.lef"
+	klayout -zz -r flow/picture.py -rd def_file=$(TOP)/final.def -rd png_file=runs/csv_top_route.png \
+	  -rd lef_files="$(PDK_LEF)/sky130_fd_sc_hd.tlef $(PDK_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF) $(SECTOR)/csv_sector.lef"
