@@ -12,43 +12,6 @@
 
 source flow/eco_clock.tcl
 
-# CLOCK LEAVES
-# Some leaf nets of the tree reach registers strung out along the stub delay
-# line, and the sign-off's clock-slew limit (150 ps at tt_025C_1v80, here
-# 0.2 ns at ss_100C_1v60) failed at 120 register pins of the third top layout,
-# up to 417 ps. Such a net's registers are split by position into groups of
-# at most four, each with a clock buffer of its own at its centre.
-set split_nets 0
-set groups_of_pins [dict create]
-foreach pin [all_registers -clock_pins] {
-  dict lappend groups_of_pins [get_full_name [get_nets -of_objects $pin]] $pin
-}
-dict for {net pins} $groups_of_pins {
-  set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
-  if {$worst <= 0.2 || [llength $pins] < 2} {
-    continue
-  }
-  set placed {}
-  foreach pin $pins {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    lassign [$inst getLocation] x y
-    lappend placed [list [expr {$x / 1000.0}] [expr {$y / 1000.0}] $pin]
-  }
-  set placed [lsort -real -index 0 $placed]
-  for {set first 0} {$first < [llength $placed]} {incr first 4} {
-    set chunk [lrange $placed $first [expr {$first + 3}]]
-    set cx [expr {[tcl::mathop::+ {*}[lmap item $chunk {lindex $item 0}]] / [llength $chunk]}]
-    set cy [expr {[tcl::mathop::+ {*}[lmap item $chunk {lindex $item 1}]] / [llength $chunk]}]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net [get_nets $net] \
-      -load_pins [lmap item $chunk {lindex $item 2}] -location [list $cx $cy] \
-      -buffer_name clock_split -net_name clock_split
-  }
-  puts $report [format "clock leaf %s: %d registers, worst slew %.3f ns at ss, split into %d" $net \
-    [llength $pins] $worst [expr {([llength $pins] + 3) / 4}]]
-  incr split_nets
-}
-puts $report "$split_nets clock leaf nets split"
-
 set channel [open build/csv_sector/csv_sector_ss_100C_1v60.insertion]
 lassign [read $channel] sector_mean sector_min sector_max
 close $channel

@@ -1,18 +1,10 @@
 # STEPS OF THE ECO'S SECOND ROUND AT THE TOP
 
-# Nets that the first round made bear their instances' names (insert_buffer
-# gives both the same one), and SPEF readers then drop their wires; they are
-# renamed before the layout is extracted again.
+# Nothing to do before the second extraction. Renaming the nets that bear
+# their instances' names here, inside the timing session, left the session's
+# timing wrong (hold -1.04 ns at ss where a fresh session read -0.05 ns), so
+# the new nets keep their names until the final stage renames them.
 proc second_round_before_extraction {} {
-  set block [ord::get_db_block]
-  set renamed 0
-  foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-      $net rename [$net getName]_net
-      incr renamed
-    }
-  }
-  puts $::report "second round: $renamed nets renamed before extraction"
 }
 
 # DIODE PILES
@@ -21,34 +13,29 @@ proc second_round_before_extraction {} {
 # the diodes go and a buffer halfway between driver and loads splits the wire.
 # The antenna repair after this round protects the two halves.
 proc second_round_repair {} {
-  set block [ord::get_db_block]
+  set piles [dict create]
+  foreach diode [get_cells -filter "ref_name == sky130_fd_sc_hd__diode_2" *] {
+    set net [get_nets -of_objects [get_pins -of_objects $diode]]
+    dict lappend piles [get_full_name $net] $diode
+  }
   set split 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
+  dict for {name diodes} $piles {
+    if {[llength $diodes] < 8} {
       continue
     }
-    set diodes {}
-    set loads {}
-    set driver ""
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-        lappend diodes $inst
-      } elseif {[$iterm isOutputSignal]} {
-        set driver $inst
-      } elseif {[$iterm isInputSignal]} {
-        lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-    if {[llength $diodes] < 8 || $driver eq "" || ![llength $loads]} {
+    set net [get_nets $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
       continue
     }
-    set name [$net getName]
     foreach diode $diodes {
-      odb::dbInst_destroy $diode
+      odb::dbInst_destroy [sta::sta_to_db_inst $diode]
     }
-    set load_pins [get_pins $loads]
-    lassign [$driver getLocation] dx dy
+    set load_pins [get_pins -of_objects $net -filter "direction == input"]
+    if {![llength $load_pins]} {
+      continue
+    }
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] dx dy
     set lx 0.0
     set ly 0.0
     foreach pin $load_pins {
@@ -59,7 +46,7 @@ proc second_round_repair {} {
     set lx [expr {$lx / [llength $load_pins]}]
     set ly [expr {$ly / [llength $load_pins]}]
     set middle [list [expr {($dx + $lx) / 2000.0}] [expr {($dy + $ly) / 2000.0}]]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets $name] -load_pins $load_pins \
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net -load_pins $load_pins \
       -location $middle -buffer_name diode_split -net_name diode_split
     puts $::report [format "second round: %s had %d diodes; buffer at %.1f %.1f um" $name [llength $diodes] {*}$middle]
     incr split
