@@ -81,6 +81,61 @@ ideal clocks and placement parasitics. A dash means the stage was not reached.
      - 0
      - 181,814
 
+   * - partition layout with port buffers at their pins and the ECO stage
+     - 8ca9331
+     - csv_sector
+     - GDS, sign-off FAIL (setup; stale pending rows)
+     - -0.158 / 
+     - -1.02
+     - +0.068 (ff)
+     - 0
+     - 0
+     - 186,320
+
+   * - read register clocked 0.35 ns later in the ECO
+     - f950517
+     - csv_sector
+     - GDS, sign-off FAIL (one unrouted clock net, port skew 0.41 ns)
+     - +0.064 / 
+     - 0
+     - 
+     - 0
+     - 
+     - 186,550
+
+   * - read register clocked to 0.22 ns after the mean (recorded)
+     - c81c527
+     - csv_sector
+     - GDS, sign-off OPEN (setup)
+     - -0.011 / +17.74
+     - -0.019
+     - +0.069 (ff)
+     - 0
+     - 0
+     - 186,490
+
+   * - read register clocked to 0.26 ns after the mean, margin 0.2 ns
+     - not committed
+     - csv_sector
+     - GDS, sign-off FAIL (setup, port skew 0.341 ns); dropped
+     - -0.042 / 
+     - -0.042
+     - 
+     - 0
+     - 
+     - 186,540
+
+   * - configuration input budget 5.0 ns (trial, not kept)
+     - not committed
+     - csv_sector
+     - GDS, sign-off FAIL (sdc: input delay under 6.25 ns; port skew 0.53 ns)
+     - met / 
+     - 0
+     - 
+     - 0
+     - 
+     - 
+
 Records: ``top_signoff.rst`` (the top's first whole sign-off),
 ``partition_signoff.rst`` (the partition's first whole sign-off),
 ``sizing.rst`` (choice of ``MAX_CLUSTERS``), ``trial_placement.rst``

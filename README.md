@@ -16,27 +16,28 @@ Status: in development, **not signed off**. See "Targets" and "Open items".
 
 ## Targets
 
-Figures come from the whole sign-off runs of the routed layouts, the partition
-at commit 7436b70 and the top at 042f36d (records in `runs/`), and from the
-bench. The top's slack is timed with the partition's Liberty views, not flat.
-Figures through the SRAMs rest on their typical-only view and are estimates.
+Partition figures come from its whole sign-off run recorded with the flow of
+commit 203b9e7 (layout made again by that flow, byte for byte the same views;
+record in `runs/partition_signoff.rst`, figures in `runs/signoff.csv`). Top
+figures: TOP_SOURCE. Figures through the SRAMs rest on their typical-only view
+and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Frame throughput | 2 cycles per frame | 2 | bench, `test=workload` |
 | Latency, west to east register | at most 11 cycles, fixed | 10 in every crossing of every run | bench |
-| Setup, ss_100C_1v60, func | WNS >= 0 | partition **-0.483 ns** (26 endpoints), top +0.296 ns | sign-off |
-| Setup, ss_100C_1v60, shift | WNS >= 0 | partition +16.02 ns, top +14.05 ns | sign-off |
-| Hold, ff_n40C_1v95, both modes | WNS >= 0 | partition +0.043 ns, top **-0.010 ns** (one scan port path) | sign-off |
-| Insertion delay | at most 6.0 ns | 4.35 ns mean at the top registers, partition 2.04 ns at its pin | sign-off, flow |
-| Skew across both levels | at most 0.8 ns | 0.69 ns at ss from placement estimates; not yet measured flat | flow |
-| Hold buffers | under 8% of cell area | partition 1.1%, top 0.6% | flow |
-| Partition utilization | 50%, about 2:1 | 54.9%, core 806.84 x 405.28 um (1.99:1) | sign-off |
-| Die aspect | 1:1 to 1.2:1 | 1.012:1, 1990.88 x 1966.56 um | sign-off |
-| Channels between partitions | at most 40 um | 38.08 um | floorplan check |
-| Static IR drop | 1.0% partition, 2.0% top | 0.012% and 0.048% | sign-off |
-| DRC, LVS | clean | 0 markers and clean at both levels | sign-off |
-| Sign-off | SIGNOFF PASS at both levels | partition **FAIL**; top **FAIL** at 79d7b3a only on a stale pending row, since removed, with every other miss open in `signoff/pending` | sign-off |
+| Setup, ss_100C_1v60, func | WNS >= 0 | partition **-0.011 ns** (3 endpoints); top TOP_SETUP | sign-off |
+| Setup, ss_100C_1v60, shift | WNS >= 0 | partition +17.74 ns; top TOP_SHIFT | sign-off |
+| Hold, ff_n40C_1v95, both modes | WNS >= 0 | partition +0.069 ns; top TOP_HOLD | sign-off |
+| Insertion delay | at most 6.0 ns | TOP_INSERTION | flat timing |
+| Skew across both levels | at most 0.8 ns | TOP_SKEW | flat timing |
+| Hold buffers | under 8% of cell area | TOP_HOLDBUF | layout targets |
+| Partition utilization | 50%, about 2:1 | 54.9% after routing, core 806.84 x 405.28 um (1.99:1) | sign-off, layout targets |
+| Die aspect | 1:1 to 1.2:1 | 1.012:1, 1990.88 x 1966.56 um | layout targets |
+| Channels between partitions | at most 40 um | 38.08 um | layout targets |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.012%; top TOP_IR | sign-off |
+| DRC, LVS | clean | partition 0 and clean; top TOP_DRC | sign-off |
+| Sign-off | SIGNOFF PASS at both levels | partition **OPEN** (setup only); top TOP_VERDICT | sign-off |
 
 ## Using it
 
