@@ -75,3 +75,71 @@ the touched nets, hold repair that includes the scan ports, and a clock tree
 whose balancing delay sits above the leaf buffers so that leaf slew stays
 within 150 ps. Flat timing across both levels on the sign-off's parasitics was
 not run. Picture: ``csv_top_route.png``.
+
+Second layout of the top
+========================
+
+The top was laid out again from floorplan on the views of the partition's
+ECO layout, with the flow of commits 8ca9331 to 85d7d99 (port buffers at their
+pins, a buffer beside every map macro signal pin, skew buffers where the tree
+put each group's driver, balanced partition branch leaves) and an ECO stage
+that aligns the clock windows on extracted wires, repairs slew, capacitance,
+setup and hold there, and in a second round splits wires that carried piles of
+antenna diodes. ``signoff run signoff/csv_top.toml --record`` was run whole on
+it at commit 85d7d99's flow (figures in ``runs/signoff.csv``).
+
+Verdict: SIGNOFF FAIL. 25 checks pass, among them DRC (0), LVS (172,643
+instances, 22,782 nets, 1,090 ports, clean), routing, crossings, equivalence,
+gate simulation, power and IR drop. It failed ``slack`` on one hold miss at the
+typical corner and on the stale pending row of the old fast-corner miss; the
+rest is on the pending list, which now lists every miss of this run:
+
+* ``antenna``: ``2 nets break an antenna rule: net6292 on met3 at
+  place6291/A (ratio 923.44, at most 400.00), net6885 on met3 at _15021_/B
+  (ratio 584.08)`` (10 nets before).
+* ``electrical``: ``slew/func/ss_100C_1v60: 171 pins over; worst
+  diode_split9031/A 2.181 ns`` and ``capacitance: place6029/X 360.6 fF (at most
+  353.4)``. The SRAM pins and the ``dout0`` nets pass (364 slew misses before,
+  all on SRAM inputs). The misses now sit on the buffers that replaced diode
+  piles: placed halfway along long wires, they were loaded with diodes again
+  by the following antenna round.
+* ``slack``: ``hold/func/tt_025C_1v80: -0.010729 ns, u_map.window_upper[41]/Q
+  to u_crossbar.neighbour_centre[179]/SCD`` (the flow repairs hold at ss and ff
+  only); hold at ff is +0.012 ns, so the old ff row was stale.
+* ``clocks``: ``slew/func/tt_025C_1v80: 415.36 ps (at most 150),
+  u_stub_input.fields_e6[5]/CLK; 139 of 1881 pins over``: leaf nets that reach
+  registers strung along the stub delay line. A split of those leaves into
+  groups of four was tried in the ECO and taken out (0.5 ns clock buffers, a
+  removal miss of -0.046 ns).
+* ``levels``: the partition's run says OPEN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, top timed with the partition's views)
+     - Value
+   * - Setup WNS func, ss / tt / ff
+     - +1.519 / +3.507 / +4.210 ns
+   * - Setup WNS shift, ss / tt / ff
+     - +14.86 / +17.17 / +17.96 ns
+   * - Hold WNS, ss / tt / ff (both modes)
+     - +0.021 / -0.011 / +0.012 ns
+   * - Clock arrival, mean at the top registers, ss: clk / aclk
+     - 4.888 / 4.723 ns
+   * - Clock skew at the top registers (sign-off's figure)
+     - 0.870 ns
+   * - Port skew
+     - 0.298 ns (limit 0.5)
+   * - Clock slew at tt
+     - 415 ps (limit 150)
+   * - Cells, cell area, utilization
+     - 22,779 placed, 175,083 um2, 71.7% of the core outside the macros' area as the tool counts it
+   * - Power on the workload (tt), of it the SRAMs
+     - 80.96 mW, 68.21 mW
+   * - IR drop VPWR / VGND
+     - 0.042% / 0.048%
+   * - DRC, LVS
+     - 0, clean
+
+Flat timing, insertion delay and skew across both levels, on the two
+sign-off runs' netlists and parasitics, are in the next section.
