@@ -272,4 +272,4 @@ pictures: $(SECTOR)/final.odb $(TOP)/final.odb
 	klayout -zz -r flow/picture.py -rd def_file=$(SECTOR)/final.def -rd png_file=runs/csv_sector_route.png \
 	  -rd lef_files="$(PDK_LEF)/sky130_fd_sc_hd.tlef $(PDK_LEF)/sky130_fd_sc_hd_merged.lef"
 	klayout -zz -r flow/picture.py -rd def_file=$(TOP)/final.def -rd png_file=runs/csv_top_route.png \
-	  -rd lef_files="$(PDK_LEF)/sky130_fd_sc_hd.tlef $(PDK_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF) $(SECTOR)/csv_sector.lef"
+	  -rd lef_files="$(PDK_LEF)/sky130_fd_sc_hd.tlef $(PDK_LEF)/sky130_fd_sc_hd_merged.lef $(abspath $(SRAM_LEF)) $(abspath $(SECTOR)/csv_sector.lef)"

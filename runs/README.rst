@@ -136,7 +136,18 @@ ideal clocks and placement parasitics. A dash means the stage was not reached.
      - 
      - 
 
-Records: ``top_signoff.rst`` (the top's first whole sign-off),
-``partition_signoff.rst`` (the partition's first whole sign-off),
+   * - second top layout, on the ECO partition's views (recorded)
+     - eed446c
+     - csv_top
+     - GDS, sign-off FAIL (tt hold -0.011; antenna 2, slew 171 pins, clock slew 415 ps, levels open)
+     - +1.519 / +14.86
+     - 0
+     - +0.012 (ff), -0.011 (tt)
+     - 0
+     - 0
+     - 175,083
+
+Records: ``top_signoff.rst`` (the top's whole sign-off runs and the flat timing),
+``partition_signoff.rst`` (the partition's whole sign-off runs),
 ``sizing.rst`` (choice of ``MAX_CLUSTERS``), ``trial_placement.rst``
 (the first placements of both levels and the long paths fixed in RTL).

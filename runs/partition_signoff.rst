@@ -84,7 +84,7 @@ stage ``6_eco`` between detailed routing and the final database: repair of
 slew, capacitance, setup and hold on the extracted routed layout, routing of
 the changed nets only, and antenna repair after it. Each row below is a whole
 ``signoff run signoff/csv_sector.toml`` of one layout; the last one was run
-with ``--record`` at commit c81c527 (figures in ``runs/signoff.csv``).
+with ``--record`` with the flow of commit 203b9e7, which made the same layout and views (figures in ``runs/signoff.csv``).
 
 .. list-table::
    :header-rows: 1

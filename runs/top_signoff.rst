@@ -80,13 +80,13 @@ Second layout of the top
 ========================
 
 The top was laid out again from floorplan on the views of the partition's
-ECO layout, with the flow of commits 8ca9331 to 85d7d99 (port buffers at their
+ECO layout, with the flow of commits 8ca9331 to eed446c (port buffers at their
 pins, a buffer beside every map macro signal pin, skew buffers where the tree
 put each group's driver, balanced partition branch leaves) and an ECO stage
 that aligns the clock windows on extracted wires, repairs slew, capacitance,
 setup and hold there, and in a second round splits wires that carried piles of
 antenna diodes. ``signoff run signoff/csv_top.toml --record`` was run whole on
-it at commit 85d7d99's flow (figures in ``runs/signoff.csv``).
+it with the flow of commit eed446c (figures in ``runs/signoff.csv``).
 
 Verdict: SIGNOFF FAIL. 25 checks pass, among them DRC (0), LVS (172,643
 instances, 22,782 nets, 1,090 ports, clean), routing, crossings, equivalence,
@@ -143,3 +143,47 @@ rest is on the pending list, which now lists every miss of this run:
 
 Flat timing, insertion delay and skew across both levels, on the two
 sign-off runs' netlists and parasitics, are in the next section.
+
+Flat timing across both levels
+------------------------------
+
+``make targets`` on the two whole sign-off runs above: the top's and the
+partition's final netlists, with each partition instance's parasitics joined
+into one file per corner, one session per corner and mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - Setup WNS func / shift
+     - +1.408 / +12.175 ns
+     - +4.210 / +17.207 ns
+   * - Hold WNS func / shift
+     - +0.021 / +0.021 ns
+     - +0.012 / +0.012 ns
+   * - Insertion, worst register
+     - 5.570 ns (limit 6.0)
+     - 2.028 ns
+   * - Insertion, top registers min / mean / max (clk)
+     - 4.657 / 5.133 / 5.570 ns
+     -
+   * - Insertion, SRAM clk0 a0 / a1 / b0 / b1
+     - 5.213 / 5.202 / 5.199 / 4.941 ns
+     -
+   * - Insertion, partition registers mean (u_sector0 to 3)
+     - 5.060 / 4.970 / 4.967 / 5.055 ns
+     -
+   * - Skew, clk (limit 0.8)
+     - **0.870 ns**, fields_e8[7] at 4.435 to word_late[0][2] at 5.305
+     - 0.303 ns
+   * - Skew, aclk
+     - 0.109 ns
+     - 0.043 ns
+
+The partitions' windows now sit inside the top's (in the first layout they
+came 0.6 ns after it, skew 1.08 ns); what is left is the spread of the top's
+own tree. Hold buffers: partition 1.16%, top 1.30% of standard-cell area;
+channels 38.08 um; die 1.012:1; partition utilization 58.7% (missed, target
+50%). Each check refused its bad input. Picture: ``csv_top_route.png``.

@@ -19,25 +19,25 @@ Status: in development, **not signed off**. See "Targets" and "Open items".
 Partition figures come from its whole sign-off run recorded with the flow of
 commit 203b9e7 (layout made again by that flow, byte for byte the same views;
 record in `runs/partition_signoff.rst`, figures in `runs/signoff.csv`). Top
-figures: TOP_SOURCE. Figures through the SRAMs rest on their typical-only view
+figures come from the top's whole sign-off run recorded with the flow of commit eed446c on those views (record in `runs/top_signoff.rst`); insertion and skew from the project's flat timing of both levels on the two runs' netlists and parasitics (`make targets`). Figures through the SRAMs rest on their typical-only view
 and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Frame throughput | 2 cycles per frame | 2 | bench, `test=workload` |
 | Latency, west to east register | at most 11 cycles, fixed | 10 in every crossing of every run | bench |
-| Setup, ss_100C_1v60, func | WNS >= 0 | partition **-0.011 ns** (3 endpoints); top TOP_SETUP | sign-off |
-| Setup, ss_100C_1v60, shift | WNS >= 0 | partition +17.74 ns; top TOP_SHIFT | sign-off |
-| Hold, ff_n40C_1v95, both modes | WNS >= 0 | partition +0.069 ns; top TOP_HOLD | sign-off |
-| Insertion delay | at most 6.0 ns | TOP_INSERTION | flat timing |
-| Skew across both levels | at most 0.8 ns | TOP_SKEW | flat timing |
-| Hold buffers | under 8% of cell area | TOP_HOLDBUF | layout targets |
-| Partition utilization | 50%, about 2:1 | 54.9% after routing, core 806.84 x 405.28 um (1.99:1) | sign-off, layout targets |
+| Setup, ss_100C_1v60, func | WNS >= 0 | partition **-0.011 ns** (3 endpoints); top +1.519 ns; flat +1.408 ns | sign-off |
+| Setup, ss_100C_1v60, shift | WNS >= 0 | partition +17.74 ns; top +14.86 ns; flat +12.18 ns | sign-off |
+| Hold, ff_n40C_1v95, both modes | WNS >= 0 | partition +0.069 ns; top +0.012 ns (but **-0.011 ns** at tt, one endpoint); flat +0.012 ns | sign-off |
+| Insertion delay | at most 6.0 ns | 5.57 ns worst at ss (top register), SRAM clk0 4.94 to 5.21 ns, partition registers 4.79 to 5.28 ns; 2.03 ns worst at ff | flat timing |
+| Skew across both levels | at most 0.8 ns | **0.870 ns** at ss (within the top's own registers; partitions 4.79 to 5.28 ns), 0.303 ns at ff | flat timing |
+| Hold buffers | under 8% of cell area | partition 1.16%, top 1.30% | layout targets |
+| Partition utilization | 50%, about 2:1 | **58.7%** of the core after routing, 806.84 x 405.28 um; die 1.937:1 | layout targets |
 | Die aspect | 1:1 to 1.2:1 | 1.012:1, 1990.88 x 1966.56 um | layout targets |
 | Channels between partitions | at most 40 um | 38.08 um | layout targets |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.012%; top TOP_IR | sign-off |
-| DRC, LVS | clean | partition 0 and clean; top TOP_DRC | sign-off |
-| Sign-off | SIGNOFF PASS at both levels | partition **OPEN** (setup only); top TOP_VERDICT | sign-off |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.012%; top 0.048% | sign-off |
+| DRC, LVS | clean | partition 0 and clean; top 0 and clean | sign-off |
+| Sign-off | SIGNOFF PASS at both levels | partition **OPEN** (setup only); top **FAIL** (one tt hold miss; antenna, slew, clock slew and levels open) | sign-off |
 
 ## Using it
 
@@ -62,6 +62,7 @@ early sign-off of both levels. It takes about ten minutes.
 | `make signoff` | `flow`, then `signoff run` of the partition and the top, then the project's own checks |
 | `make checks` | four-state reset simulation and scan shift simulation |
 | `make targets` | flat timing across both levels, insertion delay, skew, hold-buffer share, outline and channels |
+| `make pictures` | pictures of both routed levels in `runs/` (`flow/picture.py`) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
@@ -83,28 +84,39 @@ A stage runs again only when the content of its inputs changes.
 
 ## Status
 
-The design is **not signed off**. RTL freeze is at commit bbdd0c3: the first
-whole sign-off runs called for no RTL change, and a later one needs a reason
-from a report, a review or a failing test.
+The design is **not signed off**. RTL freeze is at commit bbdd0c3; no RTL
+changed since.
 
 Closed: specification, interface note, budgets and review table; reference
 model and generated cases; RTL of both levels at full size (`MAX_CLUSTERS` = 3);
 the self-checking testbench (12 runs, cycle-exact against the model, 100% of
 lines and branches, all drawn mutants of the first draw caught); constraints by
-mode and level; synthesis, floorplan, power grid, scan, clock trees, routing
-and GDS of both levels; a first whole sign-off run at both levels, with DRC,
-LVS, equivalence, gate simulation, crossings and IR drop passing; the
-four-state reset simulation; the scan shift and capture simulation of the
-partition; CI.
+mode and level; synthesis, floorplan, power grid, scan, clock trees, routing,
+an ECO stage on the extracted routed layout, and GDS of both levels; whole
+sign-off runs of both levels, recorded; the four-state reset simulation on the
+RTL and on the final netlists; the scan shift and capture simulation on the
+final netlists of both levels (13 chains, 10,657 flops at the top); flat
+timing, insertion delay and skew across both levels in both modes at ss and
+ff; hold-buffer share, outline, channels; hand-off targets; CI.
 
-Open, each with its figure in `signoff/pending`: antenna, slew and capacitance
-misses at both levels (the SRAM input and `dout0` nets at the top); the
-partition's one setup miss on the mask read address; one hold miss on a scan
-port of the top; clock slew at the top's leaves; the scan and four-state
-simulations and the flat timing, insertion and skew checks on the top's final
-netlist, which have not run yet; the stitch that should keep each
-synchronizer's stages together. The partition's stage stamps were cleared
-after its layout was made, so `make` rebuilds it with the newer scripts.
+Partition: SIGNOFF OPEN, one open item: setup at ss misses by 0.011 ns on 3
+of 4,401 endpoints in the 12-word mask read select behind `cfg_mask_addr`
+(four layouts tried; the input budget may not shrink, see `signoff/pending`).
+Antenna, electrical, clocks, DRC, LVS and IR drop pass.
+
+Top: SIGNOFF FAIL on one hold miss at tt (-0.011 ns, a scan input; the flow
+repairs hold at ss and ff only), with these open in `signoff/pending`: 2
+antenna nets; 171 slew pins at ss behind buffers that replaced piles of
+antenna diodes, and one capacitance pin; clock slew of 415 ps at tt on leaf
+nets that reach the stub delay line (limit 150 ps); and the partition's OPEN.
+
+Project checks open: skew across both levels 0.870 ns at ss (limit 0.8), set
+by the top's own tree; the partition's routed utilization 58.7% (target 50%).
+
+Not done: the stitch that should keep each synchronizer's stages together (the
+name match misses escaped names; no chain ends on a first stage). Two mutants
+of the second draw (`--seed 2`) survive, the resets of `u_axi_slave.pending`
+and `u_mask.active_lower`, which no port-level test can reach.
 
 The locked planned sizes (`cells` in the limits) are 34,000 for the partition
 and 30,000 for the top, twice the requirements' estimates of 17,000 and 15,000;
