@@ -135,6 +135,12 @@ proc repair_antennas_routed {} {
   }
 }
 
+# The flow repairs hold at ss and ff only; a level may widen the margin
+# ($eco_hold_margin in its settings) where typical hold lags the fast corner.
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin 0.02
+}
+
 # FIRST ROUND
 # Nets made before the incremental router starts get no guides and stay
 # unrouted, so the level's own steps come after it.
@@ -147,7 +153,7 @@ if {[file exists flow/$level/eco_hook.tcl]} {
 }
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
-repair_timing -hold -hold_margin 0.02 -max_buffer_percent 20
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 20
 place_and_route_changes $before $pins_before "first round"
 repair_antennas_routed
 
@@ -177,7 +183,7 @@ if {[file exists $second_hook]} {
 }
 repair_design -slew_margin 10 -cap_margin 10
 if {[file exists $second_hook]} {
-  repair_timing -hold -hold_margin 0.02 -max_buffer_percent 20
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 20
 }
 if {[place_and_route_changes $before $pins_before "second round"]} {
   repair_antennas_routed

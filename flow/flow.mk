@@ -62,7 +62,7 @@ $(SECTOR)/4_gpl.odb: $(SECTOR)/3_scan.odb FORCE
 	  env LEVEL=csv_sector $(OPENROAD) flow/place_global.tcl
 
 $(SECTOR)/4_place.odb: $(SECTOR)/4_gpl.odb FORCE
-	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/place_detail.tcl constraints/csv_sector.func.sdc -- \
+	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/place_detail.tcl $(wildcard flow/csv_sector/place_hook.tcl) constraints/csv_sector.func.sdc -- \
 	  env LEVEL=csv_sector $(OPENROAD) flow/place_detail.tcl
 
 $(SECTOR)/4_stitch.odb: $(SECTOR)/4_place.odb FORCE
@@ -74,7 +74,7 @@ $(SECTOR)/5_cts.odb: $(SECTOR)/4_stitch.odb FORCE
 	  env LEVEL=csv_sector $(OPENROAD) flow/cts.tcl
 
 $(SECTOR)/6_grt.odb: $(SECTOR)/5_cts.odb FORCE
-	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/route_global.tcl constraints/csv_sector.func.sdc -- \
+	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/route_global.tcl $(wildcard flow/csv_sector/route_hook.tcl) constraints/csv_sector.func.sdc -- \
 	  env LEVEL=csv_sector $(OPENROAD) flow/route_global.tcl
 
 $(SECTOR)/6_route.odb: $(SECTOR)/6_grt.odb FORCE
@@ -83,7 +83,7 @@ $(SECTOR)/6_route.odb: $(SECTOR)/6_grt.odb FORCE
 
 $(SECTOR)/6_eco.odb: $(SECTOR)/6_route.odb FORCE
 	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/eco.tcl flow/extract.tcl flow/eco_clock.tcl \
-	  flow/csv_sector/eco_hook.tcl constraints/csv_sector.func.sdc -- \
+	  constraints/csv_sector.func.sdc -- \
 	  env LEVEL=csv_sector $(OPENROAD) flow/eco.tcl
 
 $(SECTOR)/final.odb: $(SECTOR)/6_eco.odb FORCE
@@ -137,7 +137,7 @@ $(TOP)/5_cts.odb: $(TOP)/4_stitch.odb FORCE
 	  env LEVEL=csv_top $(OPENROAD) flow/cts.tcl
 
 $(TOP)/6_grt.odb: $(TOP)/5_cts.odb FORCE
-	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/route_global.tcl constraints/csv_top.func.sdc -- \
+	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/route_global.tcl $(wildcard flow/csv_top/route_hook.tcl) constraints/csv_top.func.sdc -- \
 	  env LEVEL=csv_top $(OPENROAD) flow/route_global.tcl
 
 $(TOP)/6_route.odb: $(TOP)/6_grt.odb FORCE

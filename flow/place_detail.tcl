@@ -16,7 +16,14 @@ estimate_parasitics -placement
 # REPAIR
 # Capacitance is repaired with a margin, because routing adds to the placement
 # estimate. The map macros' dout0 pins allow 27.6 fF, about 110 um of met3.
-repair_design -cap_margin 20
+# A level may bound the wire between buffers ($max_wire_length in its
+# settings), so that long nets are buffered here rather than loaded with
+# antenna diodes after routing.
+if {[info exists max_wire_length]} {
+  repair_design -cap_margin 20 -max_wire_length $max_wire_length
+} else {
+  repair_design -cap_margin 20
+}
 repair_timing -setup -setup_margin 0.1
 
 # DETAILED PLACEMENT

@@ -20,6 +20,10 @@ foreach net [[ord::get_db_block] getNets] {
 dict for {layer share} $route_adjustment {
   set_global_routing_layer_adjustment $layer $share
 }
+# A level may add its own steps here, before global routing.
+if {[file exists flow/$level/route_hook.tcl]} {
+  source flow/$level/route_hook.tcl
+}
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file [report_file congestion.rpt] -verbose
 

@@ -109,7 +109,9 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 0}]] {
 proc keep_stages {order} {
   set stages [dict create]
   foreach inst $order {
-    if {[regexp {^(.*)\.stage\[([0-9]+)\]\$} [$inst getName] -> owner stage]} {
+    # Names from synthesis escape their brackets (stage\[0\]), so the
+    # backslashes go before the match.
+    if {[regexp {^(.*)\.stage\[([0-9]+)\]\$} [string map {\\ ""} [$inst getName]] -> owner stage]} {
       dict set stages $owner $stage $inst
     }
   }

@@ -24,6 +24,7 @@ module csv_mask
 
   logic [32*WORDS-1:0]       staged;
   logic [WORDS-1:0]          staged_clk;
+  logic [3:0]                read_address;
   logic [31:0]               read_word;
   logic [LANES*STRIPS-1:0]   active_lower;    // layers 0 to 2
   logic [LANES*STRIPS-1:0]   active_upper;    // layers 3 to 5
@@ -55,17 +56,24 @@ module csv_mask
   end
 
   // READ BACK
+  // The address is registered at the pin, so that the 12-word select starts
+  // from a register inside the partition rather than after the top's wire
+  // from csv_regs: the word at the address of cycle t leaves in cycle t+2.
+  // Neither register has a reset, so that a read committed just before rst_n
+  // falls still hands its word to the top.
+  always_ff @(posedge clk) begin
+    read_address <= cfg_mask_addr;
+  end
+
   always_comb begin
     read_word = '0;
     for (int word = 0; word < WORDS; word++) begin
-      if (cfg_mask_addr == 4'(word)) begin
+      if (read_address == 4'(word)) begin
         read_word = staged[32*word +: 32];
       end
     end
   end
 
-  // This register has no reset, so that a read committed just before rst_n
-  // falls still hands its word to the top one edge later.
   always_ff @(posedge clk) begin
     cfg_mask_rdata <= read_word;
   end

@@ -87,6 +87,7 @@ module csv_regs
   logic                    swap;
   logic                    map_read;
   logic                    mask_read;
+  logic                    mask_wait;         // mask read, one edge after its commit
   logic                    late_capture;
   logic                    read_load;
   logic [31:0]             read_value;
@@ -191,19 +192,27 @@ module csv_regs
       hold_count <= 2'd0;
     end else if (swap) begin
       hold_count <= 2'd3;
+    end else if (mask_read) begin
+      hold_count <= 2'd2;
     end else if (hold_count != 2'd0) begin
       hold_count <= hold_count - 2'd1;
     end
   end
 
-  assign finish = (execute && !swap) || (hold_count == 2'd1);
+  // A mask read is acknowledged two edges after its commit, at the edge that
+  // takes its word into response_rdata (below), so that the slave, which
+  // copies the word at an aclk edge after it sees the answer, never takes the
+  // word of the read before.
+  assign finish = (execute && !swap && !mask_read) || (hold_count == 2'd1);
 
-  // A map word leaves the macro after the falling edge of the commit cycle,
-  // and a mask word leaves the partition's register at the commit edge. Both
-  // are taken one edge later. This flop has no reset, so that a read already
-  // acknowledged still gets its word when rst_n falls in between.
+  // A map word leaves the macro after the falling edge of the commit cycle
+  // and is taken one edge later. The partition registers a mask address at
+  // the commit edge and its word at the next, so a mask word is taken two
+  // edges after the commit. These flops have no reset, so that a read
+  // already acknowledged still gets its word when rst_n falls in between.
   always_ff @(posedge clk) begin
-    late_capture <= map_read || mask_read;
+    mask_wait    <= mask_read;
+    late_capture <= map_read || mask_wait;
   end
 
   // ACKNOWLEDGE

@@ -1,7 +1,7 @@
 # FLOORPLAN
 set utilization 0.50
 set aspect 2.0                  ;# core width over height
-set allowance 0.13              ;# taps, port buffers and repair over the scan netlist
+set allowance 0.32              ;# taps, port buffers, clock tree, repair, hold and antenna cells over the scan netlist
 set core_margin {10.12 10.88}   ;# x, y between die and core
 
 # PINS
