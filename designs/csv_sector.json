@@ -50,6 +50,7 @@
       "+test=clusters",
       "+test=config",
       "+test=phase",
+      "+test=axi",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+1"
     ],
     "timescale": "1ns/1ps"

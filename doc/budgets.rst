@@ -74,7 +74,10 @@ Partition ports
        ``cfg_large_min``, ``rst_n``
      - input 6.25 / 0 ns
      - Half the period for a top register's clock-to-output and up to 1.9 mm
-       of buffered wire from ``csv_regs`` at the north end of the logic column
+       of buffered wire from ``csv_regs`` at the north end of the logic column.
+       ``cfg_mask_addr`` goes to a register at the pin for reads and to the
+       write decode of the 12 staged words, so the read select starts from
+       that register and no longer shares the cycle with this budget.
    * - ``lc_*``, ``cfg_mask_rdata``
      - output 9.5 / 0 ns
      - The partition gets 3.0 ns from its clock to the pin (output register and

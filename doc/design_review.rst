@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, by working
-concrete cases through it. A second review of the plan added cases 10 to 12, and rows 13 to 17 were
+concrete cases through it. A second review of the plan added cases 10 to 12, and rows 13 to 18 were
 found while the design was built.
 Each row below is a fault that held for the plan, with the fix that the
 specification now carries and the test or run that covers it. Bench runs are
@@ -144,3 +144,18 @@ named by their plusargs.
      - medium
      - Every AXI output leaves from an ``aclk`` register.
      - trial placement record
+   * - 18
+     - The mask read select of 12 words started at ``cfg_mask_addr``, behind
+       the 6.25 ns input budget that allows for 1.9 mm of wire from
+       ``csv_regs``, and missed setup at ss by 0.011 ns in the partition's
+       sign-off. Worked through with the registered address: a read answered
+       at the edge after its commit, as before, let the slave copy the word of
+       the read before, since the slave copies at an ``aclk`` edge after it
+       sees the answer and the word came one edge later (bench
+       ``test=config`` failed on it).
+     - medium
+     - The partition registers the address at its pin, so the select starts
+       from a register; the word leaves two edges after the commit, and
+       ``csv_regs`` takes it and answers the slave at that edge. A read cut by
+       ``rst_n`` still gets its word, since neither new register has a reset.
+     - bench ``test=config``, partition sign-off (slack)

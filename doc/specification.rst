@@ -63,6 +63,14 @@ the partitions, the four map SRAMs and the logic between them.
 ``MAX_CLUSTERS`` (``K``) is set once in ``csv_pkg`` and is never overridden at an
 instance. It is 3, from the synthesis counts of every accepted value.
 
+Planned size. At ``MAX_CLUSTERS`` = 3, the smallest value that the
+requirements accept, synthesis gives 20,117 cells for the partition and 15,810
+for the top (run record "Trial placement of both levels"), about 96,000 for
+the block with four partitions, against the requirements' estimates of about
+17,000 and 15,000. The sign-off's cell counts (34,000 and 30,000) are ceilings
+by design, with room for synthesis settings, which alone move a count by up
+to half; they are not planned sizes.
+
 The RTL is frozen at commit bbdd0c3. A later change needs a reason from a
 report, a review or a failing test.
 
@@ -176,8 +184,9 @@ Partition interface
    * - ``cfg_mask_rdata``
      - out
      - 32
-     - Staged mask word at ``cfg_mask_addr``, registered: the word at the
-       address of cycle ``t`` leaves in cycle ``t+1``
+     - Staged mask word at ``cfg_mask_addr``, with the address and the word
+       each registered: the word at the address of cycle ``t`` leaves in
+       cycle ``t+2``
    * - ``cfg_large_min``
      - in
      - 7
@@ -185,7 +194,7 @@ Partition interface
 
 A cycle in which ``phase_first`` is low is taken as half 1 of the last half 0.
 The partition has no output that marks half 0: the top times the outputs from
-its own slot pipeline. The mask read data is registered, so no path crosses
+its own slot pipeline. The mask read address and data are registered, so no path crosses
 the partition from an input to an output.
 The outputs in cycles other than those named above are free, and the top does
 not read them. The active mask loads from the staged words at the edge at
