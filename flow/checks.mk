@@ -2,9 +2,9 @@
 # Logs go to build/checks. Each check has a bad input that it must refuse.
 CHECKS := build/checks
 
-.PHONY: checks check-xprop check-xprop-bad check-xprop-netlist check-scan check-scan-sector check-scan-top check-scan-bad
+.PHONY: checks check-xprop check-xprop-bad check-xprop-netlist check-scan check-scan-sector check-scan-top check-scan-bad check-scan-sync-bad
 
-checks: check-xprop check-xprop-bad check-xprop-netlist check-scan check-scan-bad
+checks: check-xprop check-xprop-bad check-xprop-netlist check-scan check-scan-bad check-scan-sync-bad
 
 # FOUR-STATE RESET CHECK
 check-xprop:
@@ -44,4 +44,15 @@ check-scan-bad:
 	  echo "the scan check refused the chain list with two flops swapped as it must"; \
 	else \
 	  cat $(CHECKS)/scan_bad.txt; echo "the scan check failed for another reason"; exit 1; \
+	fi
+
+# A top chain list with one synchronizer's second stage moved one place later must be refused.
+check-scan-sync-bad:
+	@mkdir -p $(CHECKS)
+	@if scripts/check_scan.sh csv_top sync > $(CHECKS)/scan_sync_bad.txt 2>&1; then \
+	  echo "the scan check passed a chain list with a synchronizer's stages apart"; exit 1; \
+	elif grep -q 'the stages of synchronizer .* are not adjacent' $(CHECKS)/scan_sync_bad.txt; then \
+	  echo "the scan check refused the chain list with a synchronizer's stages apart as it must"; \
+	else \
+	  cat $(CHECKS)/scan_sync_bad.txt; echo "the scan check failed for another reason"; exit 1; \
 	fi

@@ -181,7 +181,12 @@ global_route -start_incremental
 if {[file exists $second_hook]} {
   second_round_repair
 }
-repair_design -slew_margin 10 -cap_margin 10
+# repair_design runs only where the extracted layout breaks a slew or
+# capacitance limit: on a clean partition it stopped on a net whose global
+# route the incremental router had not rebuilt (RSZ-0074).
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 if {[file exists $second_hook]} {
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 20
 }

@@ -11,6 +11,7 @@ CLOCK_BUFFER = re.compile(r"sky130_fd_sc_hd__(clk)?(buf|dlygate\w*|clkdlybuf\w*)
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__sdf\w+_\d+$")
 PLAIN_FLOP = re.compile(r"sky130_fd_sc_hd__(dfx|dfr|dfs|dfb|edf|dlx|dlr)\w*_\d+$")
 SYNCHRONIZER_FIRST = re.compile(r"(^|[./])stage\[0\]\$")
+SYNCHRONIZER_STAGE = re.compile(r"^(.*)\.stage\[(\d+)\]\$")
 CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__sdlclkp_\d+$")
 
 CELL = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
@@ -98,6 +99,25 @@ class Netlist:
         fail(f"clock net {net} passes more than 64 buffers")
 
 
+def check_synchronizers(chains):
+    """Each synchronizer's stages follow one another in one chain, first stage first."""
+    seen = {}
+    for chain in chains:
+        for index, name in enumerate(chain["flops"]):
+            match = SYNCHRONIZER_STAGE.match(name)
+            if match:
+                seen.setdefault(match.group(1), []).append((chain["bit"], index, int(match.group(2))))
+    for owner, stages in sorted(seen.items()):
+        if len({bit for bit, _, _ in stages}) != 1:
+            fail(f"the stages of synchronizer {owner} lie in more than one chain")
+        stages.sort(key=lambda stage: stage[1])
+        order = [stage for _, _, stage in stages]
+        positions = [index for _, index, _ in stages]
+        if order != sorted(order) or positions != list(range(positions[0], positions[0] + len(positions))):
+            fail(f"chain {stages[0][0]}: the stages of synchronizer {owner} are not adjacent and in order "
+                 f"(positions {positions}, stages {order})")
+
+
 def read_chains(path, offset=0):
     chains = []
     current = None
@@ -179,6 +199,7 @@ def main():
 
     top = load(arguments.netlist)
     chains = read_chains(arguments.chains)
+    check_synchronizers(chains)
     sector = None
     sector_instances = sorted(name for name, (master, _) in top.cells.items() if master == "csv_sector")
     if sector_instances:

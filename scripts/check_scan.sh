@@ -83,6 +83,13 @@ if [[ $variant == bad ]]; then
   [[ "$(sed -n 14p "$work/scan_chains.txt")" == "$(sed -n 12p "$chains")" && "$(sed -n 12p "$work/scan_chains.txt")" != "$(sed -n 12p "$chains")" ]] ||
     fail "the bad chain list was not made"
   chains=$work/scan_chains.txt
+# The sync variant moves the second stage of the first synchronizer in the
+# list one place later in a copy.
+elif [[ $variant == sync ]]; then
+  awk '!done && /\.stage\[1\]\$/ { held = $0; done = 1; next } held != "" { print; print held; held = ""; next } { print }' \
+    "$chains" > "$work/scan_chains.txt"
+  ! cmp -s "$chains" "$work/scan_chains.txt" || fail "the sync chain list was not made"
+  chains=$work/scan_chains.txt
 elif [[ $variant != good ]]; then
   fail "unknown variant $variant"
 fi

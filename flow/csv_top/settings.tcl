@@ -24,6 +24,11 @@ set tap_distance 14
 
 # PLACEMENT
 set place_density 0.55
+# Signal nets are buffered at placement so that no wire between two buffers
+# runs longer than this (um): such a wire into one gate needs at most a diode
+# beside its sink, where longer ones took piles of diodes after routing that
+# broke the slew limit.
+set max_wire_length 400
 
 # ROUTING
 set min_layer met1
@@ -39,3 +44,8 @@ set scan_chains {{clk 8} {clk 9} {clk 10} {clk 11} {aclk 12}}   ;# clock and por
 set clock_target 3.5   ;# ns at the slow corner, top registers and map macros
 set max_insertion 6.0  ;# ns, the specification's limit at every corner
 set max_skew 0.8       ;# ns, across both levels
+
+# ECO
+# Hold at tt_025C_1v80 came 0.011 ns short where ff kept 0.012 ns after a
+# 0.02 ns margin, so the top repairs hold with a wider margin.
+set eco_hold_margin 0.05
