@@ -234,17 +234,38 @@ only synchronizers carry the resets.
 The top has its own branches to the partition clock pins and to the four SRAM
 ``clk0`` pins, each a root buffer beside the clock port, a hub halfway along its
 sinks and a leaf buffer beside each sink. The tree builder serves only the top
-registers. Register groups more than 0.3 ns early get a buffer and delay cells,
-and each root is padded so that the top registers, the SRAM pins and the
-``aclk`` registers meet at ``T``, while each partition pin meets at ``T - I``,
-where ``I`` is the partition's own insertion delay. ``T`` must never exceed
-6.0 ns and skew across both levels must stay within 0.8 ns.
+registers and their clock gates, in clusters of at most 16 registers within
+60 um, with the same number of levels on gated and free branches. On that
+tree:
 
-The plan put ``T`` near 3.5 ns. On the routed layouts of the first full pass we
-measured ``I`` = 2.04 ns at ss and ``T`` = 4.28 ns, because the stock tree of the
-top registers alone takes about 3.9 ns. Skew across both levels was 0.69 ns at
-ss and 0.31 ns at ff after the clock tree, from placement estimates; the flat
-check across both levels measures it on extracted parasitics.
+* A clock pin whose edge is slower than 0.22 ns at ss (150 ps at tt is about
+  0.25 ns at ss) gets the strongest cell of its driver's kind, and a leaf that
+  is still slow gets a twin buffer on the same input net, so at the same
+  level, which takes the half of the registers on the far side.
+* The registers are grouped by the net that clocks them. A group more than
+  0.15 ns ahead of the latest one gets its own buffer at the centre of its
+  registers and a chain of small clock buffers ahead of it, so that the
+  balancing delay stands above the leaf. New cells are legalized before each
+  measurement.
+* Each root is padded so that the top registers, the SRAM pins and the
+  ``aclk`` registers meet at ``T``, while each partition pin meets at
+  ``T - I``, where ``I`` is the partition's own insertion delay; the groups are
+  then balanced again, within 0.1 ns, since the padding changes the slews
+  below it.
+* In the ECO on the extracted layout, delay goes in ahead of the branch
+  buffers until the midpoints of the clock windows of the top registers of
+  each clock, each SRAM pin and each partition's registers meet.
+
+``T`` must never exceed 6.0 ns and skew across both levels must stay within
+0.8 ns; the aim is 5.0 ns and 0.6 ns.
+
+On the placed top of the closure pass (commit 9e19d08, placement parasitics,
+ss) the top ``clk`` registers lie within 4.67 to 4.87 ns, the ``aclk``
+registers within 4.77 to 4.96 ns, the SRAM pins at 4.94 to 4.96 ns and the
+partition pins at 2.37 to 2.46 ns with ``I`` = 2.29 ns, and the slowest
+register clock pin sees 0.19 ns. The stock tree of the first pass spread the
+top registers over 0.82 ns there. The flat check across both levels measures
+insertion and skew on extracted parasitics.
 
 Resets
 ------
@@ -297,26 +318,36 @@ beside each level's database for the scan shift simulation.
 Floorplan
 ---------
 
-The figures below come from the trial placement (commit d04f9e4, run record
-"Trial placement of both levels").
+The partition's figures below come from its routed layout (flow of commit
+9e19d08, run record "Closure pass"), the top's from its floorplan in the same
+pass.
 
-Partition. Synthesis gives 130,858 um2 of cells; with scan flops the cells
-take 144,584 um2. At 50% utilization, with taps and repair on top, the core is
-806.84 x 405.28 um (2.0:1 east-west) and the die 827.08 x 427.04 um, and the
-placed utilization is 50.3%. Hits enter on the west edge, every other pin is on
-the east edge facing the top logic. The partition routes on met1 to met4 and
-has its supply pins on met4.
+Partition. Synthesis gives 20,076 cells; with scan flops the cells take
+144,436 um2. The first full pass sized the core at 50% of that and routed at
+58.7%: from the scan netlist to the routed layout the standard cells grew by
+taps (5,479 um2), upsizing in repair at placement and after global routing
+(about 20,000 um2), the clock tree (about 7,000 um2), placement buffers
+(3,900 um2), antenna diodes (3,800 um2), hold buffers (2,200 um2) and port
+buffers (2,000 um2). The core is now sized for that growth (32% over the scan
+netlist) at 50%: 871.24 x 437.92 um (1.99:1 east-west), and the die
+891.48 x 459.68 um (409,795 um2, 1.939:1). The routed cells and taps fill
+50.5% of the core. Hits enter on the west edge, every other pin is on the
+east edge facing the top logic. The partition routes on met1 to met4 and has
+its supply pins on met4.
 
-Top. The die is 1990.88 x 1966.56 um (1.012:1):
+Top. The die is 2055.28 x 2034.56 um (1.010:1, 4,181,558 um2):
 
 * The four partitions stand in one column on the west edge, ``u_sector0`` in
   the south, all R0, 30 um in from the die edge for the top's port buffers.
-  Four partitions of 427.04 um and three channels of 38.08 um (the largest
-  whole number of rows under 40 um) fill the column.
+  Four partitions of 459.68 um and three channels of 38.08 um (the largest
+  whole number of rows under 40 um) fill the column, with 40 um above and
+  below.
 * A logic column of 390 um east of the partitions holds the stub path, the
   crossbar, the checkers and the output stage, with the AXI slave and
-  registers at its north end below the AXI pins.
-* The SRAMs stand in one column from x = 1247.59 um, south to north
+  registers at its north end below the AXI pins. It kept its width from the
+  first pass, whose global route had no overflow in it; the taller stack adds
+  to its height.
+* The SRAMs stand in one column from x = 1311.99 um, south to north
   ``u_map_a0`` (MX), ``u_map_b0`` (R0), ``u_map_a1`` (MX), ``u_map_b1`` (R0). Port
   0's control pins face the logic on the west edge of each macro. The macros of
   one copy face each other across a band of 81.2 um that keeps standard-cell
