@@ -19,7 +19,7 @@ What changed and why:
   went from +0.129 ns to +1.317 ns.
 * The first pass routed at 58.7% of a core sized at 50% of the scan netlist.
   Area by origin on its routed database, from the scan netlist's
-  143,349 um2 of logic: upsizing by repair +20,040 um2 (10,599 at placement,
+  143,349 um2 of logic: upsizing by repair +20,030 um2 (10,599 at placement,
   9,431 after global routing), taps 5,479, clock tree about 7,000, placement
   buffers 3,934, antenna diodes 3,801, hold buffers 2,222, port buffers 2,061.
   The core is now sized for that growth, 32% over the scan netlist.
