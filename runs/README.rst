@@ -147,7 +147,29 @@ ideal clocks and placement parasitics. A dash means the stage was not reached.
      - 0
      - 175,083
 
-Records: ``top_signoff.rst`` (the top's whole sign-off runs and the flat timing),
+   * - closure pass, partition: registered mask read address, core for 50% routed (recorded)
+     - 9e19d08
+     - csv_sector
+     - GDS, sign-off OPEN (locked outline goal unreadable, tool)
+     - +1.415 / +16.13
+     - 0
+     - +0.090 (ff)
+     - 0
+     - 0
+     - 186,221
+
+   * - closure pass, top clock tree trials on the first pass's placement
+     - not committed
+     - csv_top
+     - clock tree: top registers 0.92, then 0.24 ns apart at ss (legalized balancing, group buffers at the registers' centre, clkbuf_2 delay chains)
+     - +1.70 / 
+     - 
+     - +0.030 (ff)
+     - 
+     - 
+     - 
+
+Records: ``closure_pass.rst`` (both levels of the closure pass), ``top_signoff.rst`` (the top's whole sign-off runs and the flat timing),
 ``partition_signoff.rst`` (the partition's whole sign-off runs),
 ``sizing.rst`` (choice of ``MAX_CLUSTERS``), ``trial_placement.rst``
 (the first placements of both levels and the long paths fixed in RTL).
