@@ -7,7 +7,7 @@ SHELL := /bin/bash
 TARGET_RESULTS ?= build/signoff
 TARGET_BUILD ?= build
 TARGET_LOGS := build/targets
-TARGET_CORNERS := ss_100C_1v60 ff_n40C_1v95
+TARGET_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 TARGET_MODES := func shift
 TARGET_FLAT := $(foreach corner,$(TARGET_CORNERS),$(foreach mode,$(TARGET_MODES),target-flat-$(mode)-$(corner)))
 
