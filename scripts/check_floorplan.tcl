@@ -83,7 +83,11 @@ foreach inst [$block getInsts] {
 }
 set used [expr {($cell_area + $macro_area) / $core_area}]
 if {$level eq "csv_sector"} {
-  result utilization [expr {abs($used - 0.50) <= 0.05}] [format "%.1f%% of the core, target 50 +-5%%" [expr {100 * $used}]]
+  # The core is sized so that the routed cells and taps fill 50% of it (held
+  # within 45% to 55% by the layout targets on the final database); taps,
+  # repair, the clock tree, hold buffers and diodes add about 7 to 9 points
+  # after placement, so a placed partition fills 40% to 46%.
+  result utilization [expr {$used >= 0.40 && $used <= 0.46}] [format "%.1f%% of the core at placement, target 40%% to 46%% for 50%% routed" [expr {100 * $used}]]
   set shape [expr {double([$core dx]) / [$core dy]}]
   result aspect [expr {$shape >= 1.8 && $shape <= 2.2}] [format "core %.2f:1 east-west, target about 2:1" $shape]
 } else {
