@@ -26,18 +26,19 @@ set_timing_derate -late -net_delay 1.05
 set outside [at_mean_arrival clk]
 
 # SCAN
-set_input_delay {*}$outside -max 16.0 [get_ports scan_in*]
+# The tester's 16 ns at the top's pins plus 4 ns for the top's wiring.
+set_input_delay {*}$outside -max 20.0 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 16.0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 20.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # FUNCTIONAL PORTS
 set inputs [get_ports {hit_data* phase_first cfg_mask_we cfg_mask_addr* cfg_mask_wdata* cfg_large_min*}]
-set_input_delay {*}$outside -max 16.0 $inputs
+set_input_delay {*}$outside -max 20.0 $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
 
 set outputs [get_ports {lc_valid* lc_centre* lc_overflow* lc_count* lc_size* cfg_mask_rdata*}]
-set_output_delay {*}$outside -max 16.0 $outputs
+set_output_delay {*}$outside -max 20.0 $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
 
 # RESET

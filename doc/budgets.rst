@@ -85,8 +85,15 @@ Partition ports
        the crossbar, the sector select and the checker input register, or back
        to the read register of ``csv_regs``.
    * - ``scan_in``, ``scan_out``
-     - 40% of the period, 16 ns in ``shift``
-     - Tester strobe through the top's scan pins
+     - 5.0 / 0 ns in ``func``, 20 / 0 ns in ``shift``
+     - In ``shift`` the tester's 16 ns at the top's scan pins plus up to 4 ns
+       for the top's port buffers and wire to the farthest partition pin
+
+Every functional port of the partition has the same 20 / 0 ns in ``shift``.
+The first pass gave the partition the top's 16 ns, which left nothing for the
+top's wiring: its scan pins missed that budget by up to 3.1 ns and its hit
+pins by up to 0.5 ns in the flat timing of the first pass, although the
+top's own shift timing held with 12 ns to spare.
 
 In ``shift`` the partition's ``rst_n`` follows the top's reset pin through the
 bypassed synchronizer, so it is asynchronous there with a bound of 20 ns.

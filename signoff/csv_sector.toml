@@ -64,7 +64,7 @@ load_ff = 10
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 16.0]
-output_ns = [0.0, 16.0]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
