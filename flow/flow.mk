@@ -24,7 +24,7 @@ flow_common = flow/stage.sh flow/common.tcl flow/$(1)/settings.tcl
 
 .PHONY: pictures flow flow-sector flow-top ci-flow check-floorplan check-floorplan-sector check-floorplan-top \
   check-floorplan-bad timing timing-sector timing-top abstract-sector abstract-top skew-top \
-  handoff handoff-sector handoff-top signoff signoff-sector signoff-top clean-flow FORCE
+  handoff handoff-sector handoff-top check-handoff check-handoff-bad handoff-manifest signoff signoff-sector signoff-top clean-flow FORCE
 
 flow: flow-sector flow-top
 flow-sector: timing-sector abstract-sector
@@ -179,28 +179,92 @@ $(TOP)/csv_top_%.lib: $(TOP)/final.odb FORCE
 abstract-top: $(TOP)/final.gds $(TOP)/csv_top.lef $(foreach corner,$(SECTOR_CORNERS),$(TOP)/csv_top_$(corner).lib)
 
 # HAND-OFF
-# GDS, LEF, Liberty for each corner, netlist, SPEF and the constraints of each level.
-HANDOFF := build/handoff
+# GDS, LEF, Liberty at each corner, the final netlist and a copy without
+# physical-only cells, the signed-off parasitics of each corner and a
+# self-contained SDC for each mode, for each level in HANDOFF/LEVEL. The SPEFs
+# come from the level's sign-off run in HANDOFF_SIGNOFF, which this target
+# does not start. A missing input stops it before anything is written.
+HANDOFF ?= build/handoff
+HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_MODES := func shift
 
 handoff: handoff-sector handoff-top
 
 handoff-sector: abstract-sector
-	@$(call copy_views,csv_sector)
+	$(call copy_views,csv_sector)
 
 handoff-top: abstract-top
-	@$(call copy_views,csv_top)
+	$(call copy_views,csv_top)
 
 define copy_views
-rm -rf $(HANDOFF)/$(1)
-mkdir -p $(HANDOFF)/$(1)
-cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
-cp build/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).lef
-cp $(foreach corner,$(SECTOR_CORNERS),build/$(1)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
-cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
-cp build/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef
-cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
-echo "hand-off of $(1) in $(HANDOFF)/$(1)"
+@for file in build/$(1)/final.gds build/$(1)/$(1).lef build/$(1)/final.v build/$(1)/final.odb \
+  $(foreach corner,$(SECTOR_CORNERS),build/$(1)/$(1)_$(corner).lib $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc); do \
+  if [ ! -s $$file ]; then echo "hand-off of $(1): $$file is missing"; exit 1; fi; \
+done
+@rm -rf $(HANDOFF)/$(1).partial
+@mkdir -p $(HANDOFF)/$(1).partial build/$(1)/logs
+@cp build/$(1)/final.gds $(HANDOFF)/$(1).partial/$(1).gds
+@cp build/$(1)/$(1).lef $(HANDOFF)/$(1).partial/$(1).lef
+@cp build/$(1)/final.v $(HANDOFF)/$(1).partial/$(1).v
+@for corner in $(SECTOR_CORNERS); do \
+  cp build/$(1)/$(1)_$$corner.lib $(HANDOFF)/$(1).partial/$(1)_$$corner.lib || exit 1; \
+  cp $(HANDOFF_SIGNOFF)/$(1)/parasitics/$$corner.spef $(HANDOFF)/$(1).partial/$(1)_$$corner.spef || exit 1; \
+done
+@env LEVEL=$(1) OUT=$(HANDOFF)/$(1).partial/$(1).logic.v $(OPENROAD) flow/handoff_netlist.tcl \
+  > build/$(1)/logs/handoff_netlist.log 2>&1 || { tail -20 build/$(1)/logs/handoff_netlist.log; exit 1; }
+@for mode in $(HANDOFF_MODES); do \
+  env LEVEL=$(1) MODE=$$mode PARASITICS=$(HANDOFF_SIGNOFF)/$(1)/parasitics OUT=$(HANDOFF)/$(1).partial/$(1).$$mode.sdc \
+    $(OPENROAD) flow/handoff_sdc.tcl > build/$(1)/logs/handoff_$$mode.log 2>&1 || { tail -20 build/$(1)/logs/handoff_$$mode.log; exit 1; }; \
+done
+@rm -rf $(HANDOFF)/$(1)
+@mv $(HANDOFF)/$(1).partial $(HANDOFF)/$(1)
+@echo "hand-off of $(1) in $(HANDOFF)/$(1)"
 endef
+
+# HAND-OFF CHECKS
+# Every view is read back from HANDOFF, each netlist in each mode in its own
+# session (scripts/check_handoff.tcl). Logs go to build/checks/handoff.
+HANDOFF_CHECKS := build/checks/handoff
+HANDOFF_MANIFEST ?= runs/handoff_manifest.rst
+
+check-handoff:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@status=0; \
+	for level in csv_sector csv_top; do for netlist in full logic; do for mode in $(HANDOFF_MODES); do \
+	  log=$(HANDOFF_CHECKS)/$${level}_$${netlist}_$$mode.log; \
+	  env HANDOFF=$(HANDOFF) LEVEL=$$level NETLIST=$$netlist MODE=$$mode $(OPENROAD) scripts/check_handoff.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $$log; \
+	  if ! grep -q "^PASS hand-off of $$level: " $$log; then echo "hand-off check of $$level failed, see $$log"; status=1; fi; \
+	done; done; done; \
+	exit $$status
+
+# A copy of the partition's hand-off whose func SDC names a port scan_enable
+# and whose slow SPEF is cut in half must fail on both files.
+check-handoff-bad:
+	@rm -rf $(HANDOFF_CHECKS)/bad
+	@mkdir -p $(HANDOFF_CHECKS)/bad
+	@cp -rs $(abspath $(HANDOFF)/csv_sector) $(HANDOFF_CHECKS)/bad/
+	@rm $(HANDOFF_CHECKS)/bad/csv_sector/csv_sector.func.sdc $(HANDOFF_CHECKS)/bad/csv_sector/csv_sector_ss_100C_1v60.spef
+	@sed 's/{scan_en}/{scan_enable}/' $(HANDOFF)/csv_sector/csv_sector.func.sdc > $(HANDOFF_CHECKS)/bad/csv_sector/csv_sector.func.sdc
+	@grep -q scan_enable $(HANDOFF_CHECKS)/bad/csv_sector/csv_sector.func.sdc
+	@spef=$(HANDOFF)/csv_sector/csv_sector_ss_100C_1v60.spef; \
+	  head -n $$(( $$(wc -l < $$spef) / 2 )) $$spef > $(HANDOFF_CHECKS)/bad/csv_sector/csv_sector_ss_100C_1v60.spef
+	@if env HANDOFF=$(HANDOFF_CHECKS)/bad LEVEL=csv_sector NETLIST=full MODE=func $(OPENROAD) scripts/check_handoff.tcl \
+	  > $(HANDOFF_CHECKS)/bad.log 2>&1; then \
+	  echo "the hand-off check passed an SDC with an unknown port and a truncated SPEF"; exit 1; \
+	elif grep -q "^FAIL csv_sector.func.sdc: .*scan_enable.* not found" $(HANDOFF_CHECKS)/bad.log \
+	  && grep -q '^FAIL csv_sector_ss_100C_1v60.spef: ' $(HANDOFF_CHECKS)/bad.log; then \
+	  echo "the hand-off check refused the SDC with an unknown port and the truncated SPEF as it must"; \
+	else \
+	  cat $(HANDOFF_CHECKS)/bad.log; echo "the hand-off check failed for another reason"; exit 1; \
+	fi
+
+# MANIFEST
+# Size, checksum and generating command of every file in HANDOFF. The views
+# themselves are never committed.
+handoff-manifest:
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_MANIFEST)
 
 # SIGN-OFF
 # Every level to GDS, the partition's sign-off before the top's, which reads
