@@ -10,13 +10,15 @@ TARGET_LOGS := build/targets
 TARGET_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 TARGET_MODES := func shift
 TARGET_FLAT := $(foreach corner,$(TARGET_CORNERS),$(foreach mode,$(TARGET_MODES),target-flat-$(mode)-$(corner)))
+TARGET_BUDGET_CORNERS := ss_100C_1v60 ff_n40C_1v95
+TARGET_BUDGETS := $(foreach corner,$(TARGET_BUDGET_CORNERS),$(foreach mode,$(TARGET_MODES),target-budgets-$(mode)-$(corner)))
 
-.PHONY: targets targets-bad target-flat target-layout target-layout-sector target-layout-top \
-  target-flat-bad target-layout-bad $(TARGET_FLAT)
+.PHONY: targets targets-bad target-flat target-budgets target-layout target-layout-sector target-layout-top \
+  target-flat-bad target-budgets-bad target-layout-bad $(TARGET_FLAT) $(TARGET_BUDGETS)
 
 # Every check runs, and the first failure is reported at the end.
 targets:
-	@$(MAKE) --no-print-directory -k -f flow/targets.mk target-flat target-layout targets-bad
+	@$(MAKE) --no-print-directory -k -f flow/targets.mk target-flat target-budgets target-layout targets-bad
 
 # FLAT TIMING, INSERTION DELAY, SKEW AND CLOCK-PATH SLEW
 # One session for each corner and mode, on the final netlists of both levels
@@ -38,6 +40,22 @@ target-flat-$(1)-$(2): $(TARGET_LOGS)/flat/$(2).spef
 endef
 $(foreach corner,$(TARGET_CORNERS),$(foreach mode,$(TARGET_MODES),$(eval $(call flat_check,$(mode),$(corner)))))
 
+# PARTITION BUDGETS
+# The partition's port budgets and clock insertion target at each of its four
+# places, on the same flat timing: setup budgets at ss, hold budgets at ff.
+target-budgets: $(TARGET_BUDGETS)
+
+define budget_check
+target-budgets-$(1)-$(2): $(TARGET_LOGS)/flat/$(2).spef
+	@mkdir -p $(TARGET_LOGS)/budgets
+	@env CORNER=$(2) MODE=$(1) SPEF=$$< SIGNOFF_RESULTS=$(TARGET_RESULTS) SECTOR_BUILD=$(TARGET_BUILD)/csv_sector \
+	  sta -no_init -exit scripts/check_budgets.tcl > $(TARGET_LOGS)/budgets/$(1)_$(2).log 2>&1; status=$$$$?; \
+	  grep -E '^(PASS|FAIL|NOTE)' $(TARGET_LOGS)/budgets/$(1)_$(2).log; \
+	  if [[ $$$$status -ne 0 ]] || ! grep -q '^PASS budgets ' $(TARGET_LOGS)/budgets/$(1)_$(2).log; then \
+	    echo "partition budgets in $(1) at $(2) failed, see $(TARGET_LOGS)/budgets/$(1)_$(2).log"; exit 1; fi
+endef
+$(foreach corner,$(TARGET_BUDGET_CORNERS),$(foreach mode,$(TARGET_MODES),$(eval $(call budget_check,$(mode),$(corner)))))
+
 # HOLD BUFFERS AND FLOORPLAN
 target-layout: target-layout-sector target-layout-top
 
@@ -52,7 +70,7 @@ target-layout-sector target-layout-top: target-layout-%:
 # BAD INPUTS
 # Limits tightened below the measured figures, and a clock-path slew limit that
 # no tree meets, must fail every check by name.
-targets-bad: target-flat-bad target-layout-bad
+targets-bad: target-flat-bad target-budgets-bad target-layout-bad
 
 define expect_failures
 	@if $(1) > $(2) 2>&1; then \
@@ -70,6 +88,25 @@ target-flat-bad: $(TARGET_LOGS)/flat/ss_100C_1v60.spef
 	  sta -no_init -exit scripts/target_flat.tcl,$(TARGET_LOGS)/flat/bad.log,flat timing,\
 	  annotation setup_wns setup_tns hold_wns hold_tns insertion skew_clk skew_aclk clock_slew)
 
+# Hits and valid flags given 1 ns outside the pin in setup and asked for 2 ns in
+# hold, the scan enable held high in func, and a clock pin window narrower than
+# the wire at the pin.
+budgets_bad = env CORNER=$(1) MODE=func SPEF=$(TARGET_LOGS)/flat/$(1).spef SIGNOFF_RESULTS=$(TARGET_RESULTS) \
+  SECTOR_BUILD=$(TARGET_BUILD)/csv_sector EXTRA_BUDGETS=tests/cases/targets_budgets.sdc \
+  LIMITS=tests/cases/targets_budgets_limits.tcl sta -no_init -exit scripts/check_budgets.tcl
+
+target-budgets-bad: $(TARGET_LOGS)/flat/ss_100C_1v60.spef $(TARGET_LOGS)/flat/ff_n40C_1v95.spef
+	@mkdir -p $(TARGET_LOGS)/budgets
+	$(call expect_failures,$(call budgets_bad,ss_100C_1v60),$(TARGET_LOGS)/budgets/bad_ss.log,partition budgets at ss,\
+	  input_setup output_setup clock_pin ports)
+	@for sector in u_sector0 u_sector1 u_sector2 u_sector3; do \
+	  if ! grep -q "^FAIL input_setup $$sector func ss_100C_1v60: worst $$sector/hit_data\[[0-9]*\] .* budget 1\.000 ns" \
+	    $(TARGET_LOGS)/budgets/bad_ss.log; then \
+	    echo "partition budgets at ss did not refuse the hit budget of $$sector"; exit 1; fi; \
+	done
+	$(call expect_failures,$(call budgets_bad,ff_n40C_1v95),$(TARGET_LOGS)/budgets/bad_ff.log,partition budgets at ff,\
+	  input_hold output_hold clock_pin ports)
+
 target-layout-bad:
 	@mkdir -p $(TARGET_LOGS)/layout
 	$(call expect_failures,env LEVEL=csv_sector DATABASE=$(TARGET_BUILD)/csv_sector/final.odb LIMITS=tests/cases/targets_layout_limits.tcl \
@@ -78,5 +115,51 @@ target-layout-bad:
 	$(call expect_failures,env LEVEL=csv_top DATABASE=$(TARGET_BUILD)/csv_top/final.odb LIMITS=tests/cases/targets_layout_limits.tcl \
 	  openroad -no_init -exit scripts/target_layout.tcl,$(TARGET_LOGS)/layout/csv_top_bad.log,layout targets of csv_top,\
 	  hold_buffers channels die_aspect)
+
+# FLAT TIMING RECORD
+# The flat figures of every corner and mode, the worst path of each class,
+# insertion and skew, and the margins through the map macros and partition
+# outputs, written to runs/flat_timing.rst and runs/risk_analysis.rst. It is
+# run on the final layouts of both levels only, so it is no part of ci or
+# targets. LAYOUT_COMMIT names the layouts' commit when HEAD is not it.
+.PHONY: flat-report flat-report-bad
+REPORT_LOGS := $(TARGET_LOGS)/report
+REPORT_RECORDS ?= runs
+REPORT_SESSIONS := $(foreach corner,$(TARGET_CORNERS),$(foreach mode,$(TARGET_MODES),$(REPORT_LOGS)/$(mode)_$(corner).txt))
+
+flat-report: $(REPORT_SESSIONS)
+	@python3 scripts/flat_report.py $(REPORT_LOGS) $(REPORT_RECORDS)/flat_timing.rst $(REPORT_RECORDS)/risk_analysis.rst
+
+define report_session
+$(REPORT_LOGS)/$(1)_$(2).txt: $(TARGET_LOGS)/flat/$(2).spef
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@env CORNER=$(2) MODE=$(1) SPEF=$$< SIGNOFF_RESULTS=$(TARGET_RESULTS) \
+	  INSERTION=$(TARGET_BUILD)/csv_sector/csv_sector_$(2).insertion RESULTS=$$@ \
+	  sta -no_init -exit scripts/flat_report.tcl > $(REPORT_LOGS)/$(1)_$(2).log 2>&1; status=$$$$?; \
+	  grep -E '^(PASS|FAIL)' $(REPORT_LOGS)/$(1)_$(2).log; \
+	  if [[ $$$$status -ne 0 ]] || [[ ! -s $$@ ]]; then \
+	    echo "flat report in $(1) at $(2) failed, see $(REPORT_LOGS)/$(1)_$(2).log"; exit 1; fi
+endef
+$(foreach corner,$(TARGET_CORNERS),$(foreach mode,$(TARGET_MODES),$(eval $(call report_session,$(mode),$(corner)))))
+
+# A parasitics file that is missing, the partition outputs taken to the
+# checker registers (which they never reach directly) and a folder without
+# sessions must each be refused, and leave no output.
+REPORT_BAD := $(REPORT_LOGS)/bad
+REPORT_BAD_SESSION := env CORNER=ss_100C_1v60 MODE=func SIGNOFF_RESULTS=$(TARGET_RESULTS) \
+  INSERTION=$(TARGET_BUILD)/csv_sector/csv_sector_ss_100C_1v60.insertion
+
+flat-report-bad: $(TARGET_LOGS)/flat/ss_100C_1v60.spef
+	@rm -rf $(REPORT_BAD) && mkdir -p $(REPORT_BAD)/sessions
+	$(call expect_failures,$(REPORT_BAD_SESSION) SPEF=$(REPORT_BAD)/missing.spef RESULTS=$(REPORT_BAD)/missing.txt \
+	  sta -no_init -exit scripts/flat_report.tcl,$(REPORT_BAD)/missing.log,flat report,input)
+	$(call expect_failures,$(REPORT_BAD_SESSION) SPEF=$< RESULTS=$(REPORT_BAD)/class.txt \
+	  CLASS_SPEC='partition_to_checker through {u_sector*/lc_valid* u_sector*/lc_centre*} to {g_checker*}' \
+	  sta -no_init -exit scripts/flat_report.tcl,$(REPORT_BAD)/class.log,flat report,class)
+	$(call expect_failures,python3 scripts/flat_report.py $(REPORT_BAD)/sessions $(REPORT_BAD)/flat_timing.rst \
+	  $(REPORT_BAD)/risk_analysis.rst,$(REPORT_BAD)/record.log,flat record,record)
+	@if [[ -e $(REPORT_BAD)/missing.txt || -e $(REPORT_BAD)/class.txt || -e $(REPORT_BAD)/flat_timing.rst ]]; then \
+	  echo "a refused input still left its output"; exit 1; fi
 
 FORCE:
