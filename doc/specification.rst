@@ -308,11 +308,9 @@ has four on ``clk`` and one on ``aclk``.
 
 Chains are stitched by location after placement. Each runs out from its pin
 edge and back in 20 um slices, and the chains of one clock share its flops
-equally. No chain ends on a synchronizer's first stage, which the scan shift
-simulation checks on the chain lists. The stitch is meant to keep the stages of
-each synchronizer next to each other, but its name match misses escaped names,
-so at the top a chain can run from ``u_reset_axi.stage[1]`` through other flops
-to ``u_reset_axi.stage[0]``; this is listed as open. The chain lists are written
+equally. The stages of each synchronizer lead their chain, first stage first
+and next to each other, so no chain ends on a first stage; the scan check
+refuses a chain list in which they are apart. The chain lists are written
 beside each level's database for the scan shift simulation.
 
 Floorplan

@@ -76,3 +76,52 @@ drop 0.010%, die 891.48 x 459.68 um (409,796 um2), core 871.24 x 437.92 um.
 utilization 50.5% of the core, outline 1.939:1. The partition's insertion at
 its pin's slew (``.insertion`` files): 2.286 ns mean at ss (2.118 to 2.516),
 1.334 at tt, 0.911 at ff.
+
+Top
+---
+
+The top was built again on the partition's new views with the flow of
+commit 9e19d08 (``make flow-top``). At the stop it had passed floorplan,
+placement, clock tree, global routing and a first clean detailed route; the
+detailed route after the antenna repair was still running, so there is no
+closure-pass sign-off of the top yet.
+
+What changed and why:
+
+* Floorplan: the taller partitions (459.68 um) make the column 1952.96 um with
+  channels of 38.08 um; the die is 2055.28 x 2034.56 um (4,181,558 um2,
+  1.010:1), within the locked 4,600,000 um2 and 1.0 to 1.2.
+* Long nets: the first pass's diode piles (up to 34 diodes on one net) broke
+  the slew limit. Nets are now buffered at placement so that no wire between
+  buffers runs longer than 400 um: 1,179 buffers on 1,056 nets. Antenna
+  violations at global routing fell from 912 to 771, the diodes that five
+  repair rounds added from 2,319 to 1,064, and 6 violations were left for the
+  routed repair (12 in the first pass).
+* Clock tree: the trials on the first pass's placement are in the run table.
+  On this placement, after the tree stage (placement parasitics, ss): top
+  ``clk`` registers 4.672 to 4.874 ns, ``aclk`` registers 4.765 to 4.956 ns,
+  SRAM ``clk0`` 4.935 to 4.962 ns, partition pins 2.369 to 2.460 ns (with the
+  partition's own 2.118 to 2.516 ns, registers 4.487 to 4.976 ns), so about
+  0.49 ns across both levels; the slowest register clock pin sees 0.189 ns
+  (first pass: 0.478 ns). At ff the top registers lie within 1.782 to
+  1.878 ns.
+* Hold in the ECO is repaired with a 0.05 ns margin at the top (tt missed by
+  0.011 ns after a 0.02 ns margin in the first pass); not yet run.
+
+Figures before detailed routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS ss (ns)
+     - Hold WNS ff (ns)
+     - Note
+   * - clock tree
+     - +1.156
+     - +0.044
+     - hold repair 721 um2, 0.38% of the cell area
+   * - global route
+     - +0.951
+     - +0.092
+     - no overflow on any layer

@@ -10,34 +10,40 @@ the top `csv_top` with the four partitions, four map SRAMs
 (`sky130_sram_2kbyte_1rw1r_32x512_8`) and the stub, crossbar, checker and
 AXI4-Lite logic.
 
-Status: in development, **not signed off**. See "Targets" and "Open items".
+Status: in development, **not signed off**. See "Targets" and "Status".
 
-<img src="runs/csv_top_route.png" width="300" alt="Routed top level">
+<img src="runs/csv_sector_route.png" width="300" alt="Routed partition">
 
 ## Targets
 
-Partition figures come from its whole sign-off run recorded with the flow of
-commit 203b9e7 (layout made again by that flow, byte for byte the same views;
-record in `runs/partition_signoff.rst`, figures in `runs/signoff.csv`). Top
-figures come from the top's whole sign-off run recorded with the flow of commit eed446c on those views (record in `runs/top_signoff.rst`); insertion and skew from the project's flat timing of both levels on the two runs' netlists and parasitics (`make targets`). Figures through the SRAMs rest on their typical-only view
-and are estimates.
+Figures come from the closure pass (record `runs/closure_pass.rst`): the
+partition's whole sign-off run, recorded, on the layout made by the flow of
+commit 9e19d08, and the top's floorplan, clock tree and global route made by
+the same flow on the partition's new views. The top's closure layout was not
+finished at this commit, so the top's sign-off, the flat timing across both
+levels and the insertion and skew on extracted parasitics are not measured
+yet; the first pass's figures (record `runs/top_signoff.rst`) no longer
+describe the design. Figures through the SRAMs rest on their typical-only
+view and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Frame throughput | 2 cycles per frame | 2 | bench, `test=workload` |
 | Latency, west to east register | at most 11 cycles, fixed | 10 in every crossing of every run | bench |
-| Setup, ss_100C_1v60, func | WNS >= 0 | partition **-0.011 ns** (3 endpoints); top +1.519 ns; flat +1.408 ns | sign-off |
-| Setup, ss_100C_1v60, shift | WNS >= 0 | partition +17.74 ns; top +14.86 ns; flat +12.18 ns | sign-off |
-| Hold, ff_n40C_1v95, both modes | WNS >= 0 | partition +0.069 ns; top +0.012 ns (but **-0.011 ns** at tt, one endpoint); flat +0.012 ns | sign-off |
-| Insertion delay | at most 6.0 ns | 5.57 ns worst at ss (top register), SRAM clk0 4.94 to 5.21 ns, partition registers 4.79 to 5.28 ns; 2.03 ns worst at ff | flat timing |
-| Skew across both levels | at most 0.8 ns | **0.870 ns** at ss (within the top's own registers; partitions 4.79 to 5.28 ns), 0.303 ns at ff | flat timing |
-| Hold buffers | under 8% of cell area | partition 1.16%, top 1.30% | layout targets |
-| Partition utilization | 50%, about 2:1 | **58.7%** of the core after routing, 806.84 x 405.28 um; die 1.937:1 | layout targets |
-| Die aspect | 1:1 to 1.2:1 | 1.012:1, 1990.88 x 1966.56 um | layout targets |
-| Channels between partitions | at most 40 um | 38.08 um | layout targets |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.012%; top 0.048% | sign-off |
-| DRC, LVS | clean | partition 0 and clean; top 0 and clean | sign-off |
-| Sign-off | SIGNOFF PASS at both levels | partition **OPEN** (setup only); top **FAIL** (one tt hold miss; antenna, slew, clock slew and levels open) | sign-off |
+| Setup WNS, func | >= 0 at ss, tt, ff | partition +1.415 / +2.003 / +2.229 ns; top +0.951 ns at ss at global route; flat not measured | sign-off; flow report |
+| Setup WNS, shift | >= 0 | partition +16.13 ns at ss; top and flat not measured | sign-off |
+| Hold WNS, both modes | >= 0 at ss, tt, ff | partition +0.416 / +0.213 / +0.090 ns; top +0.092 ns at ff at global route; flat not measured | sign-off; flow report |
+| Insertion delay | at most 6.0 ns | not measured on extracted parasitics; at the top's tree stage (placement parasitics, ss) at most 4.98 ns (partition registers), SRAM `clk0` 4.94 to 4.96 ns | flow, tree stage |
+| Skew across both levels | at most 0.8 ns | not measured on extracted parasitics; about 0.49 ns at the top's tree stage (ss) | flow, tree stage |
+| Clock pin slew | at most 150 ps at tt | partition 103.2 ps; top 0.189 ns at ss at the tree stage (about 0.25 ns at ss corresponds to 150 ps at tt) | sign-off; flow, tree stage |
+| Hold buffers | under 8% of cell area | partition 1.19%; top 0.38% at the tree stage | layout targets; flow report |
+| Partition utilization | 45% to 55% routed, about 2:1 | 50.5% of the 871.24 x 437.92 um core; die 891.48 x 459.68 um, 1.939:1 | layout targets |
+| Partition die area | 380,000 to 440,000 um2 | 409,796 um2 | sign-off |
+| Top die | at most 4,600,000 um2, 1.0:1 to 1.2:1 | 2055.28 x 2034.56 um, 4,181,558 um2, 1.010:1 | floorplan |
+| Channels between partitions | at most 40 um | 38.08 um | floorplan |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.010%; top not measured | sign-off |
+| DRC, LVS | clean | partition 0 and clean; top not measured | sign-off |
+| Sign-off | SIGNOFF PASS at both levels | partition **OPEN** (only the locked outline goal, which the tool cannot evaluate); top not run on the closure layout | sign-off |
 
 ## Using it
 
@@ -84,41 +90,54 @@ A stage runs again only when the content of its inputs changes.
 
 ## Status
 
-The design is **not signed off**. RTL freeze is at commit bbdd0c3; no RTL
-changed since.
+The design is **not signed off**. The RTL was frozen at commit bbdd0c3; one
+change since, in commit 9131e12, registers the mask read address at the
+partition pin, because the partition's sign-off missed setup at ss by
+0.011 ns on the read select behind `cfg_mask_addr` (review row 18).
 
 Closed: specification, interface note, budgets and review table; reference
 model and generated cases; RTL of both levels at full size (`MAX_CLUSTERS` = 3);
-the self-checking testbench (12 runs, cycle-exact against the model, 100% of
-lines and branches, all drawn mutants of the first draw caught); constraints by
-mode and level; synthesis, floorplan, power grid, scan, clock trees, routing,
-an ECO stage on the extracted routed layout, and GDS of both levels; whole
-sign-off runs of both levels, recorded; the four-state reset simulation on the
-RTL and on the final netlists; the scan shift and capture simulation on the
-final netlists of both levels (13 chains, 10,657 flops at the top); flat
-timing, insertion delay and skew across both levels in both modes at ss and
-ff; hold-buffer share, outline, channels; hand-off targets; CI.
+the self-checking testbench (cycle-exact against the model, 100% of lines and
+branches, every mutant of the first draw caught at both levels); constraints
+by mode and level; synthesis, floorplan, power grid, scan, clock trees,
+routing, an ECO stage on the extracted routed layout, and GDS of both levels;
+the four-state reset simulation on the RTL and on the final netlists; the scan
+shift and capture simulation on the final netlists, with each synchronizer's
+stages adjacent in its chain (the scan check refuses them apart); flat timing,
+insertion delay and skew across both levels in both modes at ss, tt and ff;
+hold-buffer share, outline, channels; hand-off targets; CI.
 
-Partition: SIGNOFF OPEN, one open item: setup at ss misses by 0.011 ns on 3
-of 4,401 endpoints in the 12-word mask read select behind `cfg_mask_addr`
-(four layouts tried; the input budget may not shrink, see `signoff/pending`).
-Antenna, electrical, clocks, DRC, LVS and IR drop pass.
+Partition (closure pass, flow of commit 9e19d08): SIGNOFF OPEN. 27 checks
+pass, among them slack at every corner and mode (setup +1.415 ns at ss), antenna,
+electrical, clocks, DRC, LVS and IR drop. The one open item is a sign-off tool
+fault: the locked outline goal divides figures named `width_um` and
+`height_um`, which no check measures, so it cannot be evaluated; the project's
+outline target stands in (1.939:1, within 1.8 to 2.2). Routed utilization
+50.5% of an 871.24 x 437.92 um core.
 
-Top: SIGNOFF FAIL on one hold miss at tt (-0.011 ns, a scan input; the flow
-repairs hold at ss and ff only), with these open in `signoff/pending`: 2
-antenna nets; 171 slew pins at ss behind buffers that replaced piles of
-antenna diodes, and one capacitance pin; clock slew of 415 ps at tt on leaf
-nets that reach the stub delay line (limit 150 ps); and the partition's OPEN.
+Top (closure pass, flow of commit 9e19d08): **not signed off; its layout is
+unfinished**. Floorplan, placement (with every net over 400 um buffered), the
+planned clock tree and global routing are done; the detailed route after
+the antenna repair was still running. Open, with the first pass's figures in
+`signoff/pending` until the closure layout is signed off: antenna, slew and
+capacitance, hold at tt, clock slew, and the skew across both levels.
+Expected open in any case: `levels`, since the partition's run is OPEN on the
+tool row, and the same unreadable outline goal at the top.
 
-Project checks open: skew across both levels 0.870 ns at ss (limit 0.8), set
-by the top's own tree; the partition's routed utilization 58.7% (target 50%).
+Surviving mutants of the second draw (`--seed 2`); why no test sees them is
+reasoned from the RTL, not proved:
 
-Not done: the stitch that should keep each synchronizer's stages together (the
-name match misses escaped names; no chain ends on a first stage). Two mutants
-of the second draw (`--seed 2`) survive, the resets of `u_axi_slave.pending`
-and `u_mask.active_lower`, which no port-level test can reach.
+* `u_axi_slave.pending` never reset: tried with every top run, among them
+  `test=resets` (aresetn alone and with rst_n in mid-traffic, with random
+  initial values) and `test=cuts`. Without its reset the flag is still cleared
+  by the abort that the slave's view of the core's reset raises while aresetn
+  is low, and every reset the bench applies lasts longer than the
+  synchronizer takes to raise it; the response flops stay in reset meanwhile,
+  so no port differs.
+* `u_mask.active_lower` never reset: tried with every partition run, among them
+  `test=resets` with random initial values. The active mask is loaded from the
+  reset-cleared staged words at each crossing's E0, before any output that the
+  bench judges, so its reset value never reaches a judged output.
 
-The locked planned sizes (`cells` in the limits) are 34,000 for the partition
-and 30,000 for the top, twice the requirements' estimates of 17,000 and 15,000;
-the size check is therefore looser than the estimates, and the sizing record
-compares the counts with the estimates instead.
+The locked cell counts (34,000 and 30,000) are ceilings, not planned sizes;
+the planned size is in the specification's levels section.
