@@ -18,7 +18,7 @@ Conventions
   coincides with a rising edge of ``clk``. Edges are counted in ``clk`` edges
   throughout.
 * ``K`` is the number of clusters kept per layer per crossing
-  (``MAX_CLUSTERS`` in ``csv_pkg``, 4).
+  (``MAX_CLUSTERS`` in ``csv_pkg``, 3).
 * Bit ``i`` of stub field ``x`` for slot ``j`` is ``x[w*j + i]``, where ``w`` is
   the width of one slot's field.
 
