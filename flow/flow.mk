@@ -269,11 +269,14 @@ handoff-manifest:
 # SIGN-OFF
 # Every level to GDS, the partition's sign-off before the top's, which reads
 # its report, then the project's own checks: clock arrival, floorplan, scan
-# shift, four-state reset, flat timing and the layout targets. Each check runs
+# shift, four-state reset, flat timing, partition budgets and the layout
+# targets, and last the hand-off of both levels, read back. Each check runs
 # even when an earlier one failed.
 signoff: signoff-sector signoff-top
 	$(MAKE) --no-print-directory -k -f flow/checks.mk checks
 	$(MAKE) --no-print-directory -k -f flow/targets.mk targets
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory -k check-handoff check-handoff-bad
 
 signoff-sector: abstract-sector
 	signoff run signoff/csv_sector.toml
