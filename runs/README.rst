@@ -169,6 +169,17 @@ ideal clocks and placement parasitics. A dash means the stage was not reached.
      - 
      - 
 
+   * - closure pass, top: 400 um wire bound, planned clock tree; routed, before its ECO (not recorded)
+     - 9e19d08
+     - csv_top
+     - route, sign-off FAIL (antenna 6 nets, slew 3 pins, stale pending rows; flat skew 1.007 ns)
+     - +0.932 / +14.68
+     - 0
+     - +0.041 (ff)
+     - 0
+     - 0
+     - 180,996
+
 Records: ``closure_pass.rst`` (both levels of the closure pass), ``top_signoff.rst`` (the top's whole sign-off runs and the flat timing),
 ``partition_signoff.rst`` (the partition's whole sign-off runs),
 ``sizing.rst`` (choice of ``MAX_CLUSTERS``), ``trial_placement.rst``

@@ -81,15 +81,22 @@ Top
 ---
 
 The top was built again on the partition's new views with the flow of
-commit 9e19d08 (``make flow-top``). At the stop it had passed floorplan,
-placement, clock tree, global routing and a first clean detailed route; the
-detailed route after the antenna repair was still running, so there is no
-closure-pass sign-off of the top yet.
+commit 9e19d08 (``make flow-top``), through detailed routing, which took
+107 minutes: the first route was clean, and the antenna repair found 126 and
+then 21 nets, each followed by a full route again. The ECO on the extracted
+layout had been running for two hours at the stop, in its own antenna
+rounds (9 nets, then 2), each a full route again with some stubborn tiles;
+it had not reached its second round. The routed database before the ECO
+(``6_route.odb``) was taken through the final stage and GDS in a scratch
+copy of the repository and signed off whole there
+(``signoff run signoff/csv_top.toml``, not recorded, lock not compared), and
+``make -f flow/targets.mk target-flat target-budgets`` ran on that run and
+the partition's recorded run.
 
 What changed and why:
 
 * Floorplan: the taller partitions (459.68 um) make the column 1952.96 um with
-  channels of 38.08 um; the die is 2055.28 x 2034.56 um (4,181,558 um2,
+  channels of 38.08 um; the die is 2055.28 x 2034.56 um (4,181,590 um2,
   1.010:1), within the locked 4,600,000 um2 and 1.0 to 1.2.
 * Long nets: the first pass's diode piles (up to 34 diodes on one net) broke
   the slew limit. Nets are now buffered at placement so that no wire between
@@ -100,28 +107,79 @@ What changed and why:
 * Clock tree: the trials on the first pass's placement are in the run table.
   On this placement, after the tree stage (placement parasitics, ss): top
   ``clk`` registers 4.672 to 4.874 ns, ``aclk`` registers 4.765 to 4.956 ns,
-  SRAM ``clk0`` 4.935 to 4.962 ns, partition pins 2.369 to 2.460 ns (with the
-  partition's own 2.118 to 2.516 ns, registers 4.487 to 4.976 ns), so about
-  0.49 ns across both levels; the slowest register clock pin sees 0.189 ns
-  (first pass: 0.478 ns). At ff the top registers lie within 1.782 to
-  1.878 ns.
+  SRAM ``clk0`` 4.935 to 4.962 ns, partition pins 2.369 to 2.460 ns, and the
+  slowest register clock pin 0.189 ns (first pass: 0.478 ns).
 * Hold in the ECO is repaired with a 0.05 ns margin at the top (tt missed by
-  0.011 ns after a 0.02 ns margin in the first pass); not yet run.
+  0.011 ns after a 0.02 ns margin in the first pass).
 
-Figures before detailed routing:
+Verdict of the routed layout before the ECO: SIGNOFF FAIL, with 23 checks
+passing. Slack, clocks and electrical failed only because three pending rows
+of the first pass no longer match anything (capacitance, tt hold, clock
+slew), and record because the recorded figures are the first pass's. Open:
+6 antenna nets and 3 slew pins, both on nets loaded by antenna diodes, which
+the ECO exists to repair; levels and the outline goal as at the partition.
+
+Lines from the report::
+
+    antenna    6 nets break an antenna rule: lc_size[13] on met3 at wire9655/A
+               (ratio 426.36, at most 400.00), net7461 on met2 at _17773_/B1
+               (ratio 760.56), net7684 on met3 at u_sector1/cfg_mask_wdata[28]
+               (ratio 809.21) and 3 more
+    electrical slew/func/ss_100C_1v60: 3 pins over; worst place6570/A 1.135 ns
+    slack      45 of 46 items passed
+    clocks     16 of 17 items passed (clock slew 130.5 ps at tt)
+    drc        3 of 3 items passed
+    lvs        11 of 11 items passed
+    SIGNOFF FAIL csv_top (not signed off): 23 passed; failed: slack, clocks,
+    electrical, record; open: antenna, levels, goals
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
-     - Setup WNS ss (ns)
-     - Hold WNS ff (ns)
-     - Note
-   * - clock tree
-     - +1.156
-     - +0.044
-     - hold repair 721 um2, 0.38% of the cell area
-   * - global route
-     - +0.951
-     - +0.092
-     - no overflow on any layer
+   * - Figure
+     - First pass (recorded)
+     - Closure, before the ECO
+   * - Setup WNS func ss / tt / ff (ns)
+     - +1.519 / +3.507 / +4.210
+     - +0.932 / +3.165 / +3.990
+   * - Setup WNS shift ss (ns)
+     - +14.86
+     - +14.68
+   * - Hold WNS ss / tt / ff (ns)
+     - +0.021 / -0.011 / +0.012
+     - +0.380 / +0.125 / +0.041
+   * - Antenna nets
+     - 2
+     - 6
+   * - Slew pins over 1.0 ns at ss
+     - 171
+     - 3
+   * - Clock slew at tt (ps)
+     - 415
+     - 130.5
+   * - Hold buffers
+     - 1.30%
+     - 0.61%
+   * - IR drop
+     - 0.048%
+     - 0.047%
+
+Flat timing across both levels before the top's ECO (``target-flat``):
+setup +0.932 ns at ss, +3.165 at tt; hold +0.314 ns at ss, +0.026 at tt and
+-0.006 ns at ff (TNS -0.009 ns); worst insertion 5.703 ns at ss (a
+``u_sector3`` register), 3.198 ns at tt; skew of ``clk`` across both levels
+1.007 ns at ss (``u_regs.map_wdata[8]`` at 4.425 ns to a ``u_sector3``
+register at 5.432 ns) and 0.635 ns at tt, ``aclk`` 0.188 ns. The partition
+budget check (``target-budgets``) passed every input and output budget at
+ss in all four positions, and failed the clock pins (0.23 to 0.35 ns later
+than ``T - I`` at ss, 0.12 to 0.17 ns at ff, window 0.1 ns) and the
+``hit_data`` hold budget at ff (-0.08 to -0.13 ns), both from the late
+partition branch.
+
+Diagnosis: the partition branch (root, trunk, hub and leaf buffers to the
+four partition pins) was padded on placement parasitics, and arrives
+0.23 to 0.35 ns later once extracted. The ECO's first step aligns the
+window midpoints of every group on the extracted layout; in the unfinished
+ECO it moved them from 4.65 to 5.08 ns to 5.06 to 5.27 ns. The next pass
+should pad the branches on global-route parasitics and keep the antenna
+repair from routing the whole top again in each round.

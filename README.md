@@ -12,38 +12,39 @@ AXI4-Lite logic.
 
 Status: in development, **not signed off**. See "Targets" and "Status".
 
-<img src="runs/csv_sector_route.png" width="300" alt="Routed partition">
+<img src="runs/csv_top_route.png" width="300" alt="Routed top level, closure pass, before its ECO">
 
 ## Targets
 
 Figures come from the closure pass (record `runs/closure_pass.rst`): the
 partition's whole sign-off run, recorded, on the layout made by the flow of
-commit 9e19d08, and the top's floorplan, clock tree and global route made by
-the same flow on the partition's new views. The top's closure layout was not
-finished at this commit, so the top's sign-off, the flat timing across both
-levels and the insertion and skew on extracted parasitics are not measured
-yet; the first pass's figures (record `runs/top_signoff.rst`) no longer
-describe the design. Figures through the SRAMs rest on their typical-only
-view and are estimates.
+commit 9e19d08; the top's whole sign-off run (not recorded) on its routed
+layout before the ECO stage, made by the same flow on the partition's new
+views; and the project's flat timing and budget checks on those two runs'
+netlists and parasitics. The top's ECO had not finished at commit time, so
+the top figures are those of the layout before it. Figures through the SRAMs
+rest on their typical-only view and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Frame throughput | 2 cycles per frame | 2 | bench, `test=workload` |
 | Latency, west to east register | at most 11 cycles, fixed | 10 in every crossing of every run | bench |
-| Setup WNS, func | >= 0 at ss, tt, ff | partition +1.415 / +2.003 / +2.229 ns; top +0.951 ns at ss at global route; flat not measured | sign-off; flow report |
-| Setup WNS, shift | >= 0 | partition +16.13 ns at ss; top and flat not measured | sign-off |
-| Hold WNS, both modes | >= 0 at ss, tt, ff | partition +0.416 / +0.213 / +0.090 ns; top +0.092 ns at ff at global route; flat not measured | sign-off; flow report |
-| Insertion delay | at most 6.0 ns | not measured on extracted parasitics; at the top's tree stage (placement parasitics, ss) at most 4.98 ns (partition registers), SRAM `clk0` 4.94 to 4.96 ns | flow, tree stage |
-| Skew across both levels | at most 0.8 ns | not measured on extracted parasitics; about 0.49 ns at the top's tree stage (ss) | flow, tree stage |
-| Clock pin slew | at most 150 ps at tt | partition 103.2 ps; top 0.189 ns at ss at the tree stage (about 0.25 ns at ss corresponds to 150 ps at tt) | sign-off; flow, tree stage |
-| Hold buffers | under 8% of cell area | partition 1.19%; top 0.38% at the tree stage | layout targets; flow report |
+| Setup WNS, func, ss / tt / ff | >= 0 | partition +1.415 / +2.003 / +2.229 ns; top +0.932 / +3.165 / +3.990 ns; flat +0.932 ns at ss | sign-off, flat timing |
+| Setup WNS, shift, ss | >= 0 | partition +16.13 ns; top +14.68 ns; flat +12.52 ns | sign-off, flat timing |
+| Hold WNS, both modes, ss / tt / ff | >= 0 | partition +0.416 / +0.213 / +0.090 ns; top +0.380 / +0.125 / +0.041 ns; flat **-0.006 ns** at ff | sign-off, flat timing |
+| Insertion delay | at most 6.0 ns | 5.703 ns worst at ss (a partition register), 3.198 ns at tt | flat timing |
+| Skew across both levels | at most 0.8 ns | **1.007 ns** at ss, 0.635 ns at tt (the partition branch late) | flat timing |
+| Partition budgets in all four positions | every budget met | inputs and outputs met at ss; **clock pins** 0.23 to 0.35 ns late, **hit_data hold** -0.08 to -0.13 ns at ff | budget check |
+| Clock pin slew at tt | at most 150 ps | partition 103.2 ps; top 130.5 ps | sign-off |
+| Hold buffers | under 8% of cell area | partition 1.19%; top 0.61% | layout targets |
 | Partition utilization | 45% to 55% routed, about 2:1 | 50.5% of the 871.24 x 437.92 um core; die 891.48 x 459.68 um, 1.939:1 | layout targets |
 | Partition die area | 380,000 to 440,000 um2 | 409,796 um2 | sign-off |
-| Top die | at most 4,600,000 um2, 1.0:1 to 1.2:1 | 2055.28 x 2034.56 um, 4,181,558 um2, 1.010:1 | floorplan |
-| Channels between partitions | at most 40 um | 38.08 um | floorplan |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.010%; top not measured | sign-off |
-| DRC, LVS | clean | partition 0 and clean; top not measured | sign-off |
-| Sign-off | SIGNOFF PASS at both levels | partition **OPEN** (only the locked outline goal, which the tool cannot evaluate); top not run on the closure layout | sign-off |
+| Top die | at most 4,600,000 um2, 1.0:1 to 1.2:1 | 2055.28 x 2034.56 um, 4,181,590 um2, 1.010:1 | sign-off, layout targets |
+| Channels between partitions | at most 40 um | 38.08 um | layout targets |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.010%; top 0.047% | sign-off |
+| DRC, LVS | clean | both levels 0 and clean | sign-off |
+| Antenna, slew | none | partition none; top **6 nets, 3 slew pins** before its ECO | sign-off |
+| Sign-off | SIGNOFF PASS at both levels | partition **OPEN** (only the locked outline goal, which the tool cannot evaluate); top **FAIL** before its ECO | sign-off |
 
 ## Using it
 
@@ -65,11 +66,14 @@ early sign-off of both levels. It takes about ten minutes.
 | Target | Result |
 |---|---|
 | `make flow` | both levels from RTL to GDS, each stage saved under `build/` |
-| `make signoff` | `flow`, then `signoff run` of the partition and the top, then the project's own checks |
+| `make signoff` | `flow`, then `signoff run` of the partition and the top, the project's own checks, and the hand-off read back |
 | `make checks` | four-state reset simulation and scan shift simulation |
-| `make targets` | flat timing across both levels, insertion delay, skew, hold-buffer share, outline and channels |
+| `make targets` | flat timing across both levels at ss, tt and ff, insertion delay, skew, the partition's budgets in its four positions, hold-buffer share, outline and channels |
+| `make flat-report` | `runs/flat_timing.rst` and `runs/risk_analysis.rst` from the final layouts |
 | `make pictures` | pictures of both routed levels in `runs/` (`flow/picture.py`) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist with and without physical-only cells, SPEF per corner and SDC per mode of each level in `build/handoff/` |
+| `make check-handoff` | every hand-off view read back in OpenROAD (`check-handoff-bad` feeds it a bad copy) |
+| `make handoff-manifest` | `runs/handoff_manifest.rst`: file, size, checksum and command of each hand-off view |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 A stage runs again only when the content of its inputs changes.
@@ -115,14 +119,24 @@ fault: the locked outline goal divides figures named `width_um` and
 outline target stands in (1.939:1, within 1.8 to 2.2). Routed utilization
 50.5% of an 871.24 x 437.92 um core.
 
-Top (closure pass, flow of commit 9e19d08): **not signed off; its layout is
-unfinished**. Floorplan, placement (with every net over 400 um buffered), the
-planned clock tree and global routing are done; the detailed route after
-the antenna repair was still running. Open, with the first pass's figures in
-`signoff/pending` until the closure layout is signed off: antenna, slew and
-capacitance, hold at tt, clock slew, and the skew across both levels.
-Expected open in any case: `levels`, since the partition's run is OPEN on the
-tool row, and the same unreadable outline goal at the top.
+Top (closure pass, flow of commit 9e19d08): **not signed off**. Floorplan,
+placement with every net over 400 um buffered, the planned clock tree, global
+and detailed routing are done; the ECO on the extracted layout had not
+finished when this was committed. The routed layout before it fails sign-off
+on 6 antenna nets and 3 slew pins, which the ECO is there to repair, and the
+flat timing across both levels shows the partition clock branch 0.23 to
+0.35 ns late (skew 1.007 ns at ss, a flat hold miss of 0.006 ns at ff and the
+partition clock-pin and hit hold budgets missed), which the ECO's alignment on
+the extracted layout is meant to take up. Every miss stands in
+`signoff/pending` with its figure. Expected open in any case: `levels`, since
+the partition's run is OPEN on the tool row, and the same unreadable outline
+goal at the top.
+
+Hand-off tooling is in place but has not run on final layouts: `make handoff`
+(GDS, LEF, Liberty per corner, both netlists, signed-off SPEF per corner, SDC
+per mode), `make check-handoff` with its bad input, `make handoff-manifest`,
+and `make flat-report` (flat timing record and SRAM and partition-output risk
+analysis). The integration notes and release 1.0 are not written yet.
 
 Surviving mutants of the second draw (`--seed 2`); why no test sees them is
 reasoned from the RTL, not proved:
