@@ -180,7 +180,19 @@ ideal clocks and placement parasitics. A dash means the stage was not reached.
      - 0
      - 180,996
 
+   * - clean rebuild, make signoff from a fresh clone (stopped in the top's ECO)
+     - 3670f0d
+     - both
+     - partition sign-off OPEN as recorded (record 17 of 17); top routed, identical to the working build
+     - +1.415 / +16.13 (partition)
+     - 0
+     - +0.090 (ff, partition)
+     - 0
+     - 0
+     - 186,221 (partition)
+
 Records: ``closure_pass.rst`` (both levels of the closure pass), ``top_signoff.rst`` (the top's whole sign-off runs and the flat timing),
 ``partition_signoff.rst`` (the partition's whole sign-off runs),
+``clean_rebuild.rst`` (make signoff from a fresh clone),
 ``sizing.rst`` (choice of ``MAX_CLUSTERS``), ``trial_placement.rst``
 (the first placements of both levels and the long paths fixed in RTL).

@@ -10,7 +10,10 @@ the top `csv_top` with the four partitions, four map SRAMs
 (`sky130_sram_2kbyte_1rw1r_32x512_8`) and the stub, crossbar, checker and
 AXI4-Lite logic.
 
-Status: in development, **not signed off**. See "Targets" and "Status".
+Status: in development, **not signed off**; release 1.0 is not made. See
+"Targets" and "Status". Figures in this file come from the layouts made by
+the flow of commit 9e19d08, whose stage inputs are unchanged up to the
+commit that holds this file.
 
 <img src="runs/csv_top_route.png" width="300" alt="Routed top level, closure pass, before its ECO">
 
@@ -89,7 +92,7 @@ A stage runs again only when the content of its inputs changes.
 | `constraints/` | SDC per level and mode |
 | `flow/` | synthesis settings and OpenROAD stages |
 | `signoff/` | sign-off configuration and locked limits |
-| `doc/` | specification, interface, review |
+| `doc/` | specification, interface note, budgets, review, integration notes |
 | `runs/` | run table and run records |
 
 ## Status
@@ -136,7 +139,19 @@ Hand-off tooling is in place but has not run on final layouts: `make handoff`
 (GDS, LEF, Liberty per corner, both netlists, signed-off SPEF per corner, SDC
 per mode), `make check-handoff` with its bad input, `make handoff-manifest`,
 and `make flat-report` (flat timing record and SRAM and partition-output risk
-analysis). The integration notes and release 1.0 are not written yet.
+analysis). The integration notes ("Integration notes" in `doc/`) give the
+pins, clock plan, budgets, power, scan, resets and rebuild steps; their
+timing, budget and power figures are those of the closure pass with the top
+before its ECO, and the SRAM risk analysis is still to be made from the
+final layouts. Release 1.0 is not made.
+
+A `make signoff` from a fresh clone of commit 3670f0d with an empty `build/`
+(record "Rebuild from a clean checkout" in `runs/`) rebuilt the partition and
+signed it off with every figure equal to the recorded run (SIGNOFF OPEN on
+the same tool row), and routed the top to a database identical to the working
+build's; it was stopped inside the top's ECO, which on this layout runs for
+more than four hours, so the whole run's time and the top's verdict from a
+clean checkout are not known.
 
 Surviving mutants of the second draw (`--seed 2`); why no test sees them is
 reasoned from the RTL, not proved:
