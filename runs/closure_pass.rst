@@ -183,3 +183,27 @@ window midpoints of every group on the extracted layout; in the unfinished
 ECO it moved them from 4.65 to 5.08 ns to 5.06 to 5.27 ns. The next pass
 should pad the branches on global-route parasitics and keep the antenna
 repair from routing the whole top again in each round.
+
+The top's own register tree spreads too. ``scripts/clock_spread.tcl`` on the
+routed top before its ECO (its final database and extracted parasitics, ss,
+``func``) lists 1,882 register clock pins outside the partitions and clock
+gates between 4.337 ns (``u_regs.map_wdata``, leaf ``clock_skew8830`` by the
+north pin) and 4.961 ns (``u_crossbar``, leaf ``clock_skew8702``), a spread
+of 0.624 ns, where the tree stage put them between 4.67 and 4.87 ns on
+placement parasitics. The balancing at the tree stage thus rests on wire
+estimates that the routed clock nets do not follow, for the top's own
+groups as for the partition branch; the flat skew of 1.007 ns is the two
+together. Balancing on the global route's parasitics, and checking the
+clock wire estimate against the routed layers, come before any further
+delay padding in the ECO.
+
+The ECO of this layout was run again from the routed database with the same
+flow. Its window alignment brought the group midpoints from 4.65 to 5.10 ns
+to 4.98 to 5.15 ns in its first pass, and its second pass, with delay cells
+of 0.15 to 0.26 ns each, left them at 5.06 to 5.27 ns. The routing of its
+changes was slow: 54 minutes for the first round's 10 nets (a few tiles
+holding the last violations, on two of eight threads), and in the second
+round the 63 buffers that split diode piles brought 67 new antenna nets and
+448 diodes, and a detailed route that began at 5,825 violations. After
+more than five hours the stage had not finished, and its layout is not
+signed off.
