@@ -204,6 +204,6 @@ of 0.15 to 0.26 ns each, left them at 5.06 to 5.27 ns. The routing of its
 changes was slow: 54 minutes for the first round's 10 nets (a few tiles
 holding the last violations, on two of eight threads), and in the second
 round the 63 buffers that split diode piles brought 67 new antenna nets and
-448 diodes, and a detailed route that began at 5,825 violations. After
-more than five hours the stage had not finished, and its layout is not
-signed off.
+448 diodes, and a detailed route that began at 5,825 violations. The stage
+ran for more than four and a half hours, and its layout had not been signed
+off when this was recorded.
