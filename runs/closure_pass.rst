@@ -193,9 +193,17 @@ of 0.624 ns, where the tree stage put them between 4.67 and 4.87 ns on
 placement parasitics. The balancing at the tree stage thus rests on wire
 estimates that the routed clock nets do not follow, for the top's own
 groups as for the partition branch; the flat skew of 1.007 ns is the two
-together. Balancing on the global route's parasitics, and checking the
-clock wire estimate against the routed layers, come before any further
-delay padding in the ECO.
+together. The same script on the tree stage's database with placement
+parasitics gives 4.672 to 4.956 ns (0.285 ns), and on the global route's
+database with parasitics from the global route 4.578 to 5.130 ns
+(0.552 ns). Per leaf group, the extracted mean lies 0.124 ns (standard
+deviation 0.087 ns) under the placement estimate and 0.107 ns (0.066 ns)
+under the global route's; the largest errors are the groups of
+``u_regs`` by the north pin (``clock_skew8828`` to ``clock_skew8834``),
+0.33 ns earlier extracted than estimated at placement, the groups that the
+tree stage delayed most. Balancing on the global route's parasitics would
+see most of the spread; why the delayed groups come out early is the next
+question, before any further delay padding in the ECO.
 
 The ECO of this layout was run again from the routed database with the same
 flow. Its window alignment brought the group midpoints from 4.65 to 5.10 ns

@@ -3,7 +3,9 @@
 # register clock pin of one level outside the partitions and clock gates, the
 # ten earliest and latest pins, and the mean of each leaf driver's group.
 # Reads DATABASE (default final.odb) and SPEF (default final.spef) under
-# build/LEVEL. Fails when no register pin is reached by a clock.
+# build/LEVEL; with SPEF=placement or SPEF=global_route, the parasitics are
+# estimated from the placement or from the global route saved in DATABASE
+# instead. Fails when no register pin is reached by a clock.
 #   env LEVEL=csv_top openroad -no_init -exit scripts/clock_spread.tcl
 source flow/common.tcl
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "final.odb"}]
@@ -13,8 +15,19 @@ set ::csv_flow 1
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+if {$spef eq "placement" || $spef eq "global_route"} {
+  set_parasitics
+  if {$spef eq "global_route"} {
+    global_route -start_incremental
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+} else {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
 set rows {}
 foreach pin [get_pins -hierarchical */CLK] {
