@@ -200,10 +200,13 @@ database with parasitics from the global route 4.578 to 5.130 ns
 deviation 0.087 ns) under the placement estimate and 0.107 ns (0.066 ns)
 under the global route's; the largest errors are the groups of
 ``u_regs`` by the north pin (``clock_skew8828`` to ``clock_skew8834``),
-0.33 ns earlier extracted than estimated at placement, the groups that the
-tree stage delayed most. Balancing on the global route's parasitics would
-see most of the spread; why the delayed groups come out early is the next
-question, before any further delay padding in the ECO.
+0.33 ns earlier extracted than estimated at placement. They hang behind the
+clock gate of ``u_regs`` (nets ``clknet_3_*_0_u_regs.clock_request``), and
+the tree stage had padded them by about as much as the late
+``u_crossbar`` group (0.22 then 0.13 ns, tree stage log), so the error lies
+in the gated branch rather than in the padding. Balancing on the global
+route's parasitics would see most of the spread; the gated branch's error
+is the next question, before any further delay padding in the ECO.
 
 The ECO of this layout was run again from the routed database with the same
 flow. Its window alignment brought the group midpoints from 4.65 to 5.10 ns
