@@ -208,6 +208,19 @@ in the gated branch rather than in the padding. Balancing on the global
 route's parasitics would see most of the spread; the gated branch's error
 is the next question, before any further delay padding in the ECO.
 
+The clock paths of the two ends, at ss, placement estimate against
+extraction (``report_checks -format full_clock_expanded`` to their D pins):
+the root net ``clk_root8652`` carries 0.262 pF estimated and 0.170 pF
+extracted, common to both. Below it, the gated branch to
+``u_regs.map_wdata[8]`` loses 0.06, 0.04, 0.04 and 0.04 ns at
+``clkbuf_0_clk``, ``clkbuf_leaf_0_clk``, ``clkbuf_0_u_regs.clock_request``
+and ``clkbuf_3_5_0_u_regs.clock_request``, whose nets extract 20 to 30%
+under their estimates, while the branch to ``u_crossbar.own_centre[180]``
+gains 0.07 and 0.08 ns at ``clkbuf_1_1_0_clk_regs`` and
+``clkbuf_3_5_0_clk_regs``, whose nets extract 0.161 and 0.110 pF against
+0.135 and 0.087 pF estimated. The estimate thus errs by net, in both
+directions, by 20 to 30% of the capacitance of the tree's middle levels.
+
 The ECO of this layout was run again from the routed database with the same
 flow. Its window alignment brought the group midpoints from 4.65 to 5.10 ns
 to 4.98 to 5.15 ns in its first pass, and its second pass, with delay cells
