@@ -214,12 +214,14 @@ the root net ``clk_root8652`` carries 0.262 pF estimated and 0.170 pF
 extracted, common to both. Below it, the gated branch to
 ``u_regs.map_wdata[8]`` loses 0.06, 0.04, 0.04 and 0.04 ns at
 ``clkbuf_0_clk``, ``clkbuf_leaf_0_clk``, ``clkbuf_0_u_regs.clock_request``
-and ``clkbuf_3_5_0_u_regs.clock_request``, whose nets extract 20 to 30%
-under their estimates, while the branch to ``u_crossbar.own_centre[180]``
+and ``clkbuf_3_5_0_u_regs.clock_request``: the first follows the root's
+slower estimated edge (0.406 against 0.278 ns), and the nets of the other
+three extract 25 to 33% under their estimates. Meanwhile the branch to ``u_crossbar.own_centre[180]``
 gains 0.07 and 0.08 ns at ``clkbuf_1_1_0_clk_regs`` and
 ``clkbuf_3_5_0_clk_regs``, whose nets extract 0.161 and 0.110 pF against
-0.135 and 0.087 pF estimated. The estimate thus errs by net, in both
-directions, by 20 to 30% of the capacitance of the tree's middle levels.
+0.135 and 0.087 pF estimated (19 and 26% over). The estimate thus errs by
+net, in both directions, by a fifth to a third of the capacitance of the
+tree's middle levels.
 
 The ECO of this layout was run again from the routed database with the same
 flow. Its window alignment brought the group midpoints from 4.65 to 5.10 ns
