@@ -130,7 +130,14 @@ on 6 antenna nets and 3 slew pins, which the ECO is there to repair, and the
 flat timing across both levels shows the partition clock branch 0.23 to
 0.35 ns late (skew 1.007 ns at ss, a flat hold miss of 0.006 ns at ff and the
 partition clock-pin and hit hold budgets missed), which the ECO's alignment on
-the extracted layout is meant to take up. Every miss stands in
+the extracted layout is meant to take up. That alignment moves whole
+groups only, and the top's own registers spread 0.624 ns at ss once
+extracted, against 0.285 ns at the tree stage, because the tree's middle
+nets extract a fifth to a third off their placement estimates, both ways
+(record "Closure pass"). The ECO, run again on the routed layout, had not
+finished after more than four and a half hours: its diode-pile split
+brought 67 new antenna nets and a detailed route from 5,825 violations.
+Every miss stands in
 `signoff/pending` with its figure. Expected open in any case: `levels`, since
 the partition's run is OPEN on the tool row, and the same unreadable outline
 goal at the top.
