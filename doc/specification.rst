@@ -252,9 +252,16 @@ tree:
   ``T - I``, where ``I`` is the partition's own insertion delay; the groups are
   then balanced again, within 0.1 ns, since the padding changes the slews
   below it.
-* In the ECO on the extracted layout, delay goes in ahead of the branch
-  buffers until the midpoints of the clock windows of the top registers of
-  each clock, each SRAM pin and each partition's registers meet.
+* In the ECO on the extracted layout, the clock is aligned again at ss, both
+  ways, since the tree's nets extract up to a third off their placement
+  estimates. A top register group whose mean lies more than 0.2 ns from
+  ``T`` (the mean over the top's ``clk`` registers) loses a delay cell of its
+  own chain when late, or gets delay cells ahead of its buffer when early.
+  The partition branch loses delay cells between the port and its root while
+  its pins lie late against ``T - I``; where it stays late, ``T`` is raised to
+  meet it by delay ahead of the top registers' root, and the SRAM and
+  ``aclk`` branches follow the same target. A partition output whose top
+  wire breaks the slew limit gets a buffer beside the partition pin.
 
 ``T`` must never exceed 6.0 ns and skew across both levels must stay within
 0.8 ns; the aim is 5.0 ns and 0.6 ns.
