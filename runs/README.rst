@@ -191,7 +191,19 @@ ideal clocks and placement parasitics. A dash means the stage was not reached.
      - 0
      - 186,221 (partition)
 
-Records: ``closure_pass.rst`` (both levels of the closure pass), ``top_signoff.rst`` (the top's whole sign-off runs and the flat timing),
+   * - top ECO: clock aligned by register group and by branch both ways, partition outputs buffered, no diode-pile split (recorded)
+     - 7248480
+     - csv_top
+     - GDS, sign-off OPEN (partition level and locked outline goal, tool); flat skew 0.515 ns at ss; ECO 43.5 min
+     - +1.117 / +14.87
+     - 0
+     - +0.055 (ff)
+     - 0
+     - 0
+     - 181,430
+
+Records: ``closure_pass.rst`` (both levels of the closure pass), ``top_eco.rst``
+(the top's ECO with two-way clock alignment, its sign-off, flat timing and budgets), ``top_signoff.rst`` (the top's whole sign-off runs and the flat timing),
 ``partition_signoff.rst`` (the partition's whole sign-off runs),
 ``clean_rebuild.rst`` (make signoff from a fresh clone),
 ``sizing.rst`` (choice of ``MAX_CLUSTERS``), ``trial_placement.rst``

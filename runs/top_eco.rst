@@ -1,0 +1,238 @@
+Top ECO with two-way clock alignment
+====================================
+
+The routed top of the closure pass (``6_route.odb`` made by the flow of
+commit 9e19d08; a clean-checkout rebuild of commit 3670f0d made a database
+with the same MD5, ``4b6f5850...``) was taken through the ECO stage of the
+flow of commit 7248480, then the final stage, GDS and views
+(``make -f flow/flow.mk build/csv_top/final.gds skew-top abstract-top``), and
+signed off whole with ``signoff run signoff/csv_top.toml --record`` and once
+more without ``--record`` after the pending rows that it had cleared were
+dropped. ``make -f flow/targets.mk targets`` then ran on that run and the
+partition's recorded run. The partition is unchanged (flow of 9e19d08).
+
+What changed and why
+--------------------
+
+The earlier ECO aligned whole clock groups by adding delay only. On this
+layout the top's own register groups spread 0.624 ns at ss once extracted
+(record "Closure pass"), and the partition branch came 0.39 ns after its due
+time; aligning whole groups lifted every insertion, could not narrow the
+spread, and its second pass overshot. Its second round split every diode
+pile with a buffer, which made 67 antenna nets and a detailed route that had
+not converged after five hours. The ECO's top hook (``flow/csv_top/eco_hook.tcl``)
+now works both ways, on the extracted layout at ss:
+
+* Register groups (the registers on one clock net) whose mean lies more than
+  0.2 ns from ``T``, the mean over the top's ``clk`` registers, lose a delay
+  cell of their own chain when late and get delay cells ahead of their
+  buffer when early. Eight cells came out of four ``u_crossbar`` chains
+  (0.165 to 0.185 ns each) and two cells went ahead of each of the seven
+  ``u_regs`` groups behind its clock gate (+0.30 ns each).
+* The partition branch lost the delay cell between the port and its root
+  (``clock_delay9186``, 0.199 ns). It stayed 0.188 ns late, so the common
+  target was raised to ``T'`` = 4.823 ns by one cell ahead of the top
+  registers' root; the SRAM branch (4.831 ns) and the ``aclk`` registers
+  (4.807 ns) were within 0.05 ns of it and kept their delay.
+* The last cell of a pad is chosen from delay cells and clock buffers of
+  every size, whichever ends nearest the target, and each group is padded
+  once.
+* A partition output whose top wire broke the slew limit
+  (``u_sector1/scan_out[0]``, 1.04 ns at ss over 0.13 pF) and one near it
+  (``u_sector1/lc_size[3]``, 0.906 ns) got a ``buf_6`` beside the partition
+  pin: ``repair_design`` cannot size a partition pin and had not split the
+  routed wire.
+* The second round's diode-pile split is gone.
+
+From ``build/csv_top/reports/eco.txt`` (the ECO's own extraction, ss)::
+
+    routed: slow setup wns 1.055 ns, hold wns 0.326 ns
+    routed: fast setup wns 3.955 ns, hold wns 0.011 ns
+    routed: 3 slew and 0 capacitance violations
+    clock alignment, before: clk registers 4.337 to 4.961 ns (223 groups), T 4.633 ns
+    clock alignment, before: u_sector0 pin 2.762 ns, registers 4.880 to 5.278 ns
+    clock alignment, before: u_sector3 pin 2.786 ns, registers 4.904 to 5.302 ns
+    clock alignment: clock_delay9186 taken out ahead of clk_partitions_root (0.199 ns), was 0.386 ns late, now 0.188 ns
+    clock alignment: common target T' 4.823 ns, T 4.644 ns
+    clock alignment: clk registers from 4.644 ns against 4.823 ns, 1 delay cells
+    clock alignment: 24 delay cells added or taken out
+    clock alignment, after: clk registers 4.601 to 4.986 ns (223 groups), T 4.791 ns
+    clock alignment, after: u_sector1 pin 2.486 ns, registers 4.604 to 5.002 ns
+    clock alignment, after: u_sector3 pin 2.587 ns, registers 4.705 to 5.103 ns
+    first round: 41 cells new, resized or moved; 39 nets routed again
+    after the first round: slow setup wns 1.251 ns, hold wns 0.264 ns
+    after the first round: fast setup wns 4.019 ns, hold wns 0.023 ns
+    after the first round: 0 slew and 0 capacitance violations
+    second round: 5 cells new, resized or moved; 0 nets routed again
+    after the ECO: slow setup wns 1.251 ns, hold wns 0.304 ns
+    after the ECO: fast setup wns 4.019 ns, hold wns 0.053 ns
+
+The first round added 24 hold buffers; its detailed route of 39 nets
+converged in 7 iterations, and the antenna rounds added 26 diodes and a
+jumper, then 12 diodes, each followed by a route to 0 violations. The second
+round added 5 hold buffers on new nets. The stage took 2,610 s (43.5 min),
+against more than five hours for the earlier ECO. The second round's count
+of nets routed again reads 0 because its hold buffers stand on new nets; the
+sign-off's routing, DRC and LVS checks below read the result.
+
+Sign-off
+--------
+
+Verdict: SIGNOFF OPEN. The ``--record`` run failed only on the pending
+rows for antenna, slew and the record, under which nothing failed any more;
+those rows were dropped, and the run without ``--record`` on the same layout
+leaves open only ``levels`` (the partition's run is OPEN on its tool row)
+and the locked outline goal that the tool cannot evaluate (a 'tool:' row).
+
+Lines from the report::
+
+    slack      45 of 45 items passed
+    antenna    2 of 2 items passed
+    electrical 20 of 20 items passed
+    clocks     16 of 16 items passed
+    routing    6 of 6 items passed
+    drc        3 of 3 items passed
+    lvs        11 of 11 items passed
+    ir         2 of 2 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - Setup WNS, func (ns)
+     - +1.117
+     - +3.263
+     - +4.057
+   * - Setup WNS, shift (ns)
+     - +14.867
+     - +17.013
+     - +17.807
+   * - Hold WNS, func and shift (ns)
+     - +0.297
+     - +0.109
+     - +0.055
+
+Clock slew 131.3 ps at tt, port skew 0.207 ns, the top's own clock skew
+0.427 ns, DRC 0, LVS clean, static IR drop 0.047% (0.844 mV), power
+79.6 mW, die 2055.28 x 2034.56 um (4,181,590 um2), cell area 181,430 um2,
+wire 1,654,479 um. Layout targets (``target-layout-top``): 153 hold buffers,
+0.76% of the standard-cell area; channels 38.08 um; die 1.010:1.
+
+Flat timing across both levels
+------------------------------
+
+``make -f flow/targets.mk targets`` on the two sign-off runs' netlists and
+parasitics, joined per corner (5% OCV, 10% on the SRAMs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - Setup WNS func / shift (ns)
+     - +1.117 / +12.518
+     - +3.263 / +15.832
+     - +4.057 / +17.211
+   * - Hold WNS, both modes (ns)
+     - +0.297
+     - +0.109
+     - +0.055
+   * - Worst insertion (ns)
+     - 5.516
+     - 3.096
+     - 2.048
+   * - Skew of ``clk`` across both levels (ns)
+     - 0.515
+     - 0.362
+     - 0.211
+   * - Skew of ``aclk`` (ns)
+     - 0.190
+     - 0.107
+     - 0.073
+
+Insertion by group at ss, late arrival with OCV (min / mean / max, ns),
+from ``build/targets/flat/func_ss_100C_1v60.log``::
+
+    top registers clk    (1775)   4.990  5.216  5.438
+    top registers aclk    (107)   4.980  5.114  5.179
+    SRAM clk0 a0 / a1 / b0 / b1   5.175 / 5.188 / 5.162 / 5.195
+    u_sector0            (2198)   5.067  5.244  5.477
+    u_sector1            (2198)   4.974  5.151  5.384
+    u_sector2            (2198)   5.005  5.181  5.415
+    u_sector3            (2198)   5.106  5.282  5.516
+
+Skew went from 1.007 to 0.515 ns at ss and from 0.635 to 0.362 ns at tt,
+and the flat hold miss at ff (-0.006 ns) is gone (+0.055 ns).
+
+Partition budgets (``target-budgets``), worst margin per instance and check,
+in ns (the same in ``func`` and ``shift`` where both judge the port):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - u_sector0
+     - u_sector1
+     - u_sector2
+     - u_sector3
+   * - Clock pin at ss (window 0.1 ns)
+     - +0.089
+     - **-0.0003**
+     - +0.027
+     - +0.055
+   * - Clock pin at ff
+     - **-0.012**
+     - +0.026
+     - +0.012
+     - **-0.026**
+   * - Input setup at ss (func)
+     - +0.455
+     - +0.363
+     - +0.392
+     - +0.492
+   * - Output setup at ss (func)
+     - +4.552
+     - +4.872
+     - +5.889
+     - +5.473
+   * - Input hold at ff
+     - +0.017
+     - +0.053
+     - +0.040
+     - +0.004
+   * - Output hold at ff
+     - +0.178
+     - +0.056
+     - **-0.086**
+     - +0.117
+
+Misses and their causes:
+
+* Clock pins: the check takes ``T`` as the top registers' late mean
+  (4.968 ns at ss, 1.809 ns at ff) and the pins between the top's leaf
+  output and the partition's first buffer. At ss the four pins lie 0.145 ns
+  apart (the outer partitions 0.09 to 0.13 ns after the inner ones) and
+  ``u_sector1`` sits on the early edge of its window; at ff all four lie
+  0.064 to 0.126 ns after ``T - I``. The partition branch is wire-heavy, so
+  it speeds up less from ss to ff than the top's tree (the pins arrive at ff
+  after 0.373 to 0.375 of their ss time, the top registers' mean after 0.364): a shift that centres the pins at ss
+  leaves them late at ff. The finest cell ahead of a partition leaf moved a
+  pin by 0.18 ns in a trial, too coarse to bring the inner pins to the outer.
+* Output hold of ``u_sector2/lc_overflow[4]`` at ff: its top load is
+  ``u_regs.overflow[16]``, two gates from the pin, clocked at 2.033 ns
+  (top's own view, ff) behind three delay cells of its group's chain, while
+  the partition's reference register sees the clock at 1.741 ns. The top's
+  own hold check on that path has +0.208 ns, since it reads the partition's
+  real clock-to-output (1.155 ns); the budget allows only the partition's
+  reference arrival, so it misses by 0.086 ns. Raising ``T`` at ss to meet
+  the partition branch made the top's capture later at ff too.
+
+Each of these stands in ``signoff/pending`` (``targets:budgets``).
+
+Timing of the stages: ECO 2,610 s; final stage 12 s; GDS 7 s; the whole
+sign-off run about 15 minutes (DRC 559 s of it).
