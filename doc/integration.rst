@@ -57,15 +57,15 @@ only the resets are synchronized.
 Inside the block each clock has one root buffer beside its pin. ``clk``
 feeds the tree of the top registers and their clock gates, a branch to the
 four partition ``clk`` pins and a branch to the four SRAM ``clk0`` pins; the
-partitions' own trees take the clock on to their registers. Delay cells on
-each branch, set on the extracted layout, bring the middle of every group's
-window to the same time at ss. The insertion delays from the block's clock pin,
-on extracted parasitics, are:
+partitions' own trees take the clock on to their registers. On the extracted
+layout, delay cells were taken out of late register groups and of the
+partition branch and put in ahead of early groups and of the top registers'
+root, so that every group lies near one target at ss. The insertion delays
+from the block's clock pin, on extracted parasitics, are:
 
-The top's ECO on the extracted layout, which re-aligns these groups, had not
-finished when this note was written, so the table gives the routed top
-before its ECO (flat timing of the closure pass, ``func``); the final figures
-replace it once that layout is signed off.
+The figures are the flat timing of the final layouts (top after its ECO,
+flow of commit 7248480; partition of commit 9e19d08; ``func``, late
+arrival with 5% OCV), record "Top ECO with two-way clock alignment".
 
 .. list-table::
    :header-rows: 1
@@ -75,43 +75,43 @@ replace it once that layout is signed off.
      - tt_025C_1v80 max (ns)
      - ff_n40C_1v95 min / mean / max (ns)
    * - top registers, ``clk`` (1,775)
-     - 4.646 / 4.975 / 5.361
-     - 2.915
-     - 1.706 / 1.817 / 1.934
+     - 4.990 / 5.216 / 5.438
+     - 2.952
+     - 1.827 / 1.900 / 1.961
    * - top registers, ``aclk`` (107)
-     - 4.978 / 5.110 / 5.175
-     - 2.811
-     - 1.838 / 1.888 / 1.913
+     - 4.980 / 5.114 / 5.179
+     - 2.813
+     - 1.838 / 1.889 / 1.914
    * - SRAM ``clk0``, ``u_map_a0`` / ``a1`` / ``b0`` / ``b1``
-     - 5.149 / 5.161 / 5.135 / 5.169
-     - 2.777
-     - 1.877 / 1.880 / 1.871 / 1.884
+     - 5.175 / 5.188 / 5.162 / 5.195
+     - 2.792
+     - 1.887 / 1.890 / 1.882 / 1.895
    * - ``u_sector0`` registers (2,198)
-     - 5.256 / 5.432 / 5.666
-     - 3.176
-     - 1.947 / 2.019 / 2.103
+     - 5.067 / 5.244 / 5.477
+     - 3.073
+     - 1.878 / 1.950 / 2.034
    * - ``u_sector1``
-     - 5.162 / 5.338 / 5.572
-     - 3.115
-     - 1.906 / 1.978 / 2.062
+     - 4.974 / 5.151 / 5.384
+     - 3.014
+     - 1.838 / 1.910 / 1.994
    * - ``u_sector2``
-     - 5.192 / 5.369 / 5.602
-     - 3.136
-     - 1.920 / 1.992 / 2.076
+     - 5.005 / 5.181 / 5.415
+     - 3.035
+     - 1.852 / 1.924 / 2.008
    * - ``u_sector3``
-     - 5.293 / 5.470 / 5.703
-     - 3.198
-     - 1.960 / 2.032 / 2.116
+     - 5.106 / 5.282 / 5.516
+     - 3.096
+     - 1.892 / 1.964 / 2.048
 
 The partition's own tree takes 2.118 to 2.516 ns (mean 2.286 ns) at ss from
 its ``clk`` pin to its registers, measured with a 0.3 ns edge at the pin;
 the top plans each partition pin at the top registers' mean less that mean.
 
 Skew across both levels, every register and ``clk0`` pin of the block
-included, was 1.007 ns at ss, 0.635 ns at tt and 0.390 ns at ff on that
-layout (limit 0.8 ns), the partition branch arriving 0.23 to 0.35 ns later
-than planned; the ECO's alignment is meant to take that up. The chip clock tree should balance the
-block against its own registers by the mean register insertion above.
+included, is 0.515 ns at ss, 0.362 ns at tt and 0.211 ns at ff (limit
+0.8 ns), arrivals taken midway between early and late. The chip clock tree
+should balance the block against its own registers by the mean register
+insertion above.
 
 Budgets
 -------
@@ -149,8 +149,8 @@ The partition's budgets (its port delays and the arrival of the clock at its
 pin) are checked on the flat timing of the final layouts in all four
 positions by ``make target-budgets``; the worst margin of each instance is:
 
-On the routed top before its ECO (margins in ns; a negative margin is a
-miss):
+On the final layouts (margins in ns; a negative margin is a miss; record
+"Top ECO with two-way clock alignment"):
 
 .. list-table::
    :header-rows: 1
@@ -162,42 +162,48 @@ miss):
      - Input hold, ff (``hit_data``)
      - Clock pin, ss / ff
    * - ``u_sector0``
-     - +0.885
-     - +4.146
-     - +0.322
-     - -0.120
-     - -0.318 / -0.156
+     - +0.455
+     - +4.552
+     - +0.178
+     - +0.017
+     - +0.089 / -0.012
    * - ``u_sector1``
-     - +0.792
-     - +4.154
-     - +0.200
-     - -0.083
-     - -0.227 / -0.117
-   * - ``u_sector2``
-     - +0.821
-     - +5.463
+     - +0.363
+     - +4.872
      - +0.056
-     - -0.096
-     - -0.257 / -0.131
+     - +0.053
+     - -0.0003 / +0.026
+   * - ``u_sector2``
+     - +0.392
+     - +5.889
+     - -0.086 (``lc_overflow[4]``)
+     - +0.040
+     - +0.027 / +0.012
    * - ``u_sector3``
-     - +0.921
-     - +4.857
-     - +0.330
-     - -0.132
-     - -0.354 / -0.169
+     - +0.492
+     - +5.473
+     - +0.117
+     - +0.004
+     - +0.055 / -0.026
 
-The clock pins arrived later than the top's registers' mean less the
-partition's insertion, by more than the 0.1 ns window, so the partition's
-registers took the hit bits, which pass the top unregistered, before their
-own clock in hold terms. In ``shift`` the scan ports met their 20 ns budgets
-in every position (worst margin +0.356 ns, ``u_sector0/scan_out[0]`` at ss).
+The clock pins lie 0.145 ns apart at ss, the outer partitions later, and the
+partition branch, being mostly wire, gains less from ss to ff than the top's
+tree, so pins centred at ss come up to 0.126 ns after ``T - I`` at ff (window
+0.1 ns). ``u_sector2/lc_overflow[4]`` feeds ``u_regs.overflow[16]`` through two
+gates, and that register's clock arrives 0.29 ns after the partition's
+reference register at ff; the top's own hold on the path is +0.208 ns through
+the partition's view, but the budget allows only the reference arrival.
+These misses are open items. In ``shift`` the scan ports meet their 20 ns
+budgets in every position (worst margin +0.788 ns, ``u_sector0/scan_out[0]``
+at ss).
 
 Power and IR drop
 -----------------
 
 The block draws ``VPWR`` and ``VGND`` from its met5 straps only. Sign-off's
 power and static IR analysis, at tt_025C_1v80 with the activity of the
-bench, gave (closure pass; the top before its ECO):
+bench, gave (final layouts: the partition's recorded run and the top's run
+after its ECO):
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +218,7 @@ bench, gave (closure pass; the top before its ECO):
      - 1.0%
    * - ``csv_top`` (four partitions at 9.79 mW each and four SRAMs at 5.0 mW
        each included)
-     - 79.66
+     - 79.64
      - 0.84 mV, 0.047%
      - 2.0%
 
@@ -285,11 +291,27 @@ and ff, where its ``clk0`` lands against the registers at the other end, and
 the slowdown of its arcs at ss that it tolerates; and for each partition the
 slack of the ``lc_*`` paths. In short:
 
-``make flat-report`` has not yet run on the closure layouts, since the top's
-ECO had not finished; the analysis is made from the final layouts. On the
-routed top before its ECO, flat setup at ss was +0.932 ns and flat hold at ff
--0.006 ns (both modes), and every SRAM ``clk0`` pin lay within 0.2 ns of the
-top registers' mean at ss (table above).
+* Read path (``clk0`` to ``dout0`` to the register that takes it): setup
+  slack at ss +1.117 ns (``u_map_a0``, into ``u_regs.response_rdata``),
+  +2.493 (``a1``), +1.292 (``b0``) and +2.819 ns (``b1``); at ff +4.06 to
+  +4.64 ns; hold +6.6 ns or more.
+* Address and control inputs of port 0: setup at ss +5.73 ns or more, hold
+  at ff +0.35 ns or more (``u_map_a1/web0``).
+* Each ``clk0`` lands between 0.132 ns before and 0.041 ns after the register
+  at the other end of its worst setup path (ss, midway arrivals).
+* Tolerated slowdown at ss: the macros' delay and check derates scaled
+  together by ``s``, searched by ``make flat-report`` until a check fails;
+  the read setup fails first, and every check passes up to ``s`` = 3.40
+  for ``u_map_a0`` (a late delay derate of 3.74 on the typical view), 6.37
+  for ``a1``, 3.81 for ``b0`` and 7.10 for ``b1``. This rests on scaling the typical view, not on a
+  characterized slow view.
+* Partition outputs (``lc_*`` to the top register that takes them): setup at
+  ss +6.145 ns or more, hold at ff +0.169 ns or more (``u_sector2`` into
+  ``u_regs.overflow[14]``), with the clock arrivals at both ends given in the
+  record.
+
+These figures are from the final layouts (partition of commit 9e19d08, top
+after its ECO by the flow of commit 7248480).
 
 Rebuilding and sign-off
 -----------------------

@@ -87,13 +87,17 @@ and the locked outline goal that the tool cannot evaluate (a 'tool:' row).
 Lines from the report::
 
     slack      45 of 45 items passed
-    antenna    2 of 2 items passed
-    electrical 20 of 20 items passed
+    antenna    1 of 1 items passed
+    electrical 19 of 19 items passed
     clocks     16 of 16 items passed
     routing    6 of 6 items passed
     drc        3 of 3 items passed
     lvs        11 of 11 items passed
     ir         2 of 2 items passed
+    levels     fail csv_sector: build/signoff/csv_sector/report.json says OPEN
+    goals      error aspect_ratio: this run measured no figure width_um
+    SIGNOFF OPEN csv_top (not signed off): 29 passed; open: levels, goals;
+    not applicable: frozen, rebuilt, faults
 
 .. list-table::
    :header-rows: 1
@@ -234,5 +238,10 @@ Misses and their causes:
 
 Each of these stands in ``signoff/pending`` (``targets:budgets``).
 
-Timing of the stages: ECO 2,610 s; final stage 12 s; GDS 7 s; the whole
-sign-off run about 15 minutes (DRC 559 s of it).
+Timing of the stages: ECO 2,610 s; final stage 12 s; GDS 7 s; each whole
+sign-off run about 15 minutes (DRC 519 to 559 s of it).
+
+The flat timing record and the risk analysis through the map macros and the
+partition outputs (``make flat-report``) were made from these layouts:
+records "Flat timing across both levels" and "Timing risks through the map
+macros and the partition outputs".

@@ -11,43 +11,42 @@ the top `csv_top` with the four partitions, four map SRAMs
 AXI4-Lite logic.
 
 Status: in development, **not signed off**; release 1.0 is not made. See
-"Targets" and "Status". Figures in this file come from the layouts made by
-the flow of commit 9e19d08, whose stage inputs are unchanged up to the
-commit that holds this file.
+"Targets" and "Status". Figures in this file come from the partition made by
+the flow of commit 9e19d08 and the top made by the flow of commit 7248480
+(the same routed top, then the new ECO), whose stage inputs are unchanged up
+to the commit that holds this file.
 
-<img src="runs/csv_top_route.png" width="300" alt="Routed top level, closure pass, before its ECO">
+<img src="runs/csv_top_route.png" width="300" alt="Routed top level after its ECO">
 
 ## Targets
 
-Figures come from the closure pass (record `runs/closure_pass.rst`): the
-partition's whole sign-off run, recorded, on the layout made by the flow of
-commit 9e19d08; the top's whole sign-off run (not recorded) on its routed
-layout before the ECO stage, made by the same flow on the partition's new
-views; and the project's flat timing and budget checks on those two runs'
-netlists and parasitics. The top's ECO had not finished at commit time, so
-the top figures are those of the layout before it. Figures through the SRAMs
-rest on their typical-only view and are estimates.
+Figures come from the partition's recorded whole sign-off run (record
+`runs/closure_pass.rst`), the top's recorded whole sign-off run on its
+layout after the ECO (record `runs/top_eco.rst`), and the project's flat
+timing and budget checks (`make targets`) on those two runs' netlists and
+parasitics. Figures through the SRAMs rest on their typical-only view and
+are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Frame throughput | 2 cycles per frame | 2 | bench, `test=workload` |
 | Latency, west to east register | at most 11 cycles, fixed | 10 in every crossing of every run | bench |
-| Setup WNS, func, ss / tt / ff | >= 0 | partition +1.415 / +2.003 / +2.229 ns; top +0.932 / +3.165 / +3.990 ns; flat +0.932 ns at ss | sign-off, flat timing |
-| Setup WNS, shift, ss | >= 0 | partition +16.13 ns; top +14.68 ns; flat +12.52 ns | sign-off, flat timing |
-| Hold WNS, both modes, ss / tt / ff | >= 0 | partition +0.416 / +0.213 / +0.090 ns; top +0.380 / +0.125 / +0.041 ns; flat **-0.006 ns** at ff | sign-off, flat timing |
-| Insertion delay | at most 6.0 ns | 5.703 ns worst at ss (a partition register), 3.198 ns at tt | flat timing |
-| Skew across both levels | at most 0.8 ns | **1.007 ns** at ss, 0.635 ns at tt (the partition branch late) | flat timing |
-| Partition budgets in all four positions | every budget met | inputs and outputs met at ss; **clock pins** 0.23 to 0.35 ns late, **hit_data hold** -0.08 to -0.13 ns at ff | budget check |
-| Clock pin slew at tt | at most 150 ps | partition 103.2 ps; top 130.5 ps | sign-off |
-| Hold buffers | under 8% of cell area | partition 1.19%; top 0.61% | layout targets |
+| Setup WNS, func, ss / tt / ff | >= 0 | partition +1.415 / +2.003 / +2.229 ns; top +1.117 / +3.263 / +4.057 ns; flat +1.117 ns at ss | sign-off, flat timing |
+| Setup WNS, shift, ss | >= 0 | partition +16.13 ns; top +14.87 ns; flat +12.52 ns | sign-off, flat timing |
+| Hold WNS, both modes, ss / tt / ff | >= 0 | partition +0.416 / +0.213 / +0.090 ns; top +0.297 / +0.109 / +0.055 ns; flat +0.297 / +0.109 / +0.055 ns | sign-off, flat timing |
+| Insertion delay | at most 6.0 ns | 5.516 ns worst at ss (a `u_sector3` register), 3.096 ns at tt, 2.048 ns at ff | flat timing |
+| Skew across both levels | at most 0.8 ns | 0.515 ns at ss, 0.362 ns at tt, 0.211 ns at ff | flat timing |
+| Partition budgets in all four positions | every budget met | inputs and outputs met at ss; **clock pins**: `u_sector1` -0.0003 ns at ss, `u_sector0` -0.012 and `u_sector3` -0.026 ns at ff; **output hold** of `u_sector2/lc_overflow[4]` -0.086 ns at ff | budget check |
+| Clock pin slew at tt | at most 150 ps | partition 103.2 ps; top 131.3 ps | sign-off |
+| Hold buffers | under 8% of cell area | partition 1.19%; top 0.76% | layout targets |
 | Partition utilization | 45% to 55% routed, about 2:1 | 50.5% of the 871.24 x 437.92 um core; die 891.48 x 459.68 um, 1.939:1 | layout targets |
 | Partition die area | 380,000 to 440,000 um2 | 409,796 um2 | sign-off |
 | Top die | at most 4,600,000 um2, 1.0:1 to 1.2:1 | 2055.28 x 2034.56 um, 4,181,590 um2, 1.010:1 | sign-off, layout targets |
 | Channels between partitions | at most 40 um | 38.08 um | layout targets |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.010%; top 0.047% | sign-off |
 | DRC, LVS | clean | both levels 0 and clean | sign-off |
-| Antenna, slew | none | partition none; top **6 nets, 3 slew pins** before its ECO | sign-off |
-| Sign-off | SIGNOFF PASS at both levels | partition **OPEN** (only the locked outline goal, which the tool cannot evaluate); top **FAIL** before its ECO | sign-off |
+| Antenna, slew, capacitance | none | none at either level | sign-off |
+| Sign-off | SIGNOFF PASS at both levels | partition **OPEN**, top **OPEN**: only the locked outline goal, which the tool cannot evaluate, and at the top the partition's level | sign-off |
 
 ## Using it
 
@@ -122,43 +121,52 @@ fault: the locked outline goal divides figures named `width_um` and
 outline target stands in (1.939:1, within 1.8 to 2.2). Routed utilization
 50.5% of an 871.24 x 437.92 um core.
 
-Top (closure pass, flow of commit 9e19d08): **not signed off**. Floorplan,
-placement with every net over 400 um buffered, the planned clock tree, global
-and detailed routing are done; the ECO on the extracted layout had not
-finished when this was committed. The routed layout before it fails sign-off
-on 6 antenna nets and 3 slew pins, which the ECO is there to repair, and the
-flat timing across both levels shows the partition clock branch 0.23 to
-0.35 ns late (skew 1.007 ns at ss, a flat hold miss of 0.006 ns at ff and the
-partition clock-pin and hit hold budgets missed), which the ECO's alignment on
-the extracted layout is meant to take up. That alignment moves whole
-groups only, and the top's own registers spread 0.624 ns at ss once
-extracted, against 0.285 ns at the tree stage, because the tree's middle
-nets extract a fifth to a third off their placement estimates, both ways
-(record "Closure pass"). The ECO, run again on the routed layout, had not
-finished after more than four and a half hours: its diode-pile split
-brought 67 new antenna nets and a detailed route from 5,825 violations.
-Every miss stands in
-`signoff/pending` with its figure. Expected open in any case: `levels`, since
-the partition's run is OPEN on the tool row, and the same unreadable outline
-goal at the top.
+Top (routed in the closure pass by the flow of commit 9e19d08, ECO and
+sign-off by the flow of commit 7248480, record "Top ECO with two-way clock
+alignment"): SIGNOFF OPEN. 29 checks pass, among them slack at every corner
+and mode (setup +1.117 ns at ss, hold +0.055 ns at ff), antenna, electrical,
+clocks, routing, DRC, LVS and IR drop; open are only `levels` (the
+partition's run is OPEN on its tool row) and the same unreadable outline
+goal. The ECO on the extracted layout now aligns the clock both ways, by
+register group and by branch: it took delay cells out of four late
+`u_crossbar` chains and out of the partition branch, padded the seven early
+`u_regs` groups behind its clock gate and the top registers' root, and put a
+buffer beside two slow partition outputs; it took 43.5 minutes. Flat timing
+across both levels meets every target at ss, tt and ff in both modes: skew
+0.515 ns at ss (1.007 ns before), insertion 5.516 ns at worst, hold +0.055 ns.
 
-Hand-off tooling is in place but has not run on final layouts: `make handoff`
-(GDS, LEF, Liberty per corner, both netlists, signed-off SPEF per corner, SDC
-per mode), `make check-handoff` with its bad input, `make handoff-manifest`,
-and `make flat-report` (flat timing record and SRAM and partition-output risk
-analysis). The integration notes ("Integration notes" in `doc/`) give the
-pins, clock plan, budgets, power, scan, resets and rebuild steps; their
-timing, budget and power figures are those of the closure pass with the top
-before its ECO, and the SRAM risk analysis is still to be made from the
-final layouts. Release 1.0 is not made.
+Open: the partition budget check misses four items in its four positions
+(listed in `signoff/pending`, `targets:budgets`, after three attempts):
+the clock pin of `u_sector1` lies 0.0003 ns outside its 0.1 ns window at ss,
+those of `u_sector0` and `u_sector3` 0.012 and 0.026 ns at ff, since the
+partition branch, mostly wire, speeds up less from ss to ff than the top's
+tree; and the output hold budget of `u_sector2/lc_overflow[4]` is missed by
+0.086 ns at ff, because its top register's clock arrives 0.29 ns after the
+partition's reference register (the top's own hold on that path is
++0.208 ns). Every other budget is met in all four positions.
+
+Hand-off ran on the final layouts: `make
+handoff` wrote GDS, LEF, Liberty at ss, tt and ff, the final netlist with and
+without physical-only cells, the signed-off SPEF of each corner and an SDC of
+each mode for both levels; `make check-handoff` read all of them back (68
+checks passed, none failed) and refused the bad copy as it must; the
+manifest is `runs/handoff_manifest.rst`. `make flat-report` wrote the flat
+timing record and the risk analysis through the map macros and the partition
+outputs (`runs/flat_timing.rst`, `runs/risk_analysis.rst`), whose figures
+the integration notes ("Integration notes" in `doc/`) carry. Release 1.0 is
+not made: `signoff run --release` cannot pass at either level while the
+locked outline goal is unreadable, and the budget misses above are open.
 
 A `make signoff` from a fresh clone of commit 3670f0d with an empty `build/`
 (record "Rebuild from a clean checkout" in `runs/`) rebuilt the partition and
 signed it off with every figure equal to the recorded run (SIGNOFF OPEN on
 the same tool row), and routed the top to a database identical to the working
-build's; it was stopped inside the top's ECO, which on this layout runs for
-more than four hours, so the whole run's time and the top's verdict from a
-clean checkout are not known.
+build's, which is the routed layout that the current ECO starts from; it was
+stopped inside the earlier ECO (the diode-pile split, since removed), so no
+clean-checkout run of the current flow has been made, and the whole run's
+time is not known. From the stage times measured (partition and top to the
+top's ECO 2 h 37 min, ECO 44 min, each whole sign-off about 15 to 60 min)
+such a run takes about four to five hours.
 
 Surviving mutants of the second draw (`--seed 2`); why no test sees them is
 reasoned from the RTL, not proved:
