@@ -238,6 +238,22 @@ Misses and their causes:
 
 Each of these stands in ``signoff/pending`` (``targets:budgets``).
 
+A trial against the output hold miss, not adopted: a step after the
+alignment estimated each partition output's hold budget margin at ff on the
+ECO's extraction (reference: pin arrival plus the partition's mean insertion
+at ff, less 5%, plus the 0.05 ns hold uncertainty) and put a
+``dlygate4sd3_1`` at the centre of the loads of every output under 0.2 ns.
+On the routed layout it ranked ``u_sector2/lc_overflow[4]`` worst (+0.032 ns
+short in its own terms, against 0.086 ns in the flat check) and padded 49
+outputs (56 in a session on the ECO'd layout), with no loss of setup
+(+1.251 ns at ss). Run as the ECO in a scratch copy of the build, its first
+detailed route, now 88 nets, started from 12,127 violations (most likely because the
+cells stand at their loads, among the crowded ``u_crossbar`` and ``u_regs``
+registers; the violation map was not read), and was at
+809 after ten iterations and 70 minutes, each iteration slower than the
+last. It was left unfinished; cells beside the partition pins, in the
+channel, are the next thing to try.
+
 Timing of the stages: ECO 2,610 s; final stage 12 s; GDS 7 s; each whole
 sign-off run about 15 minutes (DRC 519 to 559 s of it).
 

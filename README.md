@@ -143,7 +143,11 @@ partition branch, mostly wire, speeds up less from ss to ff than the top's
 tree; and the output hold budget of `u_sector2/lc_overflow[4]` is missed by
 0.086 ns at ff, because its top register's clock arrives 0.29 ns after the
 partition's reference register (the top's own hold on that path is
-+0.208 ns). Every other budget is met in all four positions.
++0.208 ns). Every other budget is met in all four positions. A trial that
+put delay cells at the loads' centre of the 49 partition outputs nearest
+their hold budget made the ECO's detailed route start from 12,127
+violations, still 809 after 70 minutes, and was not adopted (record "Top ECO
+with two-way clock alignment").
 
 Hand-off ran on the final layouts: `make
 handoff` wrote GDS, LEF, Liberty at ss, tt and ff, the final netlist with and
