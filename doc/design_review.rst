@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, by working
-concrete cases through it. A second review of the plan added cases 10 to 12, and rows 13 to 18 were
+concrete cases through it. A second review of the plan added cases 10 to 12, and rows 13 to 19 were
 found while the design was built.
 Each row below is a fault that held for the plan, with the fix that the
 specification now carries and the test or run that covers it. Bench runs are
@@ -159,3 +159,16 @@ named by their plusargs.
        ``csv_regs`` takes it and answers the slave at that edge. A read cut by
        ``rst_n`` still gets its word, since neither new register has a reset.
      - bench ``test=config``, partition sign-off (slack)
+   * - 19
+     - The top's clock tree, balanced on placement parasitics, spread its own
+       registers over 0.624 ns at ss once extracted, and brought the partition
+       pins 0.39 ns after their due time ``T - I``; the ECO's alignment, which
+       only added delay to whole groups, could not narrow the spread and lifted
+       every insertion (flat skew 1.007 ns against the 0.8 ns limit).
+     - high
+     - The ECO on the extracted layout aligns both ways: late register groups
+       and the partition branch lose delay cells, early groups and the top
+       registers' root gain them, towards one target that the partition
+       branch sets. Flat skew 0.515 ns at ss; the clock pin window of the
+       partition budgets is still missed by up to 0.026 ns, listed as open.
+     - record "Top ECO with two-way clock alignment", flat timing
