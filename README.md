@@ -149,8 +149,7 @@ their hold budget made the ECO's detailed route start from 12,127
 violations, still 809 after 70 minutes, and was not adopted (record "Top ECO
 with two-way clock alignment").
 
-Hand-off ran on the final layouts: `make
-handoff` wrote GDS, LEF, Liberty at ss, tt and ff, the final netlist with and
+Hand-off ran on the final layouts: `make handoff` wrote GDS, LEF, Liberty at ss, tt and ff, the final netlist with and
 without physical-only cells, the signed-off SPEF of each corner and an SDC of
 each mode for both levels; `make check-handoff` read all of them back (68
 checks passed, none failed) and refused the bad copy as it must; the
@@ -168,9 +167,11 @@ the same tool row), and routed the top to a database identical to the working
 build's, which is the routed layout that the current ECO starts from; it was
 stopped inside the earlier ECO (the diode-pile split, since removed), so no
 clean-checkout run of the current flow has been made, and the whole run's
-time is not known. From the stage times measured (partition and top to the
-top's ECO 2 h 37 min, ECO 44 min, each whole sign-off about 15 to 60 min)
-such a run takes about four to five hours.
+time is not known. From the stage times measured (to the start of the top's
+ECO, the partition's sign-off included, 2 h 37 min; the ECO 44 min; the top's
+whole sign-off about 15 min; the project's checks, targets and hand-off about
+30 min) such a run would take about four hours; this is an estimate, not a
+measurement.
 
 Surviving mutants of the second draw (`--seed 2`); why no test sees them is
 reasoned from the RTL, not proved:
