@@ -348,3 +348,89 @@ proc buffer_partition_outputs {} {
   return $buffered
 }
 puts $report "[buffer_partition_outputs] partition outputs buffered"
+
+# PARTITION OUTPUT HOLD BUDGET
+# A partition's output hold budget lets its outputs change as early as its
+# reference register's clock (plus the hold uncertainty), whatever its real
+# clock-to-output; the top's own hold check reads the real one through the
+# partition's view. After the alignment made the top's capture later, the
+# flat budget check missed u_sector2/lc_overflow[4] by 0.086 ns at ff, while
+# the top's own hold on that path read +0.208 ns. Here each partition output's
+# hold requirement at the fast corner is set against the reference estimated
+# from the extracted layout, (pin arrival + the partition's mean insertion at
+# ff) less the 5% early derate, and an output whose margin lies under
+# $output_hold_margin gets delay cells at the centre of its loads. The margin
+# covers the difference between this estimate and the flat check, which read
+# that pin 0.054 ns worse than this estimate did, and 0.03 ns more. A margin
+# of 0.2 ns padded 49 outputs and left the detailed route of their cells at
+# 658 violations after 80 minutes (record "Top ECO with two-way clock
+# alignment").
+set output_hold_margin 0.09
+
+# Earliest arrival and latest hold requirement (ns) at a pin at the fast corner.
+proc fast_hold_times {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set arrival ""
+  set required ""
+  foreach transition {rise fall} {
+    set paths [$vertex path_iterator $transition min]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lsearch -exact [split [$path tag]] fast] < 0 || [string match "*(clock *" [$path tag]]} {
+        continue
+      }
+      set time [expr {[$path arrival] * 1e9}]
+      set need [expr {[$path required] * 1e9}]
+      if {$arrival eq "" || $time < $arrival} {
+        set arrival $time
+      }
+      if {abs($need) < 1e6 && ($required eq "" || $need > $required)} {
+        set required $need
+      }
+    }
+    $paths finish
+  }
+  return [list $arrival $required]
+}
+
+proc pad_partition_outputs {margin} {
+  set channel [open build/csv_sector/csv_sector_ff_n40C_1v95.insertion]
+  set fast_mean [lindex [read $channel] 0]
+  close $channel
+  set padded 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "csv_sector"} {
+      continue
+    }
+    set sector [$inst getName]
+    set reference [expr {([clock_arrival $sector/clk fast] + $fast_mean) * 0.95 + 0.05}]
+    foreach pin [get_pins -of_objects [get_cells $sector] -filter "direction == output"] {
+      for {set cells 0} {$cells < 3} {incr cells} {
+        sta::worst_slack_cmd max
+        sta::find_requireds
+        lassign [fast_hold_times $pin] arrival required
+        if {$required eq "" || $reference - $required >= $margin} {
+          break
+        }
+        set net [get_nets -of_objects $pin]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        set cx 0.0
+        set cy 0.0
+        foreach load $loads {
+          lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
+          set cx [expr {$cx + $x / 1000.0}]
+          set cy [expr {$cy + $y / 1000.0}]
+        }
+        set location [list [expr {$cx / [llength $loads]}] [expr {$cy / [llength $loads]}]]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -net $net -load_pins $loads \
+          -location $location -buffer_name output_hold -net_name output_hold
+        puts $::report [format "output hold: %s margin %+.3f ns against the reference %.3f ns, delay cell at %.1f %.1f um" \
+          [get_full_name $pin] [expr {$reference - $required}] $reference {*}$location]
+        incr padded
+      }
+    }
+  }
+  flush $::report
+  return $padded
+}
+puts $report "[pad_partition_outputs $output_hold_margin] delay cells on partition outputs for their hold budget"
