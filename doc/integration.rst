@@ -64,7 +64,7 @@ root, so that every group lies near one target at ss. The insertion delays
 from the block's clock pin, on extracted parasitics, are:
 
 The figures are the flat timing of the final layouts (top after its ECO,
-flow of commit 7248480; partition of commit 9e19d08; ``func``, late
+flow of commit 73cee06; partition of commit 9e19d08; ``func``, late
 arrival with 5% OCV), record "Top ECO with two-way clock alignment".
 
 .. list-table::
@@ -75,9 +75,9 @@ arrival with 5% OCV), record "Top ECO with two-way clock alignment".
      - tt_025C_1v80 max (ns)
      - ff_n40C_1v95 min / mean / max (ns)
    * - top registers, ``clk`` (1,775)
-     - 4.990 / 5.216 / 5.438
-     - 2.952
-     - 1.827 / 1.900 / 1.961
+     - 4.990 / 5.216 / 5.439
+     - 2.951
+     - 1.827 / 1.900 / 1.960
    * - top registers, ``aclk`` (107)
      - 4.980 / 5.114 / 5.179
      - 2.813
@@ -87,28 +87,28 @@ arrival with 5% OCV), record "Top ECO with two-way clock alignment".
      - 2.792
      - 1.887 / 1.890 / 1.882 / 1.895
    * - ``u_sector0`` registers (2,198)
-     - 5.067 / 5.244 / 5.477
-     - 3.073
-     - 1.878 / 1.950 / 2.034
+     - 5.071 / 5.247 / 5.481
+     - 3.075
+     - 1.879 / 1.951 / 2.035
    * - ``u_sector1``
-     - 4.974 / 5.151 / 5.384
-     - 3.014
-     - 1.838 / 1.910 / 1.994
+     - 4.978 / 5.154 / 5.388
+     - 3.015
+     - 1.839 / 1.911 / 1.995
    * - ``u_sector2``
-     - 5.005 / 5.181 / 5.415
-     - 3.035
-     - 1.852 / 1.924 / 2.008
+     - 5.010 / 5.186 / 5.420
+     - 3.037
+     - 1.853 / 1.925 / 2.009
    * - ``u_sector3``
-     - 5.106 / 5.282 / 5.516
-     - 3.096
-     - 1.892 / 1.964 / 2.048
+     - 5.109 / 5.285 / 5.518
+     - 3.097
+     - 1.893 / 1.965 / 2.049
 
 The partition's own tree takes 2.118 to 2.516 ns (mean 2.286 ns) at ss from
 its ``clk`` pin to its registers, measured with a 0.3 ns edge at the pin;
 the top plans each partition pin at the top registers' mean less that mean.
 
 Skew across both levels, every register and ``clk0`` pin of the block
-included, is 0.515 ns at ss, 0.362 ns at tt and 0.211 ns at ff (limit
+included, is 0.515 ns at ss, 0.363 ns at tt and 0.212 ns at ff (limit
 0.8 ns), arrivals taken midway between early and late. The chip clock tree
 should balance the block against its own registers by the mean register
 insertion above.
@@ -162,40 +162,40 @@ On the final layouts (margins in ns; a negative margin is a miss; record
      - Input hold, ff (``hit_data``)
      - Clock pin, ss / ff
    * - ``u_sector0``
-     - +0.455
-     - +4.552
-     - +0.178
-     - +0.017
-     - +0.089 / -0.012
+     - +0.458
+     - +4.544
+     - +0.179
+     - +0.016
+     - +0.088 / -0.014
    * - ``u_sector1``
-     - +0.363
-     - +4.872
-     - +0.056
-     - +0.053
-     - -0.0003 / +0.026
+     - +0.366
+     - +4.897
+     - +0.057
+     - +0.052
+     - +0.003 / +0.025
    * - ``u_sector2``
-     - +0.392
-     - +5.889
-     - -0.086 (``lc_overflow[4]``)
-     - +0.040
-     - +0.027 / +0.012
+     - +0.396
+     - +5.138
+     - +0.008
+     - +0.039
+     - +0.031 / +0.011
    * - ``u_sector3``
-     - +0.492
-     - +5.473
+     - +0.494
+     - +5.471
      - +0.117
      - +0.004
-     - +0.055 / -0.026
+     - +0.052 / -0.027
 
 The clock pins lie 0.145 ns apart at ss, the outer partitions later, and the
 partition branch, being mostly wire, gains less from ss to ff than the top's
-tree, so pins centred at ss come up to 0.126 ns after ``T - I`` at ff (window
-0.1 ns). ``u_sector2/lc_overflow[4]`` feeds ``u_regs.overflow[16]`` through two
-gates, and that register's clock arrives 0.29 ns after the partition's
-reference register at ff; the top's own hold on the path is +0.208 ns through
-the partition's view, but the budget allows only the reference arrival.
-These misses are open items. In ``shift`` the scan ports meet their 20 ns
-budgets in every position (worst margin +0.788 ns, ``u_sector0/scan_out[0]``
-at ss).
+tree, so pins kept inside the window at ss come up to 0.127 ns after
+``T - I`` at ff (window 0.1 ns): the pins of ``u_sector0`` and ``u_sector3``
+miss it by 0.014 and 0.027 ns, an open item. The output hold budget of
+``u_sector2`` holds because the block delays its 17 outputs nearest the
+budget (``lc_centre``, ``lc_overflow``, ``lc_valid``) at their top loads; a
+chip that rebuilds the top must keep that step. In ``shift`` the scan ports
+meet their 20 ns budgets in every position (worst margin +0.784 ns,
+``u_sector0/scan_out[0]`` at ss).
 
 Power and IR drop
 -----------------
@@ -292,26 +292,26 @@ the slowdown of its arcs at ss that it tolerates; and for each partition the
 slack of the ``lc_*`` paths. In short:
 
 * Read path (``clk0`` to ``dout0`` to the register that takes it): setup
-  slack at ss +1.117 ns (``u_map_a0``, into ``u_regs.response_rdata``),
-  +2.493 (``a1``), +1.292 (``b0``) and +2.819 ns (``b1``); at ff +4.06 to
-  +4.64 ns; hold +6.6 ns or more.
-* Address and control inputs of port 0: setup at ss +5.73 ns or more, hold
-  at ff +0.35 ns or more (``u_map_a1/web0``).
+  slack at ss +1.113 ns (``u_map_a0``, into ``u_regs.response_rdata``),
+  +2.492 (``a1``), +1.288 (``b0``) and +2.818 ns (``b1``); at ff +4.06 to
+  +4.64 ns; hold +6.59 ns or more.
+* Address and control inputs of port 0: setup at ss +5.74 ns or more, hold
+  at ff +0.319 ns or more (``u_map_b1/wmask0``).
 * Each ``clk0`` lands between 0.132 ns before and 0.041 ns after the register
   at the other end of its worst setup path (ss, midway arrivals).
 * Tolerated slowdown at ss: the macros' delay and check derates scaled
   together by ``s``, searched by ``make flat-report`` until a check fails;
   the read setup fails first, and every check passes up to ``s`` = 3.40
   for ``u_map_a0`` (a late delay derate of 3.74 on the typical view), 6.37
-  for ``a1``, 3.81 for ``b0`` and 7.10 for ``b1``. This rests on scaling the typical view, not on a
-  characterized slow view.
+  for ``a1``, 3.79 for ``b0`` and 7.10 for ``b1``. This rests on scaling the
+  typical view, not on a characterized slow view.
 * Partition outputs (``lc_*`` to the top register that takes them): setup at
-  ss +6.145 ns or more, hold at ff +0.169 ns or more (``u_sector2`` into
-  ``u_regs.overflow[14]``), with the clock arrivals at both ends given in the
-  record.
+  ss +6.118 ns or more, hold at ff +0.231 ns or more (``u_sector2`` into
+  ``u_crossbar.own_centre[85]``), with the clock arrivals at both ends given
+  in the record.
 
 These figures are from the final layouts (partition of commit 9e19d08, top
-after its ECO by the flow of commit 7248480).
+after its ECO by the flow of commit 73cee06).
 
 Rebuilding and sign-off
 -----------------------

@@ -261,7 +261,9 @@ tree:
   its pins lie late against ``T - I``; where it stays late, ``T`` is raised to
   meet it by delay ahead of the top registers' root, and the SRAM and
   ``aclk`` branches follow the same target. A partition output whose top
-  wire breaks the slew limit gets a buffer beside the partition pin.
+  wire breaks the slew limit gets a buffer beside the partition pin, and one
+  whose hold budget margin, estimated at ff against the partition's
+  reference register, lies under 0.09 ns gets a delay cell at its loads.
 
 ``T`` must never exceed 6.0 ns and skew across both levels must stay within
 0.8 ns; the aim is 5.0 ns and 0.6 ns.

@@ -194,13 +194,24 @@ ideal clocks and placement parasitics. A dash means the stage was not reached.
    * - top ECO: clock aligned by register group and by branch both ways, partition outputs buffered, no diode-pile split (recorded)
      - 7248480
      - csv_top
-     - GDS, sign-off OPEN (partition level and locked outline goal, tool); flat skew 0.515 ns at ss; ECO 43.5 min
+     - GDS, sign-off OPEN (partition level and locked outline goal, tool); flat skew 0.515 ns at ss; output hold budget of u_sector2 missed by 0.086 ns; ECO 43.5 min
      - +1.117 / +14.87
      - 0
      - +0.055 (ff)
      - 0
      - 0
      - 181,430
+
+   * - top ECO as above, with delay cells on the 17 partition outputs nearest their hold budget (final)
+     - 73cee06
+     - csv_top
+     - GDS, sign-off OPEN (tool rows only); flat targets met; budgets: two clock pins 0.014 and 0.027 ns late at ff; ECO 56 min
+     - +1.113 / +14.86
+     - 0
+     - +0.056 (ff)
+     - 0
+     - 0
+     - 181,648
 
 Records: ``closure_pass.rst`` (both levels of the closure pass), ``top_eco.rst``
 (the top's ECO with two-way clock alignment, its sign-off, flat timing and budgets), ``top_signoff.rst`` (the top's whole sign-off runs and the flat timing),

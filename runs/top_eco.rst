@@ -4,11 +4,14 @@ Top ECO with two-way clock alignment
 The routed top of the closure pass (``6_route.odb`` made by the flow of
 commit 9e19d08; a clean-checkout rebuild of commit 3670f0d made a database
 with the same MD5, ``4b6f5850...``) was taken through the ECO stage of the
-flow of commit 7248480, then the final stage, GDS and views
+flow of commit 73cee06 (the two-way clock alignment of commit 7248480 and the
+partition-output hold step below), then the final stage, GDS and views
 (``make -f flow/flow.mk build/csv_top/final.gds skew-top abstract-top``), and
-signed off whole with ``signoff run signoff/csv_top.toml --record`` and once
-more without ``--record`` after the pending rows that it had cleared were
-dropped. ``make -f flow/targets.mk targets`` then ran on that run and the
+signed off whole with ``signoff run signoff/csv_top.toml``. The layout of
+commit 7248480, without the hold step, had been signed off whole with
+``--record`` (which wrote ``runs/signoff.csv``) and again after the pending
+rows that it cleared were dropped; its figures are given where they differ.
+``make -f flow/targets.mk targets`` then ran on the final run and the
 partition's recorded run. The partition is unchanged (flow of 9e19d08).
 
 What changed and why
@@ -43,6 +46,14 @@ now works both ways, on the extracted layout at ss:
   pin: ``repair_design`` cannot size a partition pin and had not split the
   routed wire.
 * The second round's diode-pile split is gone.
+* Partition output hold budget (commit 73cee06): the first layout missed the
+  output hold budget of ``u_sector2/lc_overflow[4]`` by 0.086 ns at ff (see
+  below). The ECO now estimates each partition output's hold budget margin at
+  the fast corner on its own extraction (reference: pin arrival plus the
+  partition's mean insertion at ff, less 5%, plus the 0.05 ns hold
+  uncertainty) and puts a ``dlygate4sd3_1`` at the centre of the loads of
+  every output under 0.09 ns: 17 cells, all on ``u_sector2`` (9 ``lc_centre``,
+  6 ``lc_overflow``, 2 ``lc_valid``).
 
 From ``build/csv_top/reports/eco.txt`` (the ECO's own extraction, ss)::
 
@@ -59,32 +70,36 @@ From ``build/csv_top/reports/eco.txt`` (the ECO's own extraction, ss)::
     clock alignment, after: clk registers 4.601 to 4.986 ns (223 groups), T 4.791 ns
     clock alignment, after: u_sector1 pin 2.486 ns, registers 4.604 to 5.002 ns
     clock alignment, after: u_sector3 pin 2.587 ns, registers 4.705 to 5.103 ns
-    first round: 41 cells new, resized or moved; 39 nets routed again
-    after the first round: slow setup wns 1.251 ns, hold wns 0.264 ns
-    after the first round: fast setup wns 4.019 ns, hold wns 0.023 ns
+    17 delay cells on partition outputs for their hold budget
+    first round: 58 cells new, resized or moved; 56 nets routed again
+    after the first round: slow setup wns 1.246 ns, hold wns 0.264 ns
+    after the first round: fast setup wns 4.017 ns, hold wns 0.023 ns
     after the first round: 0 slew and 0 capacitance violations
     second round: 5 cells new, resized or moved; 0 nets routed again
-    after the ECO: slow setup wns 1.251 ns, hold wns 0.304 ns
-    after the ECO: fast setup wns 4.019 ns, hold wns 0.053 ns
+    after the ECO: slow setup wns 1.246 ns, hold wns 0.305 ns
+    after the ECO: fast setup wns 4.017 ns, hold wns 0.052 ns
 
-The first round added 24 hold buffers; its detailed route of 39 nets
-converged in 7 iterations, and the antenna rounds added 26 diodes and a
-jumper, then 12 diodes, each followed by a route to 0 violations. The second
-round added 5 hold buffers on new nets. The stage took 2,610 s (43.5 min),
-against more than five hours for the earlier ECO. The second round's count
-of nets routed again reads 0 because its hold buffers stand on new nets; the
-sign-off's routing, DRC and LVS checks below read the result.
+The first round added 24 hold buffers; its detailed route of 56 nets went
+from 1,097 violations to 0 in about 25 minutes, and the antenna rounds added
+50 diodes, then more, each followed by a route to 0 violations. The second
+round added 5 hold buffers on new nets. The stage took 3,376 s (56 min);
+without the hold step it took 2,610 s, against more than five hours for the
+earlier ECO. The second round's count of nets routed again reads 0 because
+its hold buffers stand on new nets; the sign-off's routing, DRC and LVS
+checks below read the result.
 
 Sign-off
 --------
 
-Verdict: SIGNOFF OPEN. The ``--record`` run failed only on the pending
-rows for antenna, slew and the record, under which nothing failed any more;
-those rows were dropped, and the run without ``--record`` on the same layout
-leaves open only ``levels`` (the partition's run is OPEN on its tool row)
-and the locked outline goal that the tool cannot evaluate (a 'tool:' row).
+Verdict of the final layout (commit 73cee06): SIGNOFF OPEN, open only
+``levels`` (the partition's run is OPEN on its tool row) and the locked
+outline goal that the tool cannot evaluate (a 'tool:' row). The layout of
+commit 7248480 gave the same verdict; its ``--record`` run had failed only on
+the pending rows for antenna, slew and the record, under which nothing
+failed any more, and those rows were dropped. Its figures lie within the
+record's tolerance of the final ones.
 
-Lines from the report::
+Lines from the report of the final run::
 
     slack      45 of 45 items passed
     antenna    1 of 1 items passed
@@ -107,29 +122,32 @@ Lines from the report::
      - tt_025C_1v80
      - ff_n40C_1v95
    * - Setup WNS, func (ns)
-     - +1.117
-     - +3.263
+     - +1.113
+     - +3.260
      - +4.057
    * - Setup WNS, shift (ns)
-     - +14.867
-     - +17.013
+     - +14.863
+     - +17.010
      - +17.807
    * - Hold WNS, func and shift (ns)
      - +0.297
      - +0.109
-     - +0.055
+     - +0.056
 
-Clock slew 131.3 ps at tt, port skew 0.207 ns, the top's own clock skew
-0.427 ns, DRC 0, LVS clean, static IR drop 0.047% (0.844 mV), power
-79.6 mW, die 2055.28 x 2034.56 um (4,181,590 um2), cell area 181,430 um2,
-wire 1,654,479 um. Layout targets (``target-layout-top``): 153 hold buffers,
-0.76% of the standard-cell area; channels 38.08 um; die 1.010:1.
+(Layout of commit 7248480: setup +1.117 / +3.263 / +4.057 ns, hold
++0.297 / +0.109 / +0.055 ns.) Clock slew 131.2 ps at tt, port skew 0.207 ns,
+the top's own clock skew 0.427 ns, DRC 0, LVS clean, static IR drop 0.047%
+(0.844 mV), power 79.6 mW, die 2055.28 x 2034.56 um (4,181,590 um2), cell
+area 181,648 um2, wire 1,655,203 um. Layout targets (``target-layout-top``):
+153 hold buffers, 0.76% of the standard-cell area (the check counts the
+cells that hold repair names; the 17 delay cells of the output hold step,
+170 um2, bring the share to 0.84%); channels 38.08 um; die 1.010:1.
 
 Flat timing across both levels
 ------------------------------
 
 ``make -f flow/targets.mk targets`` on the two sign-off runs' netlists and
-parasitics, joined per corner (5% OCV, 10% on the SRAMs):
+parasitics, joined per corner (5% OCV, 10% on the SRAMs), final layouts:
 
 .. list-table::
    :header-rows: 1
@@ -139,21 +157,21 @@ parasitics, joined per corner (5% OCV, 10% on the SRAMs):
      - tt_025C_1v80
      - ff_n40C_1v95
    * - Setup WNS func / shift (ns)
-     - +1.117 / +12.518
-     - +3.263 / +15.832
-     - +4.057 / +17.211
+     - +1.113 / +12.512
+     - +3.260 / +15.828
+     - +4.057 / +17.209
    * - Hold WNS, both modes (ns)
      - +0.297
      - +0.109
-     - +0.055
+     - +0.056
    * - Worst insertion (ns)
-     - 5.516
-     - 3.096
-     - 2.048
+     - 5.518
+     - 3.097
+     - 2.049
    * - Skew of ``clk`` across both levels (ns)
      - 0.515
-     - 0.362
-     - 0.211
+     - 0.363
+     - 0.212
    * - Skew of ``aclk`` (ns)
      - 0.190
      - 0.107
@@ -162,19 +180,21 @@ parasitics, joined per corner (5% OCV, 10% on the SRAMs):
 Insertion by group at ss, late arrival with OCV (min / mean / max, ns),
 from ``build/targets/flat/func_ss_100C_1v60.log``::
 
-    top registers clk    (1775)   4.990  5.216  5.438
+    top registers clk    (1775)   4.990  5.216  5.439
     top registers aclk    (107)   4.980  5.114  5.179
     SRAM clk0 a0 / a1 / b0 / b1   5.175 / 5.188 / 5.162 / 5.195
-    u_sector0            (2198)   5.067  5.244  5.477
-    u_sector1            (2198)   4.974  5.151  5.384
-    u_sector2            (2198)   5.005  5.181  5.415
-    u_sector3            (2198)   5.106  5.282  5.516
+    u_sector0            (2198)   5.071  5.247  5.481
+    u_sector1            (2198)   4.978  5.154  5.388
+    u_sector2            (2198)   5.010  5.186  5.420
+    u_sector3            (2198)   5.109  5.285  5.518
 
-Skew went from 1.007 to 0.515 ns at ss and from 0.635 to 0.362 ns at tt,
-and the flat hold miss at ff (-0.006 ns) is gone (+0.055 ns).
+Skew went from 1.007 to 0.515 ns at ss and from 0.635 to 0.363 ns at tt,
+and the flat hold miss at ff (-0.006 ns) is gone (+0.056 ns). The layout of
+commit 7248480 read the same to within 0.004 ns.
 
-Partition budgets (``target-budgets``), worst margin per instance and check,
-in ns (the same in ``func`` and ``shift`` where both judge the port):
+Partition budgets (``target-budgets``) on the final layouts, worst margin
+per instance and check, in ns (the same in ``func`` and ``shift`` where both
+judge the port):
 
 .. list-table::
    :header-rows: 1
@@ -185,79 +205,69 @@ in ns (the same in ``func`` and ``shift`` where both judge the port):
      - u_sector2
      - u_sector3
    * - Clock pin at ss (window 0.1 ns)
-     - +0.089
-     - **-0.0003**
-     - +0.027
-     - +0.055
+     - +0.088
+     - +0.003
+     - +0.031
+     - +0.052
    * - Clock pin at ff
-     - **-0.012**
-     - +0.026
-     - +0.012
-     - **-0.026**
+     - **-0.014**
+     - +0.025
+     - +0.011
+     - **-0.027**
    * - Input setup at ss (func)
-     - +0.455
-     - +0.363
-     - +0.392
-     - +0.492
+     - +0.458
+     - +0.366
+     - +0.396
+     - +0.494
    * - Output setup at ss (func)
-     - +4.552
-     - +4.872
-     - +5.889
-     - +5.473
+     - +4.544
+     - +4.897
+     - +5.138
+     - +5.471
    * - Input hold at ff
-     - +0.017
-     - +0.053
-     - +0.040
+     - +0.016
+     - +0.052
+     - +0.039
      - +0.004
    * - Output hold at ff
-     - +0.178
-     - +0.056
-     - **-0.086**
+     - +0.179
+     - +0.057
+     - +0.008
      - +0.117
 
-Misses and their causes:
+On the layout of commit 7248480, without the hold step, the output hold of
+``u_sector2`` was -0.086 ns (``lc_overflow[4]``) and the clock pin of
+``u_sector1`` at ss -0.0003 ns; the rest within 0.01 ns of the table.
 
-* Clock pins: the check takes ``T`` as the top registers' late mean
-  (4.968 ns at ss, 1.809 ns at ff) and the pins between the top's leaf
-  output and the partition's first buffer. At ss the four pins lie 0.145 ns
-  apart (the outer partitions 0.09 to 0.13 ns after the inner ones) and
-  ``u_sector1`` sits on the early edge of its window; at ff all four lie
-  0.064 to 0.126 ns after ``T - I``. The partition branch is wire-heavy, so
-  it speeds up less from ss to ff than the top's tree (the pins arrive at ff
-  after 0.373 to 0.375 of their ss time, the top registers' mean after 0.364): a shift that centres the pins at ss
-  leaves them late at ff. The finest cell ahead of a partition leaf moved a
-  pin by 0.18 ns in a trial, too coarse to bring the inner pins to the outer.
-* Output hold of ``u_sector2/lc_overflow[4]`` at ff: its top load is
-  ``u_regs.overflow[16]``, two gates from the pin, clocked at 2.033 ns
-  (top's own view, ff) behind three delay cells of its group's chain, while
-  the partition's reference register sees the clock at 1.741 ns. The top's
-  own hold check on that path has +0.208 ns, since it reads the partition's
-  real clock-to-output (1.155 ns); the budget allows only the partition's
-  reference arrival, so it misses by 0.086 ns. Raising ``T`` at ss to meet
-  the partition branch made the top's capture later at ff too.
+The two misses left and their cause: the check takes ``T`` as the top
+registers' late mean (4.968 ns at ss, 1.809 ns at ff) and the pins between
+the top's leaf output and the partition's first buffer. At ss the four pins
+lie 0.145 ns apart (the outer partitions 0.09 to 0.13 ns after the inner
+ones) and ``u_sector1`` sits near the early edge of its window; at ff all
+four lie 0.065 to 0.127 ns after ``T - I``. The partition branch is
+wire-heavy, so it speeds up less from ss to ff than the top's tree (the pins
+arrive at ff after 0.373 to 0.375 of their ss time, the top registers' mean
+after 0.364): a shift that keeps the pins inside the window at ss leaves the
+outer ones late at ff. The finest cell ahead of a partition leaf moved a pin
+by 0.18 ns in a trial, too coarse to bring the inner pins to the outer. Both
+misses stand in ``signoff/pending`` (``targets:budgets``).
 
-Each of these stands in ``signoff/pending`` (``targets:budgets``).
+Trials of the output hold step: the step first ran with a margin of 0.2 ns
+in a scratch copy of the build. It ranked ``u_sector2/lc_overflow[4]`` worst
+(0.032 ns short in its own terms, against 0.086 ns in the flat check) and
+padded 49 outputs; the first detailed route, 88 nets, started from 12,127
+violations (most likely because the cells stand at their loads, among the
+crowded ``u_crossbar`` and ``u_regs`` registers; the violation map was not
+read) and was at 658 after eleven iterations and 80 minutes, each slower
+than the last, so it was stopped. With the margin at 0.09 ns, the estimate's
+0.054 ns offset from the flat check on that pin and 0.03 ns more, 17 outputs
+were padded and the route converged, as above.
 
-A trial against the output hold miss, not adopted: a step after the
-alignment estimated each partition output's hold budget margin at ff on the
-ECO's extraction (reference: pin arrival plus the partition's mean insertion
-at ff, less 5%, plus the 0.05 ns hold uncertainty) and put a
-``dlygate4sd3_1`` at the centre of the loads of every output under 0.2 ns.
-On the routed layout it ranked ``u_sector2/lc_overflow[4]`` worst (+0.032 ns
-short in its own terms, against 0.086 ns in the flat check) and padded 49
-outputs (56 in a session on the ECO'd layout), with no loss of setup
-(+1.251 ns at ss). Run as the ECO in a scratch copy of the build, its first
-detailed route, now 88 nets, started from 12,127 violations (most likely because the
-cells stand at their loads, among the crowded ``u_crossbar`` and ``u_regs``
-registers; the violation map was not read), and was at
-809 after ten iterations and 70 minutes, each iteration slower than the
-last. It was left unfinished; cells beside the partition pins, in the
-channel, are the next thing to try.
-
-Timing of the stages: ECO 2,610 s; final stage 12 s; GDS 7 s; each whole
-sign-off run about 15 minutes (DRC 519 to 559 s of it).
+Timing of the stages: ECO 3,376 s (2,610 s without the hold step); final
+stage 12 s; GDS 7 s; each whole sign-off run about 15 minutes, of which DRC
+took 506 to 559 s.
 
 The flat timing record and the risk analysis through the map macros and the
-partition outputs (``make flat-report``) were made from these layouts:
+partition outputs (``make flat-report``) were made from the final layouts:
 records "Flat timing across both levels" and "Timing risks through the map
 macros and the partition outputs".

@@ -12,7 +12,7 @@ AXI4-Lite logic.
 
 Status: in development, **not signed off**; release 1.0 is not made. See
 "Targets" and "Status". Figures in this file come from the partition made by
-the flow of commit 9e19d08 and the top made by the flow of commit 7248480
+the flow of commit 9e19d08 and the top made by the flow of commit 73cee06
 (the same routed top, then the new ECO), whose stage inputs are unchanged up
 to the commit that holds this file.
 
@@ -31,14 +31,14 @@ are estimates.
 |---|---|---|---|
 | Frame throughput | 2 cycles per frame | 2 | bench, `test=workload` |
 | Latency, west to east register | at most 11 cycles, fixed | 10 in every crossing of every run | bench |
-| Setup WNS, func, ss / tt / ff | >= 0 | partition +1.415 / +2.003 / +2.229 ns; top +1.117 / +3.263 / +4.057 ns; flat +1.117 ns at ss | sign-off, flat timing |
-| Setup WNS, shift, ss | >= 0 | partition +16.13 ns; top +14.87 ns; flat +12.52 ns | sign-off, flat timing |
-| Hold WNS, both modes, ss / tt / ff | >= 0 | partition +0.416 / +0.213 / +0.090 ns; top +0.297 / +0.109 / +0.055 ns; flat +0.297 / +0.109 / +0.055 ns | sign-off, flat timing |
-| Insertion delay | at most 6.0 ns | 5.516 ns worst at ss (a `u_sector3` register), 3.096 ns at tt, 2.048 ns at ff | flat timing |
-| Skew across both levels | at most 0.8 ns | 0.515 ns at ss, 0.362 ns at tt, 0.211 ns at ff | flat timing |
-| Partition budgets in all four positions | every budget met | inputs and outputs met at ss; **clock pins**: `u_sector1` -0.0003 ns at ss, `u_sector0` -0.012 and `u_sector3` -0.026 ns at ff; **output hold** of `u_sector2/lc_overflow[4]` -0.086 ns at ff | budget check |
-| Clock pin slew at tt | at most 150 ps | partition 103.2 ps; top 131.3 ps | sign-off |
-| Hold buffers | under 8% of cell area | partition 1.19%; top 0.76% | layout targets |
+| Setup WNS, func, ss / tt / ff | >= 0 | partition +1.415 / +2.003 / +2.229 ns; top +1.113 / +3.260 / +4.057 ns; flat +1.113 ns at ss | sign-off, flat timing |
+| Setup WNS, shift, ss | >= 0 | partition +16.13 ns; top +14.86 ns; flat +12.51 ns | sign-off, flat timing |
+| Hold WNS, both modes, ss / tt / ff | >= 0 | partition +0.416 / +0.213 / +0.090 ns; top +0.297 / +0.109 / +0.056 ns; flat +0.297 / +0.109 / +0.056 ns | sign-off, flat timing |
+| Insertion delay | at most 6.0 ns | 5.518 ns worst at ss (a `u_sector3` register), 3.097 ns at tt, 2.049 ns at ff | flat timing |
+| Skew across both levels | at most 0.8 ns | 0.515 ns at ss, 0.363 ns at tt, 0.212 ns at ff | flat timing |
+| Partition budgets in all four positions | every budget met | every port budget met at ss and ff; clock pins met at ss; **clock pins** of `u_sector0` -0.014 and `u_sector3` -0.027 ns at ff | budget check |
+| Clock pin slew at tt | at most 150 ps | partition 103.2 ps; top 131.2 ps | sign-off |
+| Hold buffers | under 8% of cell area | partition 1.19%; top 0.76% (0.84% with the 17 output hold delay cells, which the check does not count) | layout targets |
 | Partition utilization | 45% to 55% routed, about 2:1 | 50.5% of the 871.24 x 437.92 um core; die 891.48 x 459.68 um, 1.939:1 | layout targets |
 | Partition die area | 380,000 to 440,000 um2 | 409,796 um2 | sign-off |
 | Top die | at most 4,600,000 um2, 1.0:1 to 1.2:1 | 2055.28 x 2034.56 um, 4,181,590 um2, 1.010:1 | sign-off, layout targets |
@@ -122,32 +122,30 @@ outline target stands in (1.939:1, within 1.8 to 2.2). Routed utilization
 50.5% of an 871.24 x 437.92 um core.
 
 Top (routed in the closure pass by the flow of commit 9e19d08, ECO and
-sign-off by the flow of commit 7248480, record "Top ECO with two-way clock
+sign-off by the flow of commit 73cee06, record "Top ECO with two-way clock
 alignment"): SIGNOFF OPEN. 29 checks pass, among them slack at every corner
-and mode (setup +1.117 ns at ss, hold +0.055 ns at ff), antenna, electrical,
+and mode (setup +1.113 ns at ss, hold +0.056 ns at ff), antenna, electrical,
 clocks, routing, DRC, LVS and IR drop; open are only `levels` (the
 partition's run is OPEN on its tool row) and the same unreadable outline
 goal. The ECO on the extracted layout now aligns the clock both ways, by
 register group and by branch: it took delay cells out of four late
 `u_crossbar` chains and out of the partition branch, padded the seven early
 `u_regs` groups behind its clock gate and the top registers' root, and put a
-buffer beside two slow partition outputs; it took 43.5 minutes. Flat timing
+buffer beside two slow partition outputs; then it put delay cells on the 17
+partition outputs nearest their hold budget. It took 56 minutes. Flat timing
 across both levels meets every target at ss, tt and ff in both modes: skew
-0.515 ns at ss (1.007 ns before), insertion 5.516 ns at worst, hold +0.055 ns.
+0.515 ns at ss (1.007 ns before), insertion 5.518 ns at worst, hold
++0.056 ns.
 
-Open: the partition budget check misses four items in its four positions
-(listed in `signoff/pending`, `targets:budgets`, after three attempts):
-the clock pin of `u_sector1` lies 0.0003 ns outside its 0.1 ns window at ss,
-those of `u_sector0` and `u_sector3` 0.012 and 0.026 ns at ff, since the
-partition branch, mostly wire, speeds up less from ss to ff than the top's
-tree; and the output hold budget of `u_sector2/lc_overflow[4]` is missed by
-0.086 ns at ff, because its top register's clock arrives 0.29 ns after the
-partition's reference register (the top's own hold on that path is
-+0.208 ns). Every other budget is met in all four positions. A trial that
-put delay cells at the loads' centre of the 49 partition outputs nearest
-their hold budget made the ECO's detailed route start from 12,127
-violations, still 809 after 70 minutes, and was not adopted (record "Top ECO
-with two-way clock alignment").
+Open: the partition budget check misses two items in its four positions
+(listed in `signoff/pending`, `targets:budgets`, after three attempts): the
+clock pins of `u_sector0` and `u_sector3` lie 0.014 and 0.027 ns outside
+their 0.1 ns window at ff, while all four pins are inside it at ss, since
+the partition branch, mostly wire, speeds up less from ss to ff than the
+top's tree. Every port budget is met in all four positions. A first version
+of the output hold step, at a 0.2 ns margin, padded 49 outputs and made the
+ECO's detailed route start from 12,127 violations, still 658 after
+80 minutes; it was not adopted.
 
 Hand-off ran on the final layouts: `make handoff` wrote GDS, LEF, Liberty at ss, tt and ff, the final netlist with and
 without physical-only cells, the signed-off SPEF of each corner and an SDC of
