@@ -81,12 +81,13 @@ From ``build/csv_top/reports/eco.txt`` (the ECO's own extraction, ss)::
 
 The first round added 24 hold buffers; its detailed route of 56 nets went
 from 1,097 violations to 0 in about 25 minutes, and the antenna rounds added
-50 diodes, then more, each followed by a route to 0 violations. The second
-round added 5 hold buffers on new nets. The stage took 3,376 s (56 min);
-without the hold step it took 2,610 s, against more than five hours for the
-earlier ECO. The second round's count of nets routed again reads 0 because
-its hold buffers stand on new nets; the sign-off's routing, DRC and LVS
-checks below read the result.
+50 and then 7 diodes, each followed by a route to 0 violations. The second
+round added 5 hold buffers. The stage took 3,376 s (56 min); without the
+hold step it took 2,610 s, against more than five hours for the earlier
+ECO. The second round's count of nets routed again reads 0 although it
+added 5 cells; why was not traced. Its detailed route ran all the same and
+ended at 0 violations, and the sign-off's routing, DRC and LVS checks below
+read the result clean.
 
 Sign-off
 --------
