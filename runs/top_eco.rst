@@ -85,9 +85,14 @@ from 1,097 violations to 0 in about 25 minutes, and the antenna rounds added
 round added 5 hold buffers. The stage took 3,376 s (56 min); without the
 hold step it took 2,610 s, against more than five hours for the earlier
 ECO. The second round's count of nets routed again reads 0 although it
-added 5 cells; why was not traced. Its detailed route ran all the same and
-ended at 0 violations, and the sign-off's routing, DRC and LVS checks below
-read the result clean.
+added 5 cells. The count takes only the nets whose wires the stage itself
+removes; OpenROAD's incremental global router, which the hold repair asks
+for the new nets' routes, removes the detailed wires of every net that it
+marks dirty (GlobalRouter::updateDirtyNets calls destroyNetWire, read in the
+OpenROAD source, not stepped through here), so those nets had no wire left
+to count. Its detailed route started from 51 violations and ended at
+0, and the sign-off's routing, DRC and LVS checks below read the result
+clean. The report line counts less than it says; the flow was left as it is.
 
 Sign-off
 --------
