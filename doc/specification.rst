@@ -249,10 +249,7 @@ tree:
   measurement.
 * Each root is padded so that the top registers, the SRAM pins and the
   ``aclk`` registers meet at ``T``, while each partition pin meets at
-  ``T - I``, where ``I`` is the partition's own mean insertion delay,
-  measured in its timing view at the same corner on wires extracted with
-  that corner's rules and with the edge that a top leaf buffer gives its pin
-  there (0.33 ns at ss, 0.21 ns at tt, 0.15 ns at ff); the groups are
+  ``T - I``, where ``I`` is the partition's own insertion delay; the groups are
   then balanced again, within 0.1 ns, since the padding changes the slews
   below it.
 * In the ECO on the extracted layout, the clock is aligned again at ss, both
@@ -266,7 +263,7 @@ tree:
   ``aclk`` branches follow the same target. A partition output whose top
   wire breaks the slew limit gets a buffer beside the partition pin, and one
   whose hold budget margin, estimated at ff against the partition's
-  reference register, lies under 0.04 ns gets a delay cell at its loads.
+  reference register, lies under 0.09 ns gets a delay cell at its loads.
 
 ``T`` must never exceed 6.0 ns and skew across both levels must stay within
 0.8 ns; the aim is 5.0 ns and 0.6 ns.

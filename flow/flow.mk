@@ -9,9 +9,8 @@
 # 5_cts.odb (clock tree, timing repair), 6_grt.odb (global route, antennas),
 # 6_route.odb (detailed route, fill), 6_eco.odb (repair on the extracted
 # layout, routing of the changed nets) and final.odb with final.def, final.v,
-# final.spef and final.gds, and reports/ and logs/ beside them. Each level
-# adds final_CORNER.spef, extracted with that corner's rules, and its views
-# LEVEL.lef and LEVEL_CORNER.lib (with LEVEL_CORNER.insertion) from its final database.
+# final.spef and final.gds, and reports/ and logs/ beside them. The partition
+# adds its views csv_sector.lef and csv_sector_CORNER.lib from its final database.
 STAGE := flow/stage.sh
 OPENROAD := openroad -no_init -exit
 SECTOR := build/csv_sector
@@ -98,13 +97,8 @@ $(SECTOR)/csv_sector.lef: $(SECTOR)/final.odb FORCE
 	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/abstract_lef.tcl -- \
 	  env LEVEL=csv_sector $(OPENROAD) flow/abstract_lef.tcl
 
-# Parasitics of each corner, extracted with that corner's rules, for its view.
-$(SECTOR)/final_%.spef: $(SECTOR)/final.odb FORCE
-	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/extract_corner.tcl -- \
-	  env LEVEL=csv_sector CORNER=$* DATABASE=final.odb SPEF=$@ $(OPENROAD) flow/extract_corner.tcl
-
-$(SECTOR)/csv_sector_%.lib: $(SECTOR)/final.odb $(SECTOR)/final_%.spef FORCE
-	@$(STAGE) $@ $(call flow_common,csv_sector) $< $(SECTOR)/final_$*.spef flow/abstract_lib.tcl constraints/csv_sector.func.sdc -- \
+$(SECTOR)/csv_sector_%.lib: $(SECTOR)/final.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/abstract_lib.tcl constraints/csv_sector.func.sdc -- \
 	  env LEVEL=csv_sector CORNER=$* $(OPENROAD) flow/abstract_lib.tcl
 
 abstract-sector: $(SECTOR)/final.gds $(SECTOR)/csv_sector.lef $(foreach corner,$(SECTOR_CORNERS),$(SECTOR)/csv_sector_$(corner).lib)
@@ -153,7 +147,7 @@ $(TOP)/6_route.odb: $(TOP)/6_grt.odb FORCE
 $(TOP)/6_eco.odb: $(TOP)/6_route.odb FORCE
 	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/eco.tcl flow/extract.tcl flow/eco_clock.tcl flow/csv_top/eco_hook.tcl \
 	  flow/csv_top/eco_second_hook.tcl \
-	  $(SECTOR)/csv_sector_ss_100C_1v60.insertion $(SECTOR)/csv_sector_ff_n40C_1v95.insertion constraints/csv_top.func.sdc -- \
+	  $(SECTOR)/csv_sector_ss_100C_1v60.insertion constraints/csv_top.func.sdc -- \
 	  env LEVEL=csv_top $(OPENROAD) flow/eco.tcl
 
 $(TOP)/final.odb: $(TOP)/6_eco.odb FORCE
@@ -178,12 +172,8 @@ $(TOP)/csv_top.lef: $(TOP)/final.odb FORCE
 	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/abstract_lef.tcl -- \
 	  env LEVEL=csv_top $(OPENROAD) flow/abstract_lef.tcl
 
-$(TOP)/final_%.spef: $(TOP)/final.odb FORCE
-	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/extract_corner.tcl -- \
-	  env LEVEL=csv_top CORNER=$* DATABASE=final.odb SPEF=$@ $(OPENROAD) flow/extract_corner.tcl
-
-$(TOP)/csv_top_%.lib: $(TOP)/final.odb $(TOP)/final_%.spef FORCE
-	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP)/final_$*.spef $(TOP_VIEWS) flow/abstract_lib.tcl constraints/csv_top.func.sdc -- \
+$(TOP)/csv_top_%.lib: $(TOP)/final.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/abstract_lib.tcl constraints/csv_top.func.sdc -- \
 	  env LEVEL=csv_top CORNER=$* $(OPENROAD) flow/abstract_lib.tcl
 
 abstract-top: $(TOP)/final.gds $(TOP)/csv_top.lef $(foreach corner,$(SECTOR_CORNERS),$(TOP)/csv_top_$(corner).lib)
