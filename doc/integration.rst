@@ -190,7 +190,15 @@ The clock pins lie 0.145 ns apart at ss, the outer partitions later, and the
 partition branch, being mostly wire, gains less from ss to ff than the top's
 tree, so pins kept inside the window at ss come up to 0.127 ns after
 ``T - I`` at ff (window 0.1 ns): the pins of ``u_sector0`` and ``u_sector3``
-miss it by 0.014 and 0.027 ns, an open item. The output hold budget of
+miss it by 0.014 and 0.027 ns, an open item. The window itself is set by
+the partition's fast view, whose insertion (0.911 ns, timed on one
+extraction for every corner with a 0.3 ns pin edge) lies 0.054 ns above what
+the partition takes in place (0.857 ns); with views timed per corner
+(0.851 ns) the same layouts meet every budget, the clock pins by +0.020 ns or
+more at ss and +0.033 ns or more at ff, but the flow does not yet use those
+views (record "Partition views per corner, and a clean run with them" in
+``runs/``). A chip team that times the partition from the hand-off Liberty
+at ff should expect its clock arrival there to read about 0.05 ns late. The output hold budget of
 ``u_sector2`` holds because the block delays its 17 outputs nearest the
 budget (``lc_centre``, ``lc_overflow``, ``lc_valid``) at their top loads; a
 chip that rebuilds the top must keep that step. In ``shift`` the scan ports

@@ -213,9 +213,21 @@ ideal clocks and placement parasitics. A dash means the stage was not reached.
      - 0
      - 181,648
 
+   * - clean make signoff with the partition views timed per corner (not adopted)
+     - 9cff3c6
+     - both
+     - GDS; partition equal to the working one, sign-off OPEN (tool row); top sign-off FAIL: three unrouted ECO nets, one antenna, 9 slew pins, clock slew 162 ps at tt; stopped before targets
+     - +1.106 / +14.56
+     - 0
+     - +0.056 (ff)
+     - 0
+     - 0
+     - 182,182
+
 Records: ``closure_pass.rst`` (both levels of the closure pass), ``top_eco.rst``
 (the top's ECO with two-way clock alignment, its sign-off, flat timing and budgets), ``top_signoff.rst`` (the top's whole sign-off runs and the flat timing),
 ``partition_signoff.rst`` (the partition's whole sign-off runs),
 ``clean_rebuild.rst`` (make signoff from a fresh clone),
+``views_per_corner.rst`` (the partition's views per corner, the budget check with them, and the clean run of 9cff3c6),
 ``sizing.rst`` (choice of ``MAX_CLUSTERS``), ``trial_placement.rst``
 (the first placements of both levels and the long paths fixed in RTL).

@@ -36,7 +36,7 @@ are estimates.
 | Hold WNS, both modes, ss / tt / ff | >= 0 | partition +0.416 / +0.213 / +0.090 ns; top +0.297 / +0.109 / +0.056 ns; flat +0.297 / +0.109 / +0.056 ns | sign-off, flat timing |
 | Insertion delay | at most 6.0 ns | 5.518 ns worst at ss (a `u_sector3` register), 3.097 ns at tt, 2.049 ns at ff | flat timing |
 | Skew across both levels | at most 0.8 ns | 0.515 ns at ss, 0.363 ns at tt, 0.212 ns at ff | flat timing |
-| Partition budgets in all four positions | every budget met | every port budget met at ss and ff; clock pins met at ss; **clock pins** of `u_sector0` -0.014 and `u_sector3` -0.027 ns at ff | budget check |
+| Partition budgets in all four positions | every budget met | every port budget met at ss and ff; clock pins met at ss; **clock pins** of `u_sector0` -0.014 and `u_sector3` -0.027 ns at ff (all met with the partition's views timed per corner, which the flow does not use yet; record `runs/views_per_corner.rst`) | budget check |
 | Clock pin slew at tt | at most 150 ps | partition 103.2 ps; top 131.2 ps | sign-off |
 | Hold buffers | under 8% of cell area | partition 1.19%; top 0.76% (0.84% with the 17 output hold delay cells, which the check does not count) | layout targets |
 | Partition utilization | 45% to 55% routed, about 2:1 | 50.5% of the 871.24 x 437.92 um core; die 891.48 x 459.68 um, 1.939:1 | layout targets |
@@ -138,11 +138,23 @@ across both levels meets every target at ss, tt and ff in both modes: skew
 +0.056 ns.
 
 Open: the partition budget check misses two items in its four positions
-(listed in `signoff/pending`, `targets:budgets`, after three attempts): the
+(listed in `signoff/pending`, `targets:budgets`, after four attempts): the
 clock pins of `u_sector0` and `u_sector3` lie 0.014 and 0.027 ns outside
-their 0.1 ns window at ff, while all four pins are inside it at ss, since
-the partition branch, mostly wire, speeds up less from ss to ff than the
-top's tree. Every port budget is met in all four positions. A first version
+their 0.1 ns window at ff, while all four pins are inside it at ss. Every
+port budget is met in all four positions. The cause is the partition's fast
+timing view, not the top's tree: timed on one extraction for every corner
+and with a 0.3 ns edge at its pin, it puts the partition's insertion at
+0.911 ns, where the same partition in place takes 0.857 ns, so the window
+stands 0.054 ns early. Views timed on wires extracted at their own corner and
+with the edge that the top's leaf buffers give (commit 9cff3c6) read 0.851 ns,
+and with them the same layouts meet every budget in all four positions
+(clock pins +0.020 ns or more at ss, +0.033 ns or more at ff). The flow does
+not use them yet: a clean `make signoff` of that commit rebuilt the top to
+the new views, and its sign-off failed on three nets that the ECO left
+without wires (delay cells of the clock alignment), one antenna, nine pins
+over the slew limit and a clock pin slew of 162 ps at tt (record
+"Partition views per corner, and a clean run with them"), so the flow went
+back to that of commit 73cee06 (commit bc60c3b). A first version
 of the output hold step, at a 0.2 ns margin, padded 49 outputs and made the
 ECO's detailed route start from 12,127 violations, still 658 after
 80 minutes; it was not adopted.
@@ -156,9 +168,16 @@ timing record and the risk analysis through the map macros and the partition
 outputs (`runs/flat_timing.rst`, `runs/risk_analysis.rst`), whose figures
 the integration notes ("Integration notes" in `doc/`) carry. Release 1.0 is
 not made: `signoff run --release` cannot pass at either level while the
-locked outline goal is unreadable, and the budget misses above are open.
+locked outline goal is unreadable, and the budget misses above are open;
+the clean run of commit 9cff3c6, started as the release run, failed at the
+top's sign-off as described above.
 
-A `make signoff` from a fresh clone of commit 3670f0d with an empty `build/`
+A `make signoff` from a fresh clone of commit 9cff3c6 with an empty `build/`
+(record "Partition views per corner, and a clean run with them") rebuilt the
+partition line for line equal to the working one, with the same sign-off
+figures, within 35 minutes of its start, and stopped at the top's sign-off after 3 h 30 min;
+its top is not the working one, since that commit's views changed the top's
+inputs. A `make signoff` from a fresh clone of commit 3670f0d with an empty `build/`
 (record "Rebuild from a clean checkout" in `runs/`) rebuilt the partition and
 signed it off with every figure equal to the recorded run (SIGNOFF OPEN on
 the same tool row), and routed the top to a database identical to the working
