@@ -172,9 +172,14 @@ passed:
 Setup was +1.106 / +3.242 / +4.060 ns at ss / tt / ff and hold +0.328 /
 +0.141 / +0.056 ns, both modes alike.
 
-Why the three nets were left without wires was not traced. The working
-build's ECO made the same kind of cells and routed them, and inserted no
-jumper. The other failures were not traced either.
+Why the three nets were left without wires was not found. In the ECO's
+database they have neither a wire nor a global-route guide, while a fourth
+net of the same kind (``clock_align9848``, the same step, the same cells)
+has both. A script run on a copy of that database, which took each net's
+load off and put it back inside an incremental global route and then ran
+the detailed router, left all three without guide or wire again. The
+working build's ECO made the same kind of cells and routed them, and
+inserted no jumper. The other failures were not traced.
 
 make also deleted the three ``final_CORNER.spef`` files of the partition at
 its end, as intermediate files of a pattern rule; they were rebuilt on
