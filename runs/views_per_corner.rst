@@ -177,7 +177,9 @@ database they have neither a wire nor a global-route guide, while a fourth
 net of the same kind (``clock_align9848``, the same step, the same cells)
 has both. A script run on a copy of that database, which took each net's
 load off and put it back inside an incremental global route and then ran
-the detailed router, left all three without guide or wire again. The
+the detailed router, left all three without guide or wire again; a full
+(not incremental) global route of the same copy gave each of them two
+guides, as the fourth net has. The
 working build's ECO made the same kind of cells and routed them, and
 inserted no jumper. The other failures were not traced.
 
