@@ -181,7 +181,24 @@ the detailed router, left all three without guide or wire again; a full
 (not incremental) global route of the same copy gave each of them two
 guides, as the fourth net has. The
 working build's ECO made the same kind of cells and routed them, and
-inserted no jumper. The other failures were not traced.
+inserted no jumper.
+
+The copy with the three nets routed (a full global route for guides, then
+the detailed router, 99 s, 0 violations) was taken through the final stage
+and ``signoff run signoff/csv_top.toml``: the opens and the parasitics
+failures were gone, and antenna, electrical and clocks still failed as
+above (the run's routing, LVS and later checks were not waited for). What
+the database shows of those three:
+
+* slew: the nine pins over the limit are the loads of one delay cell of
+  the output hold step (``output_hold9892``, a ``dlygate4sd3_1``), which
+  drives its nine loads over about 115 um; the ECO's own extraction read no
+  slew over the limit there, the sign-off's maximum rules read 1.062 ns.
+* clock slew: the 18 pins are registers of one group under its own
+  ``clkbuf_16`` (``clock_skew8930``, 19 registers); the ECO does not look at
+  clock pin slews on the extracted layout.
+* antenna: ``net7912`` has no diode; it runs 180 um on met3 from its
+  long-wire buffer to one flop input.
 
 make also deleted the three ``final_CORNER.spef`` files of the partition at
 its end, as intermediate files of a pattern rule; they were rebuilt on
