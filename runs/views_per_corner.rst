@@ -186,9 +186,9 @@ inserted no jumper.
 The copy with the three nets routed (a full global route for guides, then
 the detailed router, 99 s, 0 violations) was taken through the final stage
 and ``signoff run signoff/csv_top.toml``: the opens and the parasitics
-failures were gone, and antenna, electrical and clocks still failed as
-above (the run's routing, LVS and later checks were not waited for). What
-the database shows of those three:
+failures were gone, routing and LVS passed, and antenna, electrical,
+clocks and record still failed as above (SIGNOFF FAIL, 24 checks passed).
+What the database shows of the first three:
 
 * slew: the nine pins over the limit are the loads of one delay cell of
   the output hold step (``output_hold9892``, a ``dlygate4sd3_1``), which
@@ -199,6 +199,19 @@ the database shows of those three:
   clock pin slews on the extracted layout.
 * antenna: ``net7912`` has no diode; it runs 180 um on met3 from its
   long-wire buffer to one flop input.
+
+A second script on that copy put a ``buf_4`` behind each of the 20 output
+hold delay cells with more than four loads, a ``clkbuf_16`` twin of
+``clock_skew8930`` (same input) for the 9 of its registers farthest from it,
+and a ``diode_2`` beside the flop on ``net7912``; it legalized them with
+every other cell locked, took the wires off the touched nets, made guides
+by a full global route and ran the detailed router (392 s, 0 violations).
+Sign-off of that copy: SIGNOFF FAIL with 26 checks passed; antenna,
+electrical, routing, LVS and parasitics pass; still failing are clocks (8
+registers under the twin, spread far apart, at 156.8 ps at tt) and record
+(``excepted_endpoints`` 646 against 524); hold +0.050 ns at ff, setup
++1.107 ns at ss. These scripts were experiments on a copy; nothing of them
+is in the flow.
 
 make also deleted the three ``final_CORNER.spef`` files of the partition at
 its end, as intermediate files of a pattern rule; they were rebuilt on
