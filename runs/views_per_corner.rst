@@ -210,8 +210,15 @@ Sign-off of that copy: SIGNOFF FAIL with 26 checks passed; antenna,
 electrical, routing, LVS and parasitics pass; still failing are clocks (8
 registers under the twin, spread far apart, at 156.8 ps at tt) and record
 (``excepted_endpoints`` 646 against 524); hold +0.050 ns at ff, setup
-+1.107 ns at ss. These scripts were experiments on a copy; nothing of them
-is in the flow.
++1.107 ns at ss. A third variant split that group's 19 registers into three
+clusters by location instead: one register lies about 310 um from the group
+buffer and four more about 20 um beyond it. The far twins, fed from the
+buffer's own input net, took that net's slew to 1.124 ns at ss and came
+late enough to miss hold by up to 0.471 ns at ss (14 endpoints in
+``u_stub_input``); clocks then passed, and slack, electrical and record
+failed (25 checks passed). A register that far from its group needs its
+own branch from the tree, not a twin on the group's input. These scripts
+were experiments on a copy; nothing of them is in the flow.
 
 make also deleted the three ``final_CORNER.spef`` files of the partition at
 its end, as intermediate files of a pattern rule; they were rebuilt on
