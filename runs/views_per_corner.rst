@@ -211,8 +211,9 @@ electrical, routing, LVS and parasitics pass; still failing are clocks (8
 registers under the twin, spread far apart, at 156.8 ps at tt) and record
 (``excepted_endpoints`` 646 against 524); hold +0.050 ns at ff, setup
 +1.107 ns at ss. A third variant split that group's 19 registers into three
-clusters by location instead: one register lies about 310 um from the group
-buffer and four more about 20 um beyond it. The far twins, fed from the
+clusters by location instead: one register lies about 350 um from the group
+buffer (Manhattan distance), a cluster of four about 60 um from it, and the
+other 14 near it. The two twins, fed from the
 buffer's own input net, took that net's slew to 1.124 ns at ss and came
 late enough to miss hold by up to 0.471 ns at ss (14 endpoints in
 ``u_stub_input``); clocks then passed, and slack, electrical and record
