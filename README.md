@@ -154,7 +154,12 @@ the new views, and its sign-off failed on three nets that the ECO left
 without wires (delay cells of the clock alignment), one antenna, nine pins
 over the slew limit and a clock pin slew of 162 ps at tt (record
 "Partition views per corner, and a clean run with them"), so the flow went
-back to that of commit 73cee06 (commit bc60c3b). A first version
+back to that of commit 73cee06 (commit bc60c3b). On copies of that top,
+scripts outside the flow routed the three nets once a full global route had
+given them guides, and cleared the antenna and slew failures with local
+fixes; a clock group whose farthest register lies 350 um from its buffer,
+and the record check's count of excepted endpoints (646 against 524), were
+still failing (same record). A first version
 of the output hold step, at a 0.2 ns margin, padded 49 outputs and made the
 ECO's detailed route start from 12,127 violations, still 658 after
 80 minutes; it was not adopted.
