@@ -249,7 +249,10 @@ tree:
   measurement.
 * Each root is padded so that the top registers, the SRAM pins and the
   ``aclk`` registers meet at ``T``, while each partition pin meets at
-  ``T - I``, where ``I`` is the partition's own insertion delay; the groups are
+  ``T - I``, where ``I`` is the partition's own mean insertion delay,
+  measured in its timing view at the same corner on wires extracted with
+  that corner's rules and with the edge that a top leaf buffer gives its pin
+  there (0.33 ns at ss, 0.21 ns at tt, 0.15 ns at ff); the groups are
   then balanced again, within 0.1 ns, since the padding changes the slews
   below it.
 * In the ECO on the extracted layout, the clock is aligned again at ss, both
@@ -263,7 +266,13 @@ tree:
   ``aclk`` branches follow the same target. A partition output whose top
   wire breaks the slew limit gets a buffer beside the partition pin, and one
   whose hold budget margin, estimated at ff against the partition's
-  reference register, lies under 0.09 ns gets a delay cell at its loads.
+  reference register, lies under 0.04 ns gets a delay cell at its loads.
+* After the ECO, a repair stage works on the routed layout extracted with
+  each corner's own rules. On a clock net whose slew at a register pin lies
+  over 135 ps at tt, a register more than 200 um from its leaf buffer moves
+  to the nearest leaf of the same tree (below the same clock gate or port,
+  through buffers only) within 200 um; the ECO aligned those leaves to the
+  same target.
 
 ``T`` must never exceed 6.0 ns and skew across both levels must stay within
 0.8 ns; the aim is 5.0 ns and 0.6 ns.

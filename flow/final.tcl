@@ -1,5 +1,10 @@
 source flow/common.tcl
-load_db 6_eco.odb
+# The top's last stage before this one is its repair stage (6_fix.odb).
+set from 6_eco.odb
+if {[info exists ::env(FINAL_FROM)]} {
+  set from $::env(FINAL_FROM)
+}
+load_db $from
 
 # UNIQUE NAMES
 # A net that bears an instance's name stops netlist readers, so it is renamed.

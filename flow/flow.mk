@@ -8,9 +8,11 @@
 # (repair, detailed placement), 4_stitch.odb (scan chains, with scan_chains.txt),
 # 5_cts.odb (clock tree, timing repair), 6_grt.odb (global route, antennas),
 # 6_route.odb (detailed route, fill), 6_eco.odb (repair on the extracted
-# layout, routing of the changed nets) and final.odb with final.def, final.v,
-# final.spef and final.gds, and reports/ and logs/ beside them. The partition
-# adds its views csv_sector.lef and csv_sector_CORNER.lib from its final database.
+# layout, routing of the changed nets), at the top 6_fix.odb (repairs of what
+# the ECO leaves) and final.odb with final.def, final.v,
+# final.spef and final.gds, and reports/ and logs/ beside them. Each level
+# adds final_CORNER.spef, extracted with that corner's rules, and its views
+# LEVEL.lef and LEVEL_CORNER.lib (with LEVEL_CORNER.insertion) from its final database.
 STAGE := flow/stage.sh
 OPENROAD := openroad -no_init -exit
 SECTOR := build/csv_sector
@@ -25,6 +27,10 @@ flow_common = flow/stage.sh flow/common.tcl flow/$(1)/settings.tcl
 .PHONY: pictures flow flow-sector flow-top ci-flow check-floorplan check-floorplan-sector check-floorplan-top \
   check-floorplan-bad timing timing-sector timing-top abstract-sector abstract-top skew-top \
   handoff handoff-sector handoff-top check-handoff check-handoff-bad handoff-manifest signoff signoff-sector signoff-top clean-flow FORCE
+
+# The parasitics of each corner are kept: make would delete them as
+# intermediates of a pattern rule, and the next run would extract them again.
+.SECONDARY: $(foreach corner,$(SECTOR_CORNERS),$(SECTOR)/final_$(corner).spef $(TOP)/final_$(corner).spef)
 
 flow: flow-sector flow-top
 flow-sector: timing-sector abstract-sector
@@ -97,8 +103,13 @@ $(SECTOR)/csv_sector.lef: $(SECTOR)/final.odb FORCE
 	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/abstract_lef.tcl -- \
 	  env LEVEL=csv_sector $(OPENROAD) flow/abstract_lef.tcl
 
-$(SECTOR)/csv_sector_%.lib: $(SECTOR)/final.odb FORCE
-	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/abstract_lib.tcl constraints/csv_sector.func.sdc -- \
+# Parasitics of each corner, extracted with that corner's rules, for its view.
+$(SECTOR)/final_%.spef: $(SECTOR)/final.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/extract_corner.tcl -- \
+	  env LEVEL=csv_sector CORNER=$* DATABASE=final.odb SPEF=$@ $(OPENROAD) flow/extract_corner.tcl
+
+$(SECTOR)/csv_sector_%.lib: $(SECTOR)/final.odb $(SECTOR)/final_%.spef FORCE
+	@$(STAGE) $@ $(call flow_common,csv_sector) $< $(SECTOR)/final_$*.spef flow/abstract_lib.tcl constraints/csv_sector.func.sdc -- \
 	  env LEVEL=csv_sector CORNER=$* $(OPENROAD) flow/abstract_lib.tcl
 
 abstract-sector: $(SECTOR)/final.gds $(SECTOR)/csv_sector.lef $(foreach corner,$(SECTOR_CORNERS),$(SECTOR)/csv_sector_$(corner).lib)
@@ -147,12 +158,18 @@ $(TOP)/6_route.odb: $(TOP)/6_grt.odb FORCE
 $(TOP)/6_eco.odb: $(TOP)/6_route.odb FORCE
 	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/eco.tcl flow/extract.tcl flow/eco_clock.tcl flow/csv_top/eco_hook.tcl \
 	  flow/csv_top/eco_second_hook.tcl \
-	  $(SECTOR)/csv_sector_ss_100C_1v60.insertion constraints/csv_top.func.sdc -- \
+	  $(SECTOR)/csv_sector_ss_100C_1v60.insertion $(SECTOR)/csv_sector_ff_n40C_1v95.insertion constraints/csv_top.func.sdc -- \
 	  env LEVEL=csv_top $(OPENROAD) flow/eco.tcl
 
-$(TOP)/final.odb: $(TOP)/6_eco.odb FORCE
+# Repairs of what the ECO leaves: nets without wire, slew on the slow
+# corner's own rules, clock sinks far from their leaf buffer, antennas.
+$(TOP)/6_fix.odb: $(TOP)/6_eco.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/eco_fix.tcl flow/extract_corner.tcl constraints/csv_top.func.sdc -- \
+	  env LEVEL=csv_top $(OPENROAD) flow/eco_fix.tcl
+
+$(TOP)/final.odb: $(TOP)/6_fix.odb FORCE
 	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/final.tcl constraints/csv_top.func.sdc -- \
-	  env LEVEL=csv_top $(OPENROAD) flow/final.tcl
+	  env LEVEL=csv_top FINAL_FROM=6_fix.odb $(OPENROAD) flow/final.tcl
 
 $(TOP)/final.gds: $(TOP)/final.odb $(SECTOR)/final.gds FORCE
 	@$(STAGE) $@ flow/gds.sh $< $(SECTOR)/final.gds $(SRAM_LEF) $(SECTOR)/csv_sector.lef -- \
@@ -172,8 +189,12 @@ $(TOP)/csv_top.lef: $(TOP)/final.odb FORCE
 	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/abstract_lef.tcl -- \
 	  env LEVEL=csv_top $(OPENROAD) flow/abstract_lef.tcl
 
-$(TOP)/csv_top_%.lib: $(TOP)/final.odb FORCE
-	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/abstract_lib.tcl constraints/csv_top.func.sdc -- \
+$(TOP)/final_%.spef: $(TOP)/final.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/extract_corner.tcl -- \
+	  env LEVEL=csv_top CORNER=$* DATABASE=final.odb SPEF=$@ $(OPENROAD) flow/extract_corner.tcl
+
+$(TOP)/csv_top_%.lib: $(TOP)/final.odb $(TOP)/final_%.spef FORCE
+	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP)/final_$*.spef $(TOP_VIEWS) flow/abstract_lib.tcl constraints/csv_top.func.sdc -- \
 	  env LEVEL=csv_top CORNER=$* $(OPENROAD) flow/abstract_lib.tcl
 
 abstract-top: $(TOP)/final.gds $(TOP)/csv_top.lef $(foreach corner,$(SECTOR_CORNERS),$(TOP)/csv_top_$(corner).lib)

@@ -359,13 +359,17 @@ puts $report "[buffer_partition_outputs] partition outputs buffered"
 # hold requirement at the fast corner is set against the reference estimated
 # from the extracted layout, (pin arrival + the partition's mean insertion at
 # ff) less the 5% early derate, and an output whose margin lies under
-# $output_hold_margin gets delay cells at the centre of its loads. The margin
-# covers the difference between this estimate and the flat check, which read
-# that pin 0.054 ns worse than this estimate did, and 0.03 ns more. A margin
-# of 0.2 ns padded 49 outputs and left the detailed route of their cells at
-# 658 violations after 80 minutes (record "Top ECO with two-way clock
-# alignment").
-set output_hold_margin 0.09
+# $output_hold_margin gets delay cells at the centre of its loads. With the
+# partition's fast view timed on one extraction for every corner, the flat
+# check read that pin 0.054 ns worse than this estimate, and a margin of
+# 0.09 ns (that difference and 0.03 ns more) padded 17 outputs. The view is
+# now timed on wires extracted at the fast corner, which lowers its mean
+# insertion by 0.060 ns and so this estimate by 0.057 ns; a margin of 0.04 ns
+# keeps the same threshold on the flat figure with 0.01 ns to spare. A margin
+# of 0.2 ns on the old estimate padded 49 outputs and left the detailed route
+# of their cells at 658 violations after 80 minutes (record "Top ECO with
+# two-way clock alignment").
+set output_hold_margin 0.04
 
 # Earliest arrival and latest hold requirement (ns) at a pin at the fast corner.
 proc fast_hold_times {pin} {
