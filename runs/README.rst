@@ -224,10 +224,22 @@ ideal clocks and placement parasitics. A dash means the stage was not reached.
      - 0
      - 182,182
 
+   * - repair stage after the ECO, on a copy of the top of the 9cff3c6 run (recorded)
+     - dd739c9
+     - csv_top
+     - GDS, sign-off OPEN (tool rows only) after ``--record``; flat targets and every partition budget met; stage about 15 min
+     - +1.106 / +14.57
+     - 0
+     - +0.056 (ff)
+     - 0
+     - 0
+     - 182,357
+
 Records: ``closure_pass.rst`` (both levels of the closure pass), ``top_eco.rst``
 (the top's ECO with two-way clock alignment, its sign-off, flat timing and budgets), ``top_signoff.rst`` (the top's whole sign-off runs and the flat timing),
 ``partition_signoff.rst`` (the partition's whole sign-off runs),
 ``clean_rebuild.rst`` (make signoff from a fresh clone),
 ``views_per_corner.rst`` (the partition's views per corner, the budget check with them, and the clean run of 9cff3c6),
+``repair_stage.rst`` (the repair stage after the top's ECO and its trial on a copy of the rebuilt top),
 ``sizing.rst`` (choice of ``MAX_CLUSTERS``), ``trial_placement.rst``
 (the first placements of both levels and the long paths fixed in RTL).

@@ -10,19 +10,21 @@ the top `csv_top` with the four partitions, four map SRAMs
 (`sky130_sram_2kbyte_1rw1r_32x512_8`) and the stub, crossbar, checker and
 AXI4-Lite logic.
 
-Status: in development, **not signed off**; release 1.0 is not made. See
-"Targets" and "Status". Figures in this file come from the partition made by
-the flow of commit 9e19d08 and the top made by the flow of commit 73cee06
-(the same routed top, then the new ECO), whose stage inputs are unchanged up
-to the commit that holds this file.
+Status: in development, **not signed off**; release 1.0 is not made yet. See
+"Targets" and "Status". The figures in this file come from the partition
+made by the flow of commit 9e19d08 (rebuilt line for line equal by the clean
+run of commit 9cff3c6) and from a top made by the flow of commit dd739c9 on a
+copy of the top of that clean run (its ECO, then the new repair stage; record
+`runs/repair_stage.rst`). A clean `make signoff` of the current flow is the
+release run, not yet made.
 
-<img src="runs/csv_top_route.png" width="300" alt="Routed top level after its ECO">
+<img src="runs/csv_top_route.png" width="300" alt="Routed top level">
 
 ## Targets
 
 Figures come from the partition's recorded whole sign-off run (record
-`runs/closure_pass.rst`), the top's recorded whole sign-off run on its
-layout after the ECO (record `runs/top_eco.rst`), and the project's flat
+`runs/closure_pass.rst`), the top's whole sign-off run on the layout with the
+repair stage (record `runs/repair_stage.rst`), and the project's flat
 timing and budget checks (`make targets`) on those two runs' netlists and
 parasitics. Figures through the SRAMs rest on their typical-only view and
 are estimates.
@@ -31,14 +33,14 @@ are estimates.
 |---|---|---|---|
 | Frame throughput | 2 cycles per frame | 2 | bench, `test=workload` |
 | Latency, west to east register | at most 11 cycles, fixed | 10 in every crossing of every run | bench |
-| Setup WNS, func, ss / tt / ff | >= 0 | partition +1.415 / +2.003 / +2.229 ns; top +1.113 / +3.260 / +4.057 ns; flat +1.113 ns at ss | sign-off, flat timing |
-| Setup WNS, shift, ss | >= 0 | partition +16.13 ns; top +14.86 ns; flat +12.51 ns | sign-off, flat timing |
-| Hold WNS, both modes, ss / tt / ff | >= 0 | partition +0.416 / +0.213 / +0.090 ns; top +0.297 / +0.109 / +0.056 ns; flat +0.297 / +0.109 / +0.056 ns | sign-off, flat timing |
-| Insertion delay | at most 6.0 ns | 5.518 ns worst at ss (a `u_sector3` register), 3.097 ns at tt, 2.049 ns at ff | flat timing |
-| Skew across both levels | at most 0.8 ns | 0.515 ns at ss, 0.363 ns at tt, 0.212 ns at ff | flat timing |
-| Partition budgets in all four positions | every budget met | every port budget met at ss and ff; clock pins met at ss; **clock pins** of `u_sector0` -0.014 and `u_sector3` -0.027 ns at ff (all met with the partition's views timed per corner, which the flow does not use yet; record `runs/views_per_corner.rst`) | budget check |
-| Clock pin slew at tt | at most 150 ps | partition 103.2 ps; top 131.2 ps | sign-off |
-| Hold buffers | under 8% of cell area | partition 1.19%; top 0.76% (0.84% with the 17 output hold delay cells, which the check does not count) | layout targets |
+| Setup WNS, func, ss / tt / ff | >= 0 | partition +1.415 / +2.003 / +2.229 ns; top +1.106 / +3.242 / +4.059 ns; flat +1.106 ns at ss | sign-off, flat timing |
+| Setup WNS, shift, ss | >= 0 | partition +16.13 ns; top +14.57 ns; flat +11.85 ns | sign-off, flat timing |
+| Hold WNS, both modes, ss / tt / ff | >= 0 | partition +0.416 / +0.213 / +0.090 ns; top +0.328 / +0.142 / +0.056 ns; flat +0.328 / +0.142 / +0.056 ns | sign-off, flat timing |
+| Insertion delay | at most 6.0 ns | 5.269 ns worst at ss (a `u_sector3` register), 2.957 ns at tt, 1.963 ns at ff | flat timing |
+| Skew across both levels | at most 0.8 ns | 0.496 ns at ss, 0.327 ns at tt, 0.194 ns at ff | flat timing |
+| Partition budgets in all four positions | every budget met | every budget met at ss and ff in both modes; clock pins +0.026 ns or more at ss, +0.045 ns or more at ff | budget check |
+| Clock pin slew at tt | at most 150 ps | partition 103.2 ps; top 135.9 ps | sign-off |
+| Hold buffers | under 8% of cell area | partition 1.19%; top 0.98% (1.14% with the 32 output hold delay cells, which the check does not count) | layout targets |
 | Partition utilization | 45% to 55% routed, about 2:1 | 50.5% of the 871.24 x 437.92 um core; die 891.48 x 459.68 um, 1.939:1 | layout targets |
 | Partition die area | 380,000 to 440,000 um2 | 409,796 um2 | sign-off |
 | Top die | at most 4,600,000 um2, 1.0:1 to 1.2:1 | 2055.28 x 2034.56 um, 4,181,590 um2, 1.010:1 | sign-off, layout targets |
@@ -106,7 +108,9 @@ model and generated cases; RTL of both levels at full size (`MAX_CLUSTERS` = 3);
 the self-checking testbench (cycle-exact against the model, 100% of lines and
 branches, every mutant of the first draw caught at both levels); constraints
 by mode and level; synthesis, floorplan, power grid, scan, clock trees,
-routing, an ECO stage on the extracted routed layout, and GDS of both levels;
+routing, an ECO stage on the extracted routed layout and a repair stage
+after it, and GDS of both levels; partition timing views per corner; the
+partition's budgets in all four positions;
 the four-state reset simulation on the RTL and on the final netlists; the scan
 shift and capture simulation on the final netlists, with each synchronizer's
 stages adjacent in its chain (the scan check refuses them apart); flat timing,
@@ -121,79 +125,35 @@ fault: the locked outline goal divides figures named `width_um` and
 outline target stands in (1.939:1, within 1.8 to 2.2). Routed utilization
 50.5% of an 871.24 x 437.92 um core.
 
-Top (routed in the closure pass by the flow of commit 9e19d08, ECO and
-sign-off by the flow of commit 73cee06, record "Top ECO with two-way clock
-alignment"): SIGNOFF OPEN. 29 checks pass, among them slack at every corner
-and mode (setup +1.113 ns at ss, hold +0.056 ns at ff), antenna, electrical,
-clocks, routing, DRC, LVS and IR drop; open are only `levels` (the
-partition's run is OPEN on its tool row) and the same unreadable outline
-goal. The ECO on the extracted layout now aligns the clock both ways, by
-register group and by branch: it took delay cells out of four late
-`u_crossbar` chains and out of the partition branch, padded the seven early
-`u_regs` groups behind its clock gate and the top registers' root, and put a
-buffer beside two slow partition outputs; then it put delay cells on the 17
-partition outputs nearest their hold budget. It took 56 minutes. Flat timing
-across both levels meets every target at ss, tt and ff in both modes: skew
-0.515 ns at ss (1.007 ns before), insertion 5.518 ns at worst, hold
-+0.056 ns.
+Top (flow of commit dd739c9 on a copy of the top that the clean run of
+commit 9cff3c6 rebuilt to the partition's views per corner; record "Repair
+stage after the top's ECO, and the partition views per corner"): SIGNOFF
+OPEN after the record was renewed. 27 checks pass, among them slack at every
+corner and mode (setup +1.106 ns at ss, hold +0.056 ns at ff), antenna,
+electrical, clocks, routing, DRC, LVS and IR drop; open are only `levels`
+(the partition's run is OPEN on its tool row) and the same unreadable
+outline goal. The partition's timing views are timed per corner, on wires
+extracted with that corner's own rules and with the edge that the top's
+leaf buffers give its pin, so its fast insertion reads 0.851 ns against
+0.857 ns in place (0.911 ns with the earlier single extraction). The top's
+ECO aligns the clock both ways, by register group and by branch, and delays
+the partition outputs nearest their hold budget (32 outputs); the new repair
+stage after it routes the nets that the incremental router left without
+guide (three clock alignment cells), buffers a net whose slew breaks the
+limit on the slow corner's own rules, moves one register 349 um from its
+leaf buffer to a leaf 160 um away, and repairs antennas. Flat timing across
+both levels meets every target at ss, tt and ff in both modes (skew
+0.496 ns at ss, insertion 5.269 ns at worst), and every partition budget is
+met in all four positions.
 
-Open: the partition budget check misses two items in its four positions
-(listed in `signoff/pending`, `targets:budgets`, after four attempts): the
-clock pins of `u_sector0` and `u_sector3` lie 0.014 and 0.027 ns outside
-their 0.1 ns window at ff, while all four pins are inside it at ss. Every
-port budget is met in all four positions. The cause is the partition's fast
-timing view, not the top's tree: timed on one extraction for every corner
-and with a 0.3 ns edge at its pin, it puts the partition's insertion at
-0.911 ns, where the same partition in place takes 0.857 ns, so the window
-stands 0.054 ns early. Views timed on wires extracted at their own corner and
-with the edge that the top's leaf buffers give (commit 9cff3c6) read 0.851 ns,
-and with them the same layouts meet every budget in all four positions
-(clock pins +0.020 ns or more at ss, +0.033 ns or more at ff). The flow does
-not use them yet: a clean `make signoff` of that commit rebuilt the top to
-the new views, and its sign-off failed on three nets that the ECO left
-without wires (delay cells of the clock alignment), one antenna, nine pins
-over the slew limit and a clock pin slew of 162 ps at tt (record
-"Partition views per corner, and a clean run with them"), so the flow went
-back to that of commit 73cee06 (commit bc60c3b). On copies of that top,
-scripts outside the flow routed the three nets once a full global route had
-given them guides, and cleared the antenna and slew failures with local
-fixes; a clock group whose farthest register lies 350 um from its buffer,
-and the record check's count of excepted endpoints (646 against 524), were
-still failing (same record). A first version
-of the output hold step, at a 0.2 ns margin, padded 49 outputs and made the
-ECO's detailed route start from 12,127 violations, still 658 after
-80 minutes; it was not adopted.
-
-Hand-off ran on the final layouts: `make handoff` wrote GDS, LEF, Liberty at ss, tt and ff, the final netlist with and
-without physical-only cells, the signed-off SPEF of each corner and an SDC of
-each mode for both levels; `make check-handoff` read all of them back (68
-checks passed, none failed) and refused the bad copy as it must; the
-manifest is `runs/handoff_manifest.rst`. `make flat-report` wrote the flat
-timing record and the risk analysis through the map macros and the partition
-outputs (`runs/flat_timing.rst`, `runs/risk_analysis.rst`), whose figures
-the integration notes ("Integration notes" in `doc/`) carry. Release 1.0 is
-not made: `signoff run --release` cannot pass at either level while the
-locked outline goal is unreadable, and the budget misses above are open;
-the clean run of commit 9cff3c6, started as the release run, failed at the
-top's sign-off as described above.
-
-A `make signoff` from a fresh clone of commit 9cff3c6 with an empty `build/`
-(record "Partition views per corner, and a clean run with them") rebuilt the
-partition line for line equal to the working one, with the same sign-off
-figures, within 35 minutes of its start, and stopped at the top's sign-off after 3 h 30 min;
-its top is not the working one, since that commit's views changed the top's
-inputs. A `make signoff` from a fresh clone of commit 3670f0d with an empty `build/`
-(record "Rebuild from a clean checkout" in `runs/`) rebuilt the partition and
-signed it off with every figure equal to the recorded run (SIGNOFF OPEN on
-the same tool row), and routed the top to a database identical to the working
-build's, which is the routed layout that the current ECO starts from; it was
-stopped inside the earlier ECO (the diode-pile split, since removed), so no
-clean-checkout run of the current flow has been made, and the whole run's
-time is not known. From the stage times measured (to the start of the top's
-ECO, the partition's sign-off included, 2 h 37 min; the ECO 44 min; the top's
-whole sign-off about 15 min; the project's checks, targets and hand-off about
-30 min) such a run would take about four hours; this is an estimate, not a
-measurement.
+Open: release 1.0 and its clean run; the hand-off views, the flat timing
+record and the risk analysis (`runs/flat_timing.rst`, `runs/risk_analysis.rst`,
+`runs/handoff_manifest.rst`) and the integration notes still give the
+layouts of commit 73cee06, on which two partition clock pins missed their
+window at ff by 0.014 and 0.027 ns (record "Top ECO with two-way clock
+alignment"); `signoff run --release` is not run. The clean run of commit
+9cff3c6 (record "Partition views per corner, and a clean run with them")
+took 3 h 30 min to the top's sign-off.
 
 Surviving mutants of the second draw (`--seed 2`); why no test sees them is
 reasoned from the RTL, not proved:
