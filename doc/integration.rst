@@ -6,9 +6,11 @@ copies of the hardened partition ``csv_sector`` (``u_sector0`` in the south to
 ``u_sector3`` in the north) and four map SRAMs
 (``sky130_sram_2kbyte_1rw1r_32x512_8``). Both levels are built from this
 repository; the chip sees only ``csv_top``. Every figure below comes from the
-layouts made by the flow of commit 9e19d08 (every stage input unchanged
-since) and their sign-off runs (record "Closure pass" in ``runs/``), unless
-a line names another source.
+final layouts and their sign-off runs: the partition made by the flow of
+commit 9e19d08 (record "Closure pass" in ``runs/``; a clean run of commit
+9cff3c6 rebuilt it line for line) and the top made by the flow of commit
+dd739c9 (record "Repair stage after the top's ECO, and the partition views
+per corner"), unless a line names another source.
 
 Outline and pins
 ----------------
@@ -60,12 +62,12 @@ four partition ``clk`` pins and a branch to the four SRAM ``clk0`` pins; the
 partitions' own trees take the clock on to their registers. On the extracted
 layout, delay cells were taken out of late register groups and of the
 partition branch and put in ahead of early groups and of the top registers'
-root, so that every group lies near one target at ss. The insertion delays
+root, so that every group lies near one target at ss; one register far from
+its leaf buffer was moved to a nearer leaf of the same tree. The insertion delays
 from the block's clock pin, on extracted parasitics, are:
 
-The figures are the flat timing of the final layouts (top after its ECO,
-flow of commit 73cee06; partition of commit 9e19d08; ``func``, late
-arrival with 5% OCV), record "Top ECO with two-way clock alignment".
+The figures are the flat timing of the final layouts (``func``, late
+arrival with 5% OCV; ``make targets`` and ``make flat-report``).
 
 .. list-table::
    :header-rows: 1
@@ -75,40 +77,43 @@ arrival with 5% OCV), record "Top ECO with two-way clock alignment".
      - tt_025C_1v80 max (ns)
      - ff_n40C_1v95 min / mean / max (ns)
    * - top registers, ``clk`` (1,775)
-     - 4.990 / 5.216 / 5.439
-     - 2.951
-     - 1.827 / 1.900 / 1.960
+     - 4.764 / 4.995 / 5.225
+     - 2.848
+     - 1.762 / 1.825 / 1.889
    * - top registers, ``aclk`` (107)
-     - 4.980 / 5.114 / 5.179
-     - 2.813
-     - 1.838 / 1.889 / 1.914
+     - 4.861 / 4.913 / 4.943
+     - 2.683
+     - 1.791 / 1.813 / 1.824
    * - SRAM ``clk0``, ``u_map_a0`` / ``a1`` / ``b0`` / ``b1``
-     - 5.175 / 5.188 / 5.162 / 5.195
-     - 2.792
-     - 1.887 / 1.890 / 1.882 / 1.895
+     - 5.009 / 5.026 / 5.004 / 5.018
+     - 2.700
+     - 1.828 / 1.832 / 1.824 / 1.832
    * - ``u_sector0`` registers (2,198)
-     - 5.071 / 5.247 / 5.481
-     - 3.075
-     - 1.879 / 1.951 / 2.035
+     - 4.848 / 5.024 / 5.258
+     - 2.951
+     - 1.802 / 1.874 / 1.958
    * - ``u_sector1``
-     - 4.978 / 5.154 / 5.388
-     - 3.015
-     - 1.839 / 1.911 / 1.995
+     - 4.749 / 4.925 / 5.159
+     - 2.887
+     - 1.759 / 1.832 / 1.916
    * - ``u_sector2``
-     - 5.010 / 5.186 / 5.420
-     - 3.037
-     - 1.853 / 1.925 / 2.009
+     - 4.803 / 4.979 / 5.213
+     - 2.917
+     - 1.778 / 1.850 / 1.934
    * - ``u_sector3``
-     - 5.109 / 5.285 / 5.518
-     - 3.097
-     - 1.893 / 1.965 / 2.049
+     - 4.860 / 5.036 / 5.269
+     - 2.957
+     - 1.807 / 1.879 / 1.963
 
-The partition's own tree takes 2.118 to 2.516 ns (mean 2.286 ns) at ss from
-its ``clk`` pin to its registers, measured with a 0.3 ns edge at the pin;
-the top plans each partition pin at the top registers' mean less that mean.
+The partition's own tree takes 2.148 to 2.544 ns (mean 2.318 ns) at ss,
+1.202 to 1.409 ns (mean 1.295 ns) at tt and 0.783 to 0.930 ns (mean
+0.851 ns) at ff from its ``clk`` pin to its registers, as its timing view of
+each corner gives it: wires extracted with that corner's rules and the edge
+that a top leaf buffer gives the pin (0.33, 0.21 and 0.15 ns). The top plans
+each partition pin at the top registers' mean less that mean.
 
 Skew across both levels, every register and ``clk0`` pin of the block
-included, is 0.515 ns at ss, 0.363 ns at tt and 0.212 ns at ff (limit
+included, is 0.496 ns at ss, 0.327 ns at tt and 0.194 ns at ff (limit
 0.8 ns), arrivals taken midway between early and late. The chip clock tree
 should balance the block against its own registers by the mean register
 insertion above.
@@ -149,8 +154,8 @@ The partition's budgets (its port delays and the arrival of the clock at its
 pin) are checked on the flat timing of the final layouts in all four
 positions by ``make target-budgets``; the worst margin of each instance is:
 
-On the final layouts (margins in ns; a negative margin is a miss; record
-"Top ECO with two-way clock alignment"):
+On the final layouts (margins in ns, worst of both modes; a negative margin
+would be a miss):
 
 .. list-table::
    :header-rows: 1
@@ -162,56 +167,50 @@ On the final layouts (margins in ns; a negative margin is a miss; record
      - Input hold, ff (``hit_data``)
      - Clock pin, ss / ff
    * - ``u_sector0``
-     - +0.458
-     - +4.544
-     - +0.179
-     - +0.016
-     - +0.088 / -0.014
+     - +0.457
+     - +0.682
+     - +0.211
+     - +0.018
+     - +0.058 / +0.049
    * - ``u_sector1``
-     - +0.366
-     - +4.897
+     - +0.358
+     - +1.664
+     - +0.106
      - +0.057
-     - +0.052
-     - +0.003 / +0.025
+     - +0.026 / +0.090
    * - ``u_sector2``
-     - +0.396
-     - +5.138
-     - +0.008
-     - +0.039
-     - +0.031 / +0.011
+     - +0.411
+     - +2.263
+     - +0.050
+     - +0.040
+     - +0.075 / +0.072
    * - ``u_sector3``
-     - +0.494
-     - +5.471
-     - +0.117
-     - +0.004
-     - +0.052 / -0.027
+     - +0.466
+     - +3.271
+     - +0.056
+     - +0.015
+     - +0.047 / +0.045
 
-The clock pins lie 0.145 ns apart at ss, the outer partitions later, and the
-partition branch, being mostly wire, gains less from ss to ff than the top's
-tree, so pins kept inside the window at ss come up to 0.127 ns after
-``T - I`` at ff (window 0.1 ns): the pins of ``u_sector0`` and ``u_sector3``
-miss it by 0.014 and 0.027 ns, an open item. The window itself is set by
-the partition's fast view, whose insertion (0.911 ns, timed on one
-extraction for every corner with a 0.3 ns pin edge) lies 0.054 ns above what
-the partition takes in place (0.857 ns); with views timed per corner
-(0.851 ns) the same layouts meet every budget, the clock pins by +0.020 ns or
-more at ss and +0.033 ns or more at ff, but the flow does not yet use those
-views (record "Partition views per corner, and a clean run with them" in
-``runs/``). A chip team that times the partition from the hand-off Liberty
-at ff should expect its clock arrival there to read about 0.05 ns late. The output hold budget of
-``u_sector2`` holds because the block delays its 17 outputs nearest the
-budget (``lc_centre``, ``lc_overflow``, ``lc_valid``) at their top loads; a
-chip that rebuilds the top must keep that step. In ``shift`` the scan ports
-meet their 20 ns budgets in every position (worst margin +0.784 ns,
-``u_sector0/scan_out[0]`` at ss).
+Every budget is met in all four positions. The output setup margins are
+those of the scan outputs in ``shift`` (20 ns budget); in ``func`` the
+outputs keep +4.288 ns or more. The clock pin window (0.1 ns each way around
+``T - I``) is judged against the partition's insertion ``I`` from its timing
+view at the same corner; with views timed on one extraction for every corner
+and a 0.3 ns pin edge, the fast ``I`` had read 0.911 ns where the partition
+in place takes 0.857 ns, and two pins had missed the window at ff (record
+"Partition views per corner, and a clean run with them"); the views handed
+over are timed per corner and read 0.851 ns. The output hold budgets hold
+because the block delays its 32 outputs nearest the budget (``lc_centre``,
+``lc_overflow``, ``lc_valid`` of ``u_sector1`` and ``u_sector2``) at their
+top loads; a chip that rebuilds the top must keep that step.
 
 Power and IR drop
 -----------------
 
 The block draws ``VPWR`` and ``VGND`` from its met5 straps only. Sign-off's
 power and static IR analysis, at tt_025C_1v80 with the activity of the
-bench, gave (final layouts: the partition's recorded run and the top's run
-after its ECO):
+bench, gave (final layouts: the partition's recorded run and the top's
+recorded run):
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +225,7 @@ after its ECO):
      - 1.0%
    * - ``csv_top`` (four partitions at 9.79 mW each and four SRAMs at 5.0 mW
        each included)
-     - 79.64
+     - 79.68
      - 0.84 mV, 0.047%
      - 2.0%
 
@@ -300,26 +299,26 @@ the slowdown of its arcs at ss that it tolerates; and for each partition the
 slack of the ``lc_*`` paths. In short:
 
 * Read path (``clk0`` to ``dout0`` to the register that takes it): setup
-  slack at ss +1.113 ns (``u_map_a0``, into ``u_regs.response_rdata``),
-  +2.492 (``a1``), +1.288 (``b0``) and +2.818 ns (``b1``); at ff +4.06 to
+  slack at ss +1.106 ns (``u_map_a0``, into ``u_regs.response_rdata``),
+  +2.656 (``a1``), +1.244 (``b0``) and +2.895 ns (``b1``); at ff +4.06 to
   +4.64 ns; hold +6.59 ns or more.
-* Address and control inputs of port 0: setup at ss +5.74 ns or more, hold
-  at ff +0.319 ns or more (``u_map_b1/wmask0``).
-* Each ``clk0`` lands between 0.132 ns before and 0.041 ns after the register
-  at the other end of its worst setup path (ss, midway arrivals).
+* Address and control inputs of port 0: setup at ss +6.185 ns or more
+  (``u_map_a0/csb0``), hold at ff +0.281 ns or more (``u_map_a1/csb0``).
+* Each ``clk0`` lands between 0.168 ns before and 0.157 ns after the
+  register at the other end of its worst setup path (ss, midway arrivals);
+  on the read paths it comes 0.125 to 0.157 ns after it.
 * Tolerated slowdown at ss: the macros' delay and check derates scaled
   together by ``s``, searched by ``make flat-report`` until a check fails;
   the read setup fails first, and every check passes up to ``s`` = 3.40
-  for ``u_map_a0`` (a late delay derate of 3.74 on the typical view), 6.37
-  for ``a1``, 3.79 for ``b0`` and 7.10 for ``b1``. This rests on scaling the
+  for ``u_map_a0`` (a late delay derate of 3.74 on the typical view), 6.69
+  for ``a1``, 3.69 for ``b0`` and 7.26 for ``b1``. This rests on scaling the
   typical view, not on a characterized slow view.
 * Partition outputs (``lc_*`` to the top register that takes them): setup at
-  ss +6.118 ns or more, hold at ff +0.231 ns or more (``u_sector2`` into
-  ``u_crossbar.own_centre[85]``), with the clock arrivals at both ends given
+  ss +6.472 ns or more, hold at ff +0.279 ns or more (``u_sector2`` into
+  ``u_crossbar.own_valid[3]``), with the clock arrivals at both ends given
   in the record.
 
-These figures are from the final layouts (partition of commit 9e19d08, top
-after its ECO by the flow of commit 73cee06).
+These figures are from the final layouts named at the head of these notes.
 
 Rebuilding and sign-off
 -----------------------

@@ -146,12 +146,15 @@ both levels meets every target at ss, tt and ff in both modes (skew
 0.496 ns at ss, insertion 5.269 ns at worst), and every partition budget is
 met in all four positions.
 
-Open: release 1.0 and its clean run; the hand-off views, the flat timing
-record and the risk analysis (`runs/flat_timing.rst`, `runs/risk_analysis.rst`,
-`runs/handoff_manifest.rst`) and the integration notes still give the
-layouts of commit 73cee06, on which two partition clock pins missed their
-window at ff by 0.014 and 0.027 ns (record "Top ECO with two-way clock
-alignment"); `signoff run --release` is not run. The clean run of commit
+The flat timing record and the risk analysis (`runs/flat_timing.rst`,
+`runs/risk_analysis.rst`, written by `make flat-report`) and the integration
+notes ("Integration notes" in `doc/`) give these layouts.
+
+Open: release 1.0 and its clean run; the hand-off manifest
+(`runs/handoff_manifest.rst`) still lists the views of the layouts of
+commit 73cee06, on which two partition clock pins had missed their window at
+ff by 0.014 and 0.027 ns (record "Top ECO with two-way clock alignment");
+`signoff run --release` is not run. The clean run of commit
 9cff3c6 (record "Partition views per corner, and a clean run with them")
 took 3 h 30 min to the top's sign-off.
 
