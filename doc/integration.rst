@@ -6,11 +6,11 @@ copies of the hardened partition ``csv_sector`` (``u_sector0`` in the south to
 ``u_sector3`` in the north) and four map SRAMs
 (``sky130_sram_2kbyte_1rw1r_32x512_8``). Both levels are built from this
 repository; the chip sees only ``csv_top``. Every figure below comes from the
-final layouts and their sign-off runs: the partition made by the flow of
-commit 9e19d08 (record "Closure pass" in ``runs/``; a clean run of commit
-9cff3c6 rebuilt it line for line) and the top made by the flow of commit
-dd739c9 (record "Repair stage after the top's ECO, and the partition views
-per corner"), unless a line names another source.
+final layouts of release 1.0 and their sign-off runs, made by one ``make
+signoff`` of commit ff78e7f from a clean checkout (record "Release 1.0" in
+``runs/``; the partition is line for line that of the closure pass, the top
+that of the record "Repair stage after the top's ECO, and the partition
+views per corner"), unless a line names another source.
 
 Outline and pins
 ----------------

@@ -235,7 +235,19 @@ ideal clocks and placement parasitics. A dash means the stage was not reached.
      - 0
      - 182,357
 
-Records: ``closure_pass.rst`` (both levels of the closure pass), ``top_eco.rst``
+   * - release 1.0: make signoff from a fresh clone with an empty build/ (recorded)
+     - ff78e7f
+     - both
+     - GDS; partition sign-off OPEN and top sign-off OPEN (tool rows only); flat targets and every partition budget met; layouts equal to the repair stage's trial
+     - +1.106 / +14.57 (top), +1.415 / +16.13 (partition)
+     - 0
+     - +0.056 (ff, top)
+     - 0
+     - 0
+     - 182,357 (top)
+
+Records: ``release_1_0.rst`` (release 1.0: the clean run, its commands, times and verdicts),
+``closure_pass.rst`` (both levels of the closure pass), ``top_eco.rst``
 (the top's ECO with two-way clock alignment, its sign-off, flat timing and budgets), ``top_signoff.rst`` (the top's whole sign-off runs and the flat timing),
 ``partition_signoff.rst`` (the partition's whole sign-off runs),
 ``clean_rebuild.rst`` (make signoff from a fresh clone),

@@ -106,3 +106,13 @@ four positions, the clock pins included (margins to the 0.1 ns window, ns):
    * - ``u_sector3``
      - +0.047
      - +0.045
+
+Release run
+-----------
+
+The clean ``make signoff`` of commit ff78e7f (record "Release 1.0") rebuilt
+both levels with this stage. Its top's ECO report equals that of the 9cff3c6
+run line for line, the stage's report equals the excerpt above, its final
+DEF equals the copy's line for line, and its sign-off figures equal the
+copy's (the bench's simulation time aside): SIGNOFF OPEN with 28 checks
+passed, the record among them.

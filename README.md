@@ -10,24 +10,24 @@ the top `csv_top` with the four partitions, four map SRAMs
 (`sky130_sram_2kbyte_1rw1r_32x512_8`) and the stub, crossbar, checker and
 AXI4-Lite logic.
 
-Status: in development, **not signed off**; release 1.0 is not made yet. See
-"Targets" and "Status". The figures in this file come from the partition
-made by the flow of commit 9e19d08 (rebuilt line for line equal by the clean
-run of commit 9cff3c6) and from a top made by the flow of commit dd739c9 on a
-copy of the top of that clean run (its ECO, then the new repair stage; record
-`runs/repair_stage.rst`). A clean `make signoff` of the current flow is the
-release run, not yet made.
+Status: **release 1.0 is commit ff78e7f**, made by one `make signoff` from a
+fresh clone with an empty `build/` in 3 h 40 min (record
+`runs/release_1_0.rst`). Neither
+level is signed off in the sign-off command's sense: both runs end SIGNOFF
+OPEN, and `signoff run --release` FAIL, on one sign-off tool fault only (the
+locked outline goal, which the tool cannot evaluate; at the top also the
+partition's level, which is OPEN for that reason). Every other target of
+the specification is met. Every figure in this file comes from that run; the
+flow's inputs are unchanged from that commit to the one that holds this file.
 
 <img src="runs/csv_top_route.png" width="300" alt="Routed top level">
 
 ## Targets
 
-Figures come from the partition's recorded whole sign-off run (record
-`runs/closure_pass.rst`), the top's whole sign-off run on the layout with the
-repair stage (record `runs/repair_stage.rst`), and the project's flat
-timing and budget checks (`make targets`) on those two runs' netlists and
-parasitics. Figures through the SRAMs rest on their typical-only view and
-are estimates.
+Figures come from the release run (record `runs/release_1_0.rst`): both
+levels' whole sign-off runs and the project's flat timing and budget checks
+(`make targets`) on those runs' netlists and parasitics. Figures through the
+SRAMs rest on their typical-only view and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -115,48 +115,56 @@ the four-state reset simulation on the RTL and on the final netlists; the scan
 shift and capture simulation on the final netlists, with each synchronizer's
 stages adjacent in its chain (the scan check refuses them apart); flat timing,
 insertion delay and skew across both levels in both modes at ss, tt and ff;
-hold-buffer share, outline, channels; hand-off targets; CI.
+hold-buffer share, outline, channels; hand-off views, their read-back and
+manifest; the flat timing record, the risk analysis and the integration
+notes; release 1.0 from a clean checkout; CI.
 
-Partition (closure pass, flow of commit 9e19d08): SIGNOFF OPEN. 27 checks
-pass, among them slack at every corner and mode (setup +1.415 ns at ss), antenna,
-electrical, clocks, DRC, LVS and IR drop. The one open item is a sign-off tool
-fault: the locked outline goal divides figures named `width_um` and
-`height_um`, which no check measures, so it cannot be evaluated; the project's
-outline target stands in (1.939:1, within 1.8 to 2.2). Routed utilization
-50.5% of an 871.24 x 437.92 um core.
+Partition (release run; the same layout as the closure pass of commit
+9e19d08, line for line): SIGNOFF OPEN. 27 checks pass, among them slack at
+every corner and mode (setup +1.415 ns at ss, hold +0.090 ns at ff),
+antenna, electrical, clocks, DRC, LVS and IR drop. The one open item is a
+sign-off tool fault: the locked outline goal divides figures named
+`width_um` and `height_um`, which no check measures, so it cannot be
+evaluated; the project's outline target stands in (1.939:1, within 1.8 to
+2.2). Routed utilization 50.5% of an 871.24 x 437.92 um core.
 
-Top (flow of commit dd739c9 on a copy of the top that the clean run of
-commit 9cff3c6 rebuilt to the partition's views per corner; record "Repair
-stage after the top's ECO, and the partition views per corner"): SIGNOFF
-OPEN after the record was renewed. 27 checks pass, among them slack at every
-corner and mode (setup +1.106 ns at ss, hold +0.056 ns at ff), antenna,
-electrical, clocks, routing, DRC, LVS and IR drop; open are only `levels`
-(the partition's run is OPEN on its tool row) and the same unreadable
-outline goal. The partition's timing views are timed per corner, on wires
-extracted with that corner's own rules and with the edge that the top's
-leaf buffers give its pin, so its fast insertion reads 0.851 ns against
-0.857 ns in place (0.911 ns with the earlier single extraction). The top's
-ECO aligns the clock both ways, by register group and by branch, and delays
-the partition outputs nearest their hold budget (32 outputs); the new repair
-stage after it routes the nets that the incremental router left without
-guide (three clock alignment cells), buffers a net whose slew breaks the
-limit on the slow corner's own rules, moves one register 349 um from its
-leaf buffer to a leaf 160 um away, and repairs antennas. Flat timing across
-both levels meets every target at ss, tt and ff in both modes (skew
-0.496 ns at ss, insertion 5.269 ns at worst), and every partition budget is
-met in all four positions.
+Top (release run; record "Repair stage after the top's ECO, and the
+partition views per corner"): SIGNOFF OPEN. 28 checks pass, among them
+slack at every corner and mode (setup +1.106 ns at ss, hold +0.056 ns at
+ff), antenna, electrical, clocks, routing, DRC, LVS, IR drop and the record;
+open are only `levels` (the partition's run is OPEN on its tool row) and the
+same unreadable outline goal. The partition's timing views are timed per
+corner, on wires extracted with that corner's own rules and with the edge
+that the top's leaf buffers give its pin, so its fast insertion reads
+0.851 ns against 0.857 ns in place (0.911 ns with the earlier single
+extraction, which had put two clock pins 0.014 and 0.027 ns outside their
+window at ff). The top's ECO aligns the clock both ways, by register group
+and by branch, and delays the 32 partition outputs nearest their hold
+budget; the repair stage after it routes the nets that the incremental
+router left without guide (three clock alignment cells), buffers a net
+whose slew breaks the limit on the slow corner's own rules, moves one
+register 349 um from its leaf buffer to a leaf 160 um away, and repairs
+antennas. Flat timing across both levels meets every target at ss, tt and
+ff in both modes (skew 0.496 ns at ss, insertion 5.269 ns at worst), and
+every partition budget is met in all four positions.
 
-The flat timing record and the risk analysis (`runs/flat_timing.rst`,
-`runs/risk_analysis.rst`, written by `make flat-report`) and the integration
-notes ("Integration notes" in `doc/`) give these layouts.
+The release run also ran the project's checks, targets and hand-off
+(`make checks`, `make targets`, `make handoff`, `make check-handoff`);
+`make flat-report` and `make handoff-manifest` were run on its build after
+it. The flat timing record and the risk analysis (`runs/flat_timing.rst`,
+`runs/risk_analysis.rst`), the hand-off manifest (`runs/handoff_manifest.rst`)
+and the integration notes ("Integration notes" in `doc/`) give its layouts.
 
-Open: release 1.0 and its clean run; the hand-off manifest
-(`runs/handoff_manifest.rst`) still lists the views of the layouts of
-commit 73cee06, on which two partition clock pins had missed their window at
-ff by 0.014 and 0.027 ns (record "Top ECO with two-way clock alignment");
-`signoff run --release` is not run. The clean run of commit
-9cff3c6 (record "Partition views per corner, and a clean run with them")
-took 3 h 30 min to the top's sign-off.
+Open: SIGNOFF PASS at either level, which the tool fault above bars
+(listed in `signoff/pending` with 'tool:' rows; tried again with signoff
+1.6d in the release run), so `signoff run --release` fails at both levels on
+that row alone; and the two surviving mutants of the second draw below.
+Left as they are: one top register clock pin (`u_map.valid_e3`) reads
+140 ps at tt on the repair stage's own extraction (sign-off's worst clock
+pin is 135.9 ps; limit 150 ps), 251 um from its leaf buffer with no other
+leaf of its tree within 200 um (the repair stage reports it); the
+top's ECO takes 78 minutes and its incremental global router leaves some new
+nets without guide, which the repair stage routes, for a reason not found.
 
 Surviving mutants of the second draw (`--seed 2`); why no test sees them is
 reasoned from the RTL, not proved:
