@@ -1,4 +1,5 @@
 name,figure,value
+csv_sector,aspect_ratio,1.93935
 csv_sector,bench_frame_cycles,2
 csv_sector,bench_latency_cycles,10
 csv_sector,cell_area_um2,186221
@@ -14,6 +15,7 @@ csv_sector,setup_slack_ns,1.41452
 csv_sector,synth_cells,20076
 csv_sector,timed_endpoints,10642
 csv_sector,wire_length_um,950562
+csv_top,aspect_ratio,1.01018
 csv_top,bench_frame_cycles,2
 csv_top,bench_latency_cycles,10
 csv_top,cell_area_um2,182357
