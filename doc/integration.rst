@@ -6,11 +6,14 @@ copies of the hardened partition ``csv_sector`` (``u_sector0`` in the south to
 ``u_sector3`` in the north) and four map SRAMs
 (``sky130_sram_2kbyte_1rw1r_32x512_8``). Both levels are built from this
 repository; the chip sees only ``csv_top``. Every figure below comes from the
-final layouts of release 1.0 and their sign-off runs, made by one ``make
-signoff`` of commit ff78e7f from a clean checkout (record "Release 1.0" in
-``runs/``; the partition is line for line that of the closure pass, the top
-that of the record "Repair stage after the top's ECO, and the partition
-views per corner"), unless a line names another source.
+final layouts of release 1.0.1 and their sign-off runs, made by one ``make
+signoff`` of commit 61f89a3 from a clean checkout (record "Release 1.0.1"
+in ``runs/``). Both levels are signed off: SIGNOFF PASS, and ``signoff run
+--release`` PASS, at the partition and at the top. The layouts are line for
+line those of release 1.0 (commit ff78e7f); the partition's are those of the
+closure pass, the top's those of the record "Repair stage after the top's
+ECO, and the partition views per corner". Figures come from these unless a
+line names another source.
 
 Outline and pins
 ----------------

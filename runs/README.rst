@@ -246,7 +246,18 @@ ideal clocks and placement parasitics. A dash means the stage was not reached.
      - 0
      - 182,357 (top)
 
-Records: ``release_1_0.rst`` (release 1.0: the clean run, its commands, times and verdicts),
+   * - release 1.0.1: make signoff from a fresh clone with an empty build/, limits with the corrected outline goal (recorded)
+     - 61f89a3
+     - both
+     - GDS; partition and top SIGNOFF PASS, ``--release`` PASS at both; flat targets and every partition budget met; layouts equal to release 1.0
+     - +1.106 / +14.57 (top), +1.415 / +16.13 (partition)
+     - 0
+     - +0.056 (ff, top)
+     - 0
+     - 0
+     - 182,357 (top)
+
+Records: ``release_1_0_1.rst`` (release 1.0.1: the clean run with the corrected outline goal, its verdicts and its figures against release 1.0), ``release_1_0.rst`` (release 1.0: the clean run, its commands, times and verdicts),
 ``closure_pass.rst`` (both levels of the closure pass), ``top_eco.rst``
 (the top's ECO with two-way clock alignment, its sign-off, flat timing and budgets), ``top_signoff.rst`` (the top's whole sign-off runs and the flat timing),
 ``partition_signoff.rst`` (the partition's whole sign-off runs),

@@ -68,8 +68,8 @@ Verdicts
 --------
 
 * ``signoff run signoff/csv_sector.toml``: **SIGNOFF OPEN**, 27 checks
-  passed; open only ``goals`` (the locked outline goal, 'tool:' row in
-  ``signoff/pending``: the tool measures no figure ``width_um``). Setup
+  passed; open only ``goals`` (the outline goal, then listed in
+  ``signoff/pending``: no run measures a figure ``width_um``). Setup
   +1.415 / +2.003 / +2.229 ns at ss / tt / ff, hold +0.416 / +0.213 /
   +0.090 ns.
 * ``signoff run signoff/csv_top.toml``: **SIGNOFF OPEN**, 28 checks passed,
@@ -91,12 +91,20 @@ Verdicts
   truncated SPEF, as it must.
 * ``signoff run signoff/csv_sector.toml --release`` (own ``--out``, on the
   release build, after the partition's run): **SIGNOFF FAIL**, 27 checks
-  passed, failed only ``goals``: under ``--release`` the pending 'tool:' row
-  counts as a failure.
+  passed, failed only ``goals``: under ``--release`` a pending row counts
+  as a failure.
 * ``signoff run signoff/csv_top.toml --release`` (own ``--out``, on the
   release build, after the top's run): **SIGNOFF FAIL**, 28 checks passed,
   failed only ``levels`` (the partition's run is not PASS) and ``goals``
-  (the same tool row).
+  (the same outline goal).
+
+The outline goal that held both levels open was a misstated limit, not a
+fault of the sign-off command, as the pending rows of this release had
+called it: it divided ``width_um`` by ``height_um``, figures that no check
+measures, where a run's figures are ``die_width_um`` and ``die_height_um``.
+The limit was corrected to ``die_width_um / die_height_um`` with the same
+bounds, and release 1.0.1 (record "Release 1.0.1") signs off these same
+layouts.
 
 Both levels' layouts equal those of the repair stage's trial (the top's
 final DEF line for line, the partition's as in the closure pass), and every

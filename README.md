@@ -10,21 +10,21 @@ the top `csv_top` with the four partitions, four map SRAMs
 (`sky130_sram_2kbyte_1rw1r_32x512_8`) and the stub, crossbar, checker and
 AXI4-Lite logic.
 
-Status: **release 1.0 is commit ff78e7f**, made by one `make signoff` from a
-fresh clone with an empty `build/` in 3 h 40 min (record
-`runs/release_1_0.rst`). Neither
-level is signed off in the sign-off command's sense: both runs end SIGNOFF
-OPEN, and `signoff run --release` FAIL, on one sign-off tool fault only (the
-locked outline goal, which the tool cannot evaluate; at the top also the
-partition's level, which is OPEN for that reason). Every other target of
-the specification is met. Every figure in this file comes from that run; the
-flow's inputs are unchanged from that commit to the one that holds this file.
+Status: **release 1.0.1 is commit 61f89a3**, made by one `make signoff`
+from a fresh clone with an empty `build/` in 3 h 38 min 37 s (record
+`runs/release_1_0_1.rst`). Both levels are signed off: **SIGNOFF PASS** at
+the partition and at the top, and `signoff run --release` passes at both.
+Release 1.0.1 holds the layouts of release 1.0 (commit ff78e7f); it differs
+from it only in the outline goal of the specification's limits, which had
+named figures (`width_um`, `height_um`) that no sign-off run produces and
+now reads `die_width_um / die_height_um`. Every figure in this file comes
+from the release 1.0.1 run.
 
 <img src="runs/csv_top_route.png" width="300" alt="Routed top level">
 
 ## Targets
 
-Figures come from the release run (record `runs/release_1_0.rst`): both
+Figures come from the release run (record `runs/release_1_0_1.rst`): both
 levels' whole sign-off runs and the project's flat timing and budget checks
 (`make targets`) on those runs' netlists and parasitics. Figures through the
 SRAMs rest on their typical-only view and are estimates.
@@ -42,13 +42,13 @@ SRAMs rest on their typical-only view and are estimates.
 | Clock pin slew at tt | at most 150 ps | partition 103.2 ps; top 135.9 ps | sign-off |
 | Hold buffers | under 8% of cell area | partition 1.19%; top 0.98% (1.14% with the 32 output hold delay cells, which the check does not count) | layout targets |
 | Partition utilization | 45% to 55% routed, about 2:1 | 50.5% of the 871.24 x 437.92 um core; die 891.48 x 459.68 um, 1.939:1 | layout targets |
-| Partition die area | 380,000 to 440,000 um2 | 409,796 um2 | sign-off |
+| Partition die area and outline | 380,000 to 440,000 um2; 1.8:1 to 2.2:1 | 409,796 um2; 1.939:1 | sign-off, layout targets |
 | Top die | at most 4,600,000 um2, 1.0:1 to 1.2:1 | 2055.28 x 2034.56 um, 4,181,590 um2, 1.010:1 | sign-off, layout targets |
 | Channels between partitions | at most 40 um | 38.08 um | layout targets |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.010%; top 0.047% | sign-off |
 | DRC, LVS | clean | both levels 0 and clean | sign-off |
 | Antenna, slew, capacitance | none | none at either level | sign-off |
-| Sign-off | SIGNOFF PASS at both levels | partition **OPEN**, top **OPEN**: only the locked outline goal, which the tool cannot evaluate, and at the top the partition's level | sign-off |
+| Sign-off | SIGNOFF PASS at both levels | partition **PASS**, top **PASS**; `--release` PASS at both | sign-off |
 
 ## Using it
 
@@ -98,7 +98,8 @@ A stage runs again only when the content of its inputs changes.
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at commit bbdd0c3; one
+Both levels are **signed off** (SIGNOFF PASS, and `signoff run --release`
+PASS) in the release 1.0.1 run. The RTL was frozen at commit bbdd0c3; one
 change since, in commit 9131e12, registers the mask read address at the
 partition pin, because the partition's sign-off missed setup at ss by
 0.011 ns on the read select behind `cfg_mask_addr` (review row 18).
@@ -117,36 +118,39 @@ stages adjacent in its chain (the scan check refuses them apart); flat timing,
 insertion delay and skew across both levels in both modes at ss, tt and ff;
 hold-buffer share, outline, channels; hand-off views, their read-back and
 manifest; the flat timing record, the risk analysis and the integration
-notes; release 1.0 from a clean checkout; CI.
+notes; sign-off of both levels; release 1.0.1 from a clean checkout; CI.
 
 Partition (release run; the same layout as the closure pass of commit
-9e19d08, line for line): SIGNOFF OPEN. 27 checks pass, among them slack at
-every corner and mode (setup +1.415 ns at ss, hold +0.090 ns at ff),
-antenna, electrical, clocks, DRC, LVS and IR drop. The one open item is a
-sign-off tool fault: the locked outline goal divides figures named
-`width_um` and `height_um`, which no check measures, so it cannot be
-evaluated; the project's outline target stands in (1.939:1, within 1.8 to
-2.2). Routed utilization 50.5% of an 871.24 x 437.92 um core.
+9e19d08, line for line): SIGNOFF PASS, 28 checks passed, among them slack at every
+corner and mode (setup +1.415 ns at ss, hold +0.090 ns at ff), antenna,
+electrical, clocks, DRC, LVS, IR drop, the outline goal (1.939:1) and the
+record. Routed utilization 50.5% of an 871.24 x 437.92 um core.
 
-Top (release run; record "Repair stage after the top's ECO, and the
-partition views per corner"): SIGNOFF OPEN. 28 checks pass, among them
-slack at every corner and mode (setup +1.106 ns at ss, hold +0.056 ns at
-ff), antenna, electrical, clocks, routing, DRC, LVS, IR drop and the record;
-open are only `levels` (the partition's run is OPEN on its tool row) and the
-same unreadable outline goal. The partition's timing views are timed per
-corner, on wires extracted with that corner's own rules and with the edge
-that the top's leaf buffers give its pin, so its fast insertion reads
-0.851 ns against 0.857 ns in place (0.911 ns with the earlier single
-extraction, which had put two clock pins 0.014 and 0.027 ns outside their
-window at ff). The top's ECO aligns the clock both ways, by register group
-and by branch, and delays the 32 partition outputs nearest their hold
-budget; the repair stage after it routes the nets that the incremental
-router left without guide (three clock alignment cells), buffers a net
-whose slew breaks the limit on the slow corner's own rules, moves one
-register 349 um from its leaf buffer to a leaf 160 um away, and repairs
-antennas. Flat timing across both levels meets every target at ss, tt and
-ff in both modes (skew 0.496 ns at ss, insertion 5.269 ns at worst), and
-every partition budget is met in all four positions.
+Top (release run; the same layout as release 1.0, record "Repair stage
+after the top's ECO, and the partition views per corner"): SIGNOFF PASS,
+30 checks passed, among them slack at every corner and mode (setup +1.106 ns at ss,
+hold +0.056 ns at ff), antenna, electrical, clocks, routing, DRC, LVS, IR
+drop, the partition's level, the outline goal (1.010:1) and the record. The
+partition's timing views are timed per corner, on wires extracted with that
+corner's own rules and with the edge that the top's leaf buffers give its
+pin, so its fast insertion reads 0.851 ns against 0.857 ns in place. The
+top's ECO aligns the clock both ways, by register group and by branch, and
+delays the 32 partition outputs nearest their hold budget; the repair stage
+after it routes the nets that the incremental router left without guide
+(three clock alignment cells), buffers a net whose slew breaks the limit on
+the slow corner's own rules, moves one register 349 um from its leaf buffer
+to a leaf 160 um away, and repairs antennas. Flat timing across both levels
+meets every target at ss, tt and ff in both modes (skew 0.496 ns at ss,
+insertion 5.269 ns at worst), and every partition budget is met in all four
+positions.
+
+Release 1.0 (commit ff78e7f) had ended SIGNOFF OPEN at both levels on the
+outline goal alone. That was a misstated limit, not a fault of the sign-off
+command: the goal divided `width_um` by `height_um`, figures that no check
+measures, where a run's figures are `die_width_um` and `die_height_um`. The
+limit now reads `die_width_um / die_height_um` with the same bounds, and
+nothing else in it changed. The earlier run records call the item a tool
+fault, as it was then taken to be.
 
 The release run also ran the project's checks, targets and hand-off
 (`make checks`, `make targets`, `make handoff`, `make check-handoff`);
@@ -155,10 +159,7 @@ it. The flat timing record and the risk analysis (`runs/flat_timing.rst`,
 `runs/risk_analysis.rst`), the hand-off manifest (`runs/handoff_manifest.rst`)
 and the integration notes ("Integration notes" in `doc/`) give its layouts.
 
-Open: SIGNOFF PASS at either level, which the tool fault above bars
-(listed in `signoff/pending` with 'tool:' rows; tried again with signoff
-1.6d in the release run), so `signoff run --release` fails at both levels on
-that row alone; and the two surviving mutants of the second draw below.
+Open: the two surviving mutants of the second draw below.
 Left as they are: one top register clock pin (`u_map.valid_e3`) reads
 140 ps at tt on the repair stage's own extraction (sign-off's worst clock
 pin is 135.9 ps; limit 150 ps), 251 um from its leaf buffer with no other
