@@ -64,7 +64,8 @@ $(SECTOR)/3_scan.odb: $(SECTOR)/3_pdn.odb FORCE
 	  env LEVEL=csv_sector $(OPENROAD) flow/scan.tcl
 
 $(SECTOR)/4_gpl.odb: $(SECTOR)/3_scan.odb FORCE
-	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/place_global.tcl constraints/csv_sector.func.sdc -- \
+	@$(STAGE) $@ $(call flow_common,csv_sector) $< flow/place_global.tcl flow/spares.tcl flow/csv_sector/spares.tcl \
+	  constraints/csv_sector.func.sdc -- \
 	  env LEVEL=csv_sector $(OPENROAD) flow/place_global.tcl
 
 $(SECTOR)/4_place.odb: $(SECTOR)/4_gpl.odb FORCE
@@ -130,7 +131,8 @@ $(TOP)/3_scan.odb: $(TOP)/3_pdn.odb FORCE
 	  env LEVEL=csv_top $(OPENROAD) flow/scan.tcl
 
 $(TOP)/4_gpl.odb: $(TOP)/3_scan.odb FORCE
-	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/place_global.tcl constraints/csv_top.func.sdc -- \
+	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/place_global.tcl flow/spares.tcl flow/csv_top/spares.tcl \
+	  constraints/csv_top.func.sdc -- \
 	  env LEVEL=csv_top $(OPENROAD) flow/place_global.tcl
 
 $(TOP)/4_place.odb: $(TOP)/4_gpl.odb FORCE

@@ -29,5 +29,7 @@ puts $report "wns [format %.3f [sta::worst_slack -max]] ns"
 puts $report "tns [format %.3f [sta::total_negative_slack -max]] ns"
 close $report
 
+source flow/spares.tcl
+
 global_connect
 save_db 4_gpl.odb

@@ -14,11 +14,12 @@ TARGET_BUDGET_CORNERS := ss_100C_1v60 ff_n40C_1v95
 TARGET_BUDGETS := $(foreach corner,$(TARGET_BUDGET_CORNERS),$(foreach mode,$(TARGET_MODES),target-budgets-$(mode)-$(corner)))
 
 .PHONY: targets targets-bad target-flat target-budgets target-layout target-layout-sector target-layout-top \
-  target-flat-bad target-budgets-bad target-layout-bad $(TARGET_FLAT) $(TARGET_BUDGETS)
+  target-spares target-spares-sector target-spares-top spare-list \
+  target-flat-bad target-budgets-bad target-layout-bad target-spares-bad $(TARGET_FLAT) $(TARGET_BUDGETS)
 
 # Every check runs, and the first failure is reported at the end.
 targets:
-	@$(MAKE) --no-print-directory -k -f flow/targets.mk target-flat target-budgets target-layout targets-bad
+	@$(MAKE) --no-print-directory -k -f flow/targets.mk target-flat target-budgets target-layout target-spares targets-bad
 
 # FLAT TIMING, INSERTION DELAY, SKEW AND CLOCK-PATH SLEW
 # One session for each corner and mode, on the final netlists of both levels
@@ -67,10 +68,28 @@ target-layout-sector target-layout-top: target-layout-%:
 	  if [[ $$status -ne 0 ]] || ! grep -q '^PASS layout ' $(TARGET_LOGS)/layout/csv_$*.log; then \
 	    echo "layout targets of csv_$* failed, see $(TARGET_LOGS)/layout/csv_$*.log"; exit 1; fi
 
+# SPARE CELLS
+# Each level's spares, their ties and clock leaves, listed in SPARE_LIST;
+# spare-list writes the lists into runs/.
+SPARE_LIST ?= $(TARGET_LOGS)/spares
+
+target-spares: target-spares-sector target-spares-top
+
+target-spares-sector target-spares-top: target-spares-%:
+	@mkdir -p $(TARGET_LOGS)/spares $(SPARE_LIST)
+	@env LEVEL=csv_$* DATABASE=$(TARGET_BUILD)/csv_$*/final.odb OUTPUT=$(SPARE_LIST)/spares_csv_$*.txt \
+	  openroad -no_init -exit scripts/list_spares.tcl > $(TARGET_LOGS)/spares/csv_$*.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|NOTE)' $(TARGET_LOGS)/spares/csv_$*.log; \
+	  if [[ $$status -ne 0 ]] || ! grep -q '^PASS spares ' $(TARGET_LOGS)/spares/csv_$*.log; then \
+	    echo "spare cells of csv_$* failed, see $(TARGET_LOGS)/spares/csv_$*.log"; exit 1; fi
+
+spare-list:
+	@$(MAKE) --no-print-directory -f flow/targets.mk target-spares SPARE_LIST=runs
+
 # BAD INPUTS
 # Limits tightened below the measured figures, and a clock-path slew limit that
 # no tree meets, must fail every check by name.
-targets-bad: target-flat-bad target-budgets-bad target-layout-bad
+targets-bad: target-flat-bad target-budgets-bad target-layout-bad target-spares-bad
 
 define expect_failures
 	@if $(1) > $(2) 2>&1; then \
@@ -115,6 +134,15 @@ target-layout-bad:
 	$(call expect_failures,env LEVEL=csv_top DATABASE=$(TARGET_BUILD)/csv_top/final.odb LIMITS=tests/cases/targets_layout_limits.tcl \
 	  openroad -no_init -exit scripts/target_layout.tcl,$(TARGET_LOGS)/layout/csv_top_bad.log,layout targets of csv_top,\
 	  hold_buffers channels die_aspect)
+
+# A spare inverter whose input is taken off its tie.
+target-spares-bad:
+	@mkdir -p $(TARGET_LOGS)/spares
+	@env DATABASE=$(TARGET_BUILD)/csv_sector/final.odb OUTPUT=$(TARGET_LOGS)/spares/floating.odb \
+	  openroad -no_init -exit tests/cases/spare_floating.tcl > $(TARGET_LOGS)/spares/floating.log 2>&1 || \
+	  { tail -5 $(TARGET_LOGS)/spares/floating.log; exit 1; }
+	$(call expect_failures,env LEVEL=csv_sector DATABASE=$(TARGET_LOGS)/spares/floating.odb OUTPUT=$(TARGET_LOGS)/spares/bad.txt \
+	  openroad -no_init -exit scripts/list_spares.tcl,$(TARGET_LOGS)/spares/bad.log,spare cells of csv_sector,inputs)
 
 # FLAT TIMING RECORD
 # The flat figures of every corner and mode, the worst path of each class,

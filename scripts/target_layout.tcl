@@ -63,6 +63,7 @@ set core [$block getCoreArea]
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
+set spare_area 0.0
 set hold_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -71,6 +72,9 @@ foreach inst [$block getInsts] {
   }
   set area [area_um2 $master]
   set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  }
   if {[regexp $hold_pattern [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
@@ -92,7 +96,8 @@ if {$level eq "csv_sector"} {
   set used [expr {100.0 * $cell_area / $core_area}]
   lassign $limit(utilization_pct) low high
   result utilization [expr {$used >= $low && $used <= $high}] \
-    [format "%.1f%% of the core %.2f x %.2f um, limit %.1f%% to %.1f%%" $used [um [$core dx]] [um [$core dy]] $low $high]
+    [format "%.1f%% of the core %.2f x %.2f um with %.1f um2 of spare cells, limit %.1f%% to %.1f%%" \
+      $used [um [$core dx]] [um [$core dy]] $spare_area $low $high]
   set outline [expr {double([$die dx]) / [$die dy]}]
   lassign $limit(outline) low high
   result outline [expr {$outline >= $low && $outline <= $high}] \
