@@ -374,6 +374,71 @@ Top. The die is 2055.28 x 2034.56 um (1.010:1, 4,181,558 um2):
   stub pins sit one track apart in the middle channel between partitions.
 * The top routes on met1 to met5 with power on met4 and met5.
 
+Spare cells. Both levels carry clusters of spare cells, so that a late
+functional fix can be made in the metal layers alone, with the base layers
+and the placement unchanged. Every cluster holds the same cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+   * - ``inv_2``
+     - 2
+     - 7.51
+   * - ``nand2_2``, ``nor2_2``
+     - 2 each
+     - 25.02
+   * - ``a21oi_2`` (AND-OR), ``o21ai_2`` (OR-AND)
+     - 1 each
+     - 17.52
+   * - ``xor2_1``, ``mux2_2``
+     - 1 each
+     - 20.02
+   * - ``buf_2``, ``buf_8``
+     - 1 each
+     - 20.02
+   * - ``sdfxtp_1``, ``sdfrtp_1``
+     - 1 each
+     - 57.55
+   * - ``conb_1`` (tie)
+     - 1
+     - 3.75
+
+A cluster takes 151.4 um2. The cells are created after global placement at
+their site, two rows side by side, and legalized with the rest. Gate inputs
+and flop data inputs are tied low by the cluster's own tie cell, and the
+reset of ``sdfrtp_1`` is tied high. Gate outputs are left open. Gates, tie
+cells and tie nets are ``dont_touch``. The flops are left free for the clock
+tree builder, so each sits on a leaf of its clock's tree, and they are
+stitched into the scan chains by location like every other flop. A flop
+taken into use then needs no new scan wiring, and scan tests the spares as
+well. Instances are named ``spare_SITE_CELL_N`` and ``spare_SITE_tie``, their
+tie nets ``spare_SITE_low`` and ``spare_SITE_high``.
+
+* Partition. 21 clusters (315 cells, 3,179 um2, about 1.7% of the routed
+  cell area) on a grid of 7 by 3 over the core, so no point of the core lies
+  more than 96 um from a site. The mask, the three cluster formers and the
+  accumulator spread over the whole core, and the accumulator's sums and
+  overflow and the cluster formers' run logic are where a late change is
+  likeliest, so the grid covers it all evenly. The spare check holds every
+  register to within 100 um of a cluster.
+* Top. 20 clusters (300 cells, 3,028 um2, about 1.7% of the routed cell
+  area). Ten lie on a grid of 2 by 5 over the logic column, which holds the
+  crossbar, the checkers, the output stage and, at its north end, the
+  register file. Four stand at the middle of each partition's output edge,
+  where the partition outputs enter the crossbar and checkers, four beside
+  each map macro's control pins (pair select and read schedule) and two in
+  the bands between the macros of a copy, by the ``dout0`` pins (map
+  registers and window centres). The flops of the north-west grid site, next
+  to the AXI slave, run on ``aclk``, and every other spare flop on ``clk``.
+
+A metal-only change takes a spare's inputs off its tie net and joins them,
+and its output, to the nets of the fix. The spare list of each level
+(``make spare-list``, written to ``runs/``) gives every spare's cell and
+place and, for a flop, the leaf buffer that clocks it.
+
 Port budgets and the clock arrival at the partition pin are derived in
 "Timing budgets".
 

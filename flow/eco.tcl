@@ -60,6 +60,28 @@ proc snapshot {} {
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
 }
+# Signal nets of two or more pins without wire.
+proc open_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+proc unguided_nets {} {
+  set found {}
+  foreach net [open_nets] {
+    if {[llength [$net getGuides]] == 0} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
 proc net_snapshot {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -97,7 +119,10 @@ proc place_and_route_changes {before pins_before label} {
       lappend moved $name
     }
   }
-  set changed 0
+  set routed [dict create]
+  set new_nets 0
+  set taken_off 0
+  set lost_before 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
@@ -112,14 +137,70 @@ proc place_and_route_changes {before pins_before label} {
         }
       }
     }
-    if {$touched && [$net getWire] ne "NULL"} {
+    if {!$touched} {
+      continue
+    }
+    dict set routed $name 1
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr changed
+      incr taken_off
+    } elseif {![dict exists $pins_before $name]} {
+      incr new_nets
+    } else {
+      incr lost_before
     }
   }
-  puts $report "$label: [llength $moved] cells new, resized or moved; $changed nets routed again"
-  flush $report
+  set open_before [dict create]
+  foreach net [open_nets] {
+    dict set open_before [$net getName] 1
+  }
   global_route -end_incremental -congestion_report_file [report_file congestion_eco.rpt]
+
+  # WIRES TAKEN OFF BY THE ROUTER
+  # The router takes the wire off every net that it marks dirty, at its end
+  # and, on a routed design, inside repair_timing, so those nets count too.
+  set lost_after 0
+  foreach net [open_nets] {
+    set name [$net getName]
+    if {![dict exists $routed $name] && ![dict exists $open_before $name]} {
+      incr lost_after
+    }
+  }
+  puts $report "$label: [llength $moved] cells new, resized or moved; [expr {[dict size $routed] + $lost_after}] nets routed again"
+  puts $report "$label: of these, $new_nets new, $taken_off wires taken off here, $lost_before taken off by the router before and $lost_after at its end"
+
+  # NETS WITHOUT A GUIDE
+  # The incremental router routes a dirty net only if a pin changed gcell
+  # since the net was first marked, so a net that remove_buffers merged can be
+  # left with no guide. Its pins move to a new net of the same name, which a
+  # second incremental pass routes. A full global route would reroute every
+  # open net and doubled the antenna diodes after it.
+  set unguided [unguided_nets]
+  puts $report "$label: [llength $unguided] nets without a guide after the incremental global route [lrange $unguided 0 9]"
+  flush $report
+  if {[llength $unguided]} {
+    global_route -start_incremental
+    foreach name $unguided {
+      set net [$block findNet $name]
+      set fresh [odb::dbNet_create $block ${name}_guide]
+      $fresh setSigType [$net getSigType]
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $fresh
+      }
+      foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $fresh
+      }
+      odb::dbNet_destroy $net
+      $fresh rename $name
+    }
+    global_route -end_incremental -congestion_report_file [report_file congestion_eco.rpt]
+    set still [unguided_nets]
+    if {[llength $still]} {
+      error "[llength $still] nets have no guide after a second incremental global route, first [lindex $still 0]"
+    }
+  }
   if {[llength $moved]} {
     set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
     detailed_route -output_drc [report_file eco_drc.rpt] -droute_end_iter 64 -verbose 1
