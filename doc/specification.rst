@@ -417,14 +417,14 @@ taken into use then needs no new scan wiring, and scan tests the spares as
 well. Instances are named ``spare_SITE_CELL_N`` and ``spare_SITE_tie``, their
 tie nets ``spare_SITE_low`` and ``spare_SITE_high``.
 
-* Partition. 21 clusters (315 cells, 3,179 um2, about 1.7% of the routed
+* Partition. 21 clusters (315 cells, 3,179 um2, about 1.6% of the routed
   cell area) on a grid of 7 by 3 over the core, so no point of the core lies
   more than 96 um from a site. The mask, the three cluster formers and the
   accumulator spread over the whole core, and the accumulator's sums and
   overflow and the cluster formers' run logic are where a late change is
   likeliest, so the grid covers it all evenly. The spare check holds every
   register to within 100 um of a cluster.
-* Top. 20 clusters (300 cells, 3,028 um2, about 1.7% of the routed cell
+* Top. 20 clusters (300 cells, 3,028 um2, about 1.6% of the routed cell
   area). Ten lie on a grid of 2 by 5 over the logic column, which holds the
   crossbar, the checkers, the output stage and, at its north end, the
   register file. Four stand at the middle of each partition's output edge,

@@ -257,7 +257,18 @@ ideal clocks and placement parasitics. A dash means the stage was not reached.
      - 0
      - 182,357 (top)
 
-Records: ``release_1_0_1.rst`` (release 1.0.1: the clean run with the corrected outline goal, its verdicts and its figures against release 1.0), ``release_1_0.rst`` (release 1.0: the clean run, its commands, times and verdicts),
+   * - spare cells, development run (partition signed off but for the record; top stopped in detailed routing)
+     - 86d16e0
+     - both
+     - partition GDS, sign-off OPEN (record only); top detailed route
+     - +1.132 / +16.12 (partition)
+     - 0
+     - +0.101 (ff, partition)
+     - 0
+     - 0
+     - 189,945 (partition)
+
+Records: ``spares_development.rst`` (spare cells: the first build of both levels with them, and the ECO's loose ends), ``release_1_0_1.rst`` (release 1.0.1: the clean run with the corrected outline goal, its verdicts and its figures against release 1.0), ``release_1_0.rst`` (release 1.0: the clean run, its commands, times and verdicts),
 ``closure_pass.rst`` (both levels of the closure pass), ``top_eco.rst``
 (the top's ECO with two-way clock alignment, its sign-off, flat timing and budgets), ``top_signoff.rst`` (the top's whole sign-off runs and the flat timing),
 ``partition_signoff.rst`` (the partition's whole sign-off runs),

@@ -1,0 +1,121 @@
+Spare cells, development run
+============================
+
+The flow of commit 86d16e0 adds clusters of spare cells at both levels
+(specification, floorplan section), and commit 76923bf mends the top ECO's
+two loose ends. This record covers the first build of both levels with
+spares, started from the release 1.0.1 synthesis and floorplans, and the
+trial of the ECO fix on a copy of the release top. It is a development
+run, not a release: the top had not finished when the session ended.
+
+Partition
+---------
+
+The partition was built to its views and signed off. Its spares are 21
+clusters of 15 cells (315 cells, 3,179 um2, 1.62% of the 196,368 um2 of
+routed standard cells), and its check (``make target-spares-sector``)
+passed every item::
+
+    PASS inputs csv_sector: 0 spare inputs floating
+    PASS clocks csv_sector: 42 spare flops, 0 without a clock buffer
+    PASS reach csv_sector: farthest register u_mask/active_upper\[44\]$_DFF_PN0_, 95.1 um from its nearest cluster, limit 100.0 um
+    PASS spares csv_sector: 315 cells in 21 clusters, 3179.3 um2, 1.62% of the standard-cell area, listed in runs/spares_csv_sector.txt
+
+The list is ``runs/spares_csv_sector.txt``. Each chain grew from 1,099 to
+1,120 flops, and the spare flops sit 9.5 to 92 um from their leaf buffers.
+The bad input (one spare inverter's input taken off its tie,
+``make target-spares-bad``) was refused on ``inputs``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - With spares
+   * - setup WNS at ss (ns)
+     - +1.415 (``cfg_mask_rdata`` output)
+     - +1.132 (``cfg_mask_rdata[30]`` output)
+   * - hold WNS at ff (ns)
+     - +0.090
+     - +0.101
+   * - clock pin slew at tt (ps)
+     - 103.2
+     - 97.1
+   * - hold buffers
+     - 1.19%
+     - 1.22%
+   * - utilization of the core (layout targets)
+     - 50.5%
+     - 51.5%, spares included
+   * - power (mW)
+     - 9.79
+     - 10.29
+   * - IR drop
+     - 0.010%
+     - 0.010%
+
+``signoff run signoff/csv_sector.toml`` on this layout passed 27 checks,
+among them slack, clocks, electrical, placement, structure, equiv, rtl,
+gatesim, DRC, LVS and IR drop. It failed only ``record``: the spares move
+the setup slack (1.132 against the recorded 1.4145 ns) and the power
+(10.29 against 9.79 mW, the 42 spare flops on the clock tree) beyond the
+record's tolerance. The record is to be renewed with ``--record`` on the
+release that carries the spares; until then the item stands in
+``signoff/pending``. The partition outline is that of release 1.0.1.
+
+Top
+---
+
+The top's spare sites were computed on its floorplan (20 clusters, 300
+cells, 3,028 um2). Its clock tree stage placed every spare flop on a leaf
+(40 flops, 0 without a clock buffer at the tree stage); the two ``aclk``
+flops of the north-west site lie 146 and 155 um from their leaf, the
+others 3 to 47 um. After the tree, setup read +1.273 ns at ss (release
+1.0.1: +1.216 ns) and hold +0.031 ns at ff (+0.044 ns). Detailed routing
+with its two antenna rounds was still running when the session ended, so
+the top's ECO, repair stage, sign-off, flat timing and budgets with spares
+were not reached.
+
+ECO loose ends
+--------------
+
+Both causes were found on a copy of the release top's routed database,
+with small test scripts run from it.
+
+Nets without a guide. OpenROAD's incremental global router reroutes a
+dirty net only where a pin has changed gcell since the net was first
+marked. The clock alignment inserts a delay cell, finds that a second one
+overshoots and takes it out with ``remove_buffers``, whose net merge marks
+the surviving net with its current pins. Where detailed placement then
+keeps every pin in its gcell, the router sees no change and the new net
+gets no guide. A delay cell kept as inserted got 2 guides in the test, one
+removed again got none, and the same moved 30 um got 7. The cause lies in
+OpenROAD; the ECO now gives each net left without wire and guide a new net
+of the same name in a second incremental pass. A full global route also
+gives the guides, but it reroutes every open net (325 in the first round),
+and the antenna repair after it found 64 violations and inserted 180
+diodes, against 50 and 87.
+
+"0 nets routed again". The router takes the wire off every net that it
+marks dirty, at its end, and inside ``repair_timing`` whenever the design
+is wholly routed as the repair starts. The count took only the wires that
+the stage removed itself. It now counts every touched net and the nets
+that the router unwired.
+
+On the copy of the release top, the ECO with the fix and the repair stage
+after it gave::
+
+    first round: 43 cells new, resized or moved; 325 nets routed again
+    first round: of these, 43 new, 43 wires taken off here, 0 taken off by the router before and 239 at its end
+    first round: 3 nets without a guide after the incremental global route clock_align9846 clock_align9852 clock_align9856
+    after the ECO: slow setup wns 1.198 ns, hold wns 0.324 ns
+    1. nets without wire after the ECO: 0
+
+against ``1. nets without wire after the ECO: 3 clock_align9846
+clock_align9852 clock_align9856`` before. Every slack line of the ECO
+report was unchanged. The repair stage still buffered one net for slew
+(1.030 ns on the slow corner's own rules) and needed one antenna round
+instead of two. The final stage and sign-off were not run on that copy.
+The 239 nets that the router unwires at the end of the first round were
+counted, not identified, and the second round changed nothing there, so
+its new counts were seen only in the tests.

@@ -72,7 +72,8 @@ early sign-off of both levels. It takes about ten minutes.
 | `make flow` | both levels from RTL to GDS, each stage saved under `build/` |
 | `make signoff` | `flow`, then `signoff run` of the partition and the top, the project's own checks, and the hand-off read back |
 | `make checks` | four-state reset simulation and scan shift simulation |
-| `make targets` | flat timing across both levels at ss, tt and ff, insertion delay, skew, the partition's budgets in its four positions, hold-buffer share, outline and channels |
+| `make targets` | flat timing across both levels at ss, tt and ff, insertion delay, skew, the partition's budgets in its four positions, hold-buffer share, outline, channels and the spare cells |
+| `make spare-list` | each level's spare cells, ties and clock leaves, listed in `runs/spares_LEVEL.txt` |
 | `make flat-report` | `runs/flat_timing.rst` and `runs/risk_analysis.rst` from the final layouts |
 | `make pictures` | pictures of both routed levels in `runs/` (`flow/picture.py`) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist with and without physical-only cells, SPEF per corner and SDC per mode of each level in `build/handoff/` |
@@ -159,13 +160,32 @@ it. The flat timing record and the risk analysis (`runs/flat_timing.rst`,
 `runs/risk_analysis.rst`), the hand-off manifest (`runs/handoff_manifest.rst`)
 and the integration notes ("Integration notes" in `doc/`) give its layouts.
 
-Open: the two surviving mutants of the second draw below.
+Work after release 1.0.1. The flow at the head of this repository adds
+spare cells at both levels for metal-only changes (specification, floorplan
+section): 21 clusters in the partition and 20 at the top, each of two
+inverters, two NAND2, two NOR2, an AND-OR, an OR-AND, an XOR2, a MUX2, two
+buffers, two scan flops and a tie cell. `make targets` now also checks the
+spares (`scripts/list_spares.tcl`, with a floating spare input as its bad
+input), and `make spare-list` writes their lists to `runs/`. The head also
+mends the top ECO's two loose ends: nets that OpenROAD's incremental global
+router leaves without guide, and a count of rerouted nets that read low.
+Its first build (record "Spare cells, development run") closed the
+partition with spares: SIGNOFF OPEN with only `record` open (setup +1.132
+ns at ss against the recorded +1.415, power 10.29 mW against 9.79), 51.5%
+utilization with the spares, every register within 95.1 um of a cluster.
+The top with spares had not passed detailed routing when the session
+ended, so it is neither closed nor signed off, and release 1.1 is not
+made. Release 1.0.1 stays the hand-off until then; its figures above are
+unchanged by this work.
+
+Open: the spare cells' closure at the top and release 1.1 (above, with
+`signoff/pending` rows for the partition's record and the top's level);
+the two surviving mutants of the second draw below.
 Left as they are: one top register clock pin (`u_map.valid_e3`) reads
 140 ps at tt on the repair stage's own extraction (sign-off's worst clock
 pin is 135.9 ps; limit 150 ps), 251 um from its leaf buffer with no other
-leaf of its tree within 200 um (the repair stage reports it); the
-top's ECO takes 78 minutes and its incremental global router leaves some new
-nets without guide, which the repair stage routes, for a reason not found.
+leaf of its tree within 200 um (the repair stage reports it); the top's
+ECO takes 70 to 78 minutes.
 
 Surviving mutants of the second draw (`--seed 2`); why no test sees them is
 reasoned from the RTL, not proved:
