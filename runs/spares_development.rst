@@ -72,9 +72,12 @@ cells, 3,028 um2). Its clock tree stage placed every spare flop on a leaf
 flops of the north-west site lie 146 and 155 um from their leaf, the
 others 3 to 47 um. After the tree, setup read +1.273 ns at ss (release
 1.0.1: +1.216 ns) and hold +0.031 ns at ff (+0.044 ns). Detailed routing
-with its two antenna rounds was still running when the session ended, so
-the top's ECO, repair stage, sign-off, flat timing and budgets with spares
-were not reached.
+did not converge: the route after the second antenna round (82 diodes and
+2 jumpers, against 88 and 3 in release 1.0.1) went from 4,522 violations to
+66 in 15 iterations and then stood at 1 from its 17th iteration on, where
+release 1.0.1's reached 0 in 9. The run was stopped there, with its last
+violation not yet read, so the top's ECO, repair stage, sign-off, flat
+timing and budgets with spares were not reached.
 
 ECO loose ends
 --------------

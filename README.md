@@ -173,9 +173,9 @@ Its first build (record "Spare cells, development run") closed the
 partition with spares: SIGNOFF OPEN with only `record` open (setup +1.132
 ns at ss against the recorded +1.415, power 10.29 mW against 9.79), 51.5%
 utilization with the spares, every register within 95.1 um of a cluster.
-The top with spares had not passed detailed routing when the session
-ended, so it is neither closed nor signed off, and release 1.1 is not
-made. Release 1.0.1 stays the hand-off until then; its figures above are
+The top with spares did not converge in detailed routing (one violation
+left after its second antenna round, where the run was stopped), so it is
+neither closed nor signed off, and release 1.1 is not made. Release 1.0.1 stays the hand-off until then; its figures above are
 unchanged by this work.
 
 Open: the spare cells' closure at the top and release 1.1 (above, with
