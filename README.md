@@ -18,7 +18,8 @@ Release 1.0.1 holds the layouts of release 1.0 (commit ff78e7f); it differs
 from it only in the outline goal of the specification's limits, which had
 named figures (`width_um`, `height_um`) that no sign-off run produces and
 now reads `die_width_um / die_height_um`. Every figure in this file comes
-from the release 1.0.1 run.
+from the release 1.0.1 run, except those of the development run with spare
+cells, which the Status section names as such.
 
 <img src="runs/csv_top_route.png" width="300" alt="Routed top level">
 
