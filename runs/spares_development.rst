@@ -75,7 +75,7 @@ others 3 to 47 um. After the tree, setup read +1.273 ns at ss (release
 did not converge: the route after the second antenna round (82 diodes and
 2 jumpers, against 88 and 3 in release 1.0.1) went from 4,522 violations to
 66 in 15 iterations and then stood at 1 from its 17th iteration on, where
-release 1.0.1's reached 0 in 9. The run was stopped there, with its last
+release 1.0.1's reached 0 in 9. The run was stopped in its 35th iteration, with its last
 violation not yet read, so the top's ECO, repair stage, sign-off, flat
 timing and budgets with spares were not reached.
 
