@@ -8,8 +8,14 @@ detailed_route -output_drc [report_file route_drc.rpt] -droute_end_iter 64 -verb
 # ANTENNAS
 # Detailed routing can lengthen a net past the rule that global routing met.
 # Diodes go in where it did, and only the changed nets are routed again.
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-  repair_antennas -iterations 5 -ratio_margin 30
+# On a detailed-routed database the repair judges each net from its wires,
+# which the new diodes do not have yet: a second pass within one call
+# (OpenROAD warns, GRT-0121) adds diodes again on nets it cannot judge: with
+# spares, the top's second round put 74 diodes in for two or three nets, and
+# the router then took 35 iterations. So one pass a round, each round followed
+# by the router.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas -iterations 1 -ratio_margin 30
   detailed_route -output_drc [report_file route_drc.rpt] -droute_end_iter 64 -verbose 1
 }
 
