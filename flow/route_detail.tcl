@@ -14,6 +14,10 @@ detailed_route -output_drc [report_file route_drc.rpt] -droute_end_iter 64 -verb
 # spares, the top's second round put 74 diodes in for two or three nets, and
 # the router then took 35 iterations. So one pass a round, each round followed
 # by the router.
+# The diodes are placed with the tie cells' padding held, as in every other
+# placing stage: a diode abutting a spare tie cell at the top failed the
+# ECO's placement check.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas -iterations 1 -ratio_margin 30
   detailed_route -output_drc [report_file route_drc.rpt] -droute_end_iter 64 -verbose 1
