@@ -36,6 +36,119 @@ foreach clock [lsort -unique [lmap {site x y clock} $spare_sites {set clock}]] {
   }
 }
 
+# QUIET SPOTS
+# A level may let each cluster move up to $spare_search um from its site, to
+# the spot whose surroundings hold the least placed cell area. At the top, the
+# clusters at the partitions' output edge and on the logic column's west half
+# had raised 25 um squares of the placement to 85 to 99% of their area, where
+# the crossbar's inputs and the ECO's output hold cells also lie, and both the
+# detailed route and the ECO's reroute were slow to converge there.
+if {![info exists spare_search]} {
+  set spare_search 0
+}
+set bin 5.0
+set cluster_width 45.0
+set cluster_height 5.44
+set margin 10.0
+if {$spare_search > 0} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set columns [expr {int(ceil([$die dx] / 1000.0 / $bin))}]
+  set lines [expr {int(ceil([$die dy] / 1000.0 / $bin))}]
+  # Bins outside every row, or under a macro, count as full.
+  set free [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    for {set i [expr {int([$box xMin] / 1000.0 / $bin)}]} {$i <= int(([$box xMax] - 1) / 1000.0 / $bin)} {incr i} {
+      for {set j [expr {int([$box yMin] / 1000.0 / $bin)}]} {$j <= int(([$box yMax] - 1) / 1000.0 / $bin)} {incr j} {
+        dict set free $i,$j 1
+      }
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [[$blockage getBBox] getBox]
+    for {set i [expr {int([$box xMin] / 1000.0 / $bin)}]} {$i <= int(([$box xMax] - 1) / 1000.0 / $bin)} {incr i} {
+      for {set j [expr {int([$box yMin] / 1000.0 / $bin)}]} {$j <= int(([$box yMax] - 1) / 1000.0 / $bin)} {incr j} {
+        dict unset free $i,$j
+      }
+    }
+  }
+  array unset used
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set i0 [expr {int([$box xMin] / 1000.0 / $bin)}]
+    set i1 [expr {int(([$box xMax] - 1) / 1000.0 / $bin)}]
+    set j0 [expr {int([$box yMin] / 1000.0 / $bin)}]
+    set j1 [expr {int(([$box yMax] - 1) / 1000.0 / $bin)}]
+    if {[$master isBlock]} {
+      # The macro and its halo.
+      set edge [expr {[info exists halo] ? int($halo / $bin) + 1 : 0}]
+      for {set i [expr {$i0 - $edge}]} {$i <= $i1 + $edge} {incr i} {
+        for {set j [expr {$j0 - $edge}]} {$j <= $j1 + $edge} {incr j} {
+          dict unset free $i,$j
+        }
+      }
+      continue
+    }
+    set share [expr {[area_um2 $master] / (($i1 - $i0 + 1) * ($j1 - $j0 + 1))}]
+    for {set i $i0} {$i <= $i1} {incr i} {
+      for {set j $j0} {$j <= $j1} {incr j} {
+        set used($i,$j) [expr {[info exists used($i,$j)] ? $used($i,$j) + $share : $share}]
+      }
+    }
+  }
+  proc window_fill {x y} {
+    upvar 1 free free used used bin bin cluster_width width cluster_height height margin margin
+    set i0 [expr {int(($x - $width / 2 - $margin) / $bin)}]
+    set i1 [expr {int(($x + $width / 2 + $margin) / $bin)}]
+    set j0 [expr {int(($y - $height - $margin) / $bin)}]
+    set j1 [expr {int(($y + $height + $margin) / $bin)}]
+    set sum 0.0
+    for {set i $i0} {$i <= $i1} {incr i} {
+      for {set j $j0} {$j <= $j1} {incr j} {
+        if {![dict exists $free $i,$j]} {
+          return 2.0
+        }
+        if {[info exists used($i,$j)]} {
+          set sum [expr {$sum + $used($i,$j)}]
+        }
+      }
+    }
+    return [expr {$sum / (($i1 - $i0 + 1) * ($j1 - $j0 + 1) * $bin * $bin)}]
+  }
+  set moved_sites {}
+  foreach {site x y clock} $spare_sites {
+    set best {}
+    for {set dx -$spare_search} {$dx <= $spare_search} {set dx [expr {$dx + $bin}]} {
+      for {set dy -$spare_search} {$dy <= $spare_search} {set dy [expr {$dy + $bin}]} {
+        set fill [window_fill [expr {$x + $dx}] [expr {$y + $dy}]]
+        if {$fill > 1.0} {
+          continue
+        }
+        # Half a point of fill for each 10 um from the site: a nearer spot of
+        # about the same fill wins.
+        set score [expr {$fill + 0.0005 * hypot($dx, $dy)}]
+        if {![llength $best] || $score < [lindex $best 0]} {
+          set best [list $score $dx $dy $fill]
+        }
+      }
+    }
+    if {![llength $best]} {
+      error "spare site $site at $x $y has no free spot within $spare_search um"
+    }
+    lassign $best score dx dy fill
+    set before [window_fill $x $y]
+    lappend moved_sites [format "%s moved %.0f %.0f um, cell fill around it %.0f%% (%s at its site)" \
+      $site $dx $dy [expr {100 * $fill}] [expr {$before > 1.0 ? "blocked" : [format "%.0f%%" [expr {100 * $before}]]}]]
+    lappend quiet_sites $site [expr {$x + $dx}] [expr {$y + $dy}] $clock
+  }
+  set spare_sites $quiet_sites
+}
+
 set count 0
 set area 0.0
 set fixed {}
@@ -105,4 +218,9 @@ foreach object $fixed {
 set report [open [report_file spares.txt] w]
 puts $report [format "%d spare cells in %d clusters, %.0f um2, %.2f%% of the standard-cell area" \
   $count [expr {[llength $spare_sites] / 4}] $area [expr {100.0 * $area / [standard_cell_area]}]]
+if {[info exists moved_sites]} {
+  foreach line $moved_sites {
+    puts $report $line
+  }
+}
 close $report

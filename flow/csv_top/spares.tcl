@@ -3,6 +3,9 @@
 # partition's output edge, one beside each map macro's control pins and one
 # in each band between the macros of a copy, by their dout0 pins. The flops
 # of the north-west site, next to the AXI slave, run on aclk.
+# Each cluster may move up to 40 um from its site to the least crowded spot
+# (flow/spares.tcl, quiet spots).
+set spare_search 40
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set sectors {}
