@@ -203,7 +203,7 @@ proc place_and_route_changes {before pins_before label} {
   }
   if {[llength $moved]} {
     set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-    detailed_route -output_drc [report_file eco_drc.rpt] -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc [report_file eco_drc.rpt] -drc_report_iter_step 10 -droute_end_iter 64 -verbose 1
   }
   return [llength $moved]
 }

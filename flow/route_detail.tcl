@@ -3,7 +3,8 @@ load_db 6_grt.odb
 
 # DETAILED ROUTE
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-detailed_route -output_drc [report_file route_drc.rpt] -droute_end_iter 64 -verbose 1
+# A report every ten iterations shows where a slow tail of violations lies.
+detailed_route -output_drc [report_file route_drc_first.rpt] -drc_report_iter_step 10 -droute_end_iter 64 -verbose 1
 
 # ANTENNAS
 # Detailed routing can lengthen a net past the rule that global routing met.

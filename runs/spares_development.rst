@@ -72,12 +72,17 @@ cells, 3,028 um2). Its clock tree stage placed every spare flop on a leaf
 flops of the north-west site lie 146 and 155 um from their leaf, the
 others 3 to 47 um. After the tree, setup read +1.273 ns at ss (release
 1.0.1: +1.216 ns) and hold +0.031 ns at ff (+0.044 ns). Detailed routing
-did not converge: the route after the second antenna round (82 diodes and
-2 jumpers, against 88 and 3 in release 1.0.1) went from 4,522 violations to
-66 in 15 iterations and then stood at 1 from its 17th iteration on, where
-release 1.0.1's reached 0 in 9. The run was stopped in its 35th iteration, with its last
-violation not yet read, so the top's ECO, repair stage, sign-off, flat
-timing and budgets with spares were not reached.
+was slow: the route after the second antenna round (82 diodes and 2
+jumpers, against 88 and 3 in release 1.0.1) went from 4,522 violations to
+66 in 15 iterations and then stood at 1 (a met1 short) from its 17th
+iteration on, where release 1.0.1's reached 0 in 9. An earlier version of
+this record said that the run was stopped in its 35th iteration. Its log,
+read afterwards, shows that the 35th iteration reached 0 violations and the
+stage wrote its database (11,429 s for the stage, against 3,137 s in release
+1.0.1); the run was stopped just after the ECO had started. The top's ECO,
+repair stage, sign-off, flat timing and budgets with spares were not
+reached in that session. The section "Top, second session" below follows
+it up.
 
 ECO loose ends
 --------------
@@ -122,3 +127,116 @@ instead of two. The final stage and sign-off were not run on that copy.
 The 239 nets that the router unwires at the end of the first round were
 counted, not identified, and the second round changed nothing there, so
 its new counts were seen only in the tests.
+
+Top, second session
+-------------------
+
+The first session's routed top (commit 86d16e0's flow, with the ECO of
+commit 76923bf) was taken on to its ECO. The ECO stopped at its first
+placement check::
+
+    [WARNING DPL-0011] Padding check failed (1).
+     spare_sector0_tie
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The route stage's antenna repair had put a diode (``ANTENNA_1616``)
+against the left side of a spare tie cell. Every placing stage holds one
+site free on each side of a ``conb_1``, since a tie cell beside some cells
+breaks the kit's npc.2 rule; the route stage had not set that padding, so
+its diodes ignored it. Commit 95cdd69 sets it there.
+
+The same log showed the route stage's antenna repair calling
+``repair_antennas -iterations 5`` on a detailed-routed database. OpenROAD
+warns against that (GRT-0121): its later passes judge nets whose new
+diodes have no wires yet, and in the second round they added 13, 21, 18
+and 22 diodes for the same two or three violations, where the router then
+took 35 iterations. Commit 9ca81a4 makes each round one pass (route stage
+up to three rounds, ECO and repair stage as before).
+
+To read further on, the ECO was run again on a scratch copy with that one
+diode left free to move (a change made for the trial only, not in the
+flow). Its first round touched 32 cells and routed 678 nets again (612 of
+them unwired by the incremental global router at its end, against 239 on
+the release top); its detailed route began at 17,984 violations (release
+1.0.1's ECO: 6,305) and stood at 4,778 after 9 iterations of 4 to 8
+minutes, and it was stopped. A shorter trial of the same round, with a
+violation report after each iteration, placed the violations after the
+first iteration (10,779) in the logic column's west band: 10,691 of them
+within x 900 to 1100 um and y 700 to 1400 um, where the partition outputs
+enter the crossbar and the ECO puts its 26 output hold cells (x 955 to
+980 um). Placement density there, in squares of 25 um on the routed
+database, against release 1.0.1:
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - Square (lower left corner, um)
+     - Cluster in it
+     - Release 1.0.1
+     - With spares
+   * - 925, 775
+     - ``sector1``
+     - 44%
+     - 99%
+   * - 925, 750
+     - ``sector1``
+     - 54%
+     - 85%
+   * - 925, 1250
+     - ``sector2``
+     - 53%
+     - 84%
+   * - 925, 1275
+     - ``sector2``
+     - 28%
+     - 76%
+   * - 1000, 1000
+     - ``grid20``
+     - 40%
+     - 87%
+
+A cluster is 151 um2 in two rows about 40 um long, so a cluster dropped on
+a spot already half full leaves the legalizer no room but its neighbours'.
+The top's route of the flow at commit 95cdd69 (antenna fix and padding, in
+a clean clone) showed the same tail before any antenna repair: its first
+detailed route reached 2 violations by its 16th iteration and 0 only in
+its 43rd (65 minutes on a machine shared with a second run, against 29 in
+release 1.0.1 and 46 in the first session's run). The location of that
+tail was not read (the router's report holds only the last iteration).
+
+Commit 226623f lets each top cluster move up to 40 um from its site after
+global placement, to the spot whose surroundings (the cluster's footprint
+and 10 um around it, in bins of 5 um, macros, their halos and blockages
+counting as full) hold the least placed cell area, with half a point of
+fill charged for each 10 um of distance. On the placement of the flow at
+commit 226623f it moved the clusters as follows (``reports/spares.txt`` of
+the placement stage; a fill is the share of the window's area that placed
+cells take, at global placement, before the tree and repairs grow it;
+"blocked" means that the window at the site reached into a macro's
+halo):
+
+::
+
+    300 spare cells in 20 clusters, 3028 um2, 1.92% of the standard-cell area
+    grid00 moved 0 0 um, cell fill around it 2% (2% at its site)
+    grid01 moved -5 0 um, cell fill around it 2% (2% at its site)
+    grid10 moved 15 -40 um, cell fill around it 2% (25% at its site)
+    grid11 moved -5 -15 um, cell fill around it 2% (14% at its site)
+    grid20 moved -40 -35 um, cell fill around it 22% (33% at its site)
+    grid21 moved 10 35 um, cell fill around it 21% (28% at its site)
+    grid30 moved 0 20 um, cell fill around it 2% (11% at its site)
+    grid31 moved 15 35 um, cell fill around it 2% (23% at its site)
+    grid40 moved 0 -10 um, cell fill around it 2% (3% at its site)
+    grid41 moved -5 0 um, cell fill around it 2% (2% at its site)
+    sector0 moved 30 0 um, cell fill around it 2% (blocked at its site)
+    sector1 moved 35 -10 um, cell fill around it 37% (blocked at its site)
+    sector2 moved 35 40 um, cell fill around it 32% (blocked at its site)
+    sector3 moved 30 0 um, cell fill around it 2% (blocked at its site)
+    mapa0 moved -30 0 um, cell fill around it 2% (blocked at its site)
+    mapa1 moved -40 25 um, cell fill around it 26% (blocked at its site)
+    mapb0 moved -25 -40 um, cell fill around it 38% (blocked at its site)
+    mapb1 moved -30 -5 um, cell fill around it 2% (blocked at its site)
+    banda0b0 moved 0 0 um, cell fill around it 2% (2% at its site)
+    banda1b1 moved 0 0 um, cell fill around it 2% (2% at its site)
+
