@@ -279,3 +279,21 @@ proc pull_port_buffers {} {
   }
   return $moved
 }
+
+# Antenna repair on a routed database, in passes of one: each pass adds
+# diodes and then jumpers, and the checker counts the new diodes at once.
+# Further passes mend nets that the first left short of the rule, but a net
+# that a diode cannot mend gets more diodes in every pass (the top's second
+# round once put 74 in for two or three nets): the passes stop as soon as one
+# leaves as many violations as before it.
+proc repair_antennas_passes {{passes 5}} {
+  set count [check_antennas]
+  for {set pass 0} {$pass < $passes && $count > 0} {incr pass} {
+    repair_antennas -iterations 1 -ratio_margin 30
+    set left [check_antennas]
+    if {$left >= $count} {
+      break
+    }
+    set count $left
+  }
+}

@@ -209,11 +209,10 @@ proc place_and_route_changes {before pins_before label} {
 }
 
 # Detailed routing can lengthen a net past the rule that global routing met.
-# One repair pass a round, as in the route stage: on routed nets a second pass
-# in one call piles diodes where the first ones are not yet wired.
+# Passes as in the route stage (repair_antennas_passes in flow/common.tcl).
 proc repair_antennas_routed {} {
   for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-    repair_antennas -iterations 1 -ratio_margin 30
+    repair_antennas_passes
     detailed_route -output_drc [report_file eco_drc.rpt] -droute_end_iter 64 -verbose 1
   }
 }

@@ -329,9 +329,9 @@ route_open "routing of the open and touched nets"
 # 4. ANTENNAS
 # Diodes where a rule is broken after routing, at most three rounds; a net
 # that the repair leaves gets a diode beside each gate that it drives.
-# One repair pass a round (see the route stage).
+# Passes as in the route stage (repair_antennas_passes in flow/common.tcl).
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas -iterations 1 -ratio_margin 30
+  repair_antennas_passes
   detailed_route -output_drc [report_file eco_fix_drc.rpt] -droute_end_iter 64 -verbose 1
   note "4. antenna round [expr {$round + 1}] done"
 }

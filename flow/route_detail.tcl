@@ -9,18 +9,14 @@ detailed_route -output_drc [report_file route_drc_first.rpt] -drc_report_iter_st
 # ANTENNAS
 # Detailed routing can lengthen a net past the rule that global routing met.
 # Diodes go in where it did, and only the changed nets are routed again.
-# On a detailed-routed database the repair judges each net from its wires,
-# which the new diodes do not have yet: a second pass within one call
-# (OpenROAD warns, GRT-0121) adds diodes again on nets it cannot judge: with
-# spares, the top's second round put 74 diodes in for two or three nets, and
-# the router then took 35 iterations. So one pass a round, each round followed
-# by the router.
+# Passes of one, stopped once a pass mends nothing (repair_antennas_passes
+# in flow/common.tcl), up to three rounds, each followed by the router.
 # The diodes are placed with the tie cells' padding held, as in every other
 # placing stage: a diode abutting a spare tie cell at the top failed the
 # ECO's placement check.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas -iterations 1 -ratio_margin 30
+  repair_antennas_passes
   detailed_route -output_drc [report_file route_drc.rpt] -droute_end_iter 64 -verbose 1
 }
 
