@@ -433,6 +433,11 @@ tie nets ``spare_SITE_low`` and ``spare_SITE_high``.
   the bands between the macros of a copy, by the ``dout0`` pins (map
   registers and window centres). The flops of the north-west grid site, next
   to the AXI slave, run on ``aclk``, and every other spare flop on ``clk``.
+  After global placement each top cluster moves up to 40 um from its site,
+  to the spot whose surroundings hold the least placed cell area, so that
+  it does not pack the already crowded squares where the partition outputs
+  meet the crossbar; a site whose surroundings reach into a macro's halo
+  always moves out of it.
 
 A metal-only change takes a spare's inputs off its tie net and joins them,
 and its output, to the nets of the fix. The spare list of each level

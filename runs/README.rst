@@ -268,7 +268,18 @@ ideal clocks and placement parasitics. A dash means the stage was not reached.
      - 0
      - 189,945 (partition)
 
-Records: ``spares_development.rst`` (spare cells: the first build of both levels with them, and the ECO's loose ends), ``release_1_0_1.rst`` (release 1.0.1: the clean run with the corrected outline goal, its verdicts and its figures against release 1.0), ``release_1_0.rst`` (release 1.0: the clean run, its commands, times and verdicts),
+   * - spare cells, second session (partition from a clean clone, signed off but for the record; top with quiet-spot clusters routed, its ECO stopped on a pin without access point)
+     - 95cdd69, 226623f
+     - both
+     - partition GDS, sign-off OPEN (record only); top detailed route, ECO stopped (DRT-1231)
+     - +1.167 / +16.13 (partition); +1.208 routed (top)
+     - 0
+     - +0.101 (ff, partition)
+     - 0
+     - 0
+     - 189,910 (partition)
+
+Records: ``spares_development.rst`` (spare cells: the builds of both levels with them, the ECO's loose ends, the antenna repair and the quiet-spot sites), ``release_1_0_1.rst`` (release 1.0.1: the clean run with the corrected outline goal, its verdicts and its figures against release 1.0), ``release_1_0.rst`` (release 1.0: the clean run, its commands, times and verdicts),
 ``closure_pass.rst`` (both levels of the closure pass), ``top_eco.rst``
 (the top's ECO with two-way clock alignment, its sign-off, flat timing and budgets), ``top_signoff.rst`` (the top's whole sign-off runs and the flat timing),
 ``partition_signoff.rst`` (the partition's whole sign-off runs),

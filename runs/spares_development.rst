@@ -240,3 +240,85 @@ halo):
     banda0b0 moved 0 0 um, cell fill around it 2% (2% at its site)
     banda1b1 moved 0 0 um, cell fill around it 2% (2% at its site)
 
+The top from that placement (a clone of commit 226623f whose build began
+from the clean clone of 95cdd69: the partition's placement ran again and
+came out equal, so its later stages did not) gave, against the grid sites
+of commit 95cdd69:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Grid sites (95cdd69)
+     - Quiet spots (226623f)
+   * - setup / hold WNS at global route, ss (ns)
+     - +1.034 / +0.336
+     - +1.135 / +0.391
+   * - setup / hold WNS at global route, ff (ns)
+     - +3.983 / +0.051
+     - +4.050 / +0.035
+   * - global route overflow
+     - 0
+     - 0
+   * - first detailed route: iterations to 0 violations
+     - 43 (2 violations or fewer from the 16th)
+     - 16 (3 or fewer from the 13th)
+   * - first detailed route: time
+     - 65 min (machine shared)
+     - 28 min (machine shared for its first half)
+   * - first antenna round
+     - 251 violations, 534 diodes
+     - 233 violations, 509 diodes; route to 0 in 13 iterations
+
+The route stage of the quiet-spot top took 7,228 s (release 1.0.1: 3,137 s;
+the first session's grid sites: 11,429 s). Its first detailed route was as
+quick as release 1.0.1's; the time went to the antenna rounds. With one
+repair pass a round (commit 9ca81a4) the checker found 233, 51 and 18
+violations before the three rounds (509, 84 and 41 diodes), each round
+followed by a detailed route of 13 to 19 iterations (30, 37 and 20
+minutes), and 5 violations were left for the ECO. Release 1.0.1, with five
+passes a call, had found 251 and then 38 and needed two rounds: within a
+call, its later passes brought the checker's count from 16 to 2 and from 5
+to 0, since the checker counts a new diode at once. The later passes are
+thus useful; they fail only on a net that stays in violation after a diode,
+where every pass adds more. Commit 9276032 therefore runs passes of one
+until a pass leaves as many violations as before it, at most five. On the
+routed quiet-spot top (5 violations) a first pass inserted 42 diodes and
+left none, and the passes stopped; the stage with it has not yet been run.
+The second antenna route spent 25 minutes of its 9th iteration on one tile
+with one thread. A probe of the same stage (same database and thread
+count) that lists the second round's diodes and writes the router's report
+after each iteration was started to find that tile; it had not reached
+the second round when this session's runs ended, so the tile is not
+located.
+
+The ECO of the quiet-spot top (the ECO of commit 9ca81a4 with the
+router's report every ten iterations) read on the routed layout::
+
+    routed: slow setup wns 1.208 ns, hold wns 0.362 ns
+    routed: fast setup wns 4.058 ns, hold wns 0.034 ns
+    routed: 0 slew and 0 capacitance violations
+
+(the grid-site top of the first session: +1.166 and +0.001 ns, 23 slew
+violations). Its output hold step put 56 delay cells on partition outputs
+(first session 26, release 1.0.1 32), and its first round reported::
+
+    first round: 92 cells new, resized or moved; 872 nets routed again
+    first round: of these, 92 new, 83 wires taken off here, 0 taken off by the router before and 697 at its end
+    first round: 1 nets without a guide after the incremental global route clock_align10001
+
+The second incremental pass gave that net its guide (the ECO stops when
+one is left without). Two minutes into the first detailed route the
+router stopped::
+
+    [ERROR DRT-1231] Pin u_axi_slave.s_axi_rvalid$_DFF_PN0_/RESET_B does not have access point
+
+That register (``sdfrtp_2`` at 1149.1, 1996.5 um, in the top row of the
+core, next to the north pins) is not beside a spare cluster; whether the
+ECO touched its reset net or its neighbours was not read. OpenROAD's detailed
+router is known to stop so in an ECO on a routed block, on a pin of a net
+that was not touched, and the remedy seen before is to take the wires off
+that pin's nets as well and route again. The ECO does not do that yet, so
+it stopped here, and the repair stage, sign-off, flat timing and budgets of
+the top with spares remain to be run.
+

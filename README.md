@@ -168,20 +168,32 @@ inverters, two NAND2, two NOR2, an AND-OR, an OR-AND, an XOR2, a MUX2, two
 buffers, two scan flops and a tie cell. `make targets` now also checks the
 spares (`scripts/list_spares.tcl`, with a floating spare input as its bad
 input), and `make spare-list` writes their lists to `runs/`. The head also
-mends the top ECO's two loose ends: nets that OpenROAD's incremental global
-router leaves without guide, and a count of rerouted nets that read low.
-Its first build (record "Spare cells, development run") closed the
-partition with spares: SIGNOFF OPEN with only `record` open (setup +1.132
-ns at ss against the recorded +1.415, power 10.29 mW against 9.79), 51.5%
-utilization with the spares, every register within 95.1 um of a cluster.
-The top with spares did not converge in detailed routing (one violation
-left after its second antenna round, where the run was stopped), so it is
-neither closed nor signed off, and release 1.1 is not made. Release 1.0.1 stays the hand-off until then; its figures above are
-unchanged by this work.
+mends the top ECO's two loose ends (nets that OpenROAD's incremental global
+router leaves without guide, and a count of rerouted nets that read low),
+repairs antennas on routed databases in passes that stop once a pass mends
+nothing, with the tie cells' padding held, and lets each top cluster move
+up to 40 um to the least crowded spot near its site. The record "Spare cells, development run"
+gives the builds so far. The partition with spares, from a clean clone of
+commit 95cdd69, is SIGNOFF OPEN with only `record` open (setup +1.167 ns at
+ss against the recorded +1.415, hold +0.101 ns at ff, power 10.29 mW
+against 9.79). The top with spares is not yet closed or signed off: with
+the clusters at their grid sites its detailed route and its ECO were slow to
+converge in the logic column's west band, where the clusters had packed the
+placement to 85-99%. With the clusters at quiet spots (commit 226623f) the
+first detailed route converged in 16 iterations (28 minutes, as in release
+1.0.1), and the route stage ended with no routing violation and 5 antenna
+violations left for the ECO in 7,228 s, most of it in three antenna rounds of one repair pass each (since replaced by the stopping
+passes, not yet run at full size). Its ECO stopped in its first detailed
+route on a pin without access point (DRT-1231, a register reset pin in the
+core's top row), so the top with spares is not yet signed off. Release 1.1
+is not made. Release 1.0.1 stays
+the hand-off until then; its figures above are unchanged by this work.
 
-Open: the spare cells' closure at the top and release 1.1 (above, with
-`signoff/pending` rows for the partition's record and the top's level);
-the two surviving mutants of the second draw below.
+Open: the spare cells' closure at the top (the ECO's stop on a pin
+without access point, then the repair stage, sign-off, flat timing and
+budgets with spares, and the renewed record) and release 1.1, with `signoff/pending` rows for the partition's record and the top's
+level; the stopping antenna passes and the quiet-spot sites together in one
+full run; the two surviving mutants of the second draw below.
 Left as they are: one top register clock pin (`u_map.valid_e3`) reads
 140 ps at tt on the repair stage's own extraction (sign-off's worst clock
 pin is 135.9 ps; limit 150 ps), 251 um from its leaf buffer with no other
