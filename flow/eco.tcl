@@ -203,9 +203,46 @@ proc place_and_route_changes {before pins_before label} {
   }
   if {[llength $moved]} {
     set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-    detailed_route -output_drc [report_file eco_drc.rpt] -drc_report_iter_step 10 -droute_end_iter 64 -verbose 1
+    route_with_access_retry
   }
   return [llength $moved]
+}
+
+# OpenROAD's detailed router can stop in an ECO (DRT-1231) on a pin that it
+# finds no access point for, on a net the ECO did not touch. The wires of
+# every net on that pin's cell come off, and the router runs again, at most
+# three times.
+proc route_with_access_retry {} {
+  global report
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set ::route_messages ""
+    set failed [catch {tee -variable ::route_messages [list detailed_route -output_drc [report_file eco_drc.rpt] \
+      -drc_report_iter_step 10 -droute_end_iter 64 -verbose 1]} message]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $::route_messages]
+    if {!$failed && ![llength $pins]} {
+      return
+    }
+    if {![llength $pins] || $attempt == 3} {
+      error "detailed route stopped: $message"
+    }
+    foreach {- pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "the router names $pin, whose cell the database does not hold"
+      }
+      set cleared {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          lappend cleared [$net getName]
+        }
+      }
+      puts $report "detailed route attempt $attempt: no access point for $pin; wires taken off [llength $cleared] nets of its cell: $cleared"
+      flush $report
+    }
+  }
 }
 
 # Detailed routing can lengthen a net past the rule that global routing met.
