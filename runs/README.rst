@@ -268,10 +268,10 @@ ideal clocks and placement parasitics. A dash means the stage was not reached.
      - 0
      - 189,945 (partition)
 
-   * - spare cells, second session (partition from a clean clone, signed off but for the record; top with quiet-spot clusters routed, its ECO stopped on a pin without access point)
+   * - spare cells, second session (partition from a clean clone, signed off but for the record; top with quiet-spot clusters routed, its ECO past a pin without access point on a retry and stopped unfinished)
      - 95cdd69, 226623f
      - both
-     - partition GDS, sign-off OPEN (record only); top detailed route, ECO stopped (DRT-1231)
+     - partition GDS, sign-off OPEN (record only); top detailed route, ECO first route (stopped)
      - +1.167 / +16.13 (partition); +1.208 routed (top)
      - 0
      - +0.101 (ff, partition)

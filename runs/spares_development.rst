@@ -318,7 +318,15 @@ core, next to the north pins) is not beside a spare cluster; whether the
 ECO touched its reset net or its neighbours was not read. OpenROAD's detailed
 router is known to stop so in an ECO on a routed block, on a pin of a net
 that was not touched, and the remedy seen before is to take the wires off
-that pin's nets as well and route again. The ECO does not do that yet, so
-it stopped here, and the repair stage, sign-off, flat timing and budgets of
-the top with spares remain to be run.
+that pin's nets as well and route again. Commit c5572fa makes the ECO do
+so (the wires of every net on the named pin's cell come off, at most three
+attempts). The ECO run again with it on the same routed layout took the
+wires off six nets (``_00381_``, ``net932``, ``axi_rst_n``,
+``u_axi_slave.read_address[10]``, ``net7120``, ``clock_skew_net9510``)
+and its router got past that point; the first iteration then ended at
+21,013 violations (release 1.0.1's ECO: 6,305; the first session's: 17,984),
+and the run was stopped there when this session's runs ended. The repair
+stage, sign-off, flat timing and budgets of the top with spares remain to
+be run, and the ECO's route is the next thing to read: its 56 output hold
+cells stand in the same crowded band.
 

@@ -185,12 +185,14 @@ first detailed route converged in 16 iterations (28 minutes, as in release
 violations left for the ECO in 7,228 s, most of it in three antenna rounds of one repair pass each (since replaced by the stopping
 passes, not yet run at full size). Its ECO stopped in its first detailed
 route on a pin without access point (DRT-1231, a register reset pin in the
-core's top row), so the top with spares is not yet signed off. Release 1.1
-is not made. Release 1.0.1 stays
+core's top row); the ECO now routes again with that cell's nets unwired,
+which got past it, but its first route began at 21,013 violations (release
+1.0.1: 6,305) and was stopped unfinished, so the top with spares is not yet
+signed off. Release 1.1 is not made. Release 1.0.1 stays
 the hand-off until then; its figures above are unchanged by this work.
 
-Open: the spare cells' closure at the top (the ECO's stop on a pin
-without access point, then the repair stage, sign-off, flat timing and
+Open: the spare cells' closure at the top (the ECO's slow first route, with
+56 output hold cells in the crowded band, then the repair stage, sign-off, flat timing and
 budgets with spares, and the renewed record) and release 1.1, with `signoff/pending` rows for the partition's record and the top's
 level; the stopping antenna passes and the quiet-spot sites together in one
 full run; the two surviving mutants of the second draw below.
