@@ -171,8 +171,9 @@ input), and `make spare-list` writes their lists to `runs/`. The head also
 mends the top ECO's two loose ends (nets that OpenROAD's incremental global
 router leaves without guide, and a count of rerouted nets that read low),
 repairs antennas on routed databases in passes that stop once a pass mends
-nothing, with the tie cells' padding held, and lets each top cluster move
-up to 40 um to the least crowded spot near its site. The record "Spare cells, development run"
+nothing, with the tie cells' padding held, routes the ECO again when the
+router finds a pin without access point, and lets each top cluster move up
+to 40 um to the least crowded spot near its site. The record "Spare cells, development run"
 gives the builds so far. The partition with spares, from a clean clone of
 commit 95cdd69, is SIGNOFF OPEN with only `record` open (setup +1.167 ns at
 ss against the recorded +1.415, hold +0.101 ns at ff, power 10.29 mW
