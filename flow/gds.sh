@@ -14,6 +14,11 @@ python3 "$FLOW_HOME/util/generate_klayout_tech.py" \
   --template "$platform/sky130hd.lyt" --output "$build/klayout.lyt" \
   --lef-files "$platform/lef/sky130_fd_sc_hd.tlef" "$platform/lef/sky130_fd_sc_hd_merged.lef" "$@" \
   --reference-dir "$build"
+# KLayout would also read every LEF in the DEF's folder: the partition's own
+# abstract, written beside final.def by a stage that make runs at the same
+# time, was once read half-written. The tech file names every LEF needed.
+sed -i 's|<read-lef-with-def>true</read-lef-with-def>|<read-lef-with-def>false</read-lef-with-def>|' "$build/klayout.lyt"
+grep -q '<read-lef-with-def>false</read-lef-with-def>' "$build/klayout.lyt"
 
 # MERGE
 # Extra GDS files (the partition and the map macros) follow the LEFs on the command line.
