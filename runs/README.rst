@@ -279,6 +279,17 @@ ideal clocks and placement parasitics. A dash means the stage was not reached.
      - 0
      - 189,910 (partition)
 
+   * - spare cells, third session (clean clone stopped at the partition's GDS, mended; top route repeated the quiet-spot build; the ECO's unwired nets located, held-wire trials not adopted)
+     - 8db1f6c, 3bda477
+     - both
+     - partition GDS, sign-off OPEN (record only); top detailed route (first antenna round), ECO first route (stopped after 15 iterations at 3,302 violations)
+     - +1.167 / +16.13 (partition)
+     - 0
+     - +0.101 (ff, partition)
+     - 0
+     - 0
+     - 189,910 (partition)
+
 Records: ``spares_development.rst`` (spare cells: the builds of both levels with them, the ECO's loose ends, the antenna repair and the quiet-spot sites), ``release_1_0_1.rst`` (release 1.0.1: the clean run with the corrected outline goal, its verdicts and its figures against release 1.0), ``release_1_0.rst`` (release 1.0: the clean run, its commands, times and verdicts),
 ``closure_pass.rst`` (both levels of the closure pass), ``top_eco.rst``
 (the top's ECO with two-way clock alignment, its sign-off, flat timing and budgets), ``top_signoff.rst`` (the top's whole sign-off runs and the flat timing),

@@ -330,3 +330,90 @@ stage, sign-off, flat timing and budgets of the top with spares remain to
 be run, and the ECO's route is the next thing to read: its 56 output hold
 cells stand in the same crowded band.
 
+
+Top, third session
+------------------
+
+A clean clone of commit 8db1f6c (``make -j2 signoff``, ``build/`` a link
+to an empty folder, 8 threads a tool) stopped after the partition's final
+database: KLayout, writing the partition's GDS, read every LEF file in the
+DEF's folder (its ``read-lef-with-def`` option is on in the kit's tech
+file), among them the partition's own abstract, which the LEF stage was
+writing at the same moment under ``-j2``::
+
+    ERROR: RuntimeError: Unexpected end of file (inside MACRO/PIN) (line=576, cell=csv_sector, file=csv_sector.lef) in Layout.read
+
+Release 1.0.1's clean run had the same race and won it. Commit 3bda477 turns
+the option off in the generated tech file, which already names every LEF
+that the layout needs. With a LEF cut short beside the DEF, the old script
+failed and the new one wrote the GDS; KLayout's layout comparison found the
+new GDS equal to one written by the old script with the whole LEF beside
+it. The run went on in the same clone, moved to commit 3bda477 (no other
+file changed), with the stages whose inputs were unchanged kept by their
+stamps. The partition's final DEF is equal to that of the clean clone of
+commit 95cdd69, and its sign-off gave the same verdict (SIGNOFF OPEN, 27
+passed, only ``record`` open). The top's databases up to the global route
+(``4_gpl.odb``, ``5_cts.odb``, ``6_grt.odb``) are byte for byte those of the
+quiet-spot build, and its detailed route repeated that build's violation
+counts iteration for iteration, through the first antenna round (509
+diodes; the stopping passes ended after one pass, the checker finding no
+violation left). The run was stopped there, since it added nothing to that
+build, and its cores went to the ECO below.
+
+The ECO of the quiet-spot top (commit 8db1f6c's ECO, run stage by stage on
+that build) repeated the second session's start: 56 output hold cells, 92
+cells new or moved, 872 nets routed again, the retry past the pin without
+access point, and 21,013 violations after the first iteration. The
+router's report after its tenth iteration put 4,173 of its 4,417
+violations within x 900 to 1,050 um and y 700 to 1,400 um, at the
+partitions' output edge and the crossbar's inputs; met1 and met2 shorts
+made up 81% of them. The iterations then slowed: the 11th to the 15th took
+19, 23, 41, 34 and 27 minutes, much of it with one thread busy, and the
+route stood at 3,302 violations after 15 iterations, four hours after the
+ECO began.
+
+Where the extra work comes from: a copy of the ECO that stops after its
+first incremental global route and lists the nets that lost their wire
+there without this stage having touched them (pins and cells as before)
+found the 697 nets of the count above: 287 of two pins, 105 of three, the
+largest of 49, and 584 of them with all their pins within x 900 to 1,100 um. The
+incremental router reroutes every net that its callbacks saw change, and
+takes its wire off; the likely source of these marks (reasoned, not traced
+in OpenROAD's source) is the repair steps, which resize and buffer cells on
+trial and undo most of what they try. With every
+routing layer's adjustment set to 0 in the ECO (the route stage keeps 20%
+free), the count fell to 557, so most of these nets are not moved for
+want of room.
+
+Three trials held those wires off the router (each wire detached before
+``global_route -end_incremental`` and put back after it), on copies of the
+same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Nets routed again
+     - First detailed route
+   * - wires held, congestion allowed
+     - 175
+     - 1,602 after the first iteration; 261 left after 64 iterations
+   * - wires held, adjustments 0, congestion not allowed
+     - (stopped)
+     - GRT-0232, routing congestion too high, at the incremental route's end
+   * - wires and guides held, adjustments 0, congestion allowed
+     - 175
+     - 1,622 after the first iteration; 262 left after 64 iterations
+
+The router still counts a held wire, so it reports overflow that the layout
+does not have, and stops unless congestion is allowed. No held net's guides
+had changed (the third trial puts them back and found none to put back).
+The violations that no iteration mended lie at u_sector2's outputs that got
+output hold cells (``lc_centre[25]``, ``[34]`` and ``[35]`` of that
+partition, top nets ``lc_centre[133]``, ``[142]`` and ``[143]``) and on the
+nets of those cells: the router reaches the partition's met3 pin from met4,
+which shorts with the partition's obstruction and with a ground strap at
+its east edge. Read from the trials alone: with the neighbours' wires held,
+the router no longer reaches the met3 track east of those pins, which the
+full ECO's router frees by routing the neighbours again. None of these
+trials is in the flow; the flow's ECO is still that of commit 8db1f6c.

@@ -189,14 +189,28 @@ route on a pin without access point (DRT-1231, a register reset pin in the
 core's top row); the ECO now routes again with that cell's nets unwired,
 which got past it, but its first route began at 21,013 violations (release
 1.0.1: 6,305) and was stopped unfinished, so the top with spares is not yet
-signed off. Release 1.1 is not made. Release 1.0.1 stays
+signed off. A clean clone of commit 8db1f6c then stopped at the partition's GDS:
+KLayout read the partition's own abstract, half-written by a stage that
+make ran beside it, since it reads every LEF in the DEF's folder; commit
+3bda477 makes it read only the LEFs its tech file names (GDS unchanged). The
+cause of the ECO's slow route is now located: its incremental global route
+takes the wires off 697 nets that the ECO did not change (pins and cells as
+before), 584 of them in the band x 900 to 1,100 um, and the router must
+route them all again among the rest. Trials that held those wires off the
+router began the route at 1,602 violations instead of 21,013, but left 261
+unmended after 64 iterations, at u_sector2's outputs that carry output hold
+cells; none is in the flow (record "Spare cells, development run", section
+"Top, third session"). Release 1.1 is not made. Release 1.0.1 stays
 the hand-off until then; its figures above are unchanged by this work.
 
-Open: the spare cells' closure at the top (the ECO's slow first route, with
-56 output hold cells in the crowded band, then the repair stage, sign-off, flat timing and
-budgets with spares, and the renewed record) and release 1.1, with `signoff/pending` rows for the partition's record and the top's
-level; the stopping antenna passes and the quiet-spot sites together in one
-full run; the two surviving mutants of the second draw below.
+Open: the spare cells' closure at the top (the ECO's slow first route: 697
+untouched nets unwired by its incremental global route, and 56 output hold
+cells at the partitions' outputs in the crowded band; then the repair
+stage, sign-off, flat timing and budgets with spares, and the renewed
+record) and release 1.1, with `signoff/pending` rows for the partition's
+record and the top's level; the stopping antenna passes at full size beyond
+their first round (in it they stopped after one pass); the two surviving
+mutants of the second draw below.
 Left as they are: one top register clock pin (`u_map.valid_e3`) reads
 140 ps at tt on the repair stage's own extraction (sign-off's worst clock
 pin is 135.9 ps; limit 150 ps), 251 um from its leaf buffer with no other
