@@ -282,7 +282,7 @@ ideal clocks and placement parasitics. A dash means the stage was not reached.
    * - spare cells, third session (clean clone stopped at the partition's GDS, mended; top route repeated the quiet-spot build; the ECO's unwired nets located, held-wire trials not adopted)
      - 8db1f6c, 3bda477
      - both
-     - partition GDS, sign-off OPEN (record only); top detailed route (first antenna round), ECO first route (stopped after 15 iterations at 3,302 violations)
+     - partition GDS, sign-off OPEN (record only); top detailed route (first antenna round), ECO first route (stopped after 19 iterations at 2,981 violations)
      - +1.167 / +16.13 (partition)
      - 0
      - +0.101 (ff, partition)

@@ -370,7 +370,8 @@ partitions' output edge and the crossbar's inputs; met1 and met2 shorts
 made up 81% of them. The iterations then slowed: the 11th to the 15th took
 19, 23, 41, 34 and 27 minutes, much of it with one thread busy, and the
 route stood at 3,302 violations after 15 iterations, four hours after the
-ECO began.
+ECO began, and at 2,981 after 19 iterations, when it was stopped at the end
+of this session's runs.
 
 Where the extra work comes from: a copy of the ECO that stops after its
 first incremental global route and lists the nets that lost their wire
@@ -385,7 +386,7 @@ routing layer's adjustment set to 0 in the ECO (the route stage keeps 20%
 free), the count fell to 557, so most of these nets are not moved for
 want of room.
 
-Three trials held those wires off the router (each wire detached before
+Five trials held wires off the router (each wire detached before
 ``global_route -end_incremental`` and put back after it), on copies of the
 same build:
 
@@ -404,6 +405,12 @@ same build:
    * - wires and guides held, adjustments 0, congestion allowed
      - 175
      - 1,622 after the first iteration; 262 left after 64 iterations
+   * - wires held, but taken off every net with a guide within one gcell of a new or moved cell or of a changed partition pin; congestion allowed
+     - 4,157 (3,982 of them near the changes)
+     - 22,964 after the first iteration, 12,288 after the second; stopped, no better than the flow's
+   * - wires and guides held as in the third trial, and the output hold step left out (no cell on a partition output)
+     - 63
+     - 68 after the first iteration, 2 after the fifth; those 2 (met2 shorts between two nets each) left after 64 iterations
 
 The router still counts a held wire, so it reports overflow that the layout
 does not have, and stops unless congestion is allowed. No held net's guides
@@ -417,3 +424,12 @@ its east edge. Read from the trials alone: with the neighbours' wires held,
 the router no longer reaches the met3 track east of those pins, which the
 full ECO's router frees by routing the neighbours again. None of these
 trials is in the flow; the flow's ECO is still that of commit 8db1f6c.
+The fifth trial, which cannot stand as a result since the budget check
+needs the output hold cells, shows that the held wires alone route the
+ECO's other changes in minutes, and that the output hold nets at
+u_sector2's pins are what the held-wire router cannot mend; its two
+leftover shorts are not explained. Two ways follow from this, neither yet
+run: pad the partition outputs before the detailed route, so that the main
+route takes their cells, and hold the wires in the ECO; or keep the ECO's
+padding but place its cells where the pin's own track leads, nearer the
+partition's edge.
