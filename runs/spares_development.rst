@@ -386,7 +386,7 @@ routing layer's adjustment set to 0 in the ECO (the route stage keeps 20%
 free), the count fell to 557, so most of these nets are not moved for
 want of room.
 
-Five trials held wires off the router (each wire detached before
+Six trials held wires off the router (each wire detached before
 ``global_route -end_incremental`` and put back after it), on copies of the
 same build:
 
@@ -411,6 +411,9 @@ same build:
    * - wires and guides held as in the third trial, and the output hold step left out (no cell on a partition output)
      - 63
      - 68 after the first iteration, 2 after the fifth; those 2 (met2 shorts between two nets each) left after 64 iterations
+   * - wires and guides held as in the third trial, each output hold cell 15 um east of its partition pin, on the pin's height
+     - 175
+     - 1,139 after the first iteration; 196 left after 64 iterations, now on the hold cells' nets to their loads
 
 The router still counts a held wire, so it reports overflow that the layout
 does not have, and stops unless congestion is allowed. No held net's guides
@@ -426,10 +429,11 @@ full ECO's router frees by routing the neighbours again. None of these
 trials is in the flow; the flow's ECO is still that of commit 8db1f6c.
 The fifth trial, which cannot stand as a result since the budget check
 needs the output hold cells, shows that the held wires alone route the
-ECO's other changes in minutes, and that the output hold nets at
-u_sector2's pins are what the held-wire router cannot mend; its two
-leftover shorts are not explained. Two ways follow from this, neither yet
-run: pad the partition outputs before the detailed route, so that the main
-route takes their cells, and hold the wires in the ECO; or keep the ECO's
-padding but place its cells where the pin's own track leads, nearer the
-partition's edge.
+ECO's other changes in minutes, and that the output hold nets are what the
+held-wire router cannot mend; its two leftover shorts are not explained.
+The sixth moved the hold cells next to the partition pins: the pins'
+nets then routed, and the stuck violations moved to the hold cells' nets
+towards their loads in the crossbar's inputs. The way that follows, not
+yet run: pad the partition outputs before the detailed route, so that the
+main route takes their cells and nets, and hold the untouched wires in the
+ECO.

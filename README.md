@@ -199,7 +199,8 @@ before), 584 of them in the band x 900 to 1,100 um, and the router must
 route them all again among the rest. Trials that held those wires off the
 router began the route at 1,602 violations instead of 21,013, but left 261
 unmended after 64 iterations, at u_sector2's outputs that carry output hold
-cells (without those cells, 2 were left); none is in the flow (record "Spare cells, development run", section
+cells (without those cells, 2 were left; with the cells beside the
+partition pins, 196 on the cells' nets to their loads); none is in the flow (record "Spare cells, development run", section
 "Top, third session"). Release 1.1 is not made. Release 1.0.1 stays
 the hand-off until then; its figures above are unchanged by this work.
 
