@@ -150,7 +150,9 @@ $(TOP)/5_cts.odb: $(TOP)/4_stitch.odb FORCE
 	  env LEVEL=csv_top $(OPENROAD) flow/cts.tcl
 
 $(TOP)/6_grt.odb: $(TOP)/5_cts.odb FORCE
-	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/route_global.tcl $(wildcard flow/csv_top/route_hook.tcl) constraints/csv_top.func.sdc -- \
+	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/route_global.tcl $(wildcard flow/csv_top/route_hook.tcl) \
+	  flow/csv_top/route_repair_hook.tcl flow/csv_top/clock_align.tcl flow/eco_clock.tcl \
+	  $(SECTOR)/csv_sector_ss_100C_1v60.insertion $(SECTOR)/csv_sector_ff_n40C_1v95.insertion constraints/csv_top.func.sdc -- \
 	  env LEVEL=csv_top $(OPENROAD) flow/route_global.tcl
 
 $(TOP)/6_route.odb: $(TOP)/6_grt.odb FORCE
@@ -158,7 +160,7 @@ $(TOP)/6_route.odb: $(TOP)/6_grt.odb FORCE
 	  env LEVEL=csv_top $(OPENROAD) flow/route_detail.tcl
 
 $(TOP)/6_eco.odb: $(TOP)/6_route.odb FORCE
-	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/eco.tcl flow/extract.tcl flow/eco_clock.tcl flow/csv_top/eco_hook.tcl \
+	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/eco.tcl flow/extract.tcl flow/eco_clock.tcl flow/csv_top/eco_hook.tcl flow/csv_top/clock_align.tcl \
 	  flow/csv_top/eco_second_hook.tcl \
 	  $(SECTOR)/csv_sector_ss_100C_1v60.insertion $(SECTOR)/csv_sector_ff_n40C_1v95.insertion constraints/csv_top.func.sdc -- \
 	  env LEVEL=csv_top $(OPENROAD) flow/eco.tcl

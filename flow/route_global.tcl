@@ -35,6 +35,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file congestion_repair.rpt]
 estimate_parasitics -global_routing
+# A level may add its own steps here, on global-route parasitics and ahead of
+# timing repair; cells that they add are legalised and globally routed here.
+if {[file exists flow/$level/route_repair_hook.tcl]} {
+  global_route -start_incremental
+  source flow/$level/route_repair_hook.tcl
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [report_file congestion_hook.rpt]
+  estimate_parasitics -global_routing
+}
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 20
 global_route -start_incremental
