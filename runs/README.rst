@@ -290,6 +290,17 @@ ideal clocks and placement parasitics. A dash means the stage was not reached.
      - 0
      - 189,910 (partition)
 
+   * - spare cells, fourth session (clock alignment and output hold cells in the global-route stage; development copy of the top from its clock tree; clean clone of 65baa75 to the top's route, partition record renewed)
+     - 65baa75
+     - both
+     - partition sign-off PASS after --record; top route clean (9,048 s in the copy), ECO first route 26 to 0 violations, ECO antenna rounds unfinished
+     - +1.167 / +16.13 (partition); +1.443 (top, ECO's extraction of the routed top)
+     - 0
+     - +0.101 (ff, partition); +0.016 (ff, top, same extraction)
+     - 0
+     - 0
+     - 189,910 (partition)
+
 Records: ``spares_development.rst`` (spare cells: the builds of both levels with them, the ECO's loose ends, the antenna repair and the quiet-spot sites), ``release_1_0_1.rst`` (release 1.0.1: the clean run with the corrected outline goal, its verdicts and its figures against release 1.0), ``release_1_0.rst`` (release 1.0: the clean run, its commands, times and verdicts),
 ``closure_pass.rst`` (both levels of the closure pass), ``top_eco.rst``
 (the top's ECO with two-way clock alignment, its sign-off, flat timing and budgets), ``top_signoff.rst`` (the top's whole sign-off runs and the flat timing),

@@ -2,19 +2,19 @@ name,figure,value
 csv_sector,aspect_ratio,1.93935
 csv_sector,bench_frame_cycles,2
 csv_sector,bench_latency_cycles,10
-csv_sector,cell_area_um2,186221
+csv_sector,cell_area_um2,189910
 csv_sector,core_area_um2,381533
 csv_sector,die_area_um2,409796
 csv_sector,excepted_endpoints,1584
 csv_sector,exceptions,4
-csv_sector,hold_slack_ns,0.08994
+csv_sector,hold_slack_ns,0.100523
 csv_sector,max_delays_ns,20
 csv_sector,period_ns,12.5
-csv_sector,power_mw,9.78679
-csv_sector,setup_slack_ns,1.41452
+csv_sector,power_mw,10.2862
+csv_sector,setup_slack_ns,1.16668
 csv_sector,synth_cells,20076
-csv_sector,timed_endpoints,10642
-csv_sector,wire_length_um,950562
+csv_sector,timed_endpoints,10726
+csv_sector,wire_length_um,962110
 csv_top,aspect_ratio,1.01018
 csv_top,bench_frame_cycles,2
 csv_top,bench_latency_cycles,10

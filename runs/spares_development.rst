@@ -437,3 +437,85 @@ towards their loads in the crossbar's inputs. The way that follows, not
 yet run: pad the partition outputs before the detailed route, so that the
 main route takes their cells and nets, and hold the untouched wires in the
 ECO.
+
+Top, fourth session
+-------------------
+
+Commit 65baa75 moves the clock alignment and the partition output hold step
+ahead of the detailed route. The top's global-route stage
+(``flow/route_global.tcl``, with the level's ``route_repair_hook.tcl``)
+now runs both on global-route parasitics after its first repair and before
+its timing repair, with an output hold margin of 0.15 ns, and legalises and
+globally routes the cells that they add; the ECO runs the same procedures
+(``flow/csv_top/clock_align.tcl``) on the extracted layout, with its margin
+of 0.04 ns, and mends what the estimate missed. Both stages write every
+partition output's margin (``reports/output_hold_route.txt`` and
+``reports/output_hold_eco.txt``). The ECO's held-wire trials above are not
+in the flow.
+
+A development copy of the quiet-spot build ran the top's stages one by one
+from its ``5_cts.odb`` (the same bytes as the clean clone's below):
+
+* Global-route stage, 943 s (221 s before; the alignment's timing updates
+  are single-threaded). On global-route parasitics the partition pins read
+  2.647 to 2.765 ns at ss (the ECO on the extracted layout had read 2.656 to
+  2.798 ns) and 0.41 ns late against their due time; the delay cell at the
+  partitions' root came out (0.232 ns), the top's registers got one delay
+  cell at their root and seven early register groups one each, and the
+  common target T' became 4.800 ns. 95 partition outputs got an output
+  hold cell (74 of u_sector2, 18 of u_sector1, 3 of u_sector3); the least
+  margin left was +0.156 ns. No overflow; setup +1.387 ns at ss, hold
+  +0.039 ns at ff on global-route parasitics.
+* Detailed route, 9,048 s: the first route reached 0 violations in 11
+  iterations, and three antenna rounds of stopping passes (264, 59 and 23
+  violations before them; 501, 149 and 56 diodes) each routed to 0. Two
+  iterations of the second round's route ran 34 and 20 minutes on one
+  thread.
+* ECO: on the extracted layout the partition pins lay within 0.012 ns of
+  their due time, so no branch delay changed; seven register groups got
+  delay cells and the map macros one; no partition output was under its
+  margin (least +0.111 ns), so no output hold cell was added. 24 cells new,
+  44 nets routed again, none unwired by the incremental global route (697
+  before), 3 new clock alignment nets without a guide routed by the second
+  incremental pass; the first detailed route went from 26 violations to 0
+  in four iterations.
+* ECO, continued: the antenna rounds after its first route dominate. The
+  first round's 3 violations took 30 diodes, whose placement moved
+  neighbours under their wires, and the route went from 970 violations to
+  none in 15 iterations; the second round's one violation took 19 diodes
+  and the route stood at 37 violations after 8 iterations, some of them
+  single-threaded for 20 to 30 minutes, when this record was written (the
+  ECO had run 1 h 45 min). Its end, the repair stage and the top's
+  sign-off on this copy were not reached before the session's runs ended.
+
+A clean clone of commit 65baa75 (``make -j2 signoff``, ``build/`` a link to
+an empty folder, 8 threads a tool) ran alongside, started 03:59:24 UTC.
+Stage times (s): partition synthesis 41, global placement 124, clock tree
+30, global route 282, detailed route 1,749, ECO 67, final database, views
+and GDS 60; top synthesis 21, global placement 195, clock tree 221, global
+route 1,003, detailed route 10,472 (the two runs shared the cores for most
+of it). Its top ``5_cts.odb`` has the same bytes as the development copy's,
+its ``6_grt.odb`` and ``6_route.odb`` write the same DEF, line for line,
+and its route repeated the copy's violation counts iteration for
+iteration. The partition is the one of the clones of commits 95cdd69 and
+3bda477 (final DEF, LEF, views and insertion files equal), and its sign-off
+was SIGNOFF OPEN on the record alone.
+
+In that clone the partition's record was then renewed
+(``signoff run signoff/csv_sector.toml --record``: cell area 189,910 um2,
+setup +1.1667 ns, hold +0.1005 ns, power 10.286 mW, wire length 962,110 um,
+10,726 timed endpoints; the other figures unchanged) and its pending row
+removed; the partition's whole run then gave **SIGNOFF PASS**, 28 checks
+passed. The top's pending row now names its record, which the spare cells,
+the output hold cells and the alignment move, in place of its ``levels``
+check, which reads the partition's verdict. The record and the pending
+file of this repository are those of that clone.
+
+The clean run was stopped at 08:04 UTC, when its top ECO had just begun,
+so that the development copy's ECO had the cores: at the session's end a
+run that is still going is lost, and the routed top of the clean run
+(``6_route.odb`` and its content stamp) is kept for the same command to
+take up. Release 1.1 is not made. The pictures ``spares_csv_sector_route.png``
+(the partition's final layout) and ``spares_csv_top_route.png`` (the top
+after its route stage, before the ECO) are drawn from that clone's
+databases; release 1.0.1's pictures are unchanged.

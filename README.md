@@ -171,47 +171,44 @@ input), and `make spare-list` writes their lists to `runs/`. The head also
 mends the top ECO's two loose ends (nets that OpenROAD's incremental global
 router leaves without guide, and a count of rerouted nets that read low),
 repairs antennas on routed databases in passes that stop once a pass mends
-nothing, with the tie cells' padding held, routes the ECO again when the
-router finds a pin without access point, and lets each top cluster move up
-to 40 um to the least crowded spot near its site. The record "Spare cells, development run"
-gives the builds so far. The partition with spares, from a clean clone of
-commit 95cdd69, is SIGNOFF OPEN with only `record` open (setup +1.167 ns at
-ss against the recorded +1.415, hold +0.101 ns at ff, power 10.29 mW
-against 9.79). The top with spares is not yet closed or signed off: with
-the clusters at their grid sites its detailed route and its ECO were slow to
-converge in the logic column's west band, where the clusters had packed the
-placement to 85-99%. With the clusters at quiet spots (commit 226623f) the
-first detailed route converged in 16 iterations (28 minutes, as in release
-1.0.1), and the route stage ended with no routing violation and 5 antenna
-violations left for the ECO in 7,228 s, most of it in three antenna rounds of one repair pass each (since replaced by the stopping
-passes, not yet run at full size). Its ECO stopped in its first detailed
-route on a pin without access point (DRT-1231, a register reset pin in the
-core's top row); the ECO now routes again with that cell's nets unwired,
-which got past it, but its first route began at 21,013 violations (release
-1.0.1: 6,305) and was stopped unfinished, so the top with spares is not yet
-signed off. A clean clone of commit 8db1f6c then stopped at the partition's GDS:
-KLayout read the partition's own abstract, half-written by a stage that
-make ran beside it, since it reads every LEF in the DEF's folder; commit
-3bda477 makes it read only the LEFs its tech file names (GDS unchanged). The
-cause of the ECO's slow route is now located: its incremental global route
-takes the wires off 697 nets that the ECO did not change (pins and cells as
-before), 584 of them in the band x 900 to 1,100 um, and the router must
-route them all again among the rest. Trials that held those wires off the
-router began the route at 1,602 violations instead of 21,013, but left 261
-unmended after 64 iterations, at u_sector2's outputs that carry output hold
-cells (without those cells, 2 were left; with the cells beside the
-partition pins, 196 on the cells' nets to their loads); none is in the flow (record "Spare cells, development run", section
-"Top, third session"). Release 1.1 is not made. Release 1.0.1 stays
-the hand-off until then; its figures above are unchanged by this work.
+nothing, routes the ECO again when the router finds a pin without access
+point, lets each top cluster move up to 40 um to the least crowded spot
+near its site, and makes KLayout read only the LEFs that its tech file
+names (commit 3bda477; a clean run had read the partition's abstract
+half-written).
 
-Open: the spare cells' closure at the top (the ECO's slow first route: 697
-untouched nets unwired by its incremental global route, and 56 output hold
-cells at the partitions' outputs in the crowded band; then the repair
-stage, sign-off, flat timing and budgets with spares, and the renewed
-record) and release 1.1, with `signoff/pending` rows for the partition's
-record and the top's level; the stopping antenna passes at full size beyond
-their first round (in it they stopped after one pass); the two surviving
-mutants of the second draw below.
+With the clusters in place, the top's ECO had to align the clock and pad 56
+partition outputs for their hold budget in the crowded band east of the
+partitions, and its detailed route did not converge in five hours (21,013
+violations after its first iteration, 2,981 after its 19th). Commit 65baa75
+runs both steps in the global-route stage, on global-route parasitics,
+ahead of timing repair, so that the main detailed route takes their cells
+(95 output hold cells, with a margin of 0.15 ns); the ECO runs them again
+on the extracted layout. On a development copy of the top from its clock
+tree stage (the same database as a clean clone's), the route stage ended
+clean in 9,048 s, and the ECO found every partition output within its
+margin, added 24 cells and routed 44 nets again (none unwired by its
+incremental global route, against 697 before); its first detailed route
+went from 26 violations to none in four iterations.
+The ECO's antenna rounds were still routing when the session's runs
+ended (37 violations after the eighth iteration of its second round, some
+iterations single-threaded for 20 to 30 minutes), so the top with spares
+is not yet signed off. A clean clone of commit 65baa75 built the partition
+and routed the top to the same DEF as the development copy; there the
+partition's record was renewed with `--record` (cell area 189,910 um2,
+setup +1.167 ns at ss, hold +0.101 ns at ff, power 10.29 mW) and the
+partition is **SIGNOFF PASS** (28 checks); `runs/signoff.csv` and
+`signoff/pending` are that clone's. The clean run was stopped when its top
+ECO began; its routed top is kept for the same `make signoff` to take up.
+Release 1.1 is not made, and release 1.0.1 stays the hand-off; its figures
+above are unchanged by this work.
+The record "Spare cells, development run" gives every build.
+
+Open: the top with spares (the ECO's antenna rounds, then the repair
+stage, sign-off, flat timing and budgets with spares, and its renewed
+record, pending as `csv_top:record`) and release 1.1 from a clean
+checkout; the stopping antenna passes at full size beyond their first
+round; the two surviving mutants of the second draw below.
 Left as they are: one top register clock pin (`u_map.valid_e3`) reads
 140 ps at tt on the repair stage's own extraction (sign-off's worst clock
 pin is 135.9 ps; limit 150 ps), 251 um from its leaf buffer with no other
