@@ -293,7 +293,7 @@ ideal clocks and placement parasitics. A dash means the stage was not reached.
    * - spare cells, fourth session (clock alignment and output hold cells in the global-route stage; development copy of the top from its clock tree; clean clone of 65baa75 to the top's route, partition record renewed)
      - 65baa75
      - both
-     - partition sign-off PASS after --record; top route clean (9,048 s in the copy), ECO first route 26 to 0 violations, ECO antenna rounds unfinished
+     - partition sign-off PASS after --record; top route clean (9,048 s in the copy), ECO (7,135 s) and repair stage clean; top sign-off in the copy all checks but the record (lvs and levels with the judged partition GDS); flat targets met; clock-pin budget at ss missed at u_sector1 and u_sector2 (-0.025, -0.051 ns)
      - +1.167 / +16.13 (partition); +1.443 (top, ECO's extraction of the routed top)
      - 0
      - +0.101 (ff, partition); +0.016 (ff, top, same extraction)

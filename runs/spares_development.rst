@@ -480,14 +480,56 @@ from its ``5_cts.odb`` (the same bytes as the clean clone's below):
   incremental pass; the first detailed route went from 26 violations to 0
   in four iterations.
 * ECO, continued: the antenna rounds after its first route dominate. The
-  first round's 3 violations took 30 diodes, whose placement moved
-  neighbours under their wires, and the route went from 970 violations to
-  none in 15 iterations; the second round's one violation took 19 diodes
-  and the route stood at 37 violations after 8 iterations, some of them
-  single-threaded for 20 to 30 minutes, when this record was written (the
-  ECO had run 1 h 45 min). Its end, the repair stage and the top's
-  sign-off on this copy were not reached before the session's runs ended.
-
+  first round's 3 violations (left by the route stage's third round) took
+  30 diodes, and the route went from 970 violations to none in 15
+  iterations; the second round's one violation took 19 diodes, and the
+  route went from 480 to none in 12 iterations, some of them single-threaded
+  for 20 to 30 minutes. The second round found nothing to repair (0 cells,
+  0 nets). The ECO took 7,135 s and ended at setup +1.267 ns at ss and hold
+  +0.055 ns at ff on its extraction, with no slew or capacitance violation.
+* Repair stage, 323 s: no net without wire (the loose end of nets without
+  guide is mended inside the ECO), no net over 0.95 ns of slew; it moved
+  three ``u_stub_input`` registers, 212 to 303 um from their leaf buffer,
+  to leaves 40 to 78 um away, and ran one antenna round. Setup +1.219 ns at
+  ss, hold +0.067 ns at ff on each corner's own rules.
+* Skew across both levels (``flow/skew.tcl``): insertion 4.590 to 5.105 ns
+  and skew 0.515 ns at ss, 1.744 to 2.068 ns and 0.323 ns at ff.
+* The top's whole sign-off on this copy: 27 checks passed, among them
+  slack (setup +1.219 ns at ss, hold +0.052 ns), antenna, routing, DRC,
+  electrical, clocks, IR drop and goals; ``record`` OPEN (its pending row);
+  ``lvs`` and ``levels`` failed on one cause: the copy's partition GDS,
+  written by an earlier build, differs in its bytes (KLayout's time stamps)
+  from the one that the partition's own sign-off judged in the clean clone,
+  whose report the copy carries, so no run of the partition's own has
+  judged it. The record's other misses: cell area 187,990 um2 against
+  182,360 (spares and output hold cells), excepted endpoints 522 against
+  646 (not explained; an earlier top build read 524 as well), and power
+  41.07 mW against 79.68. The power figure is taken here, reasoned from the
+  figures and not checked in the command, as the top's own cells alone: 41.07 mW and four partitions at
+  10.29 mW make 82.2 mW, near release 1.0.1's 79.68 mW and four times the
+  partition's rise of 0.50 mW, and with ``levels`` failed the partitions'
+  own runs were not taken in.
+* With the partition GDS that its own sign-off judged put in the copy
+  (``signoff run --only lvs,levels``, own ``--out``; the top's GDS was not
+  written again), ``lvs`` and ``levels`` passed, so every check but the
+  record passed on this layout across the two runs. ``make checks`` on the
+  copy: the four-state reset simulation and the scan shift and capture
+  simulation passed at both levels on the final netlists (13 chains,
+  10,882 flops), and refused their bad inputs.
+* ``make targets`` on the copy: flat timing met every target in both modes
+  at ss, tt and ff (setup +1.219 ns at ss, hold +0.052 ns at ff, insertion
+  5.552 ns at worst, skew of ``clk`` 0.631 ns and of ``aclk`` 0.211 ns at
+  ss); the layout targets and the spare checks of both levels passed
+  (partition 315 spare cells in 21 clusters, 3,179.3 um2, 1.62% of its
+  standard-cell area; top 300 cells in 20 clusters, 3,044.2 um2, 1.46%);
+  every partition budget at ff passed. **Missed**: the clock-pin budget at
+  ss of two partitions, in both modes: u_sector1's pin at 2.471 to 2.487 ns
+  and u_sector2's at 2.444 to 2.461 ns against T - I = 2.596 ns with a
+  window of 0.100 ns each way (margins -0.025 and -0.051 ns). The ECO's
+  alignment had judged the four pins' midpoint (2.451 ns) against its own
+  due time (2.463 ns), from the mean of the top's registers on its
+  extraction, which lies 0.13 ns under the flat check's; not yet traced.
+  Each check refused its bad input.
 A clean clone of commit 65baa75 (``make -j2 signoff``, ``build/`` a link to
 an empty folder, 8 threads a tool) ran alongside, started 03:59:24 UTC.
 Stage times (s): partition synthesis 41, global placement 124, clock tree

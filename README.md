@@ -190,10 +190,22 @@ clean in 9,048 s, and the ECO found every partition output within its
 margin, added 24 cells and routed 44 nets again (none unwired by its
 incremental global route, against 697 before); its first detailed route
 went from 26 violations to none in four iterations.
-The ECO's antenna rounds were still routing when the session's runs
-ended (37 violations after the eighth iteration of its second round, some
-iterations single-threaded for 20 to 30 minutes), so the top with spares
-is not yet signed off. A clean clone of commit 65baa75 built the partition
+Its antenna rounds then took most of its 7,135 s (two rounds, 30 and 19
+diodes, each route to no violation); the repair stage found no net without
+wire and no slew to mend, and moved three registers to nearer leaves. The
+top's whole sign-off on that copy passed 27 checks, among them slack
+(setup +1.219 ns at ss, hold +0.052 ns), antenna, routing, DRC, clocks and
+IR drop (skew across both levels 0.515 ns at ss); `record` is open on its
+pending row, and `lvs` and `levels` failed because the copy's partition GDS
+is not the file that the partition's own sign-off judged (same layout,
+other time stamps); with that file in place both passed. `make checks`
+passed on the copy's final netlists. `make targets` met every flat
+target (skew 0.631 ns at ss) and every layout and spare target, but
+missed the clock-pin budget at ss of u_sector1 and u_sector2 (by 0.025 and
+0.051 ns; the ECO's alignment judged the pins against a due time 0.13 ns
+under the flat check's). These are a development copy's figures, so the
+top with spares is not yet signed off.
+A clean clone of commit 65baa75 built the partition
 and routed the top to the same DEF as the development copy; there the
 partition's record was renewed with `--record` (cell area 189,910 um2,
 setup +1.167 ns at ss, hold +0.101 ns at ff, power 10.29 mW) and the
@@ -204,9 +216,9 @@ Release 1.1 is not made, and release 1.0.1 stays the hand-off; its figures
 above are unchanged by this work.
 The record "Spare cells, development run" gives every build.
 
-Open: the top with spares (the ECO's antenna rounds, then the repair
-stage, sign-off, flat timing and budgets with spares, and its renewed
-record, pending as `csv_top:record`) and release 1.1 from a clean
+Open: the top with spares (the clock-pin budget at ss of two partitions,
+the slow antenna rounds of the route and the ECO, the top's sign-off on a
+clean run and its renewed record, pending as `csv_top:record`) and release 1.1 from a clean
 checkout; the stopping antenna passes at full size beyond their first
 round; the two surviving mutants of the second draw below.
 Left as they are: one top register clock pin (`u_map.valid_e3`) reads
