@@ -258,15 +258,15 @@ lead their chain in order.
        ``2n+1``)
      - ``clk``
      - ``scan_in[0:7]``, ``scan_out[0:7]``
-     - 1,099
+     - 1,120
    * - 8 to 11
      - ``clk``
      - ``scan_in[8:11]``, ``scan_out[8:11]``
-     - 443 or 444
+     - 453 or 454
    * - 12
      - ``aclk``
      - ``scan_in[12]``, ``scan_out[12]``
-     - 107
+     - 109
 
 Shift runs at 25 MHz (40 ns) with ``clk`` and ``aclk`` in phase; the tester
 drives ``scan_in`` and strobes ``scan_out`` 16 ns into the period. The scan
@@ -322,6 +322,71 @@ slack of the ``lc_*`` paths. In short:
   in the record.
 
 These figures are from the final layouts named at the head of these notes.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for a metal-only change: a functional fix made
+in met1 to met5 and their vias alone, with the base layers, li1 and every
+cell's place unchanged. The specification's floorplan section gives the plan
+(cells, sites and the reasons for them). Each cluster holds two ``inv_2``,
+two ``nand2_2``, two ``nor2_2``, one each of ``a21oi_2``, ``o21ai_2``,
+``xor2_1``, ``mux2_2``, ``buf_2``, ``buf_8``, ``sdfxtp_1`` and
+``sdfrtp_1``, and a ``conb_1`` tie cell (151.4 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells (ties included)
+     - Area (um2)
+     - Share of standard-cell area
+   * - ``csv_sector`` (each of the four copies)
+     - 21
+     - 315
+     - 3,179.3
+     - 1.62%
+   * - ``csv_top`` (outside the partitions)
+     - 20
+     - 300
+     - 3,044.2
+     - 1.46%
+
+The lists ``runs/spares_csv_sector.txt`` and ``runs/spares_csv_top.txt``
+(``make spare-list``, written by ``scripts/list_spares.tcl`` from each
+level's final database) give every spare's instance, cell and place, and for
+a flop the leaf buffer on its clock pin and the distance to it.
+
+Names: instances ``spare_SITE_CELL_N`` (``spare_grid21_nand2_2``), the tie
+cell ``spare_SITE_tie``, its nets ``spare_SITE_low`` and ``spare_SITE_high``,
+and a flop's output net ``spare_SITE_CELL_N_q``. In the top's netlist a
+partition spare is ``u_sectorN/spare_...``; the four copies share one layout,
+so a change inside the partition is made in all four at once, and a change
+in one copy alone must use the top's spares.
+
+State as handed over:
+
+* Gate inputs on the cluster's ``spare_SITE_low``; gate outputs open. Gates,
+  tie cells and tie nets are ``dont_touch``, so no repair step uses or
+  removes them.
+* Flops: ``CLK`` on a leaf of the clock tree (``clk``; at the top the
+  north-west grid site's two flops on ``aclk``), ``D`` on
+  ``spare_SITE_low``, ``SCE`` on the scan enable, ``RESET_B`` of
+  ``sdfrtp_1`` on ``spare_SITE_high``, and ``SCD`` and ``Q`` in a scan chain
+  like every other flop. A spare flop thus holds 0 in function, shifts in
+  scan, and counts in the chain lengths under "Scan".
+
+A metal-only change, on each level's final database: disconnect the spare's
+input pins from the tie net and connect them to the nets of the fix, connect
+its output, and leave every instance where it is. Route only the changed
+nets: incremental global route around the edits, the wires of each changed
+net destroyed, detailed route, fill, and a repeat of the antenna repair and
+detailed route where a rerouted net breaks the rule. A spare flop taken into
+use keeps its clock and scan wiring; its ``Q`` may drive logic as well as
+the next flop's ``SCD``. Then extract, write the views and sign off as for a
+new layout; the scan chain order is unchanged unless a spare flop's ``D`` is
+used, and only its captured value changes.
 
 Rebuilding and sign-off
 -----------------------

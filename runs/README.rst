@@ -301,7 +301,18 @@ ideal clocks and placement parasitics. A dash means the stage was not reached.
      - 0
      - 189,910 (partition)
 
-Records: ``spares_development.rst`` (spare cells: the builds of both levels with them, the ECO's loose ends, the antenna repair and the quiet-spot sites), ``release_1_0_1.rst`` (release 1.0.1: the clean run with the corrected outline goal, its verdicts and its figures against release 1.0), ``release_1_0.rst`` (release 1.0: the clean run, its commands, times and verdicts),
+   * - release 1.1 (clean clone of 65baa75 to the top's route, taken up at 0b19155 from the top ECO: per-corner extraction in the ECO, partition pins padded ahead of their leaves)
+     - 0b19155
+     - both
+     - SIGNOFF PASS at both levels and --release PASS at both; checks, flat targets, budgets in all four positions, layout and spare targets met
+     - +1.167 / +1.220 (partition / top, ss)
+     - 0
+     - +0.101 / +0.055 (partition / top, ff)
+     - 0
+     - 0
+     - 189,910 / 187,990 (partition / top)
+
+Records: ``spares_development.rst`` (spare cells: the builds of both levels with them, the ECO's loose ends, the antenna repair and the quiet-spot sites), ``release_1_1.rst`` (release 1.1: spare cells at both levels, the clean run taken up at the top ECO, the cause and fix of the clock-pin miss, its verdicts and its figures against release 1.0.1), ``release_1_0_1.rst`` (release 1.0.1: the clean run with the corrected outline goal, its verdicts and its figures against release 1.0), ``release_1_0.rst`` (release 1.0: the clean run, its commands, times and verdicts),
 ``closure_pass.rst`` (both levels of the closure pass), ``top_eco.rst``
 (the top's ECO with two-way clock alignment, its sign-off, flat timing and budgets), ``top_signoff.rst`` (the top's whole sign-off runs and the flat timing),
 ``partition_signoff.rst`` (the partition's whole sign-off runs),

@@ -561,3 +561,18 @@ take up. Release 1.1 is not made. The pictures ``spares_csv_sector_route.png``
 (the partition's final layout) and ``spares_csv_top_route.png`` (the top
 after its route stage, before the ECO) are drawn from that clone's
 databases; release 1.0.1's pictures are unchanged.
+
+Top, fifth session
+------------------
+
+The clock-pin miss above came from the ECO's extraction: it read the
+platform's rules for both corners, and on those the top's clk registers
+came 0.13 ns earlier at ss than on the kit's maximum rules that the flat
+check reads. Commit 0b19155 extracts the routed top at each corner's own
+rules before the ECO's first round, pads each early partition pin ahead of
+its own leaf buffer, and trims the partition branch by the nearest single
+resize or cell. A copy of the hook on the clean clone's routed top moved the
+pins from 2.472 to 2.627 ns against T - I = 2.592 ns to 2.604 to 2.667 ns
+against 2.610 ns. The clean clone was then taken up from its routed top and
+made release 1.1 (record ``release_1_1.rst``), where the least clock-pin
+margin at ss is +0.027 ns.
