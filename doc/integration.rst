@@ -15,6 +15,13 @@ closure pass, the top's those of the record "Repair stage after the top's
 ECO, and the partition views per corner". Figures come from these unless a
 line names another source.
 
+The hand-off is release 1.1, which adds the spare cells ("Spare cells"
+below) and whose figures against release 1.0.1 are in its record
+("Release 1.1" in ``runs/``). Release 1.2's change of function, ``CONTROL``
+bit 2 (``both_halves``, interface note "Registers"), exists at RTL only: its
+metal-only layout was stopped (record "Release 1.2 change in metal alone"),
+so the handed-off block reads the bit as 0 and ignores its write.
+
 Outline and pins
 ----------------
 
@@ -332,7 +339,7 @@ cell's place unchanged. The specification's floorplan section gives the plan
 (cells, sites and the reasons for them). Each cluster holds two ``inv_2``,
 two ``nand2_2``, two ``nor2_2``, one each of ``a21oi_2``, ``o21ai_2``,
 ``xor2_1``, ``mux2_2``, ``buf_2``, ``buf_8``, ``sdfxtp_1`` and
-``sdfrtp_1``, and a ``conb_1`` tie cell (151.4 um2).
+``sdfrtp_1``, and a ``conb_1`` tie cell (151.4 um2 as created).
 
 .. list-table::
    :header-rows: 1
@@ -373,9 +380,96 @@ State as handed over:
 * Flops: ``CLK`` on a leaf of the clock tree (``clk``; at the top the
   north-west grid site's two flops on ``aclk``), ``D`` on
   ``spare_SITE_low``, ``SCE`` on the scan enable, ``RESET_B`` of
-  ``sdfrtp_1`` on ``spare_SITE_high``, and ``SCD`` and ``Q`` in a scan chain
+  ``sdfrtp`` on ``spare_SITE_high``, and ``SCD`` and ``Q`` in a scan chain
   like every other flop. A spare flop thus holds 0 in function, shifts in
   scan, and counts in the chain lengths under "Scan".
+* Flop sizes: the design repair sizes a spare flop up where its ``Q`` drives
+  a long scan hop. In release 1.1 the partition's flops are all ``_1``. At
+  the top, whose hops from a cluster to the next flop run 300 to 880 um,
+  the repair after the stitch made ``spare_banda1b1_sdfrtp_1`` an
+  ``sdfrtp_4`` and ``spare_grid11_sdfxtp_1`` an ``sdfxtp_2``. The repair on
+  global-route parasitics then made ``spare_banda0b0_sdfrtp_1`` an
+  ``sdfrtp_4``, five more ``sdfrtp_1`` (``grid00``, ``grid30``, ``grid41``,
+  ``mapa0``, ``mapb1``) ``sdfrtp_2`` and ``spare_sector3_sdfxtp_1`` an
+  ``sdfxtp_2``. The top's spare area is 3,044.2 um2 with these sizes. Take
+  the cell from the spare list, not from the instance name.
+
+Clusters lie within 96 um of every point of the partition's core, but the
+top's clusters stand on the logic column and beside the macros, and part of
+the top's logic has no cluster near it. The table counts the top's
+registers and synthesized gates by the instance prefix of their module, and
+how many of them have no spare cell within 100, 200 and 300 um (Manhattan,
+cell centre to the nearest spare's centre, release 1.1's final layout). A
+gate counts under the module whose registers its output reaches first, so
+the gate columns are approximate. Clock tree cells, port buffers and the
+repeaters of the placement and timing repair are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Registers
+     - Beyond 100 / 200 / 300 um
+     - Gates
+     - Beyond 100 / 200 / 300 um
+   * - ``u_output``
+     - 269
+     - 215 / 133 / 133
+     - 607
+     - 208 / 158 / 129
+   * - ``u_axi_slave``
+     - 103
+     - 98 / 41 / 0
+     - 129
+     - 113 / 63 / 0
+   * - ``u_crossbar``
+     - 504
+     - 317 / 52 / 0
+     - 2,553
+     - 1,038 / 49 / 0
+   * - ``u_map``
+     - 476
+     - 282 / 32 / 0
+     - 3,991
+     - 2,379 / 21 / 0
+   * - ``u_stub_input``
+     - 338
+     - 204 / 18 / 0
+     - 19
+     - 7 / 1 / 0
+   * - ``g_checker[0]`` to ``[3]``
+     - 40
+     - 39 / 17 / 0
+     - 5,435
+     - 3,844 / 757 / 0
+   * - ``u_regs``
+     - 144
+     - 61 / 0 / 0
+     - 547
+     - 169 / 33 / 0
+   * - ``u_reset_*``, ``u_sync_*``
+     - 8
+     - 7 / 5 / 0
+     - 1
+     - 1 / 1 / 0
+
+Only the output stage lies beyond 300 um. Its 133 output registers (every
+``u_output.vstub_*`` flop) and the 129 gates ahead of them stand in the east
+strip beside the vetoed-stub pins, 375 to 843 um from the nearest spare
+(for nearly all of them one of the two band clusters). A later change to the vetoed-stub outputs must therefore be
+planned as a change in the base layers, unless the spare's detour is shown
+to meet the output budget. Beyond 200 um lie the AXI slave's request
+registers at the north edge (``write_address``, ``pending`` and the held
+flags, 41 registers, 200 to 270 um from ``grid40`` and ``grid41``) and, in
+the middle of the logic column between the grid's second and fourth rows,
+part of the crossbar's centre registers, the map's window bounds, the
+checkers' layer and veto registers and some stub input fields. A change
+there can reach a spare, but over a wire of 200 to 280 um that must be timed
+before it is taken. The checkers show the limit: their decisions are driven
+by ``a21oi_1`` cells, which break the 1.0 ns slew limit at ss over the 202
+to 221 um to the nearest cluster, so release 1.2's change of the veto
+decision could not be made in metal alone (run record "Release 1.2 change
+in metal alone").
 
 A metal-only change, on each level's final database: disconnect the spare's
 input pins from the tie net and connect them to the nets of the fix, connect

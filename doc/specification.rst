@@ -74,6 +74,17 @@ to half; they are not planned sizes.
 The RTL is frozen at commit bbdd0c3. A later change needs a reason from a
 report, a review or a failing test.
 
+Release 1.2 changes the function after the freeze: ``CONTROL`` bit 2
+(``both_halves``) makes a veto need a hit in both halves of the chamber
+stack (interface note, "Layer hits and veto"), because a burst confined to
+one half should not veto a stub. The change touches the register file,
+the stub path's configuration stages and the four checkers. It is kept as
+a patch to the frozen RTL, model, cases and bench (``eco/release_1_2.patch``),
+which ``make eco-source`` applies to a copy, so that the frozen sources
+still rebuild release 1.1's layout. Its metal-only layout on release 1.1's
+spare cells was stopped before any wire was drawn (run record "Release 1.2
+change in metal alone"), so the released layout is still release 1.1's.
+
 Pipeline
 --------
 
@@ -127,8 +138,9 @@ register is one cycle.
 
 Every value that both halves of a crossing use is loaded once per crossing at
 E0 into a register that holds it for both halves: the active mask, the
-thresholds, the veto enable, the pair select and the map-valid bit. These
-loads use clock gates enabled by ``phase_first``.
+thresholds, the veto enable, the pair select and the map-valid bit (and,
+in release 1.2's RTL, the both-halves bit). These loads use clock gates
+enabled by ``phase_first``.
 
 Partition interface
 -------------------
@@ -409,13 +421,22 @@ and the placement unchanged. Every cluster holds the same cells:
 A cluster takes 151.4 um2. The cells are created after global placement at
 their site, two rows side by side, and legalized with the rest. Gate inputs
 and flop data inputs are tied low by the cluster's own tie cell, and the
-reset of ``sdfrtp_1`` is tied high. Gate outputs are left open. Gates, tie
+reset of ``sdfrtp`` is tied high. Gate outputs are left open. Gates, tie
 cells and tie nets are ``dont_touch``. The flops are left free for the clock
 tree builder, so each sits on a leaf of its clock's tree, and they are
 stitched into the scan chains by location like every other flop. A flop
 taken into use then needs no new scan wiring, and scan tests the spares as
 well. Instances are named ``spare_SITE_CELL_N`` and ``spare_SITE_tie``, their
 tie nets ``spare_SITE_low`` and ``spare_SITE_high``.
+
+The flops are created at ``_1``, and being free they can be sized up to
+``_2`` or ``_4`` by the design repair after the scan stitch or on
+global-route parasitics. This happens where a flop's ``Q`` drives a long
+scan hop to the next flop of its chain and breaks the slew limit. We accept
+these sizes because a ``dont_touch`` flop would stop the clock tree builder
+(ODB-0370), and the repair stops on a ``dont_touch`` load of a net that it
+buffers (RSZ-3006). The spare list gives each flop's size as built, and the
+cluster areas here are those as created.
 
 * Partition. 21 clusters (315 cells, 3,179 um2, about 1.6% of the routed
   cell area) on a grid of 7 by 3 over the core, so no point of the core lies
@@ -424,8 +445,9 @@ tie nets ``spare_SITE_low`` and ``spare_SITE_high``.
   overflow and the cluster formers' run logic are where a late change is
   likeliest, so the grid covers it all evenly. The spare check holds every
   register to within 100 um of a cluster.
-* Top. 20 clusters (300 cells, 3,028 um2, about 1.6% of the routed cell
-  area). Ten lie on a grid of 2 by 5 over the logic column, which holds the
+* Top. 20 clusters (300 cells, 3,028 um2 as created, about 1.6% of the
+  routed cell area). Ten lie on a grid of 2 by 5 over the logic column,
+  which holds the
   crossbar, the checkers, the output stage and, at its north end, the
   register file. Four stand at the middle of each partition's output edge,
   where the partition outputs enter the crossbar and checkers, four beside

@@ -141,6 +141,18 @@ Figures against release 1.0.1
 Spare cells: partition 315 cells in 21 clusters, 3,179.3 um2, 1.62% of its
 standard-cell area; top 300 cells in 20 clusters, 3,044.2 um2, 1.46%.
 
-Not explained: the top's excepted endpoints fell from 646 to 522 (two
-earlier top builds with spares read 522 and 524).
+The top's excepted endpoints fell from 646 to 522 with antenna diodes, not
+with the constraints (found after the release, on its build). Both figures add up the endpoints of the four reset
+exceptions, the ``set_max_delay`` and ``set_false_path -hold`` from the reset
+ports in each mode: 8 each in func in both releases, and 315 each in shift
+in release 1.0.1 against 253 in release 1.1. In shift mode both
+layouts match the same 251 pins: 239 ``RESET_B`` and 4 ``SET_B`` pins, the
+first stages of ``u_sync_core`` and ``u_sync_axi``, the two configuration
+clock gates' ``GATE`` pins and the four partitions' ``rst_n`` pins. The
+rest are ``DIODE`` pins of antenna diodes on the reset nets, which the
+timer takes as endpoints of the ``set_max_delay``: 64 in release 1.0.1 and 2
+in release 1.1. Release 1.0.1 had 62 of them on ``net6303``, the buffered
+reset into ``u_sector0/rst_n`` (45 from the global-route antenna repair, 17
+after the detailed route). The figure therefore moves with the antenna
+repair, and every exception still reaches what its comment names.
 The sign-off command counts them, and its exceptions check passed.
