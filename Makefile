@@ -67,8 +67,73 @@ check-floorplan-top-ci: ci-views build/csv_top/synth.v build/csv_top/sram/sky130
 	done
 	env LEVEL=csv_top SECTOR_VIEWS=$(CI_VIEWS) DATABASE=3_scan.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
+# RELEASE 1.2 CHANGE
+# The change of function of release 1.2 (CONTROL bit 2) is a patch to the
+# frozen RTL, model, cases and bench, applied to a copy in build/eco/src.
+ECO := build/eco
+ECO_PATCH := eco/release_1_2.patch
+ECO_CHECKS := lock,design,bench,coverage,mutants
+
+.PHONY: eco-source eco-cases eco-function eco-bench-base eco-synth eco-reach eco-reach-part
+
+eco-source:
+	@rm -rf $(ECO)/src
+	@mkdir -p $(ECO)/src
+	@cp -r rtl model tb tests $(ECO)/src/
+	patch -p1 -s -f -d $(ECO)/src < $(ECO_PATCH)
+
+# The patched cases must be what the patched model generates.
+eco-cases: eco-source
+	@rm -rf $(ECO)/cases
+	python3 $(ECO)/src/model/gen_cases.py --out $(ECO)/cases
+	@for file in $(ECO)/cases/*.txt; do \
+	  cmp -s $$file $(ECO)/src/tests/cases/$$(basename $$file) || { echo "$$file differs from the patched case"; exit 1; }; \
+	done
+	@echo "the patched cases are the patched model's"
+
+eco-function: eco-source
+	signoff run signoff/csv_top_eco.toml --only $(ECO_CHECKS) --out $(SIGNOFF_OUT)/csv_top_eco.function
+
+# The patched bench on the frozen RTL must fail, in the run of the new bit.
+eco-bench-base: eco-source
+	@rm -rf $(ECO)/base
+	@mkdir -p $(ECO)/base
+	@cp -r $(ECO)/src/model $(ECO)/src/tb $(ECO)/src/tests $(ECO)/base/
+	@cp -r rtl $(ECO)/base/
+	@sed 's|build/eco/src/|build/eco/base/|' designs/csv_top_eco.json > $(ECO)/base/csv_top_eco.json
+	@sed 's|designs/csv_top_eco.json|$(ECO)/base/csv_top_eco.json|' signoff/csv_top_eco.toml > $(ECO)/base/csv_top_eco.toml
+	@if signoff run $(ECO)/base/csv_top_eco.toml --only bench --out $(SIGNOFF_OUT)/csv_top_eco.base \
+	  > $(ECO)/base/bench.log 2>&1; then \
+	  echo "the bench of the change passed on the frozen RTL"; exit 1; \
+	elif python3 scripts/bench_failures.py $(SIGNOFF_OUT)/csv_top_eco.base/report.json | tee $(ECO)/base/failures.txt \
+	  | grep -q '^FAIL run/test=halves'; then \
+	  cat $(ECO)/base/failures.txt; echo "the bench of the change failed on the frozen RTL as it must"; \
+	else \
+	  tail -20 $(ECO)/base/bench.log; echo "the bench of the change failed on the frozen RTL for another reason"; exit 1; \
+	fi
+
+# Synthesis of the patched top, as for the frozen one.
+eco-synth: eco-source build/csv_top/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+	@mkdir -p build/csv_top_eco
+	@flow/stage.sh build/csv_top_eco/synth.v flow/synth.sh flow/synth_hook.tcl flow/csv_top/config.mk \
+	  flow/csv_top_eco/config.mk constraints/csv_top.func.sdc $(ECO_PATCH) $(wildcard rtl/*.sv) -- flow/synth.sh csv_top_eco
+	@grep -m1 ' cells' build/csv_top_eco/reports/synth_stat.txt
+
+# The change mapped onto release 1.1's spare cells, judged on the routed top
+# before any wire is drawn (flow/eco_reach.tcl). eco-reach-part judges the
+# register, read-back and pipeline alone.
+eco-reach: $(TOP)/final.odb
+	env LEVEL=csv_top DATABASE=final.odb PATCH=eco/release_1_2_spares.tcl REPORT=$(TOP)/reports/eco_reach.txt \
+	  openroad -no_init -exit flow/eco_reach.tcl > $(TOP)/logs/eco_reach.log 2>&1 || { tail -1 $(TOP)/reports/eco_reach.txt; exit 1; }
+
+eco-reach-part: $(TOP)/final.odb
+	env LEVEL=csv_top DATABASE=final.odb PATCH=eco/release_1_2_spares.tcl SKIP='checker|e6_next' REPORT=$(TOP)/reports/eco_reach_part.txt \
+	  openroad -no_init -exit flow/eco_reach.tcl > $(TOP)/logs/eco_reach_part.log 2>&1 || { tail -1 $(TOP)/reports/eco_reach_part.txt; exit 1; }
+
 # CONTINUOUS INTEGRATION
 ci: model-test
-	$(MAKE) --no-print-directory -j3 function-sector function-top ci-flow
+	$(MAKE) --no-print-directory eco-cases
+	$(MAKE) --no-print-directory -j4 function-sector function-top eco-function ci-flow
+	$(MAKE) --no-print-directory eco-bench-base
 	$(MAKE) --no-print-directory early-sector early-top-ci
 	$(MAKE) --no-print-directory check-floorplan-top-ci

@@ -2,10 +2,11 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, by working
-concrete cases through it. A second review of the plan added cases 10 to 12, and rows 13 to 19 were
-found while the design was built.
-Each row below is a fault that held for the plan, with the fix that the
-specification now carries and the test or run that covers it. Bench runs are
+concrete cases through it. A second review of the plan added cases 10 to 12, rows 13 to 19 were
+found while the design was built, and row 20 is the change of function of
+release 1.2 with its risks.
+Each row below is a fault that held for the plan, or a change, with the fix
+that the specification now carries and the test or run that covers it. Bench runs are
 named by their plusargs.
 
 .. list-table::
@@ -172,3 +173,22 @@ named by their plusargs.
        branch sets. Flat skew 0.515 ns at ss; the clock pin window of the
        partition budgets is still missed by up to 0.026 ns, listed as open.
      - record "Top ECO with two-way clock alignment", flat timing
+   * - 20
+     - A change of function after the freeze: ``CONTROL`` bit 2
+       (``both_halves``), with which a veto also needs a hit in layers 0 to 2
+       and one in layers 3 to 5. Risks: the bit taken at another crossing
+       than the veto enable, so that one write splits a crossing; a wrong
+       half boundary or the neighbour's hits left out of the halves; the
+       read-back or reset value wrong; the frozen bench no longer matching
+       the frozen RTL.
+     - medium
+     - The bit travels the veto enable's configuration stages (E0 to E6)
+       and enters each checker's decision beside it; the count and latency
+       are unchanged. The change is a patch to a copy of the frozen sources,
+       so the frozen RTL and bench still rebuild release 1.1. Its
+       metal-only layout was stopped (checker nets over the slew limit).
+     - bench ``test=halves`` (one half and both, own and neighbour,
+       ``min_layers`` 0 to 6, writes while stubs flow, read-back, reset),
+       ``test=config`` and ``test=axi`` on the patched sources; the patched
+       bench fails on the frozen RTL (``make eco-bench-base``); record
+       "Release 1.2 change in metal alone"

@@ -235,12 +235,24 @@ map word came from a pair that was not valid. A live stub is vetoed when veto
 is enabled, the map word came from a valid map, ``min_layers`` is not 0, and
 the count is at least ``min_layers``.
 
+Both halves of the stack. The RTL of release 1.2 adds ``both_halves``
+(``CONTROL`` bit 2). With it set, a
+live stub is vetoed only when the condition above holds and, besides, at
+least one of layers 0 to 2 and at least one of layers 3 to 5 are hit (each
+hit counted as above: a kept large cluster in the window, in the own or the
+enabled neighbour sector). A shower that crosses the chamber stack leaves
+large clusters in both halves of it, while a burst confined to one half then
+no longer vetoes a stub. With ``both_halves`` at 0 the veto is as above.
+Neither the reported hit-layer count nor the latency changes with the bit.
+Where ``min_layers`` is 4 or more the new condition is already implied, since
+one half holds at most three layers.
+
 Configuration per crossing
 --------------------------
 
-Each crossing slot uses the veto enable, ``large_min``, ``min_layers``,
-``window``, mask words, active pair and map-valid bit that stood in the core
-registers just before edge ``c+1`` (the edge at which its half 0 enters the
+Each crossing slot uses the veto enable, the ``both_halves`` bit,
+``large_min``, ``min_layers``, ``window``, mask words, active pair and
+map-valid bit that stood in the core registers just before edge ``c+1`` (the edge at which its half 0 enters the
 input register). A write committed at edge ``t`` therefore applies to every
 slot with ``c + 1 > t`` and to none before. Both halves of a crossing always see
 the same setting.
@@ -274,7 +286,10 @@ not listed, answers SLVERR and changes nothing; such a read returns 0.
      - ``CONTROL``
      - RW
      - 0
-     - Bit 0 veto enable. Bit 1 swap: writing 1 swaps the pairs; reads 0
+     - Bit 0 veto enable. Bit 1 swap: writing 1 swaps the pairs; reads 0.
+       Bit 2 ``both_halves``: a veto also needs a hit in layers 0 to 2 and
+       one in layers 3 to 5 (release 1.2 RTL; release 1.1's layout reads 0
+       and ignores the write)
    * - 0xC04
      - ``THRESHOLD``
      - RW
