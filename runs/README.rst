@@ -312,7 +312,18 @@ ideal clocks and placement parasitics. A dash means the stage was not reached.
      - 0
      - 189,910 / 187,990 (partition / top)
 
-Records: ``spares_development.rst`` (spare cells: the builds of both levels with them, the ECO's loose ends, the antenna repair and the quiet-spot sites), ``release_1_1.rst`` (release 1.1: spare cells at both levels, the clean run taken up at the top ECO, the cause and fix of the clock-pin miss, its verdicts and its figures against release 1.0.1), ``release_1_0_1.rst`` (release 1.0.1: the clean run with the corrected outline goal, its verdicts and its figures against release 1.0), ``release_1_0.rst`` (release 1.0: the clean run, its commands, times and verdicts),
+   * - release 1.2 change in metal alone (patch ``eco/release_1_2_spares.tcl`` on release 1.1's final top, placement estimates at ss; no wire drawn)
+     - cfbda4e
+     - csv_top
+     - stopped before routing: 24 of 92 changed nets over the 1.0 ns slew limit (19 on met2 figures), all in or toward the checkers; the register, read-back and pipeline alone pass
+     - +1.937 (worst new path, ss, estimate)
+     - 
+     - 
+     - 
+     - 
+     - 187,990 (release 1.1, unchanged)
+
+Records: ``eco_1_2_metal_only.rst`` (the change of release 1.2 mapped onto release 1.1's spare cells and stopped before any wire, with the slew figures of each changed net and why the checkers cannot be reached), ``spares_development.rst`` (spare cells: the builds of both levels with them, the ECO's loose ends, the antenna repair and the quiet-spot sites), ``release_1_1.rst`` (release 1.1: spare cells at both levels, the clean run taken up at the top ECO, the cause and fix of the clock-pin miss, its verdicts and its figures against release 1.0.1), ``release_1_0_1.rst`` (release 1.0.1: the clean run with the corrected outline goal, its verdicts and its figures against release 1.0), ``release_1_0.rst`` (release 1.0: the clean run, its commands, times and verdicts),
 ``closure_pass.rst`` (both levels of the closure pass), ``top_eco.rst``
 (the top's ECO with two-way clock alignment, its sign-off, flat timing and budgets), ``top_signoff.rst`` (the top's whole sign-off runs and the flat timing),
 ``partition_signoff.rst`` (the partition's whole sign-off runs),

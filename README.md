@@ -10,7 +10,21 @@ the top `csv_top` with the four partitions, four map SRAMs
 (`sky130_sram_2kbyte_1rw1r_32x512_8`) and the stub, crossbar, checker and
 AXI4-Lite logic.
 
-Status: **release 1.1** is the commit that adds `runs/release_1_1.rst`
+Status: **release 1.1** is still the released layout. Release 1.2 adds
+one change of function, `CONTROL` bit 2 (`both_halves`: a veto also needs a
+hit in layers 0 to 2 and in layers 3 to 5). The change is specified,
+written and verified at RTL, as a patch to the frozen sources
+(`eco/release_1_2.patch`): the bench with its new run passes on the patched
+RTL and fails on the frozen one, at 100% line and branch coverage. Its
+layout as a metal-only change on release 1.1's spare cells was **stopped
+before any wire was drawn**: the four checkers have no spare cluster within
+200 um, and their decision nets break the 1.0 ns slew limit at ss on the
+way to the nearest one (record `runs/eco_1_2_metal_only.rst`). A layout of
+the change needs all layers, which is another job. `make flow` builds
+release 1.1's layout from the frozen sources; `make eco-source` writes the
+patched sources to `build/eco/src`.
+
+Release 1.1 is the commit that adds `runs/release_1_1.rst`
 (its flow files are those of commit 0b19155). It carries spare cells at
 both levels for metal-only changes, and both levels are signed off:
 **SIGNOFF PASS** at the partition and at the top, and `signoff run
@@ -67,7 +81,9 @@ It runs the model's self-tests, the sign-off command's lock, design, bench,
 coverage and mutant checks at both levels, the partition's flow through
 placement with its constraint, supply and macro checks, the floorplan and scan
 check of both levels (each also fed a bad input that it must refuse), and the
-early sign-off of both levels. It takes about ten minutes.
+early sign-off of both levels. For the change of release 1.2 it also runs
+`eco-cases`, `eco-function` and `eco-bench-base`. It takes about fifteen
+minutes.
 
 | Target | Result |
 |---|---|
@@ -82,6 +98,11 @@ early sign-off of both levels. It takes about ten minutes.
 | `make check-handoff` | every hand-off view read back in OpenROAD (`check-handoff-bad` feeds it a bad copy) |
 | `make handoff-manifest` | `runs/handoff_manifest.rst`: file, size, checksum and command of each hand-off view |
 | `make cases` | regenerates `tests/cases/` from the reference model |
+| `make eco-source` | the frozen RTL, model, cases and bench with the change of release 1.2 (`eco/release_1_2.patch`) in `build/eco/src` |
+| `make eco-function` | lock, design, bench, coverage and mutant checks of the patched top (`signoff/csv_top_eco.toml`) |
+| `make eco-cases` | regenerates the patched cases from the patched model and compares them with the patch's |
+| `make eco-bench-base` | the patched bench on the frozen RTL, which must fail in its run of the new bit |
+| `make eco-reach` | the change mapped onto release 1.1's spare cells (`eco/release_1_2_spares.tcl`), judged on the routed top before any wire is drawn; `eco-reach-part` judges the register, read-back and pipeline alone |
 
 A stage runs again only when the content of its inputs changes.
 
@@ -98,6 +119,7 @@ A stage runs again only when the content of its inputs changes.
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface note, budgets, review, integration notes |
 | `runs/` | run table and run records |
+| `eco/` | the change of release 1.2 as a patch to the frozen sources, and its mapping onto spare cells |
 
 ## Status
 
@@ -168,9 +190,35 @@ uses them. The record "Spare cells, development run" gives every build on
 the way, and `runs/release_1_1.rst` the release run and the figures that
 moved from release 1.0.1.
 
-Open: the two surviving mutants of the second draw below, and the slow
-antenna rounds of the top's route and ECO (single-threaded router
-iterations of 20 to 34 minutes).
+Release 1.2's change of function (`CONTROL` bit 2) is closed at RTL: the
+specification, interface note, review row 20, model, cases and bench carry
+it, in `eco/release_1_2.patch`. On the patched top the bench passes (twelve
+runs, the new `test=halves` among them), coverage is 100% of lines
+(423/423) and branches (116/116), and the default mutant draw is caught in
+full (30/30, 20/20 in control logic); the patched bench fails on the
+frozen RTL in `test=halves`, `test=config` and `test=axi`. To stay within
+the bench's twelve runs, the `ordering` case now runs at the end of the
+`axi` case in the patched bench. Its metal-only layout is open and stopped,
+with its figures in `runs/eco_1_2_metal_only.rst`: the checkers' decision
+nets, driven by `a21oi_1` cells, break the 1.0 ns slew limit at ss on the
+202 to 221 um to the nearest spare cluster (1.26 to 1.54 ns estimated), and
+the next clusters are 440 to 490 um away. No cell was moved and no wire
+drawn; a layout of the change needs all layers.
+
+Found after release 1.1 and settled in the documents: the top's excepted
+endpoints fell from 646 to 522 with antenna diodes on the reset nets, not
+with the constraints (record `runs/release_1_1.rst`); the design repair
+sizes nine top spare flops up where they drive long scan hops, which the
+specification and integration notes now state; the integration notes list
+the top logic with no spare cluster within 100, 200 and 300 um.
+
+Open: the two surviving mutants of the second draw below; survivors in
+other draws of the patched top, all in logic that release 1.1 already had
+(seed 1: two `csv_cluster_former` window mutants and `u_reset_axi.test_mode`
+inverted; seed 3: an inverted clock-gate scan enable, `large_min[5]` stuck
+at 0 in `csv_cluster_former`, `u_regs.execute` stuck at 1), which no test
+has yet been written for; and the slow antenna rounds of the top's route
+and ECO (single-threaded router iterations of 20 to 34 minutes).
 Left as they are: one top register clock pin (`u_map.valid_e3`) reads
 140 ps at tt on the repair stage's own extraction (sign-off's worst clock
 pin is 135.9 ps; limit 150 ps), 251 um from its leaf buffer with no other
