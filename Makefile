@@ -86,10 +86,18 @@ eco-source:
 eco-cases: eco-source
 	@rm -rf $(ECO)/cases
 	python3 $(ECO)/src/model/gen_cases.py --out $(ECO)/cases
-	@for file in $(ECO)/cases/*.txt; do \
-	  cmp -s $$file $(ECO)/src/tests/cases/$$(basename $$file) || { echo "$$file differs from the patched case"; exit 1; }; \
-	done
+	scripts/compare_cases.sh $(ECO)/cases $(ECO)/src/tests/cases
 	@echo "the patched cases are the patched model's"
+	@rm -rf $(ECO)/cases_bad
+	@cp -r $(ECO)/src/tests/cases $(ECO)/cases_bad
+	@sed -i '$$d' $(ECO)/cases_bad/halves.txt
+	@if scripts/compare_cases.sh $(ECO)/cases $(ECO)/cases_bad > $(ECO)/cases_bad.log 2>&1; then \
+	  echo "the case comparison passed a case with its last line cut"; exit 1; \
+	elif grep -q 'halves.txt differs' $(ECO)/cases_bad.log; then \
+	  echo "the case comparison refused a case with its last line cut as it must"; \
+	else \
+	  cat $(ECO)/cases_bad.log; echo "the case comparison failed for another reason"; exit 1; \
+	fi
 
 eco-function: eco-source
 	signoff run signoff/csv_top_eco.toml --only $(ECO_CHECKS) --out $(SIGNOFF_OUT)/csv_top_eco.function
