@@ -38,7 +38,8 @@ How it was judged
 -----------------
 
 ``make eco-reach`` (``flow/eco_reach.tcl``) applies the patch in memory to
-release 1.1's final top, estimates every net from placement and reports,
+release 1.1's final top (the release run's ``final.odb``, copied into a
+development build), estimates every net from placement and reports,
 for each changed net, its driver, its span, its slew and its setup slack at
 ss. The estimate uses the platform's met1 figures (0.172 fF/um); on met2's
 0.136 fF/um, the lowest of the routing layers, the same run still fails.
