@@ -212,12 +212,20 @@ sizes nine top spare flops up where they drive long scan hops, which the
 specification and integration notes now state; the integration notes list
 the top logic with no spare cluster within 100, 200 and 300 um.
 
-Open: the two surviving mutants of the second draw below; survivors in
-other draws of the patched top, all in logic that release 1.1 already had
-(seed 1: two `csv_cluster_former` window mutants and `u_reset_axi.test_mode`
-inverted; seed 3: an inverted clock-gate scan enable, `large_min[5]` stuck
-at 0 in `csv_cluster_former`, `u_regs.execute` stuck at 1), which no test
-has yet been written for; and the slow antenna rounds of the top's route
+Better tests, in the patched bench only (the frozen bench stays release
+1.1's): four survivors of extra mutant draws of the patched top are now
+caught. The clusters run ends with layers of short runs at `large_min` 2 to
+127 (two `csv_cluster_former` window mutants of `--seed 1`), the bench
+inverts the AXI payload once each handshake has taken it (an inverted
+clock-gate scan enable in the slave, `--seed 3`), and the resets run writes
+map pair A just before `rst_n` and reads the word from pair B after it
+(`u_regs.execute` stuck at 1, `--seed 3`). With them the patched top
+catches 29 of 30 mutants and 20 of 20 in control logic in each of the
+draws `--seed 1`, `2` and `3` (`signoff run signoff/csv_top_eco.toml --only
+mutants --seed N`).
+
+Open: the surviving mutants of the extra draws below, with the two of the
+second draw; and the slow antenna rounds of the top's route
 and ECO (single-threaded router iterations of 20 to 34 minutes).
 Left as they are: one top register clock pin (`u_map.valid_e3`) reads
 140 ps at tt on the repair stage's own extraction (sign-off's worst clock
@@ -225,17 +233,27 @@ pin is 135.9 ps; limit 150 ps), 251 um from its leaf buffer with no other
 leaf of its tree within 200 um (the repair stage reports it); the top's
 ECO takes 70 to 78 minutes.
 
-Surviving mutants of the second draw (`--seed 2`); why no test sees them is
-reasoned from the RTL, not proved:
+Surviving mutants of the extra draws (`--seed 1` to `3`); why no test sees
+them is reasoned from the RTL, not proved:
 
-* `u_axi_slave.pending` never reset: tried with every top run, among them
+* `u_reset_axi.test_mode` inverted (`--seed 1`, patched top): the slave's
+  readies rise one `aclk` cycle earlier after `aresetn` in function and one
+  later in test mode, and nothing else changes. The interface note gives
+  no cycle for the readies after release and lets each synchronizer resolve
+  one edge late, so a test would pin a cycle that the documents leave free;
+  the cycle must be specified first.
+* `large_min[5]` stuck at 0 in `csv_cluster_former` (`--seed 3`, patched
+  top): it adds a large start at strip pair 57 that always ranks after every
+  large end, so it moves only the centre of a cluster that is not valid,
+  which no checker reads.
+* `u_axi_slave.pending` never reset (`--seed 2`, frozen and patched top): tried with every top run, among them
   `test=resets` (aresetn alone and with rst_n in mid-traffic, with random
   initial values) and `test=cuts`. Without its reset the flag is still cleared
   by the abort that the slave's view of the core's reset raises while aresetn
   is low, and every reset the bench applies lasts longer than the
   synchronizer takes to raise it; the response flops stay in reset meanwhile,
   so no port differs.
-* `u_mask.active_lower` never reset: tried with every partition run, among them
+* `u_mask.active_lower` never reset (`--seed 2`, partition): tried with every partition run, among them
   `test=resets` with random initial values. The active mask is loaded from the
   reset-cleared staged words at each crossing's E0, before any output that the
   bench judges, so its reset value never reaches a judged output.
