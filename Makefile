@@ -10,6 +10,7 @@ SIGNOFF_OUT := build/signoff-runs
 all: ci
 
 -include flow/flow.mk
+-include flow/eco.mk
 -include flow/checks.mk
 -include flow/targets.mk
 

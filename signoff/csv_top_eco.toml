@@ -1,17 +1,36 @@
 include = "signoff/csv_top.limits.toml"
 design = "designs/csv_top_eco.json"
 
-# The change of release 1.2 on the top, as a patch to the frozen sources
-# (eco/release_1_2.patch, applied by 'make eco-source'). Its metal-only
-# layout was stopped before any cell moved (run record "Release 1.2 change
-# in metal alone"), so only the function checks and synthesis apply.
+# Release 1.2: the top with CONTROL bit 2 (both halves of the stack), whose
+# RTL, model and bench change is eco/release_1_2.patch on the frozen sources
+# ('make eco-source' applies it to a copy in build/eco/src).
+
+# aclk is divided from the source of clk outside the block, and its edges fall
+# on every other edge of clk, so the two are timed as one synchronous pair.
 related_clocks = [["clk", "aclk"]]
 
+# drc on the whole die runs long.
+patience = 3
+
+# Where the partition's views are; CI gives views of the placed partition.
 [vars]
 sector_views = "build/csv_sector"
 
 [files]
 synth = "build/csv_top_eco/synth.v"
+odb = "build/csv_top_eco/final.odb"
+gds = "build/csv_top_eco/final.gds"
+
+# RELEASE 1.2 AGAINST RELEASE 1.1
+# The change is made on release 1.1's final top (flow/eco_change.tcl). New
+# cells take free sites and only the fillers under them go, so every start
+# cell keeps its place and the clock tree its cells and places.
+[frozen]
+start = "build/csv_top/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["met1", "met2", "met3", "met4", "met5", "mcon", "via", "via2", "via3", "via4"]
+except = ["spare_eco*_sdfxtp_1", "spare_eco*_sdfrtp_1"]
+reason = "the changed nets are routed again on every routing layer; the new clusters' flops are new sinks on the clock leaves of the chain flops that they follow"
 
 [[mode]]
 name = "func"
@@ -21,6 +40,8 @@ sdc = ["constraints/csv_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/csv_top.shift.sdc"]
 
+# The layout is made with a copy of the macro's LEF that gives its inputs a gate
+# area (flow/sram_views.sh), so that the router protects them.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/csv_top/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
@@ -30,3 +51,65 @@ name = "csv_sector"
 lef = "$sector_views/csv_sector.lef"
 gds = "build/csv_sector/final.gds"
 lib = { slow = "$sector_views/csv_sector_ss_100C_1v60.lib", typical = "$sector_views/csv_sector_tt_025C_1v80.lib", fast = "$sector_views/csv_sector_ff_n40C_1v95.lib" }
+
+[[timing.macro_pin]]
+name = ["u_map.u_map_*.u_macro/addr0*", "u_map.u_map_*.u_macro/wmask0*", "u_map.u_map_*.u_macro/addr1*"]
+reason = "the macro's Liberty is characterized to 0.04 ns input slew only, which no buffer meets, so these pins are held to the SDC's 1.0 ns limit"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop becomes its scan twin after synthesis, and the chains are stitched after placement"
+
+# PORT DRIVERS, LOADS AND TEST BUDGETS
+# The locked budgets of the functional ports stand in the limits; these add
+# the drivers and loads at every port, the scan ports in func, and shift mode.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# RESET CROSSINGS
+# Both resets are asserted asynchronously. Each is released through its own
+# two-stage synchronizer, and their combination, which clears the request and
+# answer toggles, is synchronized into each clock on both edges. In shift mode
+# test_mode bypasses the synchronizers.
+[[crossing]]
+scheme = "reset"
+from = ["aresetn", "rst_n"]
+to = ["u_sync_axi.stage", "u_sync_core.stage"]
+modes = ["func"]
+reason = "the combined reset that clears the toggles, synchronized into aclk and clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core.stage"]
+modes = ["func"]
+reason = "the core reset, released through its own synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+to = ["u_reset_axi.stage"]
+modes = ["func"]
+reason = "the AXI reset, released through its own synchronizer on aclk"
+
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) and SLVERR (2), so bit 0 of each response is always 0"

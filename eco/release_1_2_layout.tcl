@@ -1,0 +1,125 @@
+# RELEASE 1.2 ON RELEASE 1.1'S ROUTED TOP (CONTROL BIT 2, BOTH HALVES OF THE STACK)
+# Spare cells that reach their logic, as in the metal-only mapping, and new
+# cells for each checker's term beside its veto register. Each line names the
+# cell, the nets its pins join and why. Pins left out of a spare keep their
+# tie. A flop's Q net takes the name of the register that it becomes.
+
+# CONTROL BIT 2
+# On clk, so a write loads it through the mux on the control gate's enable.
+# net8144 is a buffered copy of wdata_q[2] that passes the cluster.
+spare spare_sector2_sdfrtp_1 {D eco_both_halves_next RESET_B net6324 Q u_regs.both_halves} \
+  "register of CONTROL bit 2, reset with bit 0 by the core reset"
+spare spare_sector2_mux2_1 {S u_regs.u_gate_control.enable A0 u_regs.both_halves A1 net8144 X eco_both_halves_next} \
+  "loads the bit on a write of CONTROL"
+spare spare_sector2_buf_1 {A u_regs.both_halves X eco_both_halves_far} \
+  "drives the bit to the read-back and the first pipeline stage"
+
+# READ-BACK
+# response_rdata[2] takes select_control & both_halves & !late_capture in
+# addition to its present value, two gates behind its old driver.
+spare spare_mapa1_nand2_1 {A net5972 B eco_both_halves_far Y eco_read_control_n} \
+  "select_control & both_halves, inverted"
+spare spare_mapa1_nor2_1 {A eco_read_control_n B net9735 Y eco_read_bit} \
+  "read value of bit 2 unless a late capture loads the word"
+spare spare_mapa1_nor2_2 {A _00368_ B eco_read_bit Y eco_read_next_n} \
+  "joins the bit to the other sources of read data bit 2"
+spare spare_mapa1_inv_1 {A eco_read_next_n Y eco_read_next} \
+  "next value of response_rdata[2]"
+reconnect {u_regs.response_rdata\[2\]$_DFF_P_} D eco_read_next \
+  "read data bit 2 now includes CONTROL bit 2"
+
+# PIPELINE OF THE BIT
+# Each stage loads when its slot token is high, at the edge at which the veto
+# enable's stage of the same name loads. A spare buffer beside each stage's
+# flop drives the next stage, so that the flop's Q keeps its short load and
+# its scan hop.
+spare spare_grid30_mux2_1 {S net6421 A0 u_stub_input.both_halves_e0 A1 eco_both_halves_far X eco_both_halves_e0_next} \
+  "E0 snapshot on slot_stage[0]"
+spare spare_grid30_sdfxtp_1 {D eco_both_halves_e0_next Q u_stub_input.both_halves_e0} \
+  "E0 register of the bit"
+spare spare_grid30_buf_1 {A u_stub_input.both_halves_e0 X eco_both_halves_e0_far} \
+  "drives E0 to the E1 stage, 314 um away"
+spare spare_mapa1_mux2_1 {S {slot_stage\[1\]} A0 u_stub_input.both_halves_e1 A1 eco_both_halves_e0_far X eco_both_halves_e1_next} \
+  "E1 stage on slot_stage[1]"
+spare spare_mapa1_sdfxtp_1 {D eco_both_halves_e1_next Q u_stub_input.both_halves_e1} \
+  "E1 register of the bit"
+spare spare_mapa1_buf_1 {A u_stub_input.both_halves_e1 X eco_both_halves_e1_far} \
+  "drives E1 to the E3 stage, 341 um away"
+spare spare_grid21_mux2_1 {S {slot_stage\[3\]} A0 u_stub_input.both_halves_e3 A1 eco_both_halves_e1_far X eco_both_halves_e3_next} \
+  "E3 stage on slot_stage[3]"
+spare spare_grid21_sdfxtp_1 {D eco_both_halves_e3_next Q u_stub_input.both_halves_e3} \
+  "E3 register of the bit"
+spare spare_grid21_buf_1 {A u_stub_input.both_halves_e3 X eco_both_halves_e3_far} \
+  "drives E3 to the E4 stage, 323 um away"
+spare spare_grid20_mux2_1 {S {slot_stage\[4\]} A0 u_stub_input.both_halves_e4 A1 eco_both_halves_e3_far X eco_both_halves_e4_next} \
+  "E4 stage on slot_stage[4]"
+spare spare_grid20_sdfxtp_1 {D eco_both_halves_e4_next Q u_stub_input.both_halves_e4} \
+  "E4 register of the bit"
+spare spare_grid20_buf_2 {A u_stub_input.both_halves_e4 X eco_both_halves_e4_far} \
+  "drives E4 to the E6 stage, 596 um away (buf_8)"
+spare spare_mapb0_mux2_1 {S {g_checker\[0\].u_checker.half_first} A0 u_stub_input.both_halves A1 eco_both_halves_e4_far X eco_both_halves_e6_next} \
+  "E6 stage on slot_stage[6], which checker 0's half_first register holds"
+spare spare_mapb0_sdfxtp_1 {D eco_both_halves_e6_next Q u_stub_input.both_halves} \
+  "E6 register of the bit, read by the four checkers"
+spare spare_mapb0_buf_2 {A u_stub_input.both_halves X eco_both_halves_checkers} \
+  "drives the bit to the four checkers' veto registers (buf_8)"
+
+# CHECKERS
+# veto D = decision & !(both_halves & !(early & late)), where early and late
+# are the OR of the three hit registers of each half. The OR gates stand
+# between their hit registers and the veto register, the rest beside it.
+cell eco_checker0_early or3_2 {A {g_checker\[0\].u_checker.hit_early\[0\]} B {g_checker\[0\].u_checker.hit_early\[1\]} C {g_checker\[0\].u_checker.hit_early\[2\]} X eco_checker0_early} \
+  {{g_checker\[0\].u_checker.hit_early\[0\]$_DFF_P_} {g_checker\[0\].u_checker.hit_early\[1\]$_DFF_P_} {g_checker\[0\].u_checker.hit_early\[2\]$_DFF_P_} {g_checker\[0\].u_checker.veto$_DFF_P_}} \
+  "checker 0: a hit in the early half"
+cell eco_checker0_late or3_2 {A {g_checker\[0\].u_checker.hit_late\[0\]} B {g_checker\[0\].u_checker.hit_late\[1\]} C {g_checker\[0\].u_checker.hit_late\[2\]} X eco_checker0_late} \
+  {{g_checker\[0\].u_checker.hit_late\[0\]$_DFF_P_} {g_checker\[0\].u_checker.hit_late\[1\]$_DFF_P_} {g_checker\[0\].u_checker.hit_late\[2\]$_DFF_P_} {g_checker\[0\].u_checker.veto$_DFF_P_}} \
+  "checker 0: a hit in the late half"
+cell eco_checker0_halves_n nand2_1 {A eco_checker0_early B eco_checker0_late Y eco_checker0_halves_n} \
+  {{g_checker\[0\].u_checker.veto$_DFF_P_}} "checker 0: not hits in both halves"
+cell eco_checker0_term nand2_1 {A eco_both_halves_checkers B eco_checker0_halves_n Y eco_checker0_term} \
+  {{g_checker\[0\].u_checker.veto$_DFF_P_}} "checker 0: the bit allows the veto"
+cell eco_checker0_veto_next and2_1 {A {g_checker\[0\].u_checker.decision} B eco_checker0_term X eco_checker0_veto_next} \
+  {{g_checker\[0\].u_checker.veto$_DFF_P_}} "checker 0: decision with the new term"
+reconnect {g_checker\[0\].u_checker.veto$_DFF_P_} D eco_checker0_veto_next "checker 0 veto register"
+
+cell eco_checker1_early or3_2 {A {g_checker\[1\].u_checker.hit_early\[0\]} B {g_checker\[1\].u_checker.hit_early\[1\]} C {g_checker\[1\].u_checker.hit_early\[2\]} X eco_checker1_early} \
+  {{g_checker\[1\].u_checker.hit_early\[0\]$_DFF_P_} {g_checker\[1\].u_checker.hit_early\[1\]$_DFF_P_} {g_checker\[1\].u_checker.hit_early\[2\]$_DFF_P_} {g_checker\[1\].u_checker.veto$_DFF_P_}} \
+  "checker 1: a hit in the early half"
+cell eco_checker1_late or3_2 {A {g_checker\[1\].u_checker.hit_late\[0\]} B {g_checker\[1\].u_checker.hit_late\[1\]} C {g_checker\[1\].u_checker.hit_late\[2\]} X eco_checker1_late} \
+  {{g_checker\[1\].u_checker.hit_late\[0\]$_DFF_P_} {g_checker\[1\].u_checker.hit_late\[1\]$_DFF_P_} {g_checker\[1\].u_checker.hit_late\[2\]$_DFF_P_} {g_checker\[1\].u_checker.veto$_DFF_P_}} \
+  "checker 1: a hit in the late half"
+cell eco_checker1_halves_n nand2_1 {A eco_checker1_early B eco_checker1_late Y eco_checker1_halves_n} \
+  {{g_checker\[1\].u_checker.veto$_DFF_P_}} "checker 1: not hits in both halves"
+cell eco_checker1_term nand2_1 {A eco_both_halves_checkers B eco_checker1_halves_n Y eco_checker1_term} \
+  {{g_checker\[1\].u_checker.veto$_DFF_P_}} "checker 1: the bit allows the veto"
+cell eco_checker1_veto_next and2_1 {A {g_checker\[1\].u_checker.decision} B eco_checker1_term X eco_checker1_veto_next} \
+  {{g_checker\[1\].u_checker.veto$_DFF_P_}} "checker 1: decision with the new term"
+reconnect {g_checker\[1\].u_checker.veto$_DFF_P_} D eco_checker1_veto_next "checker 1 veto register"
+
+cell eco_checker2_early or3_2 {A {g_checker\[2\].u_checker.hit_early\[0\]} B {g_checker\[2\].u_checker.hit_early\[1\]} C {g_checker\[2\].u_checker.hit_early\[2\]} X eco_checker2_early} \
+  {{g_checker\[2\].u_checker.hit_early\[0\]$_DFF_P_} {g_checker\[2\].u_checker.hit_early\[1\]$_DFF_P_} {g_checker\[2\].u_checker.hit_early\[2\]$_DFF_P_} {g_checker\[2\].u_checker.veto$_DFF_P_}} \
+  "checker 2: a hit in the early half"
+cell eco_checker2_late or3_2 {A {g_checker\[2\].u_checker.hit_late\[0\]} B {g_checker\[2\].u_checker.hit_late\[1\]} C {g_checker\[2\].u_checker.hit_late\[2\]} X eco_checker2_late} \
+  {{g_checker\[2\].u_checker.hit_late\[0\]$_DFF_P_} {g_checker\[2\].u_checker.hit_late\[1\]$_DFF_P_} {g_checker\[2\].u_checker.hit_late\[2\]$_DFF_P_} {g_checker\[2\].u_checker.veto$_DFF_P_}} \
+  "checker 2: a hit in the late half"
+cell eco_checker2_halves_n nand2_1 {A eco_checker2_early B eco_checker2_late Y eco_checker2_halves_n} \
+  {{g_checker\[2\].u_checker.veto$_DFF_P_}} "checker 2: not hits in both halves"
+cell eco_checker2_term nand2_1 {A eco_both_halves_checkers B eco_checker2_halves_n Y eco_checker2_term} \
+  {{g_checker\[2\].u_checker.veto$_DFF_P_}} "checker 2: the bit allows the veto"
+cell eco_checker2_veto_next and2_1 {A {g_checker\[2\].u_checker.decision} B eco_checker2_term X eco_checker2_veto_next} \
+  {{g_checker\[2\].u_checker.veto$_DFF_P_}} "checker 2: decision with the new term"
+reconnect {g_checker\[2\].u_checker.veto$_DFF_P_} D eco_checker2_veto_next "checker 2 veto register"
+
+cell eco_checker3_early or3_2 {A {g_checker\[3\].u_checker.hit_early\[0\]} B {g_checker\[3\].u_checker.hit_early\[1\]} C {g_checker\[3\].u_checker.hit_early\[2\]} X eco_checker3_early} \
+  {{g_checker\[3\].u_checker.hit_early\[0\]$_DFF_P_} {g_checker\[3\].u_checker.hit_early\[1\]$_DFF_P_} {g_checker\[3\].u_checker.hit_early\[2\]$_DFF_P_} {g_checker\[3\].u_checker.veto$_DFF_P_}} \
+  "checker 3: a hit in the early half"
+cell eco_checker3_late or3_2 {A {g_checker\[3\].u_checker.hit_late\[0\]} B {g_checker\[3\].u_checker.hit_late\[1\]} C {g_checker\[3\].u_checker.hit_late\[2\]} X eco_checker3_late} \
+  {{g_checker\[3\].u_checker.hit_late\[0\]$_DFF_P_} {g_checker\[3\].u_checker.hit_late\[1\]$_DFF_P_} {g_checker\[3\].u_checker.hit_late\[2\]$_DFF_P_} {g_checker\[3\].u_checker.veto$_DFF_P_}} \
+  "checker 3: a hit in the late half"
+cell eco_checker3_halves_n nand2_1 {A eco_checker3_early B eco_checker3_late Y eco_checker3_halves_n} \
+  {{g_checker\[3\].u_checker.veto$_DFF_P_}} "checker 3: not hits in both halves"
+cell eco_checker3_term nand2_1 {A eco_both_halves_checkers B eco_checker3_halves_n Y eco_checker3_term} \
+  {{g_checker\[3\].u_checker.veto$_DFF_P_}} "checker 3: the bit allows the veto"
+cell eco_checker3_veto_next and2_1 {A {g_checker\[3\].u_checker.decision} B eco_checker3_term X eco_checker3_veto_next} \
+  {{g_checker\[3\].u_checker.veto$_DFF_P_}} "checker 3: decision with the new term"
+reconnect {g_checker\[3\].u_checker.veto$_DFF_P_} D eco_checker3_veto_next "checker 3 veto register"

@@ -1,0 +1,92 @@
+# RELEASE 1.2 TOP
+# The change of function as an ECO on release 1.1's final top (flow/eco_change.tcl),
+# with the top's own scripts writing into build/csv_top_eco through its settings.
+ECO_TOP := build/csv_top_eco
+ECO_SETTINGS := env LEVEL=csv_top SETTINGS=flow/csv_top_eco/settings.tcl
+ECO_COMMON := flow/stage.sh flow/common.tcl flow/csv_top/settings.tcl flow/csv_top_eco/settings.tcl
+
+.PHONY: flow-eco abstract-eco skew-eco signoff-eco handoff-eco
+.SECONDARY: $(foreach corner,$(SECTOR_CORNERS),$(ECO_TOP)/final_$(corner).spef)
+
+flow-eco: $(ECO_TOP)/final.gds abstract-eco skew-eco
+
+# START
+# The top and partition that the flow rebuilt must be release 1.1's, file for
+# file (eco/release_1_1.sha256, from release 1.1's hand-off manifest).
+.PHONY: eco-start eco-start-bad
+eco-start: $(TOP)/final.gds abstract-top abstract-sector
+	@grep -v '^#' eco/release_1_1.sha256 | sha256sum --strict -c
+
+# A list that gives final.v the sum of final.gds must be refused.
+eco-start-bad: $(TOP)/final.gds
+	@mkdir -p $(ECO_TOP)
+	@sed -n 's|^\([0-9a-f]*\)  build/csv_top/final.gds$$|\1  build/csv_top/final.v|p' eco/release_1_1.sha256 > $(ECO_TOP)/start_bad.sha256
+	@test -s $(ECO_TOP)/start_bad.sha256
+	@if sha256sum --strict -c $(ECO_TOP)/start_bad.sha256 > $(ECO_TOP)/start_bad.log 2>&1; then \
+	  echo "the start check passed a netlist with another file's sum"; exit 1; \
+	elif grep -q 'build/csv_top/final.v: FAILED' $(ECO_TOP)/start_bad.log; then \
+	  echo "the start check refused a netlist with another file's sum as it must"; \
+	else \
+	  cat $(ECO_TOP)/start_bad.log; echo "the start check failed for another reason"; exit 1; \
+	fi
+
+$(ECO_TOP)/6_change.odb: $(TOP)/final.odb $(TOP)/scan_chains.txt eco-start FORCE
+	@mkdir -p $(ECO_TOP)
+	@$(STAGE) $@ $(ECO_COMMON) $< $(TOP)/scan_chains.txt $(TOP_VIEWS) flow/eco_change.tcl flow/eco_spares.tcl \
+	  scripts/spare_sites.py eco/release_1_2_layout.tcl constraints/csv_top.func.sdc -- \
+	  $(ECO_SETTINGS) START=$(TOP)/final.odb PATCH=eco/release_1_2_layout.tcl $(OPENROAD) flow/eco_change.tcl
+
+$(ECO_TOP)/final.odb: $(ECO_TOP)/6_change.odb FORCE
+	@$(STAGE) $@ $(ECO_COMMON) $< $(TOP_VIEWS) flow/final.tcl constraints/csv_top.func.sdc -- \
+	  $(ECO_SETTINGS) FINAL_FROM=6_change.odb $(OPENROAD) flow/final.tcl
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(SECTOR)/final.gds FORCE
+	@$(STAGE) $@ flow/gds.sh flow/eco_gds.sh $< $(SECTOR)/final.gds $(SRAM_LEF) $(SECTOR)/csv_sector.lef -- \
+	  flow/eco_gds.sh $(SRAM_LEF) $(SECTOR)/csv_sector.lef
+
+$(ECO_TOP)/reports/skew_%.txt: $(ECO_TOP)/final.odb FORCE
+	@$(STAGE) $@ $(ECO_COMMON) $< $(TOP_VIEWS) $(SECTOR)/csv_sector_$*.insertion flow/skew.tcl \
+	  constraints/csv_top.func.sdc -- $(ECO_SETTINGS) CORNER=$* $(OPENROAD) flow/skew.tcl
+
+skew-eco: $(ECO_TOP)/reports/skew_ss_100C_1v60.txt $(ECO_TOP)/reports/skew_ff_n40C_1v95.txt
+
+$(ECO_TOP)/csv_top.lef: $(ECO_TOP)/final.odb FORCE
+	@$(STAGE) $@ $(ECO_COMMON) $< $(TOP_VIEWS) flow/abstract_lef.tcl -- \
+	  $(ECO_SETTINGS) $(OPENROAD) flow/abstract_lef.tcl
+
+$(ECO_TOP)/final_%.spef: $(ECO_TOP)/final.odb FORCE
+	@$(STAGE) $@ $(ECO_COMMON) $< $(TOP_VIEWS) flow/extract_corner.tcl -- \
+	  $(ECO_SETTINGS) CORNER=$* DATABASE=final.odb SPEF=$@ $(OPENROAD) flow/extract_corner.tcl
+
+$(ECO_TOP)/csv_top_%.lib: $(ECO_TOP)/final.odb $(ECO_TOP)/final_%.spef FORCE
+	@$(STAGE) $@ $(ECO_COMMON) $< $(ECO_TOP)/final_$*.spef $(TOP_VIEWS) flow/abstract_lib.tcl constraints/csv_top.func.sdc -- \
+	  $(ECO_SETTINGS) CORNER=$* $(OPENROAD) flow/abstract_lib.tcl
+
+abstract-eco: $(ECO_TOP)/final.gds $(ECO_TOP)/csv_top.lef $(foreach corner,$(SECTOR_CORNERS),$(ECO_TOP)/csv_top_$(corner).lib)
+
+signoff-eco: signoff-sector $(ECO_TOP)/final.gds skew-eco eco-synth
+	signoff run signoff/csv_top_eco.toml --out build/signoff/csv_top_eco
+
+# CHECKS AND TARGETS OF THE RELEASE 1.2 TOP
+# The project's own checks take their level's files from build/LEVEL and its
+# sign-off results from build/signoff/LEVEL. They run unchanged in a scratch
+# root whose build/csv_top and build/signoff/csv_top are those of release 1.2
+# and whose RTL, bench, model and cases are the patched copy.
+ECO_ROOT := build/eco/root
+
+.PHONY: eco-root eco-checks eco-targets
+eco-root:
+	@rm -rf $(ECO_ROOT)
+	@mkdir -p $(ECO_ROOT)/build/signoff
+	@ln -s $(abspath $(ECO_TOP)) $(ECO_ROOT)/build/csv_top
+	@ln -s $(abspath $(SECTOR)) $(ECO_ROOT)/build/csv_sector
+	@ln -s $(abspath build/signoff/csv_top_eco) $(ECO_ROOT)/build/signoff/csv_top
+	@ln -s $(abspath build/signoff/csv_sector) $(ECO_ROOT)/build/signoff/csv_sector
+	@for dir in flow scripts constraints signoff designs; do ln -s $(abspath $$dir) $(ECO_ROOT)/$$dir; done
+	@for dir in rtl tb model tests; do ln -s $(abspath $(ECO)/src/$$dir) $(ECO_ROOT)/$$dir; done
+
+eco-checks: eco-source eco-root
+	$(MAKE) --no-print-directory -C $(ECO_ROOT) -k -f flow/checks.mk checks
+
+eco-targets: eco-root
+	$(MAKE) --no-print-directory -C $(ECO_ROOT) -k -f flow/targets.mk targets
