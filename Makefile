@@ -128,6 +128,12 @@ eco-synth: eco-source build/csv_top/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p
 	  flow/csv_top_eco/config.mk constraints/csv_top.func.sdc $(ECO_PATCH) $(wildcard rtl/*.sv) -- flow/synth.sh csv_top_eco
 	@grep -m1 ' cells' build/csv_top_eco/reports/synth_stat.txt
 
+# Survivors of extra mutant draws, proved to change no port of the patched
+# top. Each proof runs beside a bad input that must fail (formal/prove.sh).
+.PHONY: eco-proofs
+eco-proofs: eco-source
+	formal/prove.sh build/eco/src/rtl build/eco/proofs
+
 # The change mapped onto release 1.1's spare cells, judged on the routed top
 # before any wire is drawn (flow/eco_reach.tcl). eco-reach-part judges the
 # register, read-back and pipeline alone.
@@ -142,6 +148,7 @@ eco-reach-part: $(TOP)/final.odb
 # CONTINUOUS INTEGRATION
 ci: model-test
 	$(MAKE) --no-print-directory eco-cases
+	$(MAKE) --no-print-directory eco-proofs
 	$(MAKE) --no-print-directory -j4 function-sector function-top eco-function ci-flow
 	$(MAKE) --no-print-directory eco-bench-base
 	$(MAKE) --no-print-directory early-sector early-top-ci

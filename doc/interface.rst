@@ -371,13 +371,20 @@ three ``aclk`` edges, and clear it there.
   Its register effect, if it had one, is cleared by the reset. A map write
   answered with SLVERR may or may not have reached the macros, and a swap
   answered with SLVERR is undone by the reset. A transfer acknowledged before
-  ``rst_n`` fell is answered with OKAY. The slave takes transfers again within
-  four ``aclk`` cycles after the core leaves reset.
+  ``rst_n`` fell is answered with OKAY.
 * ``aresetn`` alone resets the slave: responses in flight are lost and the
   readies are low until release. The trigger path and every core register go
   on unchanged. A transfer taken before ``aresetn`` fell is executed exactly
   once, including the end of a swap.
 * Both together act as both alone.
+* After a reset the readies of the idle slave rise together, just after the
+  later of two ``aclk`` edges: the third rising edge after ``aresetn`` is
+  released and the second after ``rst_n`` is released. The first transfer
+  can be taken at the next edge, for example at the fourth ``aclk`` edge
+  after ``aresetn`` alone. In test mode the count after ``aresetn`` is two,
+  because its synchronizer is bypassed. A release that falls inside the
+  recovery and removal window of a synchronizer flop can resolve one edge
+  later in silicon, which the testbench does not model.
 * The request and acknowledge toggles between the clocks are cleared by either
   reset, synchronously in each clock, after request detection has been
   blocked there. Neither reset can replay a transfer or invent one.

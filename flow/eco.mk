@@ -5,7 +5,7 @@ ECO_TOP := build/csv_top_eco
 ECO_SETTINGS := env LEVEL=csv_top SETTINGS=flow/csv_top_eco/settings.tcl
 ECO_COMMON := flow/stage.sh flow/common.tcl flow/csv_top/settings.tcl flow/csv_top_eco/settings.tcl
 
-.PHONY: flow-eco abstract-eco skew-eco signoff-eco handoff-eco
+.PHONY: flow-eco abstract-eco skew-eco signoff-eco pictures-eco
 .SECONDARY: $(foreach corner,$(SECTOR_CORNERS),$(ECO_TOP)/final_$(corner).spef)
 
 flow-eco: $(ECO_TOP)/final.gds abstract-eco skew-eco
@@ -88,5 +88,18 @@ eco-root:
 eco-checks: eco-source eco-root
 	$(MAKE) --no-print-directory -C $(ECO_ROOT) -k -f flow/checks.mk checks
 
-eco-targets: eco-root
-	$(MAKE) --no-print-directory -C $(ECO_ROOT) -k -f flow/targets.mk targets
+# The spare reach is held on release 1.2 and refused on release 1.1; the
+# masks are compared with release 1.1's outside the sites of the cells that
+# the ECO added, removed or moved.
+eco-targets: eco-root $(ECO_TOP)/reports/eco_sites.txt
+	$(MAKE) --no-print-directory -C $(ECO_ROOT) -k -f flow/targets.mk targets spare-reach spare-reach-bad mask-compare mask-compare-bad \
+	  REACH_BAD_DATABASE=$(abspath $(TOP)/final.odb) MASK_OLD=$(abspath $(TOP)/final.gds) MASK_SITES=$(abspath $(ECO_TOP)/reports/eco_sites.txt)
+
+$(ECO_TOP)/reports/eco_sites.txt: $(ECO_TOP)/final.odb $(TOP)/final.odb FORCE
+	python3 scripts/eco_sites.py $(TOP)/final.def $(ECO_TOP)/final.def --out $@ \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+# PICTURE
+pictures-eco: $(ECO_TOP)/final.odb
+	klayout -zz -r flow/picture.py -rd def_file=$(ECO_TOP)/final.def -rd png_file=runs/csv_top_1_2_route.png \
+	  -rd lef_files="$(PDK_LEF)/sky130_fd_sc_hd.tlef $(PDK_LEF)/sky130_fd_sc_hd_merged.lef $(abspath $(SRAM_LEF)) $(abspath $(SECTOR)/csv_sector.lef)"

@@ -497,18 +497,10 @@ foreach net $changed {
 # ROUTING
 # The changed nets lose their wires. A full global route gives every net a
 # guide; the detailed router keeps the existing wires and routes the nets that
-# have none. Start cells are locked, so that the diodes of the antenna repair
-# find free sites without moving them.
+# have none.
 foreach net $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-  }
-}
-set held {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
   }
 }
 proc route_open {label} {
@@ -546,14 +538,18 @@ for {set round 1} {$round <= 3 && [check_antennas -report_file [report_file eco_
   }
   set added {}
   dict for {pin name} $violated {
-    set sink [$block findInst [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
-    set dbnet [$block findNet [string map {\\ {}} $name]]
+    set sink [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set dbnet [$block findNet $name]
     if {$sink eq "NULL" || $dbnet eq "NULL"} {
       error "antenna report names $pin on $name, which the database does not hold"
     }
+    set iterm [$sink findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+    if {$iterm eq "NULL"} {
+      error "antenna report names $pin, which [$sink getName] does not have"
+    }
     set diode [odb::dbInst_create $block [master sky130_fd_sc_hd__diode_2] eco_change_diode_[llength $diodes]]
-    lassign [centre $sink] x y
-    allocate $diode $x $y
+    set box [$iterm getBBox]
+    allocate $diode [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     [$diode findITerm DIODE] connect $dbnet
     lappend diodes $diode
     lappend added $diode
@@ -567,12 +563,11 @@ for {set round 1} {$round <= 3 && [check_antennas -report_file [report_file eco_
   route_open "antenna round $round"
 }
 note "antenna violations left: [check_antennas]"
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
 
 # FILL
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+# New fillers take a prefix of their own: the default names follow the site
+# and would reuse the names of the fillers taken out.
+filler_placement -prefix ECO_FILLER_ {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement -verbose
 global_connect
 set open [open_supply_pins]
@@ -581,18 +576,25 @@ if {[llength $open]} {
 }
 
 # WHAT MOVED
+# Only fillers under new cells may have gone, and no start cell may have moved.
+set found [dict create]
 set moved {}
-set gone {}
-foreach {name state} $start_cells {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    lappend gone $name
-  } elseif {[list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne $state} {
-    lappend moved $name
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name]} {
+    dict set found $name 1
+    if {[list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne [dict get $start_cells $name]} {
+      lappend moved $name
+    }
   }
 }
+set gone [lmap name [dict keys $start_cells] {expr {[dict exists $found $name] ? [continue] : $name}}]
+set unexpected [lmap name $gone {expr {$name in $removed ? [continue] : $name}}]
 note "start cells moved or resized: [llength $moved] [lrange $moved 0 9]"
-note "start cells removed: [llength $gone] (fillers under new cells [llength $removed])"
+note "start cells removed: [llength $gone], of them fillers under new cells [llength $removed]"
+if {[llength $moved] || [llength $unexpected]} {
+  error "start cells moved or removed beyond the fillers under new cells: [lrange [concat $moved $unexpected] 0 9]"
+}
 set channel [open [report_file eco_change_fillers.txt] w]
 puts $channel [join [lsort $removed] \n]
 close $channel

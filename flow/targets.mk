@@ -191,3 +191,72 @@ flat-report-bad: $(TARGET_LOGS)/flat/ss_100C_1v60.spef
 	  echo "a refused input still left its output"; exit 1; fi
 
 FORCE:
+
+.PHONY: spare-reach spare-reach-bad mask-compare mask-compare-bad
+
+# SPARE REACH
+# The top's registers and gates by module with no spare cell within 100, 200
+# and 300 um, as a list-table for the integration notes, and every register
+# and gate of the checkers and the output stage held to a spare within 100 um.
+REACH_LOGS := $(TARGET_LOGS)/reach
+REACH_DATABASE ?= $(TARGET_BUILD)/csv_top/final.odb
+
+spare-reach:
+	@mkdir -p $(REACH_LOGS)
+	@env DATABASE=$(REACH_DATABASE) OUTPUT=$(REACH_LOGS)/cells.tsv openroad -no_init -exit scripts/spare_reach.tcl \
+	  > $(REACH_LOGS)/dump.log 2>&1 || { tail -5 $(REACH_LOGS)/dump.log; exit 1; }
+	@python3 scripts/spare_reach.py $(REACH_LOGS)/cells.tsv $(REACH_LOGS)/reach_table.rst --far $(REACH_LOGS)/far_cells.tsv \
+	  > $(REACH_LOGS)/reach.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(REACH_LOGS)/reach.log; \
+	  if [[ $$status -ne 0 ]] || grep -q '^FAIL' $(REACH_LOGS)/reach.log; then \
+	    echo "spare reach of csv_top failed, see $(REACH_LOGS)/reach.log"; exit 1; fi
+
+# Release 1.1's final top, whose checkers and output stage lie beyond 100 um
+# of every spare, must fail the reach check for each of them.
+REACH_BAD_MODULES := 'g_checker[0]' 'g_checker[1]' 'g_checker[2]' 'g_checker[3]' u_output
+
+spare-reach-bad:
+	$(if $(REACH_BAD_DATABASE),,$(error REACH_BAD_DATABASE must name release 1.1's final.odb of csv_top))
+	@mkdir -p $(REACH_LOGS)
+	@env DATABASE=$(REACH_BAD_DATABASE) OUTPUT=$(REACH_LOGS)/bad_cells.tsv openroad -no_init -exit scripts/spare_reach.tcl \
+	  > $(REACH_LOGS)/bad_dump.log 2>&1 || { tail -5 $(REACH_LOGS)/bad_dump.log; exit 1; }
+	@if python3 scripts/spare_reach.py $(REACH_LOGS)/bad_cells.tsv $(REACH_LOGS)/bad_table.rst > $(REACH_LOGS)/bad.log 2>&1; then \
+	  echo "spare reach passed release 1.1's top"; exit 1; fi; \
+	for module in $(REACH_BAD_MODULES); do \
+	  if ! grep -qF "FAIL reach $$module: " $(REACH_LOGS)/bad.log; then \
+	    cat $(REACH_LOGS)/bad.log; echo "spare reach did not fail $$module on release 1.1's top"; exit 1; fi; \
+	done; \
+	echo "spare reach refused release 1.1's top as it must: checkers 0 to 3 and output stage"
+
+# MASK COMPARISON
+# A base-layer ECO's top against the released top, layer by layer. Any
+# difference from the wells to li1 outside the new cells' sites (MASK_SITES,
+# lines of name x0 y0 x1 y1 in um) fails.
+MASK_LOGS := $(TARGET_LOGS)/masks
+MASK_NEW ?= $(TARGET_BUILD)/csv_top/final.gds
+
+mask-compare:
+	$(if $(MASK_OLD),,$(error MASK_OLD must name the released final.gds of csv_top))
+	$(if $(MASK_SITES),,$(error MASK_SITES must name the file of the new cells' sites))
+	@mkdir -p $(MASK_LOGS)
+	@python3 scripts/compare_masks.py $(MASK_OLD) $(MASK_NEW) --allowed $(MASK_SITES) --report $(MASK_LOGS)/compare.txt \
+	  > $(MASK_LOGS)/compare.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|ERROR)' $(MASK_LOGS)/compare.log; \
+	  if [[ $$status -ne 0 ]]; then echo "mask comparison failed, see $(MASK_LOGS)/compare.txt"; exit 1; fi
+
+# A poly shape at (2, 2) um, below the first row where no cell can stand, must
+# fail the comparison.
+mask-compare-bad:
+	$(if $(MASK_OLD),,$(error MASK_OLD must name the released final.gds of csv_top))
+	$(if $(MASK_SITES),,$(error MASK_SITES must name the file of the new cells' sites))
+	@mkdir -p $(MASK_LOGS)
+	@python3 tests/cases/mask_extra_poly.py $(MASK_NEW) $(MASK_LOGS)/extra_poly.gds 2 2
+	@if python3 scripts/compare_masks.py $(MASK_OLD) $(MASK_LOGS)/extra_poly.gds --allowed $(MASK_SITES) \
+	  > $(MASK_LOGS)/bad.log 2>&1; then \
+	  echo "the mask comparison passed a poly shape outside the sites"; exit 1; \
+	elif grep -q '^FAIL masks: .*poly.drawing 66/20' $(MASK_LOGS)/bad.log; then \
+	  echo "the mask comparison refused a poly shape outside the sites as it must"; \
+	else \
+	  tail -5 $(MASK_LOGS)/bad.log; echo "the mask comparison failed for another reason"; exit 1; \
+	fi
+	@rm -f $(MASK_LOGS)/extra_poly.gds
