@@ -12,18 +12,26 @@ spare spare_sector2_sdfrtp_1 {D eco_both_halves_next RESET_B net6324 Q u_regs.bo
 spare spare_sector2_mux2_1 {S u_regs.u_gate_control.enable A0 u_regs.both_halves A1 net8144 X eco_both_halves_next} \
   "loads the bit on a write of CONTROL"
 spare spare_sector2_buf_1 {A u_regs.both_halves X eco_both_halves_far} \
-  "drives the bit to the read-back and the first pipeline stage"
+  "drives the bit to the first pipeline stage"
 
 # READ-BACK
-# response_rdata[2] takes select_control & both_halves & !late_capture in
-# addition to its present value, two gates behind its old driver.
-spare spare_mapa1_nand2_1 {A net5972 B eco_both_halves_far Y eco_read_control_n} \
-  "select_control & both_halves, inverted"
-spare spare_mapa1_nor2_1 {A eco_read_control_n B net9735 Y eco_read_bit} \
-  "read value of bit 2 unless a late capture loads the word"
-spare spare_mapa1_nor2_2 {A _00368_ B eco_read_bit Y eco_read_next_n} \
+# response_rdata[2] takes select_control & both_halves in addition to its
+# present value, when no threshold, status or overflow read and no late
+# capture loads the word, as the read value's order of selects gives. The
+# gates stand in the cluster beside the select registers' buffers.
+spare spare_sector2_o21ai_1 {A1 net5965 A2 net5966 B1 spare_sector2_high Y eco_read_other_n} \
+  "no threshold or status read (net5965 and net5966 buffer the two selects)"
+spare spare_sector2_nor2_1 {A net5967 B net9735 Y eco_read_free} \
+  "no overflow read and no late capture (net5967 and net9735 buffer the two)"
+spare spare_sector2_nand2_1 {A eco_read_other_n B eco_read_free Y eco_read_busy} \
+  "another source loads bit 2"
+spare spare_sector2_nand2_2 {A net5972 B u_regs.both_halves Y eco_read_control_n} \
+  "select_control & both_halves, inverted (net5972 buffers select_control)"
+spare spare_sector2_nor2_2 {A eco_read_busy B eco_read_control_n Y eco_read_bit} \
+  "read value of bit 2 from CONTROL"
+spare spare_sector2_a21oi_1 {A1 eco_read_bit A2 spare_sector2_high B1 _00368_ Y eco_read_next_n} \
   "joins the bit to the other sources of read data bit 2"
-spare spare_mapa1_inv_1 {A eco_read_next_n Y eco_read_next} \
+spare spare_sector2_inv_1 {A eco_read_next_n Y eco_read_next} \
   "next value of response_rdata[2]"
 reconnect {u_regs.response_rdata\[2\]$_DFF_P_} D eco_read_next \
   "read data bit 2 now includes CONTROL bit 2"
@@ -66,13 +74,15 @@ spare spare_mapb0_buf_2 {A u_stub_input.both_halves X eco_both_halves_checkers} 
 
 # CHECKERS
 # veto D = decision & !(both_halves & !(early & late)), where early and late
-# are the OR of the three hit registers of each half. The OR gates stand
-# between their hit registers and the veto register, the rest beside it.
+# are the OR of the three hit registers of each half. Each OR gate stands
+# among the pins that its inputs already reach, and the veto register, so
+# that the hit registers' nets grow little; the rest stand beside the veto
+# register.
 cell eco_checker0_early or3_2 {A {g_checker\[0\].u_checker.hit_early\[0\]} B {g_checker\[0\].u_checker.hit_early\[1\]} C {g_checker\[0\].u_checker.hit_early\[2\]} X eco_checker0_early} \
-  {{g_checker\[0\].u_checker.hit_early\[0\]$_DFF_P_} {g_checker\[0\].u_checker.hit_early\[1\]$_DFF_P_} {g_checker\[0\].u_checker.hit_early\[2\]$_DFF_P_} {g_checker\[0\].u_checker.veto$_DFF_P_}} \
+  {{net:g_checker\[0\].u_checker.hit_early\[0\]} {net:g_checker\[0\].u_checker.hit_early\[1\]} {net:g_checker\[0\].u_checker.hit_early\[2\]} {g_checker\[0\].u_checker.veto$_DFF_P_}} \
   "checker 0: a hit in the early half"
 cell eco_checker0_late or3_2 {A {g_checker\[0\].u_checker.hit_late\[0\]} B {g_checker\[0\].u_checker.hit_late\[1\]} C {g_checker\[0\].u_checker.hit_late\[2\]} X eco_checker0_late} \
-  {{g_checker\[0\].u_checker.hit_late\[0\]$_DFF_P_} {g_checker\[0\].u_checker.hit_late\[1\]$_DFF_P_} {g_checker\[0\].u_checker.hit_late\[2\]$_DFF_P_} {g_checker\[0\].u_checker.veto$_DFF_P_}} \
+  {{net:g_checker\[0\].u_checker.hit_late\[0\]} {net:g_checker\[0\].u_checker.hit_late\[1\]} {net:g_checker\[0\].u_checker.hit_late\[2\]} {g_checker\[0\].u_checker.veto$_DFF_P_}} \
   "checker 0: a hit in the late half"
 cell eco_checker0_halves_n nand2_1 {A eco_checker0_early B eco_checker0_late Y eco_checker0_halves_n} \
   {{g_checker\[0\].u_checker.veto$_DFF_P_}} "checker 0: not hits in both halves"
@@ -83,10 +93,10 @@ cell eco_checker0_veto_next and2_1 {A {g_checker\[0\].u_checker.decision} B eco_
 reconnect {g_checker\[0\].u_checker.veto$_DFF_P_} D eco_checker0_veto_next "checker 0 veto register"
 
 cell eco_checker1_early or3_2 {A {g_checker\[1\].u_checker.hit_early\[0\]} B {g_checker\[1\].u_checker.hit_early\[1\]} C {g_checker\[1\].u_checker.hit_early\[2\]} X eco_checker1_early} \
-  {{g_checker\[1\].u_checker.hit_early\[0\]$_DFF_P_} {g_checker\[1\].u_checker.hit_early\[1\]$_DFF_P_} {g_checker\[1\].u_checker.hit_early\[2\]$_DFF_P_} {g_checker\[1\].u_checker.veto$_DFF_P_}} \
+  {{net:g_checker\[1\].u_checker.hit_early\[0\]} {net:g_checker\[1\].u_checker.hit_early\[1\]} {net:g_checker\[1\].u_checker.hit_early\[2\]} {g_checker\[1\].u_checker.veto$_DFF_P_}} \
   "checker 1: a hit in the early half"
 cell eco_checker1_late or3_2 {A {g_checker\[1\].u_checker.hit_late\[0\]} B {g_checker\[1\].u_checker.hit_late\[1\]} C {g_checker\[1\].u_checker.hit_late\[2\]} X eco_checker1_late} \
-  {{g_checker\[1\].u_checker.hit_late\[0\]$_DFF_P_} {g_checker\[1\].u_checker.hit_late\[1\]$_DFF_P_} {g_checker\[1\].u_checker.hit_late\[2\]$_DFF_P_} {g_checker\[1\].u_checker.veto$_DFF_P_}} \
+  {{net:g_checker\[1\].u_checker.hit_late\[0\]} {net:g_checker\[1\].u_checker.hit_late\[1\]} {net:g_checker\[1\].u_checker.hit_late\[2\]} {g_checker\[1\].u_checker.veto$_DFF_P_}} \
   "checker 1: a hit in the late half"
 cell eco_checker1_halves_n nand2_1 {A eco_checker1_early B eco_checker1_late Y eco_checker1_halves_n} \
   {{g_checker\[1\].u_checker.veto$_DFF_P_}} "checker 1: not hits in both halves"
@@ -97,10 +107,10 @@ cell eco_checker1_veto_next and2_1 {A {g_checker\[1\].u_checker.decision} B eco_
 reconnect {g_checker\[1\].u_checker.veto$_DFF_P_} D eco_checker1_veto_next "checker 1 veto register"
 
 cell eco_checker2_early or3_2 {A {g_checker\[2\].u_checker.hit_early\[0\]} B {g_checker\[2\].u_checker.hit_early\[1\]} C {g_checker\[2\].u_checker.hit_early\[2\]} X eco_checker2_early} \
-  {{g_checker\[2\].u_checker.hit_early\[0\]$_DFF_P_} {g_checker\[2\].u_checker.hit_early\[1\]$_DFF_P_} {g_checker\[2\].u_checker.hit_early\[2\]$_DFF_P_} {g_checker\[2\].u_checker.veto$_DFF_P_}} \
+  {{net:g_checker\[2\].u_checker.hit_early\[0\]} {net:g_checker\[2\].u_checker.hit_early\[1\]} {net:g_checker\[2\].u_checker.hit_early\[2\]} {g_checker\[2\].u_checker.veto$_DFF_P_}} \
   "checker 2: a hit in the early half"
 cell eco_checker2_late or3_2 {A {g_checker\[2\].u_checker.hit_late\[0\]} B {g_checker\[2\].u_checker.hit_late\[1\]} C {g_checker\[2\].u_checker.hit_late\[2\]} X eco_checker2_late} \
-  {{g_checker\[2\].u_checker.hit_late\[0\]$_DFF_P_} {g_checker\[2\].u_checker.hit_late\[1\]$_DFF_P_} {g_checker\[2\].u_checker.hit_late\[2\]$_DFF_P_} {g_checker\[2\].u_checker.veto$_DFF_P_}} \
+  {{net:g_checker\[2\].u_checker.hit_late\[0\]} {net:g_checker\[2\].u_checker.hit_late\[1\]} {net:g_checker\[2\].u_checker.hit_late\[2\]} {g_checker\[2\].u_checker.veto$_DFF_P_}} \
   "checker 2: a hit in the late half"
 cell eco_checker2_halves_n nand2_1 {A eco_checker2_early B eco_checker2_late Y eco_checker2_halves_n} \
   {{g_checker\[2\].u_checker.veto$_DFF_P_}} "checker 2: not hits in both halves"
@@ -111,10 +121,10 @@ cell eco_checker2_veto_next and2_1 {A {g_checker\[2\].u_checker.decision} B eco_
 reconnect {g_checker\[2\].u_checker.veto$_DFF_P_} D eco_checker2_veto_next "checker 2 veto register"
 
 cell eco_checker3_early or3_2 {A {g_checker\[3\].u_checker.hit_early\[0\]} B {g_checker\[3\].u_checker.hit_early\[1\]} C {g_checker\[3\].u_checker.hit_early\[2\]} X eco_checker3_early} \
-  {{g_checker\[3\].u_checker.hit_early\[0\]$_DFF_P_} {g_checker\[3\].u_checker.hit_early\[1\]$_DFF_P_} {g_checker\[3\].u_checker.hit_early\[2\]$_DFF_P_} {g_checker\[3\].u_checker.veto$_DFF_P_}} \
+  {{net:g_checker\[3\].u_checker.hit_early\[0\]} {net:g_checker\[3\].u_checker.hit_early\[1\]} {net:g_checker\[3\].u_checker.hit_early\[2\]} {g_checker\[3\].u_checker.veto$_DFF_P_}} \
   "checker 3: a hit in the early half"
 cell eco_checker3_late or3_2 {A {g_checker\[3\].u_checker.hit_late\[0\]} B {g_checker\[3\].u_checker.hit_late\[1\]} C {g_checker\[3\].u_checker.hit_late\[2\]} X eco_checker3_late} \
-  {{g_checker\[3\].u_checker.hit_late\[0\]$_DFF_P_} {g_checker\[3\].u_checker.hit_late\[1\]$_DFF_P_} {g_checker\[3\].u_checker.hit_late\[2\]$_DFF_P_} {g_checker\[3\].u_checker.veto$_DFF_P_}} \
+  {{net:g_checker\[3\].u_checker.hit_late\[0\]} {net:g_checker\[3\].u_checker.hit_late\[1\]} {net:g_checker\[3\].u_checker.hit_late\[2\]} {g_checker\[3\].u_checker.veto$_DFF_P_}} \
   "checker 3: a hit in the late half"
 cell eco_checker3_halves_n nand2_1 {A eco_checker3_early B eco_checker3_late Y eco_checker3_halves_n} \
   {{g_checker\[3\].u_checker.veto$_DFF_P_}} "checker 3: not hits in both halves"

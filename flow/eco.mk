@@ -12,15 +12,24 @@ flow-eco: $(ECO_TOP)/final.gds abstract-eco skew-eco
 
 # START
 # The top and partition that the flow rebuilt must be release 1.1's, file for
-# file (eco/release_1_1.sha256, from release 1.1's hand-off manifest).
+# file (eco/release_1_1.sha256, from release 1.1's hand-off manifest), and
+# GDS for GDS without the dates that each run writes into it
+# (eco/release_1_1_gds.sha256, scripts/gds_digest.py).
 .PHONY: eco-start eco-start-bad
 eco-start: $(TOP)/final.gds abstract-top abstract-sector
 	@grep -v '^#' eco/release_1_1.sha256 | sha256sum --strict -c
+	@python3 scripts/gds_digest.py $(SECTOR)/final.gds $(TOP)/final.gds > $(TOP)/reports/start_gds.sha256
+	@if diff <(grep -v '^#' eco/release_1_1_gds.sha256) $(TOP)/reports/start_gds.sha256; then \
+	  echo "the GDS files equal release 1.1's but for their dates"; \
+	else \
+	  echo "the GDS files differ from release 1.1's"; exit 1; \
+	fi
 
-# A list that gives final.v the sum of final.gds must be refused.
-eco-start-bad: $(TOP)/final.gds
+# A list that gives final.v the sum of csv_top.lef, and a partition GDS with
+# one coordinate bit flipped, must both be refused.
+eco-start-bad: $(TOP)/final.gds $(TOP)/csv_top.lef
 	@mkdir -p $(ECO_TOP)
-	@sed -n 's|^\([0-9a-f]*\)  build/csv_top/final.gds$$|\1  build/csv_top/final.v|p' eco/release_1_1.sha256 > $(ECO_TOP)/start_bad.sha256
+	@sed -n 's|^\([0-9a-f]*\)  build/csv_top/csv_top.lef$$|\1  build/csv_top/final.v|p' eco/release_1_1.sha256 > $(ECO_TOP)/start_bad.sha256
 	@test -s $(ECO_TOP)/start_bad.sha256
 	@if sha256sum --strict -c $(ECO_TOP)/start_bad.sha256 > $(ECO_TOP)/start_bad.log 2>&1; then \
 	  echo "the start check passed a netlist with another file's sum"; exit 1; \
@@ -29,6 +38,13 @@ eco-start-bad: $(TOP)/final.gds
 	else \
 	  cat $(ECO_TOP)/start_bad.log; echo "the start check failed for another reason"; exit 1; \
 	fi
+	@python3 tests/cases/gds_flip.py $(SECTOR)/final.gds $(ECO_TOP)/start_bad.gds
+	@if [ "$$(python3 scripts/gds_digest.py $(ECO_TOP)/start_bad.gds | cut -d' ' -f1)" = "$$(grep ' build/csv_sector/final.gds$$' eco/release_1_1_gds.sha256 | cut -d' ' -f1)" ]; then \
+	  echo "the GDS digest missed a changed coordinate"; exit 1; \
+	else \
+	  echo "the GDS digest refused a partition GDS with one coordinate changed as it must"; \
+	fi
+	@rm -f $(ECO_TOP)/start_bad.gds
 
 $(ECO_TOP)/6_change.odb: $(TOP)/final.odb $(TOP)/scan_chains.txt eco-start FORCE
 	@mkdir -p $(ECO_TOP)
@@ -74,15 +90,17 @@ signoff-eco: signoff-sector $(ECO_TOP)/final.gds skew-eco eco-synth
 # and whose RTL, bench, model and cases are the patched copy.
 ECO_ROOT := build/eco/root
 
-.PHONY: eco-root eco-checks eco-targets
+.PHONY: eco-root eco-checks eco-targets handoff-eco handoff-eco-views
 eco-root:
 	@rm -rf $(ECO_ROOT)
 	@mkdir -p $(ECO_ROOT)/build/signoff
+	@mkdir -p $(ECO_TOP)
+	@ln -sfn $(abspath $(TOP)/sram) $(ECO_TOP)/sram
 	@ln -s $(abspath $(ECO_TOP)) $(ECO_ROOT)/build/csv_top
 	@ln -s $(abspath $(SECTOR)) $(ECO_ROOT)/build/csv_sector
 	@ln -s $(abspath build/signoff/csv_top_eco) $(ECO_ROOT)/build/signoff/csv_top
 	@ln -s $(abspath build/signoff/csv_sector) $(ECO_ROOT)/build/signoff/csv_sector
-	@for dir in flow scripts constraints signoff designs; do ln -s $(abspath $$dir) $(ECO_ROOT)/$$dir; done
+	@for path in Makefile flow scripts constraints signoff designs; do ln -s $(abspath $$path) $(ECO_ROOT)/$$path; done
 	@for dir in rtl tb model tests; do ln -s $(abspath $(ECO)/src/$$dir) $(ECO_ROOT)/$$dir; done
 
 eco-checks: eco-source eco-root
@@ -103,3 +121,12 @@ $(ECO_TOP)/reports/eco_sites.txt: $(ECO_TOP)/final.odb $(TOP)/final.odb FORCE
 pictures-eco: $(ECO_TOP)/final.odb
 	klayout -zz -r flow/picture.py -rd def_file=$(ECO_TOP)/final.def -rd png_file=runs/csv_top_1_2_route.png \
 	  -rd lef_files="$(PDK_LEF)/sky130_fd_sc_hd.tlef $(PDK_LEF)/sky130_fd_sc_hd_merged.lef $(abspath $(SRAM_LEF)) $(abspath $(SECTOR)/csv_sector.lef)"
+
+# HAND-OFF OF THE RELEASE 1.2 TOP
+# The top's views, netlists, parasitics and SDCs, as for release 1.1, copied
+# from the scratch root into build/handoff/csv_top.
+handoff-eco: abstract-eco eco-root
+	$(MAKE) --no-print-directory -C $(ECO_ROOT) handoff-eco-views HANDOFF=$(abspath $(HANDOFF))
+
+handoff-eco-views:
+	$(call copy_views,csv_top)

@@ -178,14 +178,25 @@ proc cell {name master_name connections near reason} {
   }
   set xs {}
   set ys {}
+  # An anchor is an instance, or net:NAME for every cell on that net.
   foreach anchor $near {
-    set other [$block findInst $anchor]
-    if {$other eq "NULL"} {
-      error "cell $name is placed beside $anchor, which is not in the database"
+    if {[string match net:* $anchor]} {
+      set net [$block findNet [string range $anchor 4 end]]
+      if {$net eq "NULL"} {
+        error "cell $name is placed beside $anchor, which is not in the database"
+      }
+      set others [lmap iterm [$net getITerms] {$iterm getInst}]
+    } else {
+      set others [list [$block findInst $anchor]]
+      if {[lindex $others 0] eq "NULL"} {
+        error "cell $name is placed beside $anchor, which is not in the database"
+      }
     }
-    lassign [centre $other] x y
-    lappend xs $x
-    lappend ys $y
+    foreach other $others {
+      lassign [centre $other] x y
+      lappend xs $x
+      lappend ys $y
+    }
   }
   lappend placements $inst [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   foreach {pin net} $connections {
@@ -260,9 +271,11 @@ close $channel
 note "[expr {[llength $spare_sites] / 3}] new spare clusters"
 
 # SCAN CHAINS OF THE START
-# Each cluster's two flops go into a clk chain after the chain flop nearest to
-# the site whose clock comes from a buffer of the tree, and take its clock leaf
-# and scan enable, so that shift adds no skew across the new links.
+# Each cluster's two flops go into a clk chain after a chain flop whose clock
+# comes from a buffer of the tree, and take its clock leaf and scan enable, so
+# that shift adds no skew across the new links. The flop is chosen for a leaf
+# buffer near the site, so that the leaf's wire to the new flops stays short
+# (a leaf 60 um away broke the 150 ps clock slew limit at tt).
 set chains {}
 set channel [open [file dirname $::env(START)]/scan_chains.txt]
 set chain_lines [split [string trimright [read $channel] \n] \n]
@@ -280,14 +293,14 @@ foreach line $chain_lines {
   }
   set previous $line
 }
-proc clock_from_buffer {inst} {
+proc leaf_buffer {inst} {
   set net [[$inst findITerm CLK] getNet]
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [string match "*clkbuf*" [[[$iterm getInst] getMaster] getName]]
+    if {[$iterm isOutputSignal] && [string match "*clkbuf*" [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
     }
   }
-  return 0
+  return ""
 }
 set by_plain_name [dict create]
 foreach inst [$block getInsts] {
@@ -306,8 +319,9 @@ dict for {name next} $successor {
   set inst [dict get $by_plain_name $name]
   set after [dict get $by_plain_name $next]
   # A hop that the design repair buffered is left as it is.
-  if {[clock_from_buffer $inst] && [[$after findITerm SCD] getNet] eq [[$inst findITerm Q] getNet]} {
-    lappend links $inst $after
+  set leaf [leaf_buffer $inst]
+  if {$leaf ne "" && [[$after findITerm SCD] getNet] eq [[$inst findITerm Q] getNet]} {
+    lappend links $inst $after $leaf
   }
 }
 set used_links [dict create]
@@ -319,17 +333,18 @@ foreach {site x y} $spare_sites {
   set target_x [expr {round($x * 1000)}]
   set target_y [expr {round($y * 1000)}]
   set best {}
-  foreach {inst after} $links {
+  foreach {inst after leaf} $links {
     if {[dict exists $used_links [$inst getName]]} {
       continue
     }
     lassign [centre $inst] ix iy
-    set distance [expr {abs($ix - $target_x) + abs($iy - $target_y)}]
+    lassign [centre $leaf] lx ly
+    set distance [expr {2 * (abs($lx - $target_x) + abs($ly - $target_y)) + abs($ix - $target_x) + abs($iy - $target_y)}]
     if {![llength $best] || $distance < [lindex $best 0]} {
-      set best [list $distance $inst $after]
+      set best [list $distance $inst $after $leaf]
     }
   }
-  lassign $best distance link_from link_to
+  lassign $best distance link_from link_to link_leaf
   dict set used_links [$link_from getName] 1
   set clock_net [[$link_from findITerm CLK] getNet]
   set enable_net [[$link_from findITerm SCE] getNet]
@@ -381,10 +396,16 @@ foreach {site x y} $spare_sites {
   $next_input connect $feed
   dict set inserted [string map {\\ ""} [$link_from getName]] [lmap flop $flops {$flop getName}]
 
+  # The flops stand halfway to the leaf buffer, the rest around the site.
+  lassign [centre $link_leaf] leaf_x leaf_y
   set worst 0.0
   foreach inst [lsort -command [list apply {{a b} {
       expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}] $members] {
-    set worst [expr {max($worst, [allocate $inst $target_x $target_y])}]
+    if {[$inst findITerm SCD] ne "NULL"} {
+      allocate $inst [expr {($target_x + $leaf_x) / 2}] [expr {($target_y + $leaf_y) / 2}]
+    } else {
+      set worst [expr {max($worst, [allocate $inst $target_x $target_y])}]
+    }
   }
   # Cells marked dont_touch get no supply from global_connect, so the marks
   # come after it.
@@ -395,8 +416,8 @@ foreach {site x y} $spare_sites {
   }
   lappend fixed $low $high
   incr cluster_count
-  note [format "cluster %s at %.1f %.1f: cells within %.1f um of the site; flops after %s on %s" \
-    $site $x $y $worst [$link_from getName] [$clock_net getName]]
+  note [format "cluster %s at %.1f %.1f: gates within %.1f um of the site; flops after %s on %s, leaf buffer %.1f um from the site" \
+    $site $x $y $worst [$link_from getName] [$clock_net getName] [um [expr {abs($leaf_x - $target_x) + abs($leaf_y - $target_y)}]]]
 }
 
 # SCAN CHAIN LIST
@@ -491,6 +512,21 @@ foreach net $changed {
   }
   if {$slew > 0.8 * $limit} {
     note [format "estimated slew %.3f ns on %s, within 20%% of the %.1f ns limit" $slew [$net getName] $limit]
+  }
+}
+set leaves [dict create]
+foreach inst $new_cells {
+  if {[$inst findITerm CLK] ne "NULL"} {
+    dict set leaves [[[$inst findITerm CLK] getNet] getName] 1
+  }
+}
+foreach name [dict keys $leaves] {
+  set slew 0.0
+  foreach pin [get_pins -of_objects [get_nets $name]] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  if {$slew > 0.2} {
+    note [format "estimated clock slew %.3f ns on leaf %s at ss" $slew $name]
   }
 }
 

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""SHA-256 list of the build files behind a hand-off manifest's views, for sha256sum -c."""
+"""SHA-256 list of the build files behind a hand-off manifest's views, for sha256sum -c.
+
+GDS files are left out: their records carry the date of the run that wrote
+them, so scripts/gds_digest.py compares them without the dates."""
 import re
 import sys
 
 BUILT = {
-    r"(csv_\w+)/\1\.gds": r"build/\1/final.gds",
     r"(csv_\w+)/\1\.v": r"build/\1/final.v",
     r"(csv_\w+)/\1\.lef": r"build/\1/\1.lef",
     r"(csv_\w+)/(\1_\w+\.lib)": r"build/\1/\2",

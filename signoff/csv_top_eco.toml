@@ -24,13 +24,35 @@ gds = "build/csv_top_eco/final.gds"
 # RELEASE 1.2 AGAINST RELEASE 1.1
 # The change is made on release 1.1's final top (flow/eco_change.tcl). New
 # cells take free sites and only the fillers under them go, so every start
-# cell keeps its place and the clock tree its cells and places.
+# cell keeps its place and the clock tree its cells and places. The changed
+# nets are routed again on met1 to met5 with their vias, and the detailed
+# router moves some neighbouring wires there, so only the wires on li1 are
+# held. The new clusters' flops are new sinks on the clock leaves of the
+# chain flops that they follow.
 [frozen]
 start = "build/csv_top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["met1", "met2", "met3", "met4", "met5", "mcon", "via", "via2", "via3", "via4"]
+layers = ["li1"]
 except = ["spare_eco*_sdfxtp_1", "spare_eco*_sdfrtp_1"]
-reason = "the changed nets are routed again on every routing layer; the new clusters' flops are new sinks on the clock leaves of the chain flops that they follow"
+reason = "36 new spare clusters, each with one sdfxtp_1 and one sdfrtp_1 on the clock leaf of the chain flop ahead of them"
+
+# The change needs 20 new cells (five in each checker) and the new clusters
+# 36 x 15 cells; no start cell may move, be resized or be removed.
+[[goal]]
+figure = "cells_added"
+max = 560
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
 
 [[mode]]
 name = "func"
