@@ -5,7 +5,7 @@ ECO_TOP := build/csv_top_eco
 ECO_SETTINGS := env LEVEL=csv_top SETTINGS=flow/csv_top_eco/settings.tcl
 ECO_COMMON := flow/stage.sh flow/common.tcl flow/csv_top/settings.tcl flow/csv_top_eco/settings.tcl
 
-.PHONY: flow-eco abstract-eco skew-eco signoff-eco pictures-eco
+.PHONY: flow-eco abstract-eco skew-eco signoff-eco pictures-eco spare-list-eco
 .SECONDARY: $(foreach corner,$(SECTOR_CORNERS),$(ECO_TOP)/final_$(corner).spef)
 
 flow-eco: $(ECO_TOP)/final.gds abstract-eco skew-eco
@@ -130,3 +130,7 @@ handoff-eco: abstract-eco eco-root
 
 handoff-eco-views:
 	$(call copy_views,csv_top)
+
+# SPARE LIST OF THE RELEASE 1.2 TOP
+spare-list-eco: eco-root
+	$(MAKE) --no-print-directory -C $(ECO_ROOT) -f flow/targets.mk target-spares-top SPARE_LIST=$(abspath runs)

@@ -586,7 +586,11 @@ for {set round 1} {$round <= 3 && [check_antennas -report_file [report_file eco_
     set diode [odb::dbInst_create $block [master sky130_fd_sc_hd__diode_2] eco_change_diode_[llength $diodes]]
     set box [$iterm getBBox]
     allocate $diode [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    # A tie net of a new cluster is dont_touch, which connect refuses.
+    set kept [$dbnet isDoNotTouch]
+    $dbnet setDoNotTouch 0
     [$diode findITerm DIODE] connect $dbnet
+    $dbnet setDoNotTouch $kept
     lappend diodes $diode
     lappend added $diode
     if {[$dbnet getWire] ne "NULL"} {
