@@ -134,3 +134,17 @@ handoff-eco-views:
 # SPARE LIST OF THE RELEASE 1.2 TOP
 spare-list-eco: eco-root
 	$(MAKE) --no-print-directory -C $(ECO_ROOT) -f flow/targets.mk target-spares-top SPARE_LIST=$(abspath runs)
+
+# SLACK THROUGH THE CHANGE
+# Setup and hold through every cell that the patch joins, on the flat netlist
+# and parasitics that eco-targets joins, at ss and ff in both modes.
+ECO_PATHS := $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(foreach mode,func shift,eco-paths-$(mode)-$(corner)))
+.PHONY: eco-paths $(ECO_PATHS)
+eco-paths: $(ECO_PATHS)
+
+$(ECO_PATHS): eco-paths-%:
+	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	  cd $(ECO_ROOT) && env CORNER=$$corner MODE=$$mode SIGNOFF_RESULTS=build/signoff SPEF=build/targets/flat/$$corner.spef \
+	  PATCH=$(abspath eco/release_1_2_layout.tcl) OUT=$(abspath $(ECO_TOP)/reports)/eco_paths_$${mode}_$$corner.txt \
+	  sta -no_init -exit scripts/eco_paths.tcl 2>&1 | grep -E '^(PASS|FAIL)'; \
+	  grep -q '^worst' $(abspath $(ECO_TOP)/reports)/eco_paths_$${mode}_$$corner.txt
