@@ -146,5 +146,6 @@ $(ECO_PATHS): eco-paths-%:
 	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
 	  cd $(ECO_ROOT) && env CORNER=$$corner MODE=$$mode SIGNOFF_RESULTS=build/signoff SPEF=build/targets/flat/$$corner.spef \
 	  PATCH=$(abspath eco/release_1_2_layout.tcl) OUT=$(abspath $(ECO_TOP)/reports)/eco_paths_$${mode}_$$corner.txt \
-	  sta -no_init -exit scripts/eco_paths.tcl 2>&1 | grep -E '^(PASS|FAIL)'; \
-	  grep -q '^worst' $(abspath $(ECO_TOP)/reports)/eco_paths_$${mode}_$$corner.txt
+	  sta -no_init -exit scripts/eco_paths.tcl > $(abspath $(ECO_TOP)/logs)/eco_paths_$${mode}_$$corner.log 2>&1; \
+	  grep -E '^(PASS|FAIL)' $(abspath $(ECO_TOP)/logs)/eco_paths_$${mode}_$$corner.log; \
+	  grep -q '^PASS eco paths' $(abspath $(ECO_TOP)/logs)/eco_paths_$${mode}_$$corner.log
