@@ -81,9 +81,15 @@ one half should not veto a stub. The change touches the register file,
 the stub path's configuration stages and the four checkers. It is kept as
 a patch to the frozen RTL, model, cases and bench (``eco/release_1_2.patch``),
 which ``make eco-source`` applies to a copy, so that the frozen sources
-still rebuild release 1.1's layout. Its metal-only layout on release 1.1's
+still rebuild release 1.1's layout. A metal-only layout on release 1.1's
 spare cells was stopped before any wire was drawn (run record "Release 1.2
-change in metal alone"), so the released layout is still release 1.1's.
+change in metal alone"): the checkers have no spare cluster within 200 um.
+The change is therefore made as an ECO in the base layers on release 1.1's
+routed top (``flow/eco_change.tcl``, run record "Release 1.2 in the base
+layers"). The register, its read-back and the five pipeline stages use
+spare cells that reach their logic, the checkers' term is built in new
+cells beside each veto register, and every start cell keeps its place. The
+partition is unchanged.
 
 Pipeline
 --------
@@ -460,6 +466,18 @@ cluster areas here are those as created.
   it does not pack the already crowded squares where the partition outputs
   meet the crossbar; a site whose surroundings reach into a macro's halo
   always moves out of it.
+
+* Top, release 1.2. The change of release 1.2 opens the base layers, so the
+  top gains clusters of the same kind where its checkers and output stage
+  had none near. Every register and gate of the checkers and of the output
+  stage has a spare cell within 100 um (Manhattan, cell centre to cell
+  centre), the partition's reach. The sites are chosen greedily
+  (``scripts/spare_sites.py``): each covers the cells still out of reach
+  within 80 um of the site, which leaves 20 um for the cluster's spread,
+  and needs free rows for one and a half times the cluster's area within
+  35 um across and two rows up and down. Since the ECO moves no start
+  cell, a cluster's cells take the nearest free sites, its flops halfway
+  towards the leaf buffer of the chain flop that they follow.
 
 A metal-only change takes a spare's inputs off its tie net and joins them,
 and its output, to the nets of the fix. The spare list of each level
