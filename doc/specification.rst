@@ -479,6 +479,37 @@ cluster areas here are those as created.
   cell, a cluster's cells take the nearest free sites, its flops halfway
   towards the leaf buffer of the chain flop that they follow.
 
+The reach of 100 um follows from the weakest gate of a cluster, ``xor2_1``.
+At ss, from a 0.5 ns input slew, into a lumped wire of 0.172 fF/um (the
+platform's met1 figure) and 5 fF of pins, its output slew is
+(``scripts/spare_drive.tcl``, run with ``sta``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire (um)
+     - ``xor2_1`` (ns)
+     - ``a21oi_1`` (ns)
+     - ``nand2_2`` (ns)
+   * - 100
+     - 0.769
+     - 0.778
+     - 0.252
+   * - 125
+     - 0.898
+     - 0.910
+     - 0.281
+   * - 150
+     - 1.027
+     - 1.044
+     - 0.310
+
+An x1 gate thus meets the 1.0 ns slew limit up to about 145 um of wire, which
+a route of a 100 um Manhattan distance keeps with a detour of up to 45%. The
+``_2`` gates of a cluster reach much further. The checkers' ``a21oi_1``
+decisions, 202 to 221 um from the nearest cluster of release 1.1, are the
+case that this rule excludes.
+
 A metal-only change takes a spare's inputs off its tie net and joins them,
 and its output, to the nets of the fix. The spare list of each level
 (``make spare-list``, written to ``runs/``) gives every spare's cell and
