@@ -46,6 +46,9 @@ eco-start-bad: $(TOP)/final.gds $(TOP)/csv_top.lef
 	fi
 	@rm -f $(ECO_TOP)/start_bad.gds
 
+# The scan stitch stage writes the chain list beside its database.
+$(TOP)/scan_chains.txt: $(TOP)/4_stitch.odb ;
+
 $(ECO_TOP)/6_change.odb: $(TOP)/final.odb $(TOP)/scan_chains.txt eco-start FORCE
 	@mkdir -p $(ECO_TOP)
 	@$(STAGE) $@ $(ECO_COMMON) $< $(TOP)/scan_chains.txt $(TOP_VIEWS) flow/eco_change.tcl flow/eco_spares.tcl \
