@@ -52,7 +52,7 @@ $(TOP)/scan_chains.txt: $(TOP)/4_stitch.odb ;
 $(ECO_TOP)/6_change.odb: $(TOP)/final.odb $(TOP)/scan_chains.txt eco-start FORCE
 	@mkdir -p $(ECO_TOP)
 	@$(STAGE) $@ $(ECO_COMMON) $< $(TOP)/scan_chains.txt $(TOP_VIEWS) flow/eco_change.tcl flow/eco_spares.tcl \
-	  scripts/spare_sites.py eco/release_1_2_layout.tcl constraints/csv_top.func.sdc -- \
+	  scripts/spare_sites.py scripts/spare_reach.py eco/release_1_2_layout.tcl constraints/csv_top.func.sdc -- \
 	  $(ECO_SETTINGS) START=$(TOP)/final.odb PATCH=eco/release_1_2_layout.tcl $(OPENROAD) flow/eco_change.tcl
 
 $(ECO_TOP)/final.odb: $(ECO_TOP)/6_change.odb FORCE

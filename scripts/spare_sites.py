@@ -2,12 +2,14 @@
 """Sites of new spare clusters for the checkers and the output stage of the top."""
 import argparse
 import collections
+import os
 import re
 import sys
 
 import numpy
 
-CLOCK_PINS = {"CLK", "clk0", "clk1"}
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spare_reach  # noqa: E402
 
 
 def fail(message):
@@ -40,79 +42,33 @@ def read_dump(path):
     return rows, cells
 
 
-def module(name):
-    return name.replace("\\", "").split(".")[0]
-
-
-def is_register(cell):
-    pins = {pin for pin, _, _ in cell["pins"]}
-    return "CLK" in pins and re.search(r"__s?df|__dl[a-z]*_", cell["master"]) is not None \
-        and "clkp" not in cell["master"]
-
-
-# ATTRIBUTION
-# A register belongs to the module of its name. A gate belongs to the module
-# whose registers its output reaches first, by majority; clock cells, ties and
-# spares belong to none.
-def attribute(cells):
-    loads = collections.defaultdict(list)
+def reach_cells(cells):
+    """The cells in the form of scripts/spare_reach.py, whose attribution and
+    held modules this script shares, so that the sites cover what the reach
+    check holds."""
+    converted = {}
     for name, cell in cells.items():
-        if cell["kind"] in ("cell", "block"):
-            for pin, net, direction in cell["pins"]:
-                if direction == "i":
-                    loads[net].append((name, pin))
+        kind = cell["kind"] if cell["kind"] in ("cell", "block") else "physical"
+        converted[name.replace("\\", "")] = {
+            "master": cell["master"].replace("sky130_fd_sc_hd__", ""), "kind": kind,
+            "centre": (cell["x"], cell["y"]),
+            "outputs": {pin: net for pin, net, direction in cell["pins"] if direction == "o"},
+            "inputs": {pin: net for pin, net, direction in cell["pins"] if direction != "o"}}
+    return converted
 
-    def outputs(cell):
-        return [net for pin, net, direction in cell["pins"] if direction == "o"]
 
-    clock_cells = set()
-    changed = True
-    while changed:
-        changed = False
-        for name, cell in cells.items():
-            if name in clock_cells or cell["kind"] != "cell" or is_register(cell) or name.startswith("spare_"):
-                continue
-            sinks = [sink for net in outputs(cell) for sink in loads.get(net, [])]
-            if sinks and all(pin in CLOCK_PINS or sink in clock_cells for sink, pin in sinks):
-                clock_cells.add(name)
-                changed = True
-
-    reached = {}
-
-    def forward(net, seen):
-        if net in reached:
-            return reached[net]
-        if net in seen:
-            return collections.Counter()
-        seen.add(net)
-        found = collections.Counter()
-        for sink, pin in loads.get(net, []):
-            cell = cells[sink]
-            if sink.startswith("spare_"):
-                continue
-            if is_register(cell) or cell["kind"] == "block" or "clkp" in cell["master"]:
-                found[module(sink)] += 1
-            else:
-                for out in outputs(cell):
-                    found.update(forward(out, seen))
-        reached[net] = found
-        return found
-
-    labels = {}
-    for name, cell in cells.items():
-        if cell["kind"] != "cell" or name.startswith("spare_") or name in clock_cells or "conb" in cell["master"]:
-            continue
-        if is_register(cell):
-            labels[name] = (module(name), "register")
-            continue
-        if not (re.fullmatch(r"_\d+_", name) or "." in name):
-            continue
-        counts = collections.Counter()
-        for net in outputs(cell):
-            counts.update(forward(net, set()))
-        if counts:
-            labels[name] = (counts.most_common(1)[0][0], "gate")
-    return labels
+def held_cells(cells):
+    """Registers and gates of the modules whose reach the check holds."""
+    converted = reach_cells(cells)
+    spares = {name for name in converted if name.startswith("spare_")}
+    modules = spare_reach.attribute(converted, spares)
+    held = []
+    for name, owner in modules.items():
+        cell = converted[name]
+        kind = "reg" if spare_reach.is_register(cell) else ("gate" if spare_reach.is_synthesized(name) else "buf")
+        if spare_reach.group_of(name, owner) in spare_reach.HELD_MODULES and kind in ("reg", "gate"):
+            held.append(cell["centre"])
+    return held, [converted[name]["centre"] for name in spares]
 
 
 def free_map(rows, cells, halo):
@@ -156,14 +112,14 @@ def main():
     arguments = parser.parse_args()
 
     rows, cells = read_dump(arguments.dump)
-    labels = attribute(cells)
-    targets = [name for name, (owner, _) in labels.items()
-               if owner.startswith("g_checker") or owner == "u_output"]
+    sys.setrecursionlimit(100000)
+    targets, spare_centres = held_cells(cells)
     if not targets:
         fail("no checker or output-stage cell found")
-    spares = numpy.array([(cell["x"], cell["y"]) for name, cell in cells.items()
-                          if name.startswith("spare_") and cell["kind"] == "cell"])
-    points = numpy.array([(cells[name]["x"], cells[name]["y"]) for name in targets])
+    if not spare_centres:
+        fail("no spare cell found")
+    spares = numpy.array(spare_centres)
+    points = numpy.array(targets)
     nearest = numpy.min(numpy.abs(points[:, None, 0] - spares[None, :, 0])
                         + numpy.abs(points[:, None, 1] - spares[None, :, 1]), axis=1)
     far = points[nearest > arguments.reach]
