@@ -32,7 +32,7 @@ spare spare_sector2_nor2_2 {A eco_read_busy B eco_read_control_n Y eco_read_bit}
 spare spare_sector2_a21oi_1 {A1 eco_read_bit A2 spare_sector2_high B1 _00368_ Y eco_read_next_n} \
   "joins the bit to the other sources of read data bit 2"
 spare spare_sector2_inv_1 {A eco_read_next_n Y eco_read_next} \
-  "next value of response_rdata[2]"
+  "next value of response_rdata\[2\]"
 reconnect {u_regs.response_rdata\[2\]$_DFF_P_} D eco_read_next \
   "read data bit 2 now includes CONTROL bit 2"
 
@@ -42,31 +42,31 @@ reconnect {u_regs.response_rdata\[2\]$_DFF_P_} D eco_read_next \
 # flop drives the next stage, so that the flop's Q keeps its short load and
 # its scan hop.
 spare spare_grid30_mux2_1 {S net6421 A0 u_stub_input.both_halves_e0 A1 eco_both_halves_far X eco_both_halves_e0_next} \
-  "E0 snapshot on slot_stage[0]"
+  "E0 snapshot on slot_stage\[0\]"
 spare spare_grid30_sdfxtp_1 {D eco_both_halves_e0_next Q u_stub_input.both_halves_e0} \
   "E0 register of the bit"
 spare spare_grid30_buf_1 {A u_stub_input.both_halves_e0 X eco_both_halves_e0_far} \
   "drives E0 to the E1 stage, 314 um away"
 spare spare_mapa1_mux2_1 {S {slot_stage\[1\]} A0 u_stub_input.both_halves_e1 A1 eco_both_halves_e0_far X eco_both_halves_e1_next} \
-  "E1 stage on slot_stage[1]"
+  "E1 stage on slot_stage\[1\]"
 spare spare_mapa1_sdfxtp_1 {D eco_both_halves_e1_next Q u_stub_input.both_halves_e1} \
   "E1 register of the bit"
 spare spare_mapa1_buf_1 {A u_stub_input.both_halves_e1 X eco_both_halves_e1_far} \
   "drives E1 to the E3 stage, 341 um away"
 spare spare_grid21_mux2_1 {S {slot_stage\[3\]} A0 u_stub_input.both_halves_e3 A1 eco_both_halves_e1_far X eco_both_halves_e3_next} \
-  "E3 stage on slot_stage[3]"
+  "E3 stage on slot_stage\[3\]"
 spare spare_grid21_sdfxtp_1 {D eco_both_halves_e3_next Q u_stub_input.both_halves_e3} \
   "E3 register of the bit"
 spare spare_grid21_buf_1 {A u_stub_input.both_halves_e3 X eco_both_halves_e3_far} \
   "drives E3 to the E4 stage, 323 um away"
 spare spare_grid20_mux2_1 {S {slot_stage\[4\]} A0 u_stub_input.both_halves_e4 A1 eco_both_halves_e3_far X eco_both_halves_e4_next} \
-  "E4 stage on slot_stage[4]"
+  "E4 stage on slot_stage\[4\]"
 spare spare_grid20_sdfxtp_1 {D eco_both_halves_e4_next Q u_stub_input.both_halves_e4} \
   "E4 register of the bit"
 spare spare_grid20_buf_2 {A u_stub_input.both_halves_e4 X eco_both_halves_e4_far} \
   "drives E4 to the E6 stage, 596 um away (buf_8)"
 spare spare_mapb0_mux2_1 {S {g_checker\[0\].u_checker.half_first} A0 u_stub_input.both_halves A1 eco_both_halves_e4_far X eco_both_halves_e6_next} \
-  "E6 stage on slot_stage[6], which checker 0's half_first register holds"
+  "E6 stage on slot_stage\[6\], which checker 0's half_first register holds"
 spare spare_mapb0_sdfxtp_1 {D eco_both_halves_e6_next Q u_stub_input.both_halves} \
   "E6 register of the bit, read by the four checkers"
 spare spare_mapb0_buf_2 {A u_stub_input.both_halves X eco_both_halves_checkers} \
@@ -78,58 +78,24 @@ spare spare_mapb0_buf_2 {A u_stub_input.both_halves X eco_both_halves_checkers} 
 # among the pins that its inputs already reach, and the veto register, so
 # that the hit registers' nets grow little; the rest stand beside the veto
 # register.
-cell eco_checker0_early or3_2 {A {g_checker\[0\].u_checker.hit_early\[0\]} B {g_checker\[0\].u_checker.hit_early\[1\]} C {g_checker\[0\].u_checker.hit_early\[2\]} X eco_checker0_early} \
-  {{net:g_checker\[0\].u_checker.hit_early\[0\]} {net:g_checker\[0\].u_checker.hit_early\[1\]} {net:g_checker\[0\].u_checker.hit_early\[2\]} {g_checker\[0\].u_checker.veto$_DFF_P_}} \
-  "checker 0: a hit in the early half"
-cell eco_checker0_late or3_2 {A {g_checker\[0\].u_checker.hit_late\[0\]} B {g_checker\[0\].u_checker.hit_late\[1\]} C {g_checker\[0\].u_checker.hit_late\[2\]} X eco_checker0_late} \
-  {{net:g_checker\[0\].u_checker.hit_late\[0\]} {net:g_checker\[0\].u_checker.hit_late\[1\]} {net:g_checker\[0\].u_checker.hit_late\[2\]} {g_checker\[0\].u_checker.veto$_DFF_P_}} \
-  "checker 0: a hit in the late half"
-cell eco_checker0_halves_n nand2_1 {A eco_checker0_early B eco_checker0_late Y eco_checker0_halves_n} \
-  {{g_checker\[0\].u_checker.veto$_DFF_P_}} "checker 0: not hits in both halves"
-cell eco_checker0_term nand2_1 {A eco_both_halves_checkers B eco_checker0_halves_n Y eco_checker0_term} \
-  {{g_checker\[0\].u_checker.veto$_DFF_P_}} "checker 0: the bit allows the veto"
-cell eco_checker0_veto_next and2_1 {A {g_checker\[0\].u_checker.decision} B eco_checker0_term X eco_checker0_veto_next} \
-  {{g_checker\[0\].u_checker.veto$_DFF_P_}} "checker 0: decision with the new term"
-reconnect {g_checker\[0\].u_checker.veto$_DFF_P_} D eco_checker0_veto_next "checker 0 veto register"
+proc checker_term {index} {
+  set unit [string map [list K $index] {g_checker\[K\].u_checker}]
+  set veto "$unit.veto\$_DFF_P_"
+  foreach half {early late} {
+    set hits [lmap bit {0 1 2} {string map [list U $unit H $half B $bit] {U.hit_H\[B\]}}]
+    cell eco_checker${index}_$half or3_2 [list A [lindex $hits 0] B [lindex $hits 1] C [lindex $hits 2] X eco_checker${index}_$half] \
+      [concat [lmap hit $hits {expr {"net:$hit"}}] [list $veto]] \
+      "checker $index: a hit in the $half half"
+  }
+  cell eco_checker${index}_halves_n nand2_1 [list A eco_checker${index}_early B eco_checker${index}_late Y eco_checker${index}_halves_n] \
+    [list $veto] "checker $index: not hits in both halves"
+  cell eco_checker${index}_term nand2_1 [list A eco_both_halves_checkers B eco_checker${index}_halves_n Y eco_checker${index}_term] \
+    [list $veto] "checker $index: the bit allows the veto"
+  cell eco_checker${index}_veto_next and2_1 [list A $unit.decision B eco_checker${index}_term X eco_checker${index}_veto_next] \
+    [list $veto] "checker $index: decision with the new term"
+  reconnect $veto D eco_checker${index}_veto_next "checker $index veto register"
+}
 
-cell eco_checker1_early or3_2 {A {g_checker\[1\].u_checker.hit_early\[0\]} B {g_checker\[1\].u_checker.hit_early\[1\]} C {g_checker\[1\].u_checker.hit_early\[2\]} X eco_checker1_early} \
-  {{net:g_checker\[1\].u_checker.hit_early\[0\]} {net:g_checker\[1\].u_checker.hit_early\[1\]} {net:g_checker\[1\].u_checker.hit_early\[2\]} {g_checker\[1\].u_checker.veto$_DFF_P_}} \
-  "checker 1: a hit in the early half"
-cell eco_checker1_late or3_2 {A {g_checker\[1\].u_checker.hit_late\[0\]} B {g_checker\[1\].u_checker.hit_late\[1\]} C {g_checker\[1\].u_checker.hit_late\[2\]} X eco_checker1_late} \
-  {{net:g_checker\[1\].u_checker.hit_late\[0\]} {net:g_checker\[1\].u_checker.hit_late\[1\]} {net:g_checker\[1\].u_checker.hit_late\[2\]} {g_checker\[1\].u_checker.veto$_DFF_P_}} \
-  "checker 1: a hit in the late half"
-cell eco_checker1_halves_n nand2_1 {A eco_checker1_early B eco_checker1_late Y eco_checker1_halves_n} \
-  {{g_checker\[1\].u_checker.veto$_DFF_P_}} "checker 1: not hits in both halves"
-cell eco_checker1_term nand2_1 {A eco_both_halves_checkers B eco_checker1_halves_n Y eco_checker1_term} \
-  {{g_checker\[1\].u_checker.veto$_DFF_P_}} "checker 1: the bit allows the veto"
-cell eco_checker1_veto_next and2_1 {A {g_checker\[1\].u_checker.decision} B eco_checker1_term X eco_checker1_veto_next} \
-  {{g_checker\[1\].u_checker.veto$_DFF_P_}} "checker 1: decision with the new term"
-reconnect {g_checker\[1\].u_checker.veto$_DFF_P_} D eco_checker1_veto_next "checker 1 veto register"
-
-cell eco_checker2_early or3_2 {A {g_checker\[2\].u_checker.hit_early\[0\]} B {g_checker\[2\].u_checker.hit_early\[1\]} C {g_checker\[2\].u_checker.hit_early\[2\]} X eco_checker2_early} \
-  {{net:g_checker\[2\].u_checker.hit_early\[0\]} {net:g_checker\[2\].u_checker.hit_early\[1\]} {net:g_checker\[2\].u_checker.hit_early\[2\]} {g_checker\[2\].u_checker.veto$_DFF_P_}} \
-  "checker 2: a hit in the early half"
-cell eco_checker2_late or3_2 {A {g_checker\[2\].u_checker.hit_late\[0\]} B {g_checker\[2\].u_checker.hit_late\[1\]} C {g_checker\[2\].u_checker.hit_late\[2\]} X eco_checker2_late} \
-  {{net:g_checker\[2\].u_checker.hit_late\[0\]} {net:g_checker\[2\].u_checker.hit_late\[1\]} {net:g_checker\[2\].u_checker.hit_late\[2\]} {g_checker\[2\].u_checker.veto$_DFF_P_}} \
-  "checker 2: a hit in the late half"
-cell eco_checker2_halves_n nand2_1 {A eco_checker2_early B eco_checker2_late Y eco_checker2_halves_n} \
-  {{g_checker\[2\].u_checker.veto$_DFF_P_}} "checker 2: not hits in both halves"
-cell eco_checker2_term nand2_1 {A eco_both_halves_checkers B eco_checker2_halves_n Y eco_checker2_term} \
-  {{g_checker\[2\].u_checker.veto$_DFF_P_}} "checker 2: the bit allows the veto"
-cell eco_checker2_veto_next and2_1 {A {g_checker\[2\].u_checker.decision} B eco_checker2_term X eco_checker2_veto_next} \
-  {{g_checker\[2\].u_checker.veto$_DFF_P_}} "checker 2: decision with the new term"
-reconnect {g_checker\[2\].u_checker.veto$_DFF_P_} D eco_checker2_veto_next "checker 2 veto register"
-
-cell eco_checker3_early or3_2 {A {g_checker\[3\].u_checker.hit_early\[0\]} B {g_checker\[3\].u_checker.hit_early\[1\]} C {g_checker\[3\].u_checker.hit_early\[2\]} X eco_checker3_early} \
-  {{net:g_checker\[3\].u_checker.hit_early\[0\]} {net:g_checker\[3\].u_checker.hit_early\[1\]} {net:g_checker\[3\].u_checker.hit_early\[2\]} {g_checker\[3\].u_checker.veto$_DFF_P_}} \
-  "checker 3: a hit in the early half"
-cell eco_checker3_late or3_2 {A {g_checker\[3\].u_checker.hit_late\[0\]} B {g_checker\[3\].u_checker.hit_late\[1\]} C {g_checker\[3\].u_checker.hit_late\[2\]} X eco_checker3_late} \
-  {{net:g_checker\[3\].u_checker.hit_late\[0\]} {net:g_checker\[3\].u_checker.hit_late\[1\]} {net:g_checker\[3\].u_checker.hit_late\[2\]} {g_checker\[3\].u_checker.veto$_DFF_P_}} \
-  "checker 3: a hit in the late half"
-cell eco_checker3_halves_n nand2_1 {A eco_checker3_early B eco_checker3_late Y eco_checker3_halves_n} \
-  {{g_checker\[3\].u_checker.veto$_DFF_P_}} "checker 3: not hits in both halves"
-cell eco_checker3_term nand2_1 {A eco_both_halves_checkers B eco_checker3_halves_n Y eco_checker3_term} \
-  {{g_checker\[3\].u_checker.veto$_DFF_P_}} "checker 3: the bit allows the veto"
-cell eco_checker3_veto_next and2_1 {A {g_checker\[3\].u_checker.decision} B eco_checker3_term X eco_checker3_veto_next} \
-  {{g_checker\[3\].u_checker.veto$_DFF_P_}} "checker 3: decision with the new term"
-reconnect {g_checker\[3\].u_checker.veto$_DFF_P_} D eco_checker3_veto_next "checker 3 veto register"
+foreach index {0 1 2 3} {
+  checker_term $index
+}
