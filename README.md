@@ -16,13 +16,19 @@ hit in layers 0 to 2 and in layers 3 to 5). The change is specified,
 written and verified at RTL, as a patch to the frozen sources
 (`eco/release_1_2.patch`): the bench with its new run passes on the patched
 RTL and fails on the frozen one, at 100% line and branch coverage. Its
-layout as a metal-only change on release 1.1's spare cells was **stopped
-before any wire was drawn**: the four checkers have no spare cluster within
-200 um, and their decision nets break the 1.0 ns slew limit at ss on the
-way to the nearest one (record `runs/eco_1_2_metal_only.rst`). A layout of
-the change needs all layers, which is another job. `make flow` builds
-release 1.1's layout from the frozen sources; `make eco-source` writes the
-patched sources to `build/eco/src`.
+layout as a metal-only change on release 1.1's spare cells was stopped
+before any wire was drawn, since the four checkers have no spare cluster
+within 200 um (record `runs/eco_1_2_metal_only.rst`). Release 1.2's layout
+is therefore made as an ECO in the base layers on release 1.1's routed top
+(`flow/eco_change.tcl`, patch `eco/release_1_2_layout.tcl`): spare cells for
+the register, its read-back and its pipeline, new cells beside each
+checker's veto register with every start cell where it was, and new spare
+clusters so that every checker and output-stage cell has a spare within
+100 um. That layout is **open**: no run of the stage as it stands has
+reached sign-off (see "Release 1.2 layout" under Status). `make flow` builds
+release 1.1's layout from the frozen sources; `make signoff` now goes on
+from it to release 1.2's top and signs that off, and `make signoff-1.1`
+signs off release 1.1's top as released.
 
 Release 1.1 is the commit that adds `runs/release_1_1.rst`
 (its flow files are those of commit 0b19155). It carries spare cells at
@@ -87,8 +93,14 @@ minutes.
 
 | Target | Result |
 |---|---|
-| `make flow` | both levels from RTL to GDS, each stage saved under `build/` |
-| `make signoff` | `flow`, then `signoff run` of the partition and the top, the project's own checks, and the hand-off read back |
+| `make flow` | both levels of release 1.1 from RTL to GDS, each stage saved under `build/` |
+| `make signoff` | `flow`, the release 1.2 stage on release 1.1's top (`flow-eco`), `signoff run` of the partition and of release 1.2's top (`signoff/csv_top_eco.toml`), the project's own checks and targets on release 1.2's top, and the hand-off read back |
+| `make signoff-1.1` | `flow`, then `signoff run` of the partition and of release 1.1's top, the project's own checks, and the hand-off read back |
+| `make eco-start` | release 1.1's rebuilt top and partition compared with release 1.1's hand-off sums (`eco/release_1_1.sha256`; GDS files without their dates, `eco/release_1_1_gds.sha256`); `eco-start-bad` feeds it a wrong sum and a changed GDS |
+| `make flow-eco` | release 1.2's top in `build/csv_top_eco`: the change stage, final database, GDS, LEF, Liberty per corner and skew |
+| `make eco-checks`, `make eco-targets` | `make checks` and `make targets` on release 1.2's top, with the spare reach (every checker and output-stage cell within 100 um of a spare) and the mask comparison with release 1.1 (`scripts/compare_masks.py`), each fed a bad input |
+| `make eco-paths` | slack through every cell of the change at ss and ff in both modes (`scripts/eco_paths.tcl`) |
+| `make eco-proofs` | the formal proofs that three surviving mutants change no port, each beside a bad input that must fail (`formal/`) |
 | `make checks` | four-state reset simulation and scan shift simulation |
 | `make targets` | flat timing across both levels at ss, tt and ff, insertion delay, skew, the partition's budgets in its four positions, hold-buffer share, outline, channels and the spare cells |
 | `make spare-list` | each level's spare cells, ties and clock leaves, listed in `runs/spares_LEVEL.txt` |
@@ -205,6 +217,27 @@ nets, driven by `a21oi_1` cells, break the 1.0 ns slew limit at ss on the
 the next clusters are 440 to 490 um away. No cell was moved and no wire
 drawn; a layout of the change needs all layers.
 
+Release 1.2 layout: the stage `build/csv_top_eco/6_change.odb`
+(`flow/eco_change.tcl`) reads release 1.1's final top after `make
+eco-start` has shown it equal to release 1.1's, applies
+`eco/release_1_2_layout.tcl`, adds spare clusters at sites that
+`scripts/spare_sites.py` chooses for the cells that the reach check holds,
+links their flops into `clk` chains beside a leaf buffer of the tree,
+removes only the filler under new cells, routes the changed nets, repairs
+antennas with diodes in free sites, and fails if any start cell other than
+that filler moved or went. `signoff/csv_top_eco.toml` holds the top to
+release 1.1's ports, pins, pin order, outline, placement, clock tree and
+li1 wires (`[frozen]`), with its own goals on the cells added and moved.
+A first trial of the stage (commit 2c10552) routed its changed nets clean;
+its sign-off failed on faults of the stage, each corrected since: filler
+destroyed while still listed lost three tap cells and broke names (SPEF,
+parasitics, power, LVS and DRC failed), a cluster's flops on a distant leaf
+broke the clock slew limit, and `equiv` found the read-back of bit 2 placed
+ahead of the threshold, status and overflow reads. The corrected stage has
+not yet run to sign-off, so the checks, targets, mask comparison, ECO
+record, hand-off views and integration notes of release 1.2 are open, and
+release 1.2 has not been made from a clean checkout.
+
 Found after release 1.1 and settled in the documents: the top's excepted
 endpoints fell from 646 to 522 with antenna diodes on the reset nets, not
 with the constraints (record `runs/release_1_1.rst`); the design repair
@@ -224,39 +257,54 @@ catches 29 of 30 mutants and 20 of 20 in control logic in each of the
 draws `--seed 1`, `2` and `3` (`signoff run signoff/csv_top_eco.toml --only
 mutants --seed N`).
 
-Open: the surviving mutants of the extra draws below, with the two of the
-second draw; and the slow antenna rounds of the top's route
-and ECO (single-threaded router iterations of 20 to 34 minutes).
+Open: the slow antenna rounds of the top's route and ECO (single-threaded
+router iterations of 20 to 34 minutes).
 Left as they are: one top register clock pin (`u_map.valid_e3`) reads
 140 ps at tt on the repair stage's own extraction (sign-off's worst clock
 pin is 135.9 ps; limit 150 ps), 251 um from its leaf buffer with no other
 leaf of its tree within 200 um (the repair stage reports it); the top's
 ECO takes 70 to 78 minutes.
 
-Surviving mutants of the extra draws (`--seed 1` to `3`); why no test sees
-them is reasoned from the RTL, not proved:
+Surviving mutants of the extra draws (`--seed 1` to `3`), each now caught
+by a test in the patch or proved to change no port by `make eco-proofs`
+(SymbiYosys with the machine's Yosys and Yices, in CI). Each proof runs
+beside a bad input, a mutant or an environment that does change a port,
+which must fail; a proof that ends in any other way than its expected
+verdict, time-outs and errors included, fails the target. Figures from
+`make eco-proofs` at commit 1f022e5:
 
-* `u_reset_axi.test_mode` inverted (`--seed 1`, patched top): the slave's
-  readies rise one `aclk` cycle earlier after `aresetn` in function and one
-  later in test mode, and nothing else changes. The interface note gives
-  no cycle for the readies after release and lets each synchronizer resolve
-  one edge late, so a test would pin a cycle that the documents leave free;
-  the cycle must be specified first.
+* `u_reset_axi.test_mode` inverted (`--seed 1`, patched top): the
+  interface note (resets) now gives the edge at which the idle slave's
+  readies rise after a reset: just after the later of the third `aclk`
+  edge after `aresetn` is released (the second in test mode, whose
+  synchronizer is bypassed) and the second after `rst_n` is released. The
+  patched bench checks that edge after every reset in every run, so the
+  readies rising one edge early or late fail it; this catches the mutant.
 * `large_min[5]` stuck at 0 in `csv_cluster_former` (`--seed 3`, patched
-  top): it adds a large start at strip pair 57 that always ranks after every
-  large end, so it moves only the centre of a cluster that is not valid,
-  which no checker reads.
-* `u_axi_slave.pending` never reset (`--seed 2`, frozen and patched top): tried with every top run, among them
-  `test=resets` (aresetn alone and with rst_n in mid-traffic, with random
-  initial values) and `test=cuts`. Without its reset the flag is still cleared
-  by the abort that the slave's view of the core's reset raises while aresetn
-  is low, and every reset the bench applies lasts longer than the
-  synchronizer takes to raise it; the response flops stay in reset meanwhile,
-  so no port differs.
-* `u_mask.active_lower` never reset (`--seed 2`, partition): tried with every partition run, among them
-  `test=resets` with random initial values. The active mask is loaded from the
-  reset-cleared staged words at each crossing's E0, before any output that the
-  bench judges, so its reset value never reaches a judged output.
+  top): proved in two parts, by k-induction. `reach_start_former` (32 s):
+  a lane's former and the sector's sums and output register, with the
+  mutant at any strip pair from 33 up, give the same counts, valid bits,
+  sums and valid centres as the frozen former, for any strips,
+  `large_min` and other lanes; its bad input (the stuck bit at a strip
+  pair below 33) fails. `reach_start_checkers` (18 s): the top's crossbar
+  and four checkers give the same vetoes for centres that differ only
+  where their valid bit is 0; its bad input (every centre free to differ)
+  fails within 12 steps. Together: no veto differs.
+* `u_axi_slave.pending` never reset (`--seed 2`, frozen and patched top):
+  `pending_reset` (4 s, PDR) proves that the slave and its mutant, behind
+  the top's AXI reset synchronizers, agree at every port at every edge
+  when `aresetn` is low at power-up and for at least four `aclk` edges
+  each time, as the interface note requires. Its bad input, the same
+  harness with `alive`'s reset removed, fails.
+* `u_mask.active_lower` never reset (`--seed 2`, partition):
+  `active_reset_mask` (6 s) proves that the mask and its mutant agree at
+  every output at all times from a reset at power-up: the active lower
+  mask is used only in the cycle after the one that loads it. Its bad
+  input, the staged words without their reset, fails within 8 steps.
+
+The proofs cover the mutated module with the logic named, not the whole
+top: the rest of the top is the same on both sides by construction, which
+the harnesses take as given and do not prove.
 
 The locked cell counts (34,000 and 30,000) are ceilings, not planned sizes;
 the planned size is in the specification's levels section.
