@@ -18,9 +18,11 @@ line names another source.
 The hand-off is release 1.1, which adds the spare cells ("Spare cells"
 below) and whose figures against release 1.0.1 are in its record
 ("Release 1.1" in ``runs/``). Release 1.2's change of function, ``CONTROL``
-bit 2 (``both_halves``, interface note "Registers"), exists at RTL only: its
-metal-only layout was stopped (record "Release 1.2 change in metal alone"),
-so the handed-off block reads the bit as 0 and ignores its write.
+bit 2 (``both_halves``, interface note "Registers"), is closed at RTL only:
+its metal-only layout was stopped (record "Release 1.2 change in metal
+alone"), and its layout as an ECO in the base layers on release 1.1's top
+has not yet been signed off, so the handed-off block reads the bit as 0 and
+ignores its write.
 
 Outline and pins
 ----------------
@@ -485,9 +487,12 @@ used, and only its captured value changes.
 Rebuilding and sign-off
 -----------------------
 
-``make flow`` builds both levels from RTL to GDS; ``make signoff`` does that
-and then runs ``signoff run`` on the partition and on the top, the project's
-own checks (``make checks``, ``make targets``) and the hand-off. A stage runs
+``make flow`` builds both levels of release 1.1 from RTL to GDS; ``make
+signoff-1.1`` does that and then runs ``signoff run`` on the partition and
+on the top, the project's own checks (``make checks``, ``make targets``) and
+the hand-off. ``make signoff`` goes on from release 1.1's layout to release
+1.2's top (``flow/eco.mk``) and signs off that top in its place; it does not
+pass yet (README, status). A stage runs
 again only when the content of its inputs changes, so a second ``make
 signoff`` on the same checkout only re-judges.
 
