@@ -112,13 +112,41 @@ eco-checks: eco-source eco-root
 # The spare reach is held on release 1.2 and refused on release 1.1; the
 # masks are compared with release 1.1's outside the sites of the cells that
 # the ECO added, removed or moved.
-eco-targets: eco-root $(ECO_TOP)/reports/eco_sites.txt
+eco-targets: eco-root $(ECO_TOP)/reports/eco_sites.txt gds-duplicates gds-duplicates-bad
 	$(MAKE) --no-print-directory -C $(ECO_ROOT) -k -f flow/targets.mk targets spare-reach spare-reach-bad mask-compare mask-compare-bad \
 	  REACH_BAD_DATABASE=$(abspath $(TOP)/final.odb) MASK_OLD=$(abspath $(TOP)/final.gds) MASK_SITES=$(abspath $(ECO_TOP)/reports/eco_sites.txt)
 
 $(ECO_TOP)/reports/eco_sites.txt: $(ECO_TOP)/final.odb $(TOP)/final.odb FORCE
 	python3 scripts/eco_sites.py $(TOP)/final.def $(ECO_TOP)/final.def --out $@ \
 	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+# REPEATED SHAPES IN THE TOP'S GDS
+# The top's GDS merge reads the kit's cells from the kit and again from the
+# partition's GDS; a kit cell whose shapes stand there twice is compared with
+# the kit's (scripts/gds_duplicates.py), for release 1.1's GDS and release
+# 1.2's. A conb_1 with its shapes doubled must pass, and one with a poly copy
+# moved by 5 nm must fail.
+KIT_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+.PHONY: gds-duplicates gds-duplicates-bad
+gds-duplicates: $(TOP)/final.gds $(ECO_TOP)/final.gds
+	$(PYTHON_EXE) scripts/gds_duplicates.py $(TOP)/final.gds --kit $(KIT_GDS) --report $(TOP)/reports/gds_duplicates.txt
+	$(PYTHON_EXE) scripts/gds_duplicates.py $(ECO_TOP)/final.gds --kit $(KIT_GDS) --report $(ECO_TOP)/reports/gds_duplicates.txt
+
+gds-duplicates-bad:
+	@mkdir -p $(ECO_TOP)/reports
+	@$(PYTHON_EXE) tests/cases/gds_doubled.py $(KIT_GDS) $(ECO_TOP)/reports/doubled.gds
+	@$(PYTHON_EXE) scripts/gds_duplicates.py $(ECO_TOP)/reports/doubled.gds --kit $(KIT_GDS) \
+	  --report $(ECO_TOP)/reports/doubled.txt > /dev/null || { echo "the duplicate check refused a conb_1 with its shapes doubled"; exit 1; }
+	@$(PYTHON_EXE) tests/cases/gds_doubled.py $(KIT_GDS) $(ECO_TOP)/reports/shifted.gds --shift
+	@if $(PYTHON_EXE) scripts/gds_duplicates.py $(ECO_TOP)/reports/shifted.gds --kit $(KIT_GDS) \
+	  --report $(ECO_TOP)/reports/shifted.txt > /dev/null; then \
+	  echo "the duplicate check passed a conb_1 with a poly copy moved"; exit 1; \
+	elif grep -q 'sky130_fd_sc_hd__conb_1.*differ from the kit.s on 66/20' $(ECO_TOP)/reports/shifted.txt; then \
+	  echo "the duplicate check refused a conb_1 with a poly copy moved as it must"; \
+	else \
+	  echo "the duplicate check failed for another reason"; exit 1; \
+	fi
+	@rm -f $(ECO_TOP)/reports/doubled.gds $(ECO_TOP)/reports/shifted.gds
 
 # PICTURE
 pictures-eco: $(ECO_TOP)/final.odb
