@@ -252,10 +252,13 @@ caught. The clusters run ends with layers of short runs at `large_min` 2 to
 inverts the AXI payload once each handshake has taken it (an inverted
 clock-gate scan enable in the slave, `--seed 3`), and the resets run writes
 map pair A just before `rst_n` and reads the word from pair B after it
-(`u_regs.execute` stuck at 1, `--seed 3`). With them the patched top
-catches 29 of 30 mutants and 20 of 20 in control logic in each of the
-draws `--seed 1`, `2` and `3` (`signoff run signoff/csv_top_eco.toml --only
-mutants --seed N`).
+(`u_regs.execute` stuck at 1, `--seed 3`). With them and the readies'
+edge below, the patched top catches 30 of 30 mutants in the draw `--seed
+1` and 29 of 30 in `--seed 2` and `--seed 3`, and 20 of 20 in control logic
+in each (`signoff run signoff/csv_top_eco.toml --only mutants --seed N`,
+run at commit 6bd3c7d, whose sources and bench are those of this file's
+commit); the partition catches 29 of 30 in `--seed 2`. The three that
+survive are those proved below.
 
 Open: the slow antenna rounds of the top's route and ECO (single-threaded
 router iterations of 20 to 34 minutes).
