@@ -256,7 +256,7 @@ map pair A just before `rst_n` and reads the word from pair B after it
 edge below, the patched top catches 30 of 30 mutants in the draw `--seed
 1` and 29 of 30 in `--seed 2` and `--seed 3`, and 20 of 20 in control logic
 in each (`signoff run signoff/csv_top_eco.toml --only mutants --seed N`,
-run at commit 6bd3c7d, whose sources and bench are those of this file's
+run at commit 1f022e5, whose sources and bench are those of this file's
 commit); the partition catches 29 of 30 in `--seed 2`. The three that
 survive are those proved below.
 
