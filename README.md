@@ -274,7 +274,7 @@ by a test in the patch or proved to change no port by `make eco-proofs`
 beside a bad input, a mutant or an environment that does change a port,
 which must fail; a proof that ends in any other way than its expected
 verdict, time-outs and errors included, fails the target. Figures from
-`make eco-proofs` at commit 1f022e5:
+`make eco-proofs` at commit 6af0987:
 
 * `u_reset_axi.test_mode` inverted (`--seed 1`, patched top): the
   interface note (resets) now gives the edge at which the idle slave's
