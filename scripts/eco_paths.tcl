@@ -15,14 +15,23 @@ foreach path [list $::env(PATCH) $::env(SPEF) $results/csv_sector/layout/final.v
     stop "$path is missing"
   }
 }
-set cells {}
+# The patch file is read in an interpreter of its own whose 'spare' and
+# 'cell' commands only note the cell's name, so cells made in loops count too.
 set channel [open $::env(PATCH)]
-foreach line [split [read $channel] \n] {
-  if {[regexp {^(spare|cell) (\S+) } $line -> kind name]} {
-    lappend cells $name
-  }
-}
+set text [read $channel]
 close $channel
+set reader [interp create -safe]
+$reader eval {
+  set ::names {}
+  proc spare {name args} { lappend ::names $name }
+  proc cell {name args} { lappend ::names $name }
+  proc reconnect {args} {}
+}
+if {[catch {$reader eval $text} message]} {
+  stop "$::env(PATCH) cannot be read: $message"
+}
+set cells [$reader eval {set ::names}]
+interp delete $reader
 if {![llength $cells]} {
   stop "$::env(PATCH) names no cell"
 }
