@@ -171,7 +171,7 @@ spare-list-eco: eco-root
 # and parasitics that eco-targets joins, at ss and ff in both modes.
 ECO_PATHS := $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(foreach mode,func shift,eco-paths-$(mode)-$(corner)))
 .PHONY: eco-paths $(ECO_PATHS)
-eco-paths: $(ECO_PATHS)
+eco-paths: $(ECO_PATHS) eco-paths-bad
 
 $(ECO_PATHS): eco-paths-%:
 	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
@@ -180,3 +180,17 @@ $(ECO_PATHS): eco-paths-%:
 	  sta -no_init -exit scripts/eco_paths.tcl > $(abspath $(ECO_TOP)/logs)/eco_paths_$${mode}_$$corner.log 2>&1; \
 	  grep -E '^(PASS|FAIL)' $(abspath $(ECO_TOP)/logs)/eco_paths_$${mode}_$$corner.log; \
 	  grep -q '^PASS eco paths' $(abspath $(ECO_TOP)/logs)/eco_paths_$${mode}_$$corner.log
+
+# A patch that names a spare left tied must fail: no path runs through it.
+.PHONY: eco-paths-bad
+eco-paths-bad:
+	@cd $(ECO_ROOT) && env CORNER=ss_100C_1v60 MODE=func SIGNOFF_RESULTS=build/signoff SPEF=build/targets/flat/ss_100C_1v60.spef \
+	  PATCH=$(abspath tests/cases/eco_paths_unused_spare.tcl) OUT=$(abspath $(ECO_TOP)/reports)/eco_paths_bad.txt \
+	  sta -no_init -exit scripts/eco_paths.tcl > $(abspath $(ECO_TOP)/logs)/eco_paths_bad.log 2>&1; \
+	  if grep -q '^PASS eco paths' $(abspath $(ECO_TOP)/logs)/eco_paths_bad.log; then \
+	    echo "eco paths passed a spare left tied"; exit 1; \
+	  elif grep -q '^FAIL eco paths: no timed path through 1 cells: spare_eco00_xor2_1' $(abspath $(ECO_TOP)/logs)/eco_paths_bad.log; then \
+	    echo "eco paths refused a spare left tied as it must"; \
+	  else \
+	    tail -3 $(abspath $(ECO_TOP)/logs)/eco_paths_bad.log; echo "eco paths failed for another reason"; exit 1; \
+	  fi
