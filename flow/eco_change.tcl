@@ -505,15 +505,23 @@ read_constraints func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set limit [sta::max_slew_check_limit]
+set slews {}
 foreach net $changed {
   set slew 0.0
   foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
     set slew [expr {max($slew, [get_property $pin slew_max])}]
   }
+  lappend slews [list [$net getName] $slew]
   if {$slew > 0.8 * $limit} {
     note [format "estimated slew %.3f ns on %s, within 20%% of the %.1f ns limit" $slew [$net getName] $limit]
   }
 }
+set channel [open [report_file eco_change_slew.txt] w]
+puts $channel "# Estimated slew (ns, ss, placement parasitics) of each net new or with changed pins, worst first."
+foreach item [lsort -real -decreasing -index 1 $slews] {
+  puts $channel [format "%.3f %s" [lindex $item 1] [lindex $item 0]]
+}
+close $channel
 set leaves [dict create]
 foreach inst $new_cells {
   if {[$inst findITerm CLK] ne "NULL"} {
@@ -528,6 +536,15 @@ foreach name [dict keys $leaves] {
   if {$slew > 0.2} {
     note [format "estimated clock slew %.3f ns on leaf %s at ss" $slew $name]
   }
+}
+
+# A trial may stop here, before any wire is touched, to judge the places and
+# estimated slews (ECO_UNTIL=placement).
+if {[info exists ::env(ECO_UNTIL)] && $::env(ECO_UNTIL) eq "placement"} {
+  save_db 6_change_placed.odb
+  note "stopped after placement, as ECO_UNTIL asks"
+  close $report
+  exit 0
 }
 
 # ROUTING
