@@ -41,6 +41,19 @@ reconnect {u_regs.response_rdata\[2\]$_DFF_P_} D eco_read_next \
 # enable's stage of the same name loads. A spare buffer beside each stage's
 # flop drives the next stage, so that the flop's Q keeps its short load and
 # its scan hop.
+#
+# The tokens of E3, E4 and E6 come from slot_delay registers 86 to 422 um
+# from the stage's spare mux; joined to the mux directly, their nets read
+# 1.000, 1.026 and 0.930 ns of slew at ss on placement parasitics (a trial
+# of this stage on the top's clock-tree database) against the 1.0 ns limit.
+# A new buffer beside each token's register drives the wire to the mux
+# instead, so that the token's own net gains one input beside its driver.
+cell eco_slot_stage3_buf buf_2 {A {slot_stage\[3\]} X eco_slot_stage3} \
+  {{u_stub_input.slot_delay\[3\]$_DFF_PN0_}} "E3 token to grid21's mux, 86 um"
+cell eco_slot_stage4_buf buf_4 {A {slot_stage\[4\]} X eco_slot_stage4} \
+  {{u_stub_input.slot_delay\[4\]$_DFF_PN0_}} "E4 token to grid20's mux, 388 um"
+cell eco_slot_stage6_buf buf_4 {A {g_checker\[0\].u_checker.half_first} X eco_slot_stage6} \
+  {{u_stub_input.slot_delay\[6\]$_DFF_PN0_}} "E6 token to mapb0's mux, 422 um"
 spare spare_grid30_mux2_1 {S net6421 A0 u_stub_input.both_halves_e0 A1 eco_both_halves_far X eco_both_halves_e0_next} \
   "E0 snapshot on slot_stage\[0\]"
 spare spare_grid30_sdfxtp_1 {D eco_both_halves_e0_next Q u_stub_input.both_halves_e0} \
@@ -53,20 +66,20 @@ spare spare_mapa1_sdfxtp_1 {D eco_both_halves_e1_next Q u_stub_input.both_halves
   "E1 register of the bit"
 spare spare_mapa1_buf_1 {A u_stub_input.both_halves_e1 X eco_both_halves_e1_far} \
   "drives E1 to the E3 stage, 341 um away"
-spare spare_grid21_mux2_1 {S {slot_stage\[3\]} A0 u_stub_input.both_halves_e3 A1 eco_both_halves_e1_far X eco_both_halves_e3_next} \
-  "E3 stage on slot_stage\[3\]"
+spare spare_grid21_mux2_1 {S eco_slot_stage3 A0 u_stub_input.both_halves_e3 A1 eco_both_halves_e1_far X eco_both_halves_e3_next} \
+  "E3 stage on slot_stage\[3\], through eco_slot_stage3_buf"
 spare spare_grid21_sdfxtp_1 {D eco_both_halves_e3_next Q u_stub_input.both_halves_e3} \
   "E3 register of the bit"
 spare spare_grid21_buf_1 {A u_stub_input.both_halves_e3 X eco_both_halves_e3_far} \
   "drives E3 to the E4 stage, 323 um away"
-spare spare_grid20_mux2_1 {S {slot_stage\[4\]} A0 u_stub_input.both_halves_e4 A1 eco_both_halves_e3_far X eco_both_halves_e4_next} \
-  "E4 stage on slot_stage\[4\]"
+spare spare_grid20_mux2_1 {S eco_slot_stage4 A0 u_stub_input.both_halves_e4 A1 eco_both_halves_e3_far X eco_both_halves_e4_next} \
+  "E4 stage on slot_stage\[4\], through eco_slot_stage4_buf"
 spare spare_grid20_sdfxtp_1 {D eco_both_halves_e4_next Q u_stub_input.both_halves_e4} \
   "E4 register of the bit"
 spare spare_grid20_buf_2 {A u_stub_input.both_halves_e4 X eco_both_halves_e4_far} \
   "drives E4 to the E6 stage, 596 um away (buf_8)"
-spare spare_mapb0_mux2_1 {S {g_checker\[0\].u_checker.half_first} A0 u_stub_input.both_halves A1 eco_both_halves_e4_far X eco_both_halves_e6_next} \
-  "E6 stage on slot_stage\[6\], which checker 0's half_first register holds"
+spare spare_mapb0_mux2_1 {S eco_slot_stage6 A0 u_stub_input.both_halves A1 eco_both_halves_e4_far X eco_both_halves_e6_next} \
+  "E6 stage on slot_stage\[6\], which checker 0's half_first register holds, through eco_slot_stage6_buf"
 spare spare_mapb0_sdfxtp_1 {D eco_both_halves_e6_next Q u_stub_input.both_halves} \
   "E6 register of the bit, read by the four checkers"
 spare spare_mapb0_buf_2 {A u_stub_input.both_halves X eco_both_halves_checkers} \
