@@ -50,6 +50,20 @@ foreach net [$block getNets] {
 }
 note "start [file tail $::env(START)]: [dict size $start_cells] instances, [dict size $start_pins] signal nets"
 
+# Row length that standard cells, taps and fillers cover: new cells and fill
+# must take exactly the place of the filler that goes.
+proc row_cover {} {
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+      set box [$inst getBBox]
+      incr total [expr {([$box xMax] - [$box xMin]) * (([$box yMax] - [$box yMin]) / 2720)}]
+    }
+  }
+  return $total
+}
+set start_cover [row_cover]
+
 # FREE SITES
 # Each row's runs of sites that hold only filler. A tie cell keeps a site free
 # on each side, as in placement, because conb_1 beside some cells breaks npc.2.
@@ -571,6 +585,7 @@ route_open "changed nets"
 # legalize them by moving start cells, so each violating pin gets a diode in
 # the nearest free site instead, and its net is routed again.
 set diodes {}
+set protected [dict create]
 for {set round 1} {$round <= 3 && [check_antennas -report_file [report_file eco_change_antenna.rpt]]} {incr round} {
   set channel [open [report_file eco_change_antenna.rpt]]
   set lines [split [read $channel] \n]
@@ -591,6 +606,11 @@ for {set round 1} {$round <= 3 && [check_antennas -report_file [report_file eco_
   }
   set added {}
   dict for {pin name} $violated {
+    if {[dict exists $protected $pin]} {
+      note "antenna round $round: $pin on $name still violates beside its diode; no second diode"
+      continue
+    }
+    dict set protected $pin 1
     set sink [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
     set dbnet [$block findNet $name]
     if {$sink eq "NULL" || $dbnet eq "NULL"} {
@@ -615,6 +635,9 @@ for {set round 1} {$round <= 3 && [check_antennas -report_file [report_file eco_
     }
     note "antenna round $round: [$diode getName] beside $pin on $name"
   }
+  if {![llength $added]} {
+    break
+  }
   lappend removed {*}[remove_fillers_under $added]
   global_connect
   route_open "antenna round $round"
@@ -624,8 +647,25 @@ note "antenna violations left: [check_antennas]"
 # FILL
 # New fillers take a prefix of their own: the default names follow the site
 # and would reuse the names of the fillers taken out.
-filler_placement -prefix ECO_FILLER_ {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+# The placer keeps the cells it read at its last check, and would fill over
+# the diodes and leave the sites of removed filler empty: it reads them again.
 check_placement -verbose
+filler_placement -prefix ECO_FILLER_ {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+if {[catch {check_placement -verbose} message]} {
+  foreach diode $diodes {
+    set box [$diode getBBox]
+    note [format "diode %s at %.3f %.3f %.3f %.3f %s %s" [$diode getName] [um [$box xMin]] [um [$box yMin]] \
+      [um [$box xMax]] [um [$box yMax]] [$diode getOrient] [$diode getPlacementStatus]]
+  }
+  save_db 6_change_failed.odb
+  error "placement check after fill: $message"
+}
+set end_cover [row_cover]
+if {$end_cover != $start_cover} {
+  save_db 6_change_failed.odb
+  error [format "cells and fill cover %.2f um of rows, against %.2f um at the start" [um $end_cover] [um $start_cover]]
+}
+note [format "cells and fill cover %.2f um of rows, as at the start" [um $end_cover]]
 global_connect
 set open [open_supply_pins]
 if {[llength $open]} {
