@@ -606,11 +606,13 @@ for {set round 1} {$round <= 3 && [check_antennas -report_file [report_file eco_
   }
   set added {}
   dict for {pin name} $violated {
-    if {[dict exists $protected $pin]} {
-      note "antenna round $round: $pin on $name still violates beside its diode; no second diode"
+    # A pin gets a diode a round, at most two: a partition pin whose abstract
+    # has no antenna figures may violate whatever stands beside it.
+    dict incr protected $pin
+    if {[dict get $protected $pin] > 2} {
+      note "antenna round $round: $pin on $name still violates beside two diodes; no third"
       continue
     }
-    dict set protected $pin 1
     set sink [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
     set dbnet [$block findNet $name]
     if {$sink eq "NULL" || $dbnet eq "NULL"} {
@@ -622,7 +624,7 @@ for {set round 1} {$round <= 3 && [check_antennas -report_file [report_file eco_
     }
     set diode [odb::dbInst_create $block [master sky130_fd_sc_hd__diode_2] eco_change_diode_[llength $diodes]]
     set box [$iterm getBBox]
-    allocate $diode [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [allocate $diode [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     # A tie net of a new cluster is dont_touch, which connect refuses.
     set kept [$dbnet isDoNotTouch]
     $dbnet setDoNotTouch 0
@@ -633,7 +635,7 @@ for {set round 1} {$round <= 3 && [check_antennas -report_file [report_file eco_
     if {[$dbnet getWire] ne "NULL"} {
       odb::dbWire_destroy [$dbnet getWire]
     }
-    note "antenna round $round: [$diode getName] beside $pin on $name"
+    note [format "antenna round %d: %s %.1f um from %s on %s" $round [$diode getName] $distance $pin $name]
   }
   if {![llength $added]} {
     break
