@@ -9,7 +9,12 @@
 # net8144 is a buffered copy of wdata_q[2] that passes the cluster.
 spare spare_sector2_sdfrtp_1 {D eco_both_halves_next RESET_B net6324 Q u_regs.both_halves} \
   "register of CONTROL bit 2, reset with bit 0 by the core reset"
-spare spare_sector2_mux2_1 {S u_regs.u_gate_control.enable A0 u_regs.both_halves A1 net8144 X eco_both_halves_next} \
+# The control gate's enable comes from an o21ai_0 beside the gate, which the
+# mux's pin and wire broke (a trial read 48 fF on its 26.6 fF limit and
+# 2.6 ns of slew at ss); a new buffer beside that driver feeds the mux.
+cell eco_control_enable_buf buf_2 {A u_regs.u_gate_control.enable X eco_control_enable} \
+  {driver:u_regs.u_gate_control.enable} "CONTROL's write enable to sector2's mux"
+spare spare_sector2_mux2_1 {S eco_control_enable A0 u_regs.both_halves A1 net8144 X eco_both_halves_next} \
   "loads the bit on a write of CONTROL"
 spare spare_sector2_buf_1 {A u_regs.both_halves X eco_both_halves_far} \
   "drives the bit to the first pipeline stage"

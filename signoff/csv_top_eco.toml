@@ -36,12 +36,12 @@ layers = ["li1"]
 except = ["spare_eco*_sdfxtp_1", "spare_eco*_sdfrtp_1"]
 reason = "36 new spare clusters, each with one sdfxtp_1 and one sdfrtp_1 on the clock leaf of the chain flop ahead of them"
 
-# The change needs 23 new cells (five in each checker and three token
-# buffers) and the new clusters 36 x 15 cells; no start cell may move, be
+# The change needs 24 new cells (five in each checker, three token
+# buffers and an enable buffer) and the new clusters 36 x 15 cells; no start cell may move, be
 # resized or be removed. Antenna diodes of the stage are not yet counted.
 [[goal]]
 figure = "cells_added"
-max = 563
+max = 564
 
 [[goal]]
 figure = "cells_moved"
