@@ -1,0 +1,117 @@
+Release 1.2 stage: trials on the rebuilt top's stage databases
+==============================================================
+
+Release 1.2's layout stage (``flow/eco_change.tcl``, patch
+``eco/release_1_2_layout.tcl``) starts from release 1.1's final top. On
+2026-12-28 the working build had been laid anew from an empty ``build/``
+(``make -j2 signoff`` at commit 6af0987, started 21:13 UTC): the partition
+was rebuilt equal to release 1.1's (``csv_sector.lef``, ``final.v`` and the
+three Liberty views by their release sums, the GDS by
+``scripts/gds_digest.py``) and signed off (SIGNOFF PASS, 29 checks), and the
+top was still in its stages when these trials ran. They take an earlier
+database of the same top as the start, in scratch clones with their own
+``build/``, to judge the stage before release 1.1's final top exists. None
+of them is release 1.2: their start is not release 1.1's final top, so
+their timing, antenna and frozen figures are not those of the release, and
+they say nothing of hold or of the figures that move from release 1.1.
+
+Trials at placement
+-------------------
+
+Command, in a clone with the top's database as ``START``::
+
+    env LEVEL=csv_top SETTINGS=flow/csv_top_eco/settings.tcl START=build/csv_top/start.odb \
+      PATCH=eco/release_1_2_layout.tcl ECO_UNTIL=placement openroad -no_init -exit flow/eco_change.tcl
+
+``ECO_UNTIL=placement`` stops the stage after the new cells are placed and
+the estimated slew of each changed net is listed (placement parasitics, ss).
+
+* Clock-tree database ``5_cts.odb`` (commit a7e088c): 35 new clusters,
+  545 cells added. One net of the read-back (``net9735``) does not exist
+  before the top's global-route stage, so the trial tied that input low.
+  The stage tokens joined directly to their spare muxes read 1.000 ns
+  (``slot_stage[3]``, 86 um from its ``sdfrtp_1`` driver), 1.026 ns
+  (``slot_stage[4]``, 388 um) and 0.930 ns (``half_first``, which carries
+  ``slot_stage[6]``, 422 um) against the 1.0 ns limit. With new buffers
+  beside the three ``slot_delay`` registers (commit fc616bd) they read
+  0.986 ns (0.958 ns before the change: the net is repaired by the top's
+  later stages), 0.770 ns and below.
+* Global-route database ``6_grt.odb`` (commit fc616bd): every net of the
+  patch found, 36 clusters, 563 cells added, no changed net within 20% of
+  the slew limit (worst 0.738 ns, ``u_regs.u_gate_control.enable``). The
+  reach check (``scripts/spare_reach.py``) on the placed result: every
+  register and gate of the four checkers and of the output stage within
+  100 um of a spare (farthest 92.4 um, in checker 1).
+
+Trial through sign-off
+----------------------
+
+The detailed-routed database ``6_route.odb`` (before the top's ECO and
+repair stages) stood in for release 1.1's final top in a clone of commit
+fc616bd, whose stage, views and ``signoff run
+signoff/csv_top_eco.toml`` then ran as ``make signoff`` runs them (``make``
+with ``-o`` on the start's files, so that only release 1.2's stages ran).
+The stage was run again with ``flow/eco_change.tcl`` of commit 02c1ff6
+after its first run failed (below).
+
+Stage: 563 cells added, 1,027 fillers removed under them, 336 nets new or
+with changed pins, their detailed route in 449 s; antenna round one put
+diodes at 16 pins and routed again in 243 s; two pins still violated
+after round two. The first run of the stage failed after fill: the
+placer kept the cells of its check before routing, filled over a diode and
+left the sites of removed filler empty (501 fillers placed in the stage,
+520 from the same database in a fresh session). Commit 02c1ff6 (placer
+reads the database again before fill, row cover checked against the start)
+corrected it; the rerun ended with the rows' cover equal to the start's
+(443,616.64 um), no start cell moved or resized, and 1,044 start cells
+removed, all of them filler under new cells.
+
+Sign-off: SIGNOFF FAIL, 24 passed (design, structure, crossings,
+parasitics, corners, equiv, bench, grid, placement, coverage, macros, rtl,
+gatesim, exceptions, constrained, sdc, routing, power, mutants, ir, lvs,
+drc, levels, size). Failed, with cause and what was done:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding
+     - Cause and action
+   * - electrical
+     - ``spare_sector2_mux2_1/S`` 2.585 ns at ss; ``_27087_/Y`` (``o21ai_0``)
+       47.98 fF against 26.56 fF
+     - CONTROL's write enable drives the clock gate and now the mux.
+       Commit f8fdd2d puts a new ``buf_2`` beside the driver
+       (anchor ``driver:NET``)
+   * - electrical, slack
+     - ``spare_sector2_a21oi_1/Y`` 124.6 fF against 77.83 fF, and setup
+       -1.761 ns at ss from ``u_map.u_map_a0`` ``dout0[2]`` to
+       ``u_regs.response_rdata[2]``
+     - The net from the ``a21oi`` to the ``inv`` of the read-back spans
+       20 um but carries 120 fF at ss: the router took a long detour
+       beside a spot of zero vertical capacity at about (925, 1300) um.
+       **Open**; the slack miss is that detour
+   * - clocks
+     - clock pin slew 217.71 ps at tt (``u_stub_input.live[0]``), 15 pins
+       over 150 ps
+     - Cluster ``eco24``'s flops joined a leaf whose farthest sink stood
+       280 um from its buffer. Commit f8fdd2d takes no leaf that reaches
+       beyond 100 um
+   * - antenna
+     - ``net6193`` at ``u_sector0/cfg_mask_wdata[12]``; ``eco_both_halves_e1_far``
+       at ``spare_grid21_mux2_1/A1``
+     - The first is the start's (its antenna repair comes in the top's
+       later stages). The second kept violating beside one diode: commit
+       3f664e4 gives such a pin a second diode
+   * - frozen, goals
+     - the start netlist could not be read (a net and a buffer named
+       ``macro_in7210``), so no ``cells_*`` figure was measured
+     - The top's ECO stage renames such nets (``flow/eco.tcl``), so
+       release 1.1's final top has none; the trial's start predates it
+   * - record
+     - ``runs/signoff.csv`` has no row for ``csv_top_eco``
+     - written with ``--record`` once release 1.2 passes
+
+Figures of that sign-off run, for the trial's start only: setup WNS
+-1.761 ns, hold WNS +0.053 ns, cell area 193,270 um2, power 82.44 mW,
+wire length 1.707 m, 526 excepted endpoints.
