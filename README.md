@@ -233,10 +233,18 @@ its sign-off failed on faults of the stage, each corrected since: filler
 destroyed while still listed lost three tap cells and broke names (SPEF,
 parasitics, power, LVS and DRC failed), a cluster's flops on a distant leaf
 broke the clock slew limit, and `equiv` found the read-back of bit 2 placed
-ahead of the threshold, status and overflow reads. The corrected stage has
-not yet run to sign-off, so the checks, targets, mask comparison, ECO
-record, hand-off views and integration notes of release 1.2 are open, and
-release 1.2 has not been made from a clean checkout.
+ahead of the threshold, status and overflow reads. Trials of the
+corrected stage on earlier databases of the rebuilt top (record
+`runs/eco_1_2_trials.rst`; not release 1.1's final top, so their figures
+are not release 1.2's) found and corrected further faults: three stage
+tokens and CONTROL's write enable overloaded by their new loads (new
+buffers beside their drivers), fill placed over a diode, and cluster flops
+on a long clock leaf. Open from them: a read-back net of 20 um that the
+router detoured to 120 fF, which broke the capacitance limit and setup at
+ss (-1.761 ns) in the trial through sign-off. The stage has not run on
+release 1.1's final top to sign-off, so the checks, targets, mask
+comparison, ECO record, hand-off views and integration notes of release
+1.2 are open, and release 1.2 has not been made from a clean checkout.
 
 Found after release 1.1 and settled in the documents: the top's excepted
 endpoints fell from 646 to 522 with antenna diodes on the reset nets, not
