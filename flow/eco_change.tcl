@@ -608,6 +608,65 @@ proc route_open {label} {
 }
 route_open "changed nets"
 
+# DETOURS
+# A changed net whose wires span more than 100 um beyond its pins' box has
+# been detoured (a trial routed a 20 um read-back net through 120 fF); its
+# wires go and it is routed again, once.
+proc wire_span {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set xs {}
+  set ys {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc detoured {nets} {
+  set found {}
+  foreach net $nets {
+    if {[wire_span $net] > [pin_span $net] + 100000} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+set detours [detoured $changed]
+if {[llength $detours]} {
+  note "detoured: [lmap net $detours {format "%s (wires over %.1f um, pins over %.1f um)" [$net getName] [um [wire_span $net]] [um [pin_span $net]]}]"
+  foreach net $detours {
+    odb::dbWire_destroy [$net getWire]
+  }
+  route_open "detoured nets"
+  note "still detoured: [lmap net [detoured $detours] {$net getName}]"
+}
+
 # ANTENNAS
 # The repair's own diodes need free sites that the fillers hold, and it would
 # legalize them by moving start cells, so each violating pin gets a diode in
@@ -673,6 +732,7 @@ for {set round 1} {$round <= 3 && [check_antennas -report_file [report_file eco_
   route_open "antenna round $round"
 }
 note "antenna violations left: [check_antennas]"
+note "changed nets detoured after the antenna rounds: [lmap net [detoured $changed] {$net getName}]"
 
 # FILL
 # New fillers take a prefix of their own: the default names follow the site
