@@ -115,3 +115,28 @@ drc, levels, size). Failed, with cause and what was done:
 Figures of that sign-off run, for the trial's start only: setup WNS
 -1.761 ns, hold WNS +0.053 ns, cell area 193,270 um2, power 82.44 mW,
 wire length 1.707 m, 526 excepted endpoints.
+
+Second trial through sign-off
+-----------------------------
+
+The same start, in a clone of commit f8fdd2d (enable buffer, leaf span,
+second diode): the stage ran in 16 minutes, its views in one.
+
+Sign-off: SIGNOFF FAIL, 26 passed; clocks and antenna now pass. Failed:
+
+* electrical: 48 pins over the slew limit at ss, worst
+  ``eco_checker0_late/B`` 4.027 ns; ``g_checker[0].u_checker.hit_late[1]``
+  ``Q`` 468.4 fF (limit 194.1 fF), and ``spare_sector2_a21oi_1/Y``
+  86.16 fF (limit 77.83 fF). Both nets are detours of the router: the
+  wires of ``hit_late[1]`` span 1,404 um where its pins span 190 um, and
+  those of the read-back's ``eco_read_next_n`` 176 um where its pins span
+  24 um.
+* slack: setup -1.072 ns at ss to ``u_regs.response_rdata[2]``, through
+  the detoured read-back net.
+* frozen, goals and record: as in the first trial.
+
+Commit 9262cfb routes such a net again once (wires spanning more than
+100 um beyond its pins). The likelier cause is that the stage gives every
+net a fresh global route with congestion allowed before the detailed
+route, where the ECO steps of the sign-off tool's notes keep the existing
+routes in an incremental global route; that is **open**.
