@@ -239,9 +239,15 @@ corrected stage on earlier databases of the rebuilt top (record
 are not release 1.2's) found and corrected further faults: three stage
 tokens and CONTROL's write enable overloaded by their new loads (new
 buffers beside their drivers), fill placed over a diode, and cluster flops
-on a long clock leaf. Open from them: a read-back net of 20 um that the
-router detoured to 120 fF, which broke the capacitance limit and setup at
-ss (-1.761 ns) in the trial through sign-off. The stage has not run on
+on a long clock leaf. Open from them: changed nets that the router
+detoured (a read-back net of 20 um carried 120 fF, a checker's hit net
+468 fF), which broke the slew and capacitance limits and setup at ss
+(-1.072 ns) in the second trial through sign-off; the stage now routes such
+a net again once, and an incremental global route as in the sign-off
+tool's ECO notes is the likelier cure. An empty build at commit 6af0987
+(`make -j2 signoff`, from 21:13 UTC on 2026-12-28) rebuilt release 1.1's
+partition and top equal to release 1.1's by `make eco-start` in 4 h 52 min,
+the partition signed off on the way (SIGNOFF PASS). The stage has not run on
 release 1.1's final top to sign-off, so the checks, targets, mask
 comparison, ECO record, hand-off views and integration notes of release
 1.2 are open, and release 1.2 has not been made from a clean checkout.
