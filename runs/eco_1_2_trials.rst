@@ -140,3 +140,42 @@ Commit 9262cfb routes such a net again once (wires spanning more than
 net a fresh global route with congestion allowed before the detailed
 route, where the ECO steps of the sign-off tool's notes keep the existing
 routes in an incremental global route; that is **open**.
+
+On release 1.1's final top
+--------------------------
+
+The working build's ``make -j2 signoff`` (commit 6af0987 at its start,
+21:13 UTC) rebuilt release 1.1's top and found it equal to release 1.1's
+(``make eco-start``: every hand-off sum, and the GDS without dates) at
+02:05 UTC, then ran the stage as committed at that time (commit 9262cfb)
+and ``signoff run signoff/csv_top_eco.toml``. This is the stage on its true
+start, though not a release run.
+
+Stage: 36 clusters, 564 cells added and 1,046 start fillers removed under
+them (no other start cell moved, resized or removed), 336 nets new or with
+changed pins, their detailed route in 477 s. Nine changed nets came out
+detoured (``eco_slot_stage6``'s wires spanned 1,267 um for pins over
+422 um, ``eco_both_halves_checkers`` 1,208 um for 552 um, the read-back's
+``eco_read_next_n`` 162 um for 24 um); routed again in 202 s, only
+``eco_slot_stage6`` stayed so. Two antenna rounds (100 and 86 s) left no
+violation; after them ``net8144`` and ``eco_slot_stage6`` read as
+detoured. The rows' cover equalled the start's.
+
+Sign-off: SIGNOFF FAIL, 28 passed (lock, design, size, structure,
+crossings, placement, parasitics, antenna, grid, equiv, corners, bench,
+coverage, macros, rtl, clocks, constrained, exceptions, sdc, gatesim,
+power, mutants, routing, ir, lvs, drc, levels, goals). Failed:
+
+* slack: setup -0.140 ns at ss, ``u_map.u_map_a0`` ``dout0[2]`` to
+  ``u_regs.response_rdata[2]``: the read-back takes ``_00368_`` from beside
+  the register to sector2's cluster (about 180 um) and its result back.
+* electrical: seven pins over the slew limit at ss, worst
+  ``spare_sector2_a21oi_1/B1`` 1.055 ns, on ``_00368_`` from
+  ``_17752_``.
+* frozen: ``layer/li1``, 517 changes on the changed nets; the
+  configuration now holds no layer (``signoff/csv_top_eco.toml``).
+  ``clock_tree`` passed with its 72 excepted flops.
+* record: no row for ``csv_top_eco`` in ``runs/signoff.csv``.
+
+Figures of this run: setup WNS -0.140 ns, hold WNS +0.055 ns, cell area
+193,620 um2, power 82.50 mW, wire length 1.704 m, 526 excepted endpoints.

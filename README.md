@@ -226,8 +226,8 @@ links their flops into `clk` chains beside a leaf buffer of the tree,
 removes only the filler under new cells, routes the changed nets, repairs
 antennas with diodes in free sites, and fails if any start cell other than
 that filler moved or went. `signoff/csv_top_eco.toml` holds the top to
-release 1.1's ports, pins, pin order, outline, placement, clock tree and
-li1 wires (`[frozen]`), with its own goals on the cells added and moved.
+release 1.1's ports, pins, pin order, outline, placement and clock tree
+(`[frozen]`), with its own goals on the cells added and moved.
 A first trial of the stage (commit 2c10552) routed its changed nets clean;
 its sign-off failed on faults of the stage, each corrected since: filler
 destroyed while still listed lost three tap cells and broke names (SPEF,
@@ -247,10 +247,20 @@ a net again once, and an incremental global route as in the sign-off
 tool's ECO notes is the likelier cure. An empty build at commit 6af0987
 (`make -j2 signoff`, from 21:13 UTC on 2026-12-28) rebuilt release 1.1's
 partition and top equal to release 1.1's by `make eco-start` in 4 h 52 min,
-the partition signed off on the way (SIGNOFF PASS). The stage has not run on
-release 1.1's final top to sign-off, so the checks, targets, mask
-comparison, ECO record, hand-off views and integration notes of release
-1.2 are open, and release 1.2 has not been made from a clean checkout.
+the partition signed off on the way (SIGNOFF PASS). The same run then ran
+the stage of commit 9262cfb on release 1.1's final top (record
+`runs/eco_1_2_trials.rst`, last section): 564 cells added, no start cell
+moved, 336 nets routed, no antenna violation left; `signoff run
+signoff/csv_top_eco.toml` gave **SIGNOFF FAIL** with 28 checks passed
+(`equiv`, `rtl`, LVS, DRC, clocks, antenna and the goals among them) and
+four failed: setup -0.140 ns at ss into `u_regs.response_rdata[2]` through
+the read-back, seven pins over the 1.0 ns slew limit at ss (worst 1.055 ns
+at the read-back's `a21oi`), `frozen` on 517 changes of li1 wires (the
+configuration held li1, which the routed change redraws; it now holds no
+layer), and the record, which has no row for release 1.2. The checks,
+targets, mask comparison, ECO record, hand-off views and integration notes
+of release 1.2 are therefore open, and release 1.2 has not been made from a
+clean checkout.
 
 Found after release 1.1 and settled in the documents: the top's excepted
 endpoints fell from 646 to 522 with antenna diodes on the reset nets, not
