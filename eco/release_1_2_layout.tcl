@@ -34,7 +34,12 @@ spare spare_sector2_nand2_2 {A net5972 B u_regs.both_halves Y eco_read_control_n
   "select_control & both_halves, inverted (net5972 buffers select_control)"
 spare spare_sector2_nor2_2 {A eco_read_busy B eco_read_control_n Y eco_read_bit} \
   "read value of bit 2 from CONTROL"
-spare spare_sector2_a21oi_1 {A1 eco_read_bit A2 spare_sector2_high B1 _00368_ Y eco_read_next_n} \
+# _00368_ (the other sources of bit 2) comes from beside the register, about
+# 180 um away; joined directly it read 1.055 ns of slew at ss and the read
+# path missed setup by 0.140 ns, so a new buffer beside its driver carries it.
+cell eco_read_other_buf buf_4 {A _00368_ X eco_read_other} {driver:_00368_} \
+  "the other sources of read data bit 2 to sector2's cluster"
+spare spare_sector2_a21oi_1 {A1 eco_read_bit A2 spare_sector2_high B1 eco_read_other Y eco_read_next_n} \
   "joins the bit to the other sources of read data bit 2"
 spare spare_sector2_inv_1 {A eco_read_next_n Y eco_read_next} \
   "next value of response_rdata\[2\]"

@@ -38,12 +38,12 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["spare_eco*_sdfxtp_1", "spare_eco*_sdfrtp_1"]
 reason = "36 new spare clusters, each with one sdfxtp_1 and one sdfrtp_1 on the clock leaf of the chain flop ahead of them"
 
-# The change needs 24 new cells (five in each checker, three token
-# buffers and an enable buffer) and the new clusters 36 x 15 cells; no start cell may move, be
+# The change needs 25 new cells (five in each checker, three token
+# buffers, an enable buffer and a read-back buffer) and the new clusters 36 x 15 cells; no start cell may move, be
 # resized or be removed. Antenna diodes of the stage are not yet counted.
 [[goal]]
 figure = "cells_added"
-max = 564
+max = 565
 
 [[goal]]
 figure = "cells_moved"
