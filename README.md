@@ -285,7 +285,16 @@ commit); the partition catches 29 of 30 in `--seed 2`. The three that
 survive are those proved below.
 
 Open: the slow antenna rounds of the top's route and ECO (single-threaded
-router iterations of 20 to 34 minutes).
+router iterations of 20 to 34 minutes). Open, a fault of the GDS step: in
+release 1.1's top GDS, as rebuilt on 2026-12-28 and equal to the release's
+but for dates, 158 standard cells hold each of the kit's shapes exactly
+twice (`sky130_fd_sc_hd__conb_1` among them; `make gds-duplicates`,
+`scripts/gds_duplicates.py`), while the partition's GDS holds none. The
+top's GDS step (`flow/gds.sh`) passes both the kit's GDS and the
+partition's, which carries the kit cells it uses, and the copies of one
+cell are merged into one; that is the cause as reasoned from the inputs,
+not traced inside KLayout. The copies lie exactly on top of each other, so
+no mask changes. The frozen GDS step stays as it is.
 Left as they are: one top register clock pin (`u_map.valid_e3`) reads
 140 ps at tt on the repair stage's own extraction (sign-off's worst clock
 pin is 135.9 ps; limit 150 ps), 251 um from its leaf buffer with no other
