@@ -257,7 +257,10 @@ four failed: setup -0.140 ns at ss into `u_regs.response_rdata[2]` through
 the read-back, seven pins over the 1.0 ns slew limit at ss (worst 1.055 ns
 at the read-back's `a21oi`), `frozen` on 517 changes of li1 wires (the
 configuration held li1, which the routed change redraws; it now holds no
-layer), and the record, which has no row for release 1.2. The checks,
+layer), and the record, which has no row for release 1.2. Commit 4583d90
+carries the read-back's other sources to its `a21oi` through a new buffer
+beside their driver; its run on the same start had not reached sign-off at
+this file's commit. The checks,
 targets, mask comparison, ECO record, hand-off views and integration notes
 of release 1.2 are therefore open, and release 1.2 has not been made from a
 clean checkout.
