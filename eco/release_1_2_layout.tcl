@@ -34,15 +34,17 @@ spare spare_sector2_nand2_2 {A net5972 B u_regs.both_halves Y eco_read_control_n
   "select_control & both_halves, inverted (net5972 buffers select_control)"
 spare spare_sector2_nor2_2 {A eco_read_busy B eco_read_control_n Y eco_read_bit} \
   "read value of bit 2 from CONTROL"
-# _00368_ (the other sources of bit 2) comes from beside the register, about
-# 180 um away; joined directly it read 1.055 ns of slew at ss and the read
-# path missed setup by 0.140 ns, so a new buffer beside its driver carries it.
-cell eco_read_other_buf buf_4 {A _00368_ X eco_read_other} {driver:_00368_} \
-  "the other sources of read data bit 2 to sector2's cluster"
-spare spare_sector2_a21oi_1 {A1 eco_read_bit A2 spare_sector2_high B1 eco_read_other Y eco_read_next_n} \
-  "joins the bit to the other sources of read data bit 2"
-spare spare_sector2_inv_1 {A eco_read_next_n Y eco_read_next} \
-  "next value of response_rdata\[2\]"
+# The bit joins the other sources of read data bit 2 (_00368_) in a new OR
+# beside the register and their driver, about 180 um from the cluster. Joined
+# in the cluster's a21oi and inverter instead, the read path from the SRAM
+# went out to the cluster and back and missed setup at ss by 0.140 ns, and by
+# 0.161 ns with a buffer on the way out; the cluster's buf_8 carries the bit
+# back instead, off that path.
+spare spare_sector2_buf_2 {A eco_read_bit X eco_read_bit_far} \
+  "drives the read value of bit 2 to the register, about 180 um (buf_8)"
+cell eco_read_next_or or2_2 {A eco_read_bit_far B _00368_ X eco_read_next} \
+  [list driver:_00368_ {u_regs.response_rdata\[2\]$_DFF_P_}] \
+  "next value of response_rdata\[2\]: the bit or the other sources"
 reconnect {u_regs.response_rdata\[2\]$_DFF_P_} D eco_read_next \
   "read data bit 2 now includes CONTROL bit 2"
 

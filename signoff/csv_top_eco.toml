@@ -39,8 +39,11 @@ except = ["spare_eco*_sdfxtp_1", "spare_eco*_sdfrtp_1"]
 reason = "36 new spare clusters, each with one sdfxtp_1 and one sdfrtp_1 on the clock leaf of the chain flop ahead of them"
 
 # The change needs 25 new cells (five in each checker, three token
-# buffers, an enable buffer and a read-back buffer) and the new clusters 36 x 15 cells; no start cell may move, be
-# resized or be removed. Antenna diodes of the stage are not yet counted.
+# buffers, an enable buffer and the read-back's OR) and the new clusters
+# 36 x 15 cells; no start cell may move, be resized or be removed. The
+# sign-off tool's cells_added leaves out antenna diodes and fill (a run of
+# the stage with 16 diodes placed read 565), so the ECO record gives the
+# stage's diodes apart.
 [[goal]]
 figure = "cells_added"
 max = 565
