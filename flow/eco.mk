@@ -114,7 +114,7 @@ eco-checks: eco-source eco-root
 # the ECO added, removed or moved.
 eco-targets: eco-root $(ECO_TOP)/reports/eco_sites.txt gds-duplicates gds-duplicates-bad
 	$(MAKE) --no-print-directory -C $(ECO_ROOT) -k -f flow/targets.mk targets spare-reach spare-reach-bad mask-compare mask-compare-bad \
-	  REACH_BAD_DATABASE=$(abspath $(TOP)/final.odb) MASK_OLD=$(abspath $(TOP)/final.gds) MASK_SITES=$(abspath $(ECO_TOP)/reports/eco_sites.txt)
+	  SPARE_PATCH=$(abspath eco/release_1_2_layout.tcl) REACH_BAD_DATABASE=$(abspath $(TOP)/final.odb) MASK_OLD=$(abspath $(TOP)/final.gds) MASK_SITES=$(abspath $(ECO_TOP)/reports/eco_sites.txt)
 
 $(ECO_TOP)/reports/eco_sites.txt: $(ECO_TOP)/final.odb $(TOP)/final.odb FORCE
 	python3 scripts/eco_sites.py $(TOP)/final.def $(ECO_TOP)/final.def --out $@ \
@@ -148,6 +148,36 @@ gds-duplicates-bad:
 	fi
 	@rm -f $(ECO_TOP)/reports/doubled.gds $(ECO_TOP)/reports/shifted.gds
 
+# FIGURES THAT MOVED
+# Release 1.1's top, which eco-start shows equal to the release, timed again
+# by the sign-off command's timing and power groups in a folder of its own,
+# and set beside release 1.2's sign-off run item by item
+# (scripts/eco_figures.py), with every timing item that moved by more than
+# 10 ps marked. A report whose setup item has lost its figure must fail.
+START_TIMING := build/signoff/csv_top_1_1
+.PHONY: eco-figures eco-figures-bad
+$(START_TIMING)/report.json: $(TOP)/final.gds skew-top eco-start
+	signoff run signoff/csv_top.toml --only timing,power --out $(START_TIMING)
+
+eco-figures: $(START_TIMING)/report.json
+	python3 scripts/eco_figures.py $(START_TIMING)/report.json build/signoff/csv_top_eco/report.json \
+	  --old-name "release 1.1" --new-name "release 1.2" --out $(ECO_TOP)/reports/eco_figures.rst
+
+eco-figures-bad:
+	@mkdir -p $(ECO_TOP)/reports
+	@python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	  item = next(i for i in r["checks"]["slack"]["items"] if i["name"].startswith("setup/")); \
+	  item["text"] = "n/a"; json.dump(r, open(sys.argv[2], "w"))' \
+	  build/signoff/csv_top_eco/report.json $(ECO_TOP)/reports/figures_bad.json
+	@if python3 scripts/eco_figures.py build/signoff/csv_top_eco/report.json $(ECO_TOP)/reports/figures_bad.json \
+	  --out $(ECO_TOP)/reports/figures_bad.rst > $(ECO_TOP)/reports/figures_bad.log 2>&1; then \
+	  echo "the figure comparison passed a setup item with no figure"; exit 1; \
+	elif grep -q '^FAIL eco figures: .*slack setup/.* opens with no figure' $(ECO_TOP)/reports/figures_bad.log; then \
+	  echo "the figure comparison refused a setup item with no figure as it must"; \
+	else \
+	  cat $(ECO_TOP)/reports/figures_bad.log; echo "the figure comparison failed for another reason"; exit 1; \
+	fi
+
 # PICTURE
 pictures-eco: $(ECO_TOP)/final.odb
 	klayout -zz -r flow/picture.py -rd def_file=$(ECO_TOP)/final.def -rd png_file=runs/csv_top_1_2_route.png \
@@ -163,8 +193,11 @@ handoff-eco-views:
 	$(call copy_views,csv_top)
 
 # SPARE LIST OF THE RELEASE 1.2 TOP
+# Written beside release 1.1's list as runs/spares_csv_top_1_2.txt.
 spare-list-eco: eco-root
-	$(MAKE) --no-print-directory -C $(ECO_ROOT) -f flow/targets.mk target-spares-top SPARE_LIST=$(abspath runs)
+	$(MAKE) --no-print-directory -C $(ECO_ROOT) -f flow/targets.mk target-spares-top SPARE_LIST=$(abspath $(ECO_TOP)/spares) \
+	  SPARE_PATCH=$(abspath eco/release_1_2_layout.tcl)
+	cp $(ECO_TOP)/spares/spares_csv_top.txt runs/spares_csv_top_1_2.txt
 
 # SLACK THROUGH THE CHANGE
 # Setup and hold through every cell that the patch joins, on the flat netlist

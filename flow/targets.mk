@@ -70,7 +70,8 @@ target-layout-sector target-layout-top: target-layout-%:
 
 # SPARE CELLS
 # Each level's spares, their ties and clock leaves, listed in SPARE_LIST;
-# spare-list writes the lists into runs/.
+# spare-list writes the lists into runs/. SPARE_PATCH names an ECO patch
+# whose spares at the top are in use and listed apart.
 SPARE_LIST ?= $(TARGET_LOGS)/spares
 
 target-spares: target-spares-sector target-spares-top
@@ -78,6 +79,7 @@ target-spares: target-spares-sector target-spares-top
 target-spares-sector target-spares-top: target-spares-%:
 	@mkdir -p $(TARGET_LOGS)/spares $(SPARE_LIST)
 	@env LEVEL=csv_$* DATABASE=$(TARGET_BUILD)/csv_$*/final.odb OUTPUT=$(SPARE_LIST)/spares_csv_$*.txt \
+	  $(if $(and $(SPARE_PATCH),$(filter top,$*)),SPARE_PATCH=$(SPARE_PATCH)) \
 	  openroad -no_init -exit scripts/list_spares.tcl > $(TARGET_LOGS)/spares/csv_$*.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|NOTE)' $(TARGET_LOGS)/spares/csv_$*.log; \
 	  if [[ $$status -ne 0 ]] || ! grep -q '^PASS spares ' $(TARGET_LOGS)/spares/csv_$*.log; then \
@@ -233,13 +235,15 @@ spare-reach-bad:
 # difference from the wells to li1 outside the new cells' sites (MASK_SITES,
 # lines of name x0 y0 x1 y1 in um) fails.
 MASK_LOGS := $(TARGET_LOGS)/masks
+# KLayout's Python module: the one that the machine names, else the path's.
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 MASK_NEW ?= $(TARGET_BUILD)/csv_top/final.gds
 
 mask-compare:
 	$(if $(MASK_OLD),,$(error MASK_OLD must name the released final.gds of csv_top))
 	$(if $(MASK_SITES),,$(error MASK_SITES must name the file of the new cells' sites))
 	@mkdir -p $(MASK_LOGS)
-	@python3 scripts/compare_masks.py $(MASK_OLD) $(MASK_NEW) --allowed $(MASK_SITES) --report $(MASK_LOGS)/compare.txt \
+	@$(KLAYOUT_PYTHON) scripts/compare_masks.py $(MASK_OLD) $(MASK_NEW) --allowed $(MASK_SITES) --report $(MASK_LOGS)/compare.txt \
 	  > $(MASK_LOGS)/compare.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|ERROR)' $(MASK_LOGS)/compare.log; \
 	  if [[ $$status -ne 0 ]]; then echo "mask comparison failed, see $(MASK_LOGS)/compare.txt"; exit 1; fi
@@ -250,8 +254,8 @@ mask-compare-bad:
 	$(if $(MASK_OLD),,$(error MASK_OLD must name the released final.gds of csv_top))
 	$(if $(MASK_SITES),,$(error MASK_SITES must name the file of the new cells' sites))
 	@mkdir -p $(MASK_LOGS)
-	@python3 tests/cases/mask_extra_poly.py $(MASK_NEW) $(MASK_LOGS)/extra_poly.gds 2 2
-	@if python3 scripts/compare_masks.py $(MASK_OLD) $(MASK_LOGS)/extra_poly.gds --allowed $(MASK_SITES) \
+	@$(KLAYOUT_PYTHON) tests/cases/mask_extra_poly.py $(MASK_NEW) $(MASK_LOGS)/extra_poly.gds 2 2
+	@if $(KLAYOUT_PYTHON) scripts/compare_masks.py $(MASK_OLD) $(MASK_LOGS)/extra_poly.gds --allowed $(MASK_SITES) \
 	  > $(MASK_LOGS)/bad.log 2>&1; then \
 	  echo "the mask comparison passed a poly shape outside the sites"; exit 1; \
 	elif grep -q '^FAIL masks: .*poly.drawing 66/20' $(MASK_LOGS)/bad.log; then \

@@ -53,6 +53,37 @@ if {$block eq "NULL"} {
   stop "$database holds no design"
 }
 
+# SPARES TAKEN INTO USE
+# With SPARE_PATCH, the spares that an ECO patch names on its 'spare' lines
+# are logic now: they are listed apart and not held to a spare's ties. The
+# patch is read in an interpreter of its own whose commands only note names.
+set used [dict create]
+if {[info exists ::env(SPARE_PATCH)]} {
+  if {[catch {open $::env(SPARE_PATCH)} channel]} {
+    stop "$::env(SPARE_PATCH) cannot be read"
+  }
+  set text [read $channel]
+  close $channel
+  set reader [interp create -safe]
+  $reader eval {
+    set ::names {}
+    proc spare {name args} { lappend ::names $name }
+    proc cell {args} {}
+    proc reconnect {args} {}
+  }
+  if {[catch {$reader eval $text} message]} {
+    stop "$::env(SPARE_PATCH) cannot be read: $message"
+  }
+  foreach name [$reader eval {set ::names}] {
+    dict set used $name 0
+  }
+  interp delete $reader
+  if {![dict size $used]} {
+    stop "$::env(SPARE_PATCH) names no spare"
+  }
+}
+set used_rows {}
+
 # SPARES BY CLUSTER
 set spares {}
 set clusters [dict create]
@@ -68,12 +99,26 @@ foreach inst [$block getInsts] {
   if {![regexp {^spare_([a-z0-9]+)_} [$inst getName] -> site]} {
     continue
   }
+  if {[dict exists $used [$inst getName]]} {
+    dict set used [$inst getName] 1
+    lassign [centre $inst] x y
+    lappend used_rows [format "%-28s %-26s %9.2f %9.2f  %s" [$inst getName] \
+      [string map {sky130_fd_sc_hd__ ""} [$master getName]] $x $y "used by the patch"]
+    continue
+  }
   lappend spares $inst
   dict lappend clusters $site $inst
   set spare_area [expr {$spare_area + $area}]
 }
 if {![llength $spares]} {
   stop "$database holds no spare cell"
+}
+set missing [lmap name [dict keys $used] {expr {[dict get $used $name] ? [continue] : $name}}]
+if {[llength $missing]} {
+  stop "the patch names [llength $missing] spares that $database does not hold, first [lindex $missing 0]"
+}
+if {[dict size $used]} {
+  puts "NOTE spares $level: [dict size $used] spares used by [file tail $::env(SPARE_PATCH)] are listed apart"
 }
 
 # CONNECTIONS
@@ -208,6 +253,12 @@ puts $channel "# Location is the cell's centre in um; a flop's leaf is the buffe
 puts $channel [format "%-28s %-26s %9s %9s  %s" instance cell x y leaf]
 foreach row [lsort $rows] {
   puts $channel $row
+}
+if {[llength $used_rows]} {
+  puts $channel "# [llength $used_rows] former spares that [file tail $::env(SPARE_PATCH)] takes into use, not counted above"
+  foreach row [lsort $used_rows] {
+    puts $channel $row
+  }
 }
 close $channel
 
