@@ -71,7 +71,9 @@ target-layout-sector target-layout-top: target-layout-%:
 # SPARE CELLS
 # Each level's spares, their ties and clock leaves, listed in SPARE_LIST;
 # spare-list writes the lists into runs/. SPARE_PATCH names an ECO patch
-# whose spares at the top are in use and listed apart.
+# whose spares at the top are in use and listed apart (the script reads it
+# as ECO_SPARE_PATCH, since make passes its command line to every command's
+# environment).
 SPARE_LIST ?= $(TARGET_LOGS)/spares
 
 target-spares: target-spares-sector target-spares-top
@@ -79,7 +81,7 @@ target-spares: target-spares-sector target-spares-top
 target-spares-sector target-spares-top: target-spares-%:
 	@mkdir -p $(TARGET_LOGS)/spares $(SPARE_LIST)
 	@env LEVEL=csv_$* DATABASE=$(TARGET_BUILD)/csv_$*/final.odb OUTPUT=$(SPARE_LIST)/spares_csv_$*.txt \
-	  $(if $(and $(SPARE_PATCH),$(filter top,$*)),SPARE_PATCH=$(SPARE_PATCH)) \
+	  $(if $(and $(SPARE_PATCH),$(filter top,$*)),ECO_SPARE_PATCH=$(SPARE_PATCH)) \
 	  openroad -no_init -exit scripts/list_spares.tcl > $(TARGET_LOGS)/spares/csv_$*.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|NOTE)' $(TARGET_LOGS)/spares/csv_$*.log; \
 	  if [[ $$status -ne 0 ]] || ! grep -q '^PASS spares ' $(TARGET_LOGS)/spares/csv_$*.log; then \

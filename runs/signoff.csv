@@ -32,3 +32,20 @@ csv_top,setup_slack_ns,1.22017
 csv_top,synth_cells,15832
 csv_top,timed_endpoints,10810
 csv_top,wire_length_um,1.6889e+06
+csv_top_eco,aspect_ratio,1.01018
+csv_top_eco,bench_frame_cycles,2
+csv_top_eco,bench_latency_cycles,10
+csv_top_eco,cell_area_um2,193614
+csv_top_eco,core_area_um2,4.09613e+06
+csv_top_eco,die_area_um2,4.18159e+06
+csv_top_eco,excepted_endpoints,526
+csv_top_eco,exceptions,8
+csv_top_eco,hold_slack_ns,0.054841
+csv_top_eco,latency_spread_cycles,0
+csv_top_eco,max_delays_ns,30
+csv_top_eco,period_ns,12.5
+csv_top_eco,power_mw,82.5001
+csv_top_eco,setup_slack_ns,0.972541
+csv_top_eco,synth_cells,15955
+csv_top_eco,timed_endpoints,10968
+csv_top_eco,wire_length_um,1.70317e+06

@@ -20,7 +20,7 @@ def read_sizes(paths):
         except OSError as error:
             fail(f"cannot read {path} ({error.strerror})")
         for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
-            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             if size:
                 sizes[name] = (float(size.group(1)), float(size.group(2)))
     if not sizes:

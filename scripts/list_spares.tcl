@@ -54,13 +54,13 @@ if {$block eq "NULL"} {
 }
 
 # SPARES TAKEN INTO USE
-# With SPARE_PATCH, the spares that an ECO patch names on its 'spare' lines
+# With ECO_SPARE_PATCH, the spares that an ECO patch names on its 'spare' lines
 # are logic now: they are listed apart and not held to a spare's ties. The
 # patch is read in an interpreter of its own whose commands only note names.
 set used [dict create]
-if {[info exists ::env(SPARE_PATCH)]} {
-  if {[catch {open $::env(SPARE_PATCH)} channel]} {
-    stop "$::env(SPARE_PATCH) cannot be read"
+if {[info exists ::env(ECO_SPARE_PATCH)]} {
+  if {[catch {open $::env(ECO_SPARE_PATCH)} channel]} {
+    stop "$::env(ECO_SPARE_PATCH) cannot be read"
   }
   set text [read $channel]
   close $channel
@@ -72,14 +72,14 @@ if {[info exists ::env(SPARE_PATCH)]} {
     proc reconnect {args} {}
   }
   if {[catch {$reader eval $text} message]} {
-    stop "$::env(SPARE_PATCH) cannot be read: $message"
+    stop "$::env(ECO_SPARE_PATCH) cannot be read: $message"
   }
   foreach name [$reader eval {set ::names}] {
     dict set used $name 0
   }
   interp delete $reader
   if {![dict size $used]} {
-    stop "$::env(SPARE_PATCH) names no spare"
+    stop "$::env(ECO_SPARE_PATCH) names no spare"
   }
 }
 set used_rows {}
@@ -118,7 +118,7 @@ if {[llength $missing]} {
   stop "the patch names [llength $missing] spares that $database does not hold, first [lindex $missing 0]"
 }
 if {[dict size $used]} {
-  puts "NOTE spares $level: [dict size $used] spares used by [file tail $::env(SPARE_PATCH)] are listed apart"
+  puts "NOTE spares $level: [dict size $used] spares used by [file tail $::env(ECO_SPARE_PATCH)] are listed apart"
 }
 
 # CONNECTIONS
@@ -255,7 +255,7 @@ foreach row [lsort $rows] {
   puts $channel $row
 }
 if {[llength $used_rows]} {
-  puts $channel "# [llength $used_rows] former spares that [file tail $::env(SPARE_PATCH)] takes into use, not counted above"
+  puts $channel "# [llength $used_rows] former spares that [file tail $::env(ECO_SPARE_PATCH)] takes into use, not counted above"
   foreach row [lsort $used_rows] {
     puts $channel $row
   }
