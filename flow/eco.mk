@@ -112,12 +112,13 @@ eco-checks: eco-source eco-root
 # The spare reach is held on release 1.2 and refused on release 1.1; the
 # masks are compared with release 1.1's outside the sites of the cells that
 # the ECO added, removed or moved.
-eco-targets: eco-root $(ECO_TOP)/reports/eco_sites.txt gds-duplicates gds-duplicates-bad
+eco-targets: eco-source eco-root $(ECO_TOP)/reports/eco_sites.txt gds-duplicates gds-duplicates-bad
 	$(MAKE) --no-print-directory -C $(ECO_ROOT) -k -f flow/targets.mk targets spare-reach spare-reach-bad mask-compare mask-compare-bad \
-	  SPARE_PATCH=$(abspath eco/release_1_2_layout.tcl) REACH_BAD_DATABASE=$(abspath $(TOP)/final.odb) MASK_OLD=$(abspath $(TOP)/final.gds) MASK_SITES=$(abspath $(ECO_TOP)/reports/eco_sites.txt)
+	  SPARE_PATCH=$(abspath eco/release_1_2_layout.tcl) REACH_BAD_DATABASE=$(abspath $(TOP)/final.odb) MASK_OLD=$(abspath $(TOP)/final.gds) MASK_SITES=$(abspath $(ECO_TOP)/reports/eco_sites.txt) \
+	  MASK_PINS=$(abspath $(ECO_TOP)/reports/eco_pins.txt)
 
 $(ECO_TOP)/reports/eco_sites.txt: $(ECO_TOP)/final.odb $(TOP)/final.odb FORCE
-	python3 scripts/eco_sites.py $(TOP)/final.def $(ECO_TOP)/final.def --out $@ \
+	python3 scripts/eco_sites.py $(TOP)/final.def $(ECO_TOP)/final.def --out $@ --pins $(ECO_TOP)/reports/eco_pins.txt \
 	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
 # REPEATED SHAPES IN THE TOP'S GDS
@@ -206,7 +207,13 @@ ECO_PATHS := $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(foreach mode,func shif
 .PHONY: eco-paths $(ECO_PATHS)
 eco-paths: $(ECO_PATHS) eco-paths-bad
 
-$(ECO_PATHS): eco-paths-%:
+# The flat parasitics of both corners, joined in the scratch root as the
+# targets join them.
+.PHONY: eco-paths-spef
+eco-paths-spef:
+	@$(MAKE) --no-print-directory -C $(ECO_ROOT) -f flow/targets.mk build/targets/flat/ss_100C_1v60.spef build/targets/flat/ff_n40C_1v95.spef
+
+$(ECO_PATHS): eco-paths-%: eco-paths-spef
 	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
 	  cd $(ECO_ROOT) && env CORNER=$$corner MODE=$$mode SIGNOFF_RESULTS=build/signoff SPEF=build/targets/flat/$$corner.spef \
 	  PATCH=$(abspath eco/release_1_2_layout.tcl) OUT=$(abspath $(ECO_TOP)/reports)/eco_paths_$${mode}_$$corner.txt \
@@ -216,7 +223,7 @@ $(ECO_PATHS): eco-paths-%:
 
 # A patch that names a spare left tied must fail: no path runs through it.
 .PHONY: eco-paths-bad
-eco-paths-bad:
+eco-paths-bad: eco-paths-spef
 	@cd $(ECO_ROOT) && env CORNER=ss_100C_1v60 MODE=func SIGNOFF_RESULTS=build/signoff SPEF=build/targets/flat/ss_100C_1v60.spef \
 	  PATCH=$(abspath tests/cases/eco_paths_unused_spare.tcl) OUT=$(abspath $(ECO_TOP)/reports)/eco_paths_bad.txt \
 	  sta -no_init -exit scripts/eco_paths.tcl > $(abspath $(ECO_TOP)/logs)/eco_paths_bad.log 2>&1; \

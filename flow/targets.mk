@@ -235,7 +235,9 @@ spare-reach-bad:
 # MASK COMPARISON
 # A base-layer ECO's top against the released top, layer by layer. Any
 # difference from the wells to li1 outside the new cells' sites (MASK_SITES,
-# lines of name x0 y0 x1 y1 in um) fails.
+# lines of name x0 y0 x1 y1 in um) fails, but for li1 drawing within 0.1 um
+# of a pin of a net that the ECO joined or the router redrew (MASK_PINS),
+# where the router lands its contacts; those are reported apart.
 MASK_LOGS := $(TARGET_LOGS)/masks
 # KLayout's Python module: the one that the machine names, else the path's.
 KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
@@ -245,7 +247,8 @@ mask-compare:
 	$(if $(MASK_OLD),,$(error MASK_OLD must name the released final.gds of csv_top))
 	$(if $(MASK_SITES),,$(error MASK_SITES must name the file of the new cells' sites))
 	@mkdir -p $(MASK_LOGS)
-	@$(KLAYOUT_PYTHON) scripts/compare_masks.py $(MASK_OLD) $(MASK_NEW) --allowed $(MASK_SITES) --report $(MASK_LOGS)/compare.txt \
+	@$(KLAYOUT_PYTHON) scripts/compare_masks.py $(MASK_OLD) $(MASK_NEW) --allowed $(MASK_SITES) $(if $(MASK_PINS),--pins $(MASK_PINS)) \
+	  --report $(MASK_LOGS)/compare.txt \
 	  > $(MASK_LOGS)/compare.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|ERROR)' $(MASK_LOGS)/compare.log; \
 	  if [[ $$status -ne 0 ]]; then echo "mask comparison failed, see $(MASK_LOGS)/compare.txt"; exit 1; fi
@@ -266,3 +269,13 @@ mask-compare-bad:
 	  tail -5 $(MASK_LOGS)/bad.log; echo "the mask comparison failed for another reason"; exit 1; \
 	fi
 	@rm -f $(MASK_LOGS)/extra_poly.gds
+	@$(KLAYOUT_PYTHON) tests/cases/mask_extra_poly.py $(MASK_NEW) $(MASK_LOGS)/extra_li1.gds 2 2 li1
+	@if $(KLAYOUT_PYTHON) scripts/compare_masks.py $(MASK_OLD) $(MASK_LOGS)/extra_li1.gds --allowed $(MASK_SITES) \
+	  $(if $(MASK_PINS),--pins $(MASK_PINS)) > $(MASK_LOGS)/bad_li1.log 2>&1; then \
+	  echo "the mask comparison passed an li1 shape away from every site and pin"; exit 1; \
+	elif grep -q '^FAIL masks: .*li1.drawing 67/20' $(MASK_LOGS)/bad_li1.log; then \
+	  echo "the mask comparison refused an li1 shape away from every site and pin as it must"; \
+	else \
+	  tail -5 $(MASK_LOGS)/bad_li1.log; echo "the mask comparison failed for another reason"; exit 1; \
+	fi
+	@rm -f $(MASK_LOGS)/extra_li1.gds

@@ -19,6 +19,8 @@ BASE_LAYERS = {
     "clvtnm", "chvntm", "cldntm", "ctunm", "crpm", "cnsm", "conom", "cntm", "cncm",
 }
 NO_MASK_PURPOSES = {"pin", "label"}
+# Layers on which a difference may also lie on a pin of a changed net (--pins).
+PIN_LAYERS = {"li1.drawing"}
 EVENT_LIMIT = 20000  # differences beyond which the flat tiled XOR is quicker
 MAX_THREADS = 4
 
@@ -311,6 +313,9 @@ def main():
     parser.add_argument("--threads", type=int, default=MAX_THREADS, help="threads of the flat XOR")
     parser.add_argument("--tile", type=float, default=250.0, help="tile size of the flat XOR in um")
     parser.add_argument("--boxes", type=int, default=20, help="bounding boxes listed per base layer")
+    parser.add_argument("--pins", help="file of 'name x0 y0 x1 y1' lines (um): li1 boxes of pins on changed "
+                        "nets, where li1 drawing may differ as well (the router's contacts land there)")
+    parser.add_argument("--pin-margin", type=float, default=0.1, help="um by which each pin box grows")
     args = parser.parse_args()
 
     start = time.time()
@@ -320,6 +325,7 @@ def main():
             raise Failure(f"--threads must be 1 to {MAX_THREADS}")
         names = read_layer_names(args.lyp)
         allowed = read_allowed(args.allowed) if args.allowed else []
+        pins = read_allowed(args.pins) if args.pins else []
         for path in (args.old, args.new):
             if not os.path.isfile(path) or not os.access(path, os.R_OK):
                 raise Failure(f"cannot read {path}")
@@ -349,6 +355,11 @@ def main():
     for _, box in allowed:
         allowed_region.insert(box.to_itype(dbu))
     allowed_region.merge()
+    pin_region = db.Region()
+    for _, box in pins:
+        pin_region.insert(box.enlarged(args.pin_margin, args.pin_margin).to_itype(dbu))
+    pin_region.merge()
+    at_pins = {}
 
     def label(key):
         return f"{names[key]} {key[0]}/{key[1]}"
@@ -384,6 +395,11 @@ def main():
         outside_area = "-"
         if group == "base":
             rest = (difference - allowed_region).merged()
+            if names[key] in PIN_LAYERS and not rest.is_empty():
+                landed = (rest & pin_region).merged()
+                if not landed.is_empty():
+                    at_pins[key] = landed
+                rest = (rest - pin_region).merged()
             if not rest.is_empty():
                 outside[key] = rest
             outside_area = um2(rest)
@@ -411,6 +427,24 @@ def main():
             lines.append(f"  and {len(polygons) - args.boxes} more")
         lines.append("")
 
+    # AT PINS OF CHANGED NETS
+    if pins:
+        lines += [f"Differences outside the allowed boxes on pins of changed nets ({len(pins)} pin boxes, "
+                  f"grown by {args.pin_margin} um), in um", ""]
+        for key in sorted(at_pins):
+            polygons = list(at_pins[key].each())
+            landed = sorted({name for name, box in pins for polygon in polygons
+                             if box.enlarged(args.pin_margin, args.pin_margin).overlaps(polygon.bbox().to_dtype(dbu))})
+            lines.append(f"{label(key)}: {um2(at_pins[key])} um2 in {len(polygons)} polygons on {len(landed)} pins, "
+                         f"extent {box_text(at_pins[key].bbox().to_dtype(dbu))}")
+            for name in landed[:args.boxes]:
+                lines.append(f"  {name}")
+            if len(landed) > args.boxes:
+                lines.append(f"  and {len(landed) - args.boxes} more")
+        if not at_pins:
+            lines.append("none")
+        lines.append("")
+
     # VERDICT
     others = len(results) - len(base)
     if outside:
@@ -422,7 +456,8 @@ def main():
         verdict = (f"FAIL masks: base layers differ outside the allowed boxes on "
                    f"{', '.join(label(key) for key in outside)}")
     elif base:
-        verdict = f"PASS masks: base layers differ inside the allowed boxes only (layers: base {len(base)}, other {others})"
+        verdict = (f"PASS masks: base layers differ inside the allowed boxes only"
+                   f"{', li1 also on pins of changed nets' if at_pins else ''} (layers: base {len(base)}, other {others})")
     else:
         verdict = f"PASS masks: no base layer differs (other layers that differ: {others})"
     lines.append(verdict)
