@@ -1,9 +1,11 @@
 // AXI4-Lite slave on aclk and the request toggle towards the core.
 module csv_axi_slave (
   input  logic          aclk,
-  input  logic          aresetn,
+  input  logic          aresetn,         // asynchronous assertion, synchronized release
+  input  logic          core_rst_n,      // rst_n in aclk, the same
+  input  logic          slave_reset,     // aresetn, synchronized on both edges
+  input  logic          core_reset,      // rst_n, synchronized on both edges
   input  logic          scan_en,
-  input  logic          core_reset,      // combined reset, synchronized
 
   // AXI4-LITE
   input  logic          s_axi_awvalid,
@@ -36,31 +38,38 @@ module csv_axi_slave (
 );
 
   logic          alive;
-  logic          accept;
+  logic          open;
+  logic          idle;
 
   logic          address_held;
   logic          data_held;
   logic          read_held;
   logic          pending;
+  logic          write_valid;
+  logic          read_valid;
+  logic          write_error;
+  logic          read_error;
 
+  logic          write_open;
+  logic          read_alone;
+  logic          address_ready;
+  logic          data_ready;
+  logic          read_ready;
   logic          address_handshake;
   logic          data_handshake;
   logic          read_handshake;
 
-  logic          write_open;
-  logic          write_complete;
   logic          issue_write;
   logic          issue_read;
   logic          send;
-  logic          refuse;
+  logic          refuse_write;
+  logic          refuse_read;
   logic          done;
   logic          abort;
   logic          write_response;
   logic          read_response;
-  logic          error;
-
-  logic          write_error;
-  logic          read_error;
+  logic          write_fail;
+  logic          read_fail;
 
   logic          clock_address;
   logic          clock_data;
@@ -70,10 +79,10 @@ module csv_axi_slave (
   logic [11:0]   write_address;
   logic [11:0]   read_address;
 
-  // READY
-  // Nothing is taken while a transfer is in flight, a response waits or the
-  // core is in reset. A held read keeps the write channels open, because it
-  // waits for the other part of the write taken with it.
+  // PORT GATE
+  // Either reset closes the port at once. Everything behind the port sees a
+  // reset only through its synchronizer, so that no register below updates
+  // from an asynchronous assertion and sign-off times every path into them.
   always_ff @(posedge aclk or negedge aresetn) begin
     if (!aresetn) begin
       alive <= 1'b0;
@@ -82,64 +91,72 @@ module csv_axi_slave (
     end
   end
 
-  assign accept = alive && !core_reset && !pending && !s_axi_bvalid && !s_axi_rvalid;
+  assign open = alive && core_rst_n;
 
-  assign s_axi_awready = accept && !address_held;
-  assign s_axi_wready  = accept && !data_held;
-  assign s_axi_arready = accept && !address_held && !data_held;
+  // READY
+  // A read held with a part of a write keeps the other write channel open.
+  assign idle          = !pending && !write_valid && !read_valid && !core_reset && !slave_reset;
+  assign write_open    = address_held || data_held;
+  assign read_alone    = read_held && !write_open;
+  assign address_ready = idle && !address_held && !read_alone;
+  assign data_ready    = idle && !data_held && !read_alone;
+  assign read_ready    = idle && !write_open && !read_held;
+
+  assign s_axi_awready = open && address_ready;
+  assign s_axi_wready  = open && data_ready;
+  assign s_axi_arready = open && read_ready;
 
   assign address_handshake = s_axi_awvalid && s_axi_awready;
   assign data_handshake    = s_axi_wvalid && s_axi_wready;
   assign read_handshake    = s_axi_arvalid && s_axi_arready;
 
   // ISSUE
-  // A read taken with either part of a write is held until that write has
-  // been acknowledged, so that it returns the written value.
-  assign write_open     = address_held || data_held || address_handshake || data_handshake;
-  assign write_complete = (address_held || address_handshake) && (data_held || data_handshake);
-  assign issue_write    = !pending && write_complete;
-  assign issue_read     = !pending && !write_open && (read_held || read_handshake);
-  assign send           = (issue_write || issue_read) && !core_reset;
-  assign refuse         = (issue_write || issue_read) && core_reset;
+  // A transfer leaves from the held flags one aclk cycle after its last
+  // handshake, so that the toggle, the write flag and the payload follow
+  // registered state only. A read waits for a write held with it.
+  assign issue_write  = !pending && address_held && data_held;
+  assign issue_read   = !pending && read_alone;
+  assign send         = (issue_write || issue_read) && !core_reset && !slave_reset;
+  assign refuse_write = issue_write && core_reset && !slave_reset;
+  assign refuse_read  = read_held && core_reset && !slave_reset;
 
   // COMPLETION
-  assign done  = pending && (acknowledge_toggle == request_toggle) && !core_reset;
-  assign abort = pending && core_reset;
+  assign done  = pending && (acknowledge_toggle == request_toggle) && !core_reset && !slave_reset;
+  assign abort = pending && core_reset && !slave_reset;
 
-  assign write_response = ((done || abort) && request_write) || (refuse && issue_write);
-  assign read_response  = ((done || abort) && !request_write) || (refuse && issue_read);
-  assign error          = abort || refuse || response_error;
+  assign write_response = ((done || abort) && request_write) || refuse_write;
+  assign read_response  = ((done || abort) && !request_write) || refuse_read;
+  assign write_fail     = abort || refuse_write || (done && response_error);
+  assign read_fail      = abort || refuse_read || (done && response_error);
 
   // STATE
-  always_ff @(posedge aclk or negedge aresetn) begin
-    if (!aresetn) begin
+  always_ff @(posedge aclk) begin
+    if (slave_reset) begin
       address_held <= 1'b0;
       data_held    <= 1'b0;
       read_held    <= 1'b0;
       pending      <= 1'b0;
-      s_axi_bvalid <= 1'b0;
-      s_axi_rvalid <= 1'b0;
+      write_valid  <= 1'b0;
+      read_valid   <= 1'b0;
       write_error  <= 1'b0;
       read_error   <= 1'b0;
     end else begin
       address_held <= (address_held || address_handshake) && !issue_write;
       data_held    <= (data_held || data_handshake) && !issue_write;
-      read_held    <= (read_held || read_handshake) && !issue_read;
+      read_held    <= (read_held || read_handshake) && !issue_read && !refuse_read;
       pending      <= pending ? !(done || abort) : send;
-      s_axi_bvalid <= write_response || (s_axi_bvalid && !s_axi_bready);
-      s_axi_rvalid <= read_response || (s_axi_rvalid && !s_axi_rready);
-      write_error  <= write_response ? error : write_error;
-      read_error   <= read_response ? error : read_error;
+      write_valid  <= write_response || (write_valid && !s_axi_bready);
+      read_valid   <= read_response || (read_valid && !s_axi_rready);
+      write_error  <= write_response ? write_fail : write_error;
+      read_error   <= read_response ? read_fail : read_error;
     end
   end
 
   // REQUEST TOGGLE
-  // The toggle and the payload have no asynchronous reset, so that they stay
-  // put for a transfer taken just before aresetn fell. The clear comes one
-  // aclk cycle after core_reset rises, at clk edge 5 to 8 (edge 1 is the first
-  // after the combined reset falls), so the core samples the cleared toggle
-  // from edge 6 on. Its reset_seen rises at edge 3 at the latest and blocks
-  // detection from edge 4, so the clear never reads as a request.
+  // The toggle and the payload have no reset, so that a transfer sent before
+  // aresetn fell stays sent and is executed once. rst_n clears the toggle one
+  // aclk cycle after core_reset rises, when the core has already stopped
+  // looking for requests.
   always_ff @(posedge aclk) begin
     if (core_reset) begin
       request_toggle <= 1'b0;
@@ -149,9 +166,12 @@ module csv_axi_slave (
   end
 
   // PAYLOAD
+  // Each part is copied whenever the slave would take it, whether or not the
+  // port is open, so that the copy never depends on a reset's assertion. A
+  // copy without a handshake is overwritten before it is sent.
   csv_clock_gate u_gate_address (
     .clk     (aclk),
-    .enable  (address_handshake),
+    .enable  (s_axi_awvalid && address_ready),
     .scan_en (scan_en),
     .gclk    (clock_address)
   );
@@ -162,7 +182,7 @@ module csv_axi_slave (
 
   csv_clock_gate u_gate_data (
     .clk     (aclk),
-    .enable  (data_handshake),
+    .enable  (s_axi_wvalid && data_ready),
     .scan_en (scan_en),
     .gclk    (clock_data)
   );
@@ -174,7 +194,7 @@ module csv_axi_slave (
 
   csv_clock_gate u_gate_read (
     .clk     (aclk),
-    .enable  (read_handshake),
+    .enable  (s_axi_arvalid && read_ready),
     .scan_en (scan_en),
     .gclk    (clock_read)
   );
@@ -197,23 +217,23 @@ module csv_axi_slave (
   assign request_address = request_write ? write_address : read_address;
 
   // RESPONSES
-  assign s_axi_bresp = {write_error, 1'b0};
-  assign s_axi_rresp = {read_error, 1'b0};
+  assign s_axi_bvalid = alive && write_valid;
+  assign s_axi_rvalid = alive && read_valid;
+  assign s_axi_bresp  = {write_error, 1'b0};
+  assign s_axi_rresp  = {read_error, 1'b0};
 
   // READ DATA
   // The core's word is copied when the response is raised and cleared at the
-  // handshake, so that no clk register drives the port.
+  // handshake, so that no clk register drives the port. A failed read returns 0.
   csv_clock_gate u_gate_rdata (
     .clk     (aclk),
-    .enable  (read_response || (s_axi_rvalid && s_axi_rready)),
+    .enable  (read_response || (read_valid && s_axi_rready) || slave_reset),
     .scan_en (scan_en),
     .gclk    (clock_rdata)
   );
 
-  always_ff @(posedge clock_rdata or negedge aresetn) begin
-    if (!aresetn) begin
-      s_axi_rdata <= 32'd0;
-    end else if (read_response && !error) begin
+  always_ff @(posedge clock_rdata) begin
+    if (read_response && !read_fail) begin
       s_axi_rdata <= response_rdata;
     end else begin
       s_axi_rdata <= 32'd0;

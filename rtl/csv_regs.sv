@@ -5,7 +5,7 @@ module csv_regs
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          scan_en,
-  input  logic                          reset_seen,      // combined reset, synchronized
+  input  logic                          reset_seen,      // rst_n, synchronized on both edges
 
   // REQUEST
   input  logic                          request_toggle,
@@ -57,6 +57,7 @@ module csv_regs
   logic                    execute;
   logic [1:0]              hold_count;
   logic                    finish;
+  logic                    answer;
 
   logic                    aligned;
   logic [5:0]              mask_index;
@@ -105,7 +106,7 @@ module csv_regs
   // REQUEST DETECTION
   // The toggles cross between synchronous clocks without a synchronizer; a
   // reset blocks detection first and then clears the toggles.
-  assign idle   = !execute && (hold_count == 2'd0);
+  assign idle   = !execute && !answer && (hold_count == 2'd0);
   assign detect = idle && (request_toggle != acknowledge_toggle) && !reset_seen;
 
   // ADDRESS DECODE
@@ -199,10 +200,8 @@ module csv_regs
     end
   end
 
-  // A mask read is acknowledged two edges after its commit, at the edge that
-  // takes its word into response_rdata (below), so that the slave, which
-  // copies the word at an aclk edge after it sees the answer, never takes the
-  // word of the read before.
+  // A mask read finishes two edges after its commit, at the edge that takes
+  // its word into response_rdata (below).
   assign finish = (execute && !swap && !mask_read) || (hold_count == 2'd1);
 
   // A map word leaves the macro after the falling edge of the commit cycle
@@ -216,16 +215,27 @@ module csv_regs
   end
 
   // ACKNOWLEDGE
+  // The answer toggles one edge after the read word is taken, through a flop
+  // that the core reset clears. A fall of rst_n that can reach the word before
+  // its edge has therefore cleared that flop a whole cycle before the toggle
+  // would move, so an answer never carries a half-cleared word.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer <= 1'b0;
+    end else begin
+      answer <= finish;
+    end
+  end
+
   // The toggle is cleared at the fourth clk edge after reset_seen rises, so
   // that the slave stops looking for a completion first. Counting edge 1 as
-  // the first clk edge after the combined reset falls, reset_seen rises at
-  // edge 2 or 3 and the clear lands at edge 6 or 7. The slave's core_reset
-  // rises at edge 3 to 6 (first aclk edge 1 or 2, then two aclk edges, one
-  // more if its first stage resolves late), and every later aclk edge blocks
-  // its completion check. The cleared toggle is first sampled at an aclk edge
-  // after edge 6, so never by an open check. At the minimum reset length
-  // reset_seen stays set for at least seven cycles, so the clear always
-  // happens.
+  // the first clk edge after rst_n falls, reset_seen rises at edge 2 or 3 and
+  // the clear lands at edge 6 or 7. The slave's core_reset rises at edge 3 to
+  // 6 (first aclk edge 1 or 2, then two aclk edges, one more if its first
+  // stage resolves late), and every later aclk edge blocks its completion
+  // check. The cleared toggle is first sampled at an aclk edge after edge 6,
+  // so never by an open check. At the minimum reset length reset_seen stays
+  // set for at least seven cycles, so the clear always happens.
   always_ff @(posedge clk) begin
     reset_history <= {reset_history[1:0], reset_seen};
   end
@@ -233,7 +243,7 @@ module csv_regs
   always_ff @(posedge clk) begin
     if (&reset_history) begin
       acknowledge_toggle <= 1'b0;
-    end else if (finish) begin
+    end else if (answer) begin
       acknowledge_toggle <= !acknowledge_toggle;
     end
   end

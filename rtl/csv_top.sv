@@ -58,9 +58,10 @@ module csv_top
 
   logic                                     core_rst_n;
   logic                                     axi_rst_n;
-  logic                                     any_reset;
-  logic                                     reset_seen_core;
-  logic                                     reset_seen_axi;
+  logic                                     core_rst_n_axi;
+  logic                                     core_reset_clk;
+  logic                                     core_reset_axi;
+  logic                                     slave_reset;
 
   logic [LATENCY:0]                         slot_stage;
   logic                                     locked;
@@ -124,9 +125,9 @@ module csv_top
   logic [31:0]                              response_rdata;
 
   // RESETS
-  // Each reset reaches the ordinary flops of its own clock. The toggles between
-  // the clocks are cleared by the combined reset, which is synchronized into
-  // each clock for both assertion and release.
+  // Each reset reaches the ordinary flops of its own clock. The AXI port is
+  // closed at once by either reset; the slave's state, the toggles and the
+  // core's request logic see each reset through a synchronizer on both edges.
   csv_reset_sync u_reset_core (
     .clk       (clk),
     .rst_n_in  (rst_n),
@@ -141,18 +142,29 @@ module csv_top
     .rst_n_out (axi_rst_n)
   );
 
-  assign any_reset = !(rst_n && aresetn);
+  csv_reset_sync u_reset_port (
+    .clk       (aclk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_n_axi)
+  );
 
   csv_sync u_sync_core (
     .clk (clk),
-    .d   (any_reset),
-    .q   (reset_seen_core)
+    .d   (!rst_n),
+    .q   (core_reset_clk)
   );
 
   csv_sync u_sync_axi (
     .clk (aclk),
-    .d   (any_reset),
-    .q   (reset_seen_axi)
+    .d   (!rst_n),
+    .q   (core_reset_axi)
+  );
+
+  csv_sync u_sync_slave (
+    .clk (aclk),
+    .d   (!aresetn),
+    .q   (slave_reset)
   );
 
   // SCAN
@@ -361,7 +373,7 @@ module csv_top
     .clk                (clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
-    .reset_seen         (reset_seen_core),
+    .reset_seen         (core_reset_clk),
     .request_toggle     (request_toggle),
     .request_write      (request_write),
     .request_address    (request_address),
@@ -396,8 +408,10 @@ module csv_top
   csv_axi_slave u_axi_slave (
     .aclk               (aclk),
     .aresetn            (axi_rst_n),
+    .core_rst_n         (core_rst_n_axi),
+    .slave_reset        (slave_reset),
+    .core_reset         (core_reset_axi),
     .scan_en            (scan_en),
-    .core_reset         (reset_seen_axi),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),
     .s_axi_awaddr       (s_axi_awaddr),
