@@ -10,7 +10,6 @@ SIGNOFF_OUT := build/signoff-runs
 all: ci
 
 -include flow/flow.mk
--include flow/eco.mk
 -include flow/checks.mk
 -include flow/targets.mk
 
@@ -70,12 +69,12 @@ check-floorplan-top-ci: ci-views build/csv_top/synth.v build/csv_top/sram/sky130
 
 # RELEASE 1.2 CHANGE
 # The change of function of release 1.2 (CONTROL bit 2) is a patch to the
-# frozen RTL, model, cases and bench, applied to a copy in build/eco/src.
+# RTL, model, cases and bench, applied to a copy in build/eco/src.
 ECO := build/eco
 ECO_PATCH := eco/release_1_2.patch
 ECO_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: eco-source eco-cases eco-function eco-bench-base eco-synth eco-reach eco-reach-part
+.PHONY: eco-source eco-cases eco-function eco-bench-base
 
 eco-source:
 	@rm -rf $(ECO)/src
@@ -121,29 +120,11 @@ eco-bench-base: eco-source
 	  tail -20 $(ECO)/base/bench.log; echo "the bench of the change failed on the frozen RTL for another reason"; exit 1; \
 	fi
 
-# Synthesis of the patched top, as for the frozen one.
-eco-synth: eco-source build/csv_top/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-	@mkdir -p build/csv_top_eco
-	@flow/stage.sh build/csv_top_eco/synth.v flow/synth.sh flow/synth_hook.tcl flow/csv_top/config.mk \
-	  flow/csv_top_eco/config.mk constraints/csv_top.func.sdc $(ECO_PATCH) $(wildcard rtl/*.sv) -- flow/synth.sh csv_top_eco
-	@grep -m1 ' cells' build/csv_top_eco/reports/synth_stat.txt
-
 # Survivors of extra mutant draws, proved to change no port of the patched
 # top. Each proof runs beside a bad input that must fail (formal/prove.sh).
 .PHONY: eco-proofs
 eco-proofs: eco-source
 	formal/prove.sh build/eco/src/rtl build/eco/proofs
-
-# The change mapped onto release 1.1's spare cells, judged on the routed top
-# before any wire is drawn (flow/eco_reach.tcl). eco-reach-part judges the
-# register, read-back and pipeline alone.
-eco-reach: $(TOP)/final.odb
-	env LEVEL=csv_top DATABASE=final.odb PATCH=eco/release_1_2_spares.tcl REPORT=$(TOP)/reports/eco_reach.txt \
-	  openroad -no_init -exit flow/eco_reach.tcl > $(TOP)/logs/eco_reach.log 2>&1 || { tail -1 $(TOP)/reports/eco_reach.txt; exit 1; }
-
-eco-reach-part: $(TOP)/final.odb
-	env LEVEL=csv_top DATABASE=final.odb PATCH=eco/release_1_2_spares.tcl SKIP='checker|e6_next' REPORT=$(TOP)/reports/eco_reach_part.txt \
-	  openroad -no_init -exit flow/eco_reach.tcl > $(TOP)/logs/eco_reach_part.log 2>&1 || { tail -1 $(TOP)/reports/eco_reach_part.txt; exit 1; }
 
 # CONTINUOUS INTEGRATION
 ci: model-test

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second review of the plan added cases 10 to 12, rows 13 to 19 were
 found while the design was built, and row 20 is the change of function of
-release 1.2 with its risks.
+release 1.2 with its risks. Rows 21 to 24 are faults in how the slave and the
+core registers meet the resets, found on the laid-out design.
 Each row below is a fault that held for the plan, or a change, with the fix
 that the specification now carries and the test or run that covers it. Bench runs are
 named by their plusargs.
@@ -57,8 +58,9 @@ named by their plusargs.
      - Request and acknowledge toggles cleared by different resets: one reset
        alone leaves them unequal and replays a request.
      - high
-     - Both toggles are cleared by a combined reset; the slave sees the core
-       reset through an ``aclk`` register and ends a held transfer with SLVERR.
+     - Both toggles are cleared by ``rst_n`` alone, and ``aresetn`` leaves
+       them as they stand; the slave sees the core reset through an ``aclk``
+       synchronizer and ends a held transfer with SLVERR.
      - bench ``test=resets`` and ``test=cuts``
    * - 7
      - A phase error cannot be recovered without ``rst_n``; partitions fed from
@@ -97,9 +99,9 @@ named by their plusargs.
        toggles equal before the slave saw the core reset, so a held transfer
        could end with OKAY.
      - high
-     - The combined reset is synchronized into each clock on both edges;
-       detection is blocked first and the toggles are cleared synchronously;
-       the payload has no reset.
+     - ``rst_n`` is synchronized into each clock on both edges; detection is
+       blocked first and the toggles are cleared synchronously; the payload
+       has no reset.
      - bench ``test=cuts`` (every cut cycle of a write, read, swap and map
        write); the late-resolving synchronizer was shown only on a scratch
        copy with an extra stage
@@ -192,3 +194,53 @@ named by their plusargs.
        ``test=config`` and ``test=axi`` on the patched sources; the patched
        bench fails on the frozen RTL (``make eco-bench-base``); record
        "Release 1.2 change in metal alone"
+   * - 21
+     - The slave took transfers for two to three ``aclk`` edges after
+       ``rst_n`` fell, since it saw the core reset only through a synchronizer
+       on both edges, and answered them with SLVERR.
+     - high
+     - Either reset closes the port at once: the readies and response valids
+       are gated by ``alive`` and by ``u_reset_port``, a reset synchronizer of
+       ``rst_n`` on ``aclk``. The readies rise after the release as before.
+     - bench ``test=resets`` (a write offered from the ``aclk`` edge after each
+       fall, at both ``clk`` phases, and held until taken; readies checked in
+       every cycle of a reset); fails on the earlier RTL
+   * - 22
+     - A read taken with one part of a write and held behind it survived a
+       core reset and was answered OKAY after it, although the core had not
+       acknowledged it when ``rst_n`` fell.
+     - high
+     - A held read is answered SLVERR with data 0 at the first ``aclk`` edge at
+       which the slave sees the core reset. The held part of the write stays,
+       and the write is taken at its other part's handshake after the release.
+     - bench ``test=resets`` (address first and data first); fails on the
+       earlier RTL
+   * - 23
+     - A read committed as ``rst_n`` fell could be answered OKAY with a
+       half-cleared or stale word: the answer toggle and the read word were
+       loaded from registers that the core reset clears, each by its own
+       path, at the same edge.
+     - high
+     - The answer toggles one ``clk`` edge after the word is taken, from the
+       flop ``answer``, which the core reset clears; a fall that can reach the
+       word before its edge clears ``answer`` a cycle before the toggle's edge.
+       Request detection waits while ``answer`` is set.
+     - annotated gate-level simulation of ``csv_regs`` stepping the fall through
+       the cycles around the commit edge (see the README for its state)
+   * - 24
+     - ``aresetn`` falling just before the ``aclk`` edge that completes a write
+       could split the request toggle from its payload: the toggle, the write
+       flag and the payload registers followed the handshake terms, which
+       ``alive`` clears asynchronously, through paths of different delay, so
+       the core could execute a read nobody asked for or replay a write.
+     - high
+     - The slave's state has no asynchronous reset and sees ``aresetn`` only
+       through ``u_sync_slave``; a transfer leaves one ``aclk`` cycle after its
+       last handshake, from the held flags; the payload is copied whenever the
+       slave would take the part, port open or not. The toggle, write flag and
+       payload thus update from clocked signals only, and sign-off times
+       every path into them (slack, ``crossings``). ``aresetn`` no longer
+       touches the toggles.
+     - sign-off timing of the slave (every path into the toggle, write flag and
+       payload is a timed register path); bench ``test=resets`` and
+       ``test=cuts``

@@ -141,7 +141,9 @@ steps once per cycle ``c`` on ``f = hit_first`` in cycle ``c``:
   mismatching cycle itself never takes the lock again; the next cycle with
   ``f = 1`` does.
 
-After ``rst_n`` the machine is unlocked. A *crossing slot* starts in cycle
+After ``rst_n`` the machine is unlocked. When ``rst_n`` is released in cycle
+``r``, the machine processes ``hit_first`` from cycle ``r+2`` on (from cycle
+``r`` in test mode, where the synchronizer is bypassed). A *crossing slot* starts in cycle
 ``c`` when, after cycle ``c-2`` has been processed, the machine is locked and
 ``c-2`` was a half-0 cycle (the locking cycle counts). The block treats every
 slot as a crossing: its partitions take ``c`` as half 0, and ``vstub_first``
@@ -261,7 +263,8 @@ Registers
 ---------
 
 Addresses are byte addresses. An address that is not a multiple of 4, or one
-not listed, answers SLVERR and changes nothing; such a read returns 0.
+not listed, answers SLVERR and changes nothing, whatever the ``WSTRB`` of a
+write; such a read returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +313,8 @@ not listed, answers SLVERR and changes nothing; such a read returns 0.
 
 Unused bits read 0 and ignore writes. ``WSTRB`` selects the bytes of a map
 word. A register from 0x800 upwards is written whole when any ``WSTRB`` bit is
-set; a write with ``WSTRB`` of 0 changes nothing and answers OKAY.
+set; a write with ``WSTRB`` of 0 to a listed address changes nothing and
+answers OKAY.
 
 Map pairs
 ---------
@@ -335,30 +339,34 @@ The slave holds one transfer at a time.
 
 * While the slave is idle and out of reset, ``s_axi_awready``,
   ``s_axi_wready`` and ``s_axi_arready`` are high. The address and data of a
-  write may arrive in the same cycle or apart; once one of them is taken its
-  ready falls and ``arready`` falls.
+  write may arrive in the same cycle or apart. Once one of them is taken, its
+  ready and ``arready`` fall, and the other channel's ready stays high until
+  its handshake.
 * A write is *taken* at the ``aclk`` edge at which the later of its address and
   data handshakes completes. A read is taken at its address handshake. When a
   read and a write are taken at the same edge, the write is executed first.
-* The core commits a transfer taken at edge ``a`` at ``clk`` edge ``a+2``: it
-  registers the request at ``a+1`` and executes it at ``a+2``. A read returns
-  the register as it stood just before its commit edge. A read taken at the
-  same edge as a write, or while a write waits for its data, is committed only
-  after that write has been acknowledged. A set of a
-  sticky bit at the same edge as a write-1-to-clear wins.
-* The response follows the commit; its exact cycle is free. ``bresp`` and
-  ``rresp`` are 0 (OKAY) or 2 (SLVERR). The response is held until ``bready`` or
-  ``rready`` is high, and the slave is ready again in the ``aclk`` cycle after
-  the response handshake.
+* The core commits a transfer taken at edge ``a`` at ``clk`` edge ``a+4``: the
+  slave sends it at ``a+2``, and the core registers it at ``a+3`` and executes
+  it at ``a+4``. A read returns the register as it stood just before its
+  commit edge. A read taken at the edge of either part of a write, or while a
+  write waits for its other part, is committed only after that write has been
+  acknowledged. A set of a sticky bit at the same edge as a write-1-to-clear
+  wins.
+* The response is raised within four ``clk`` cycles after the commit edge: two
+  for a write and for a register or map read, four for a swap and a mask read.
+  ``bresp`` and ``rresp`` are 0 (OKAY) or 2 (SLVERR), and a read answered with
+  SLVERR returns 0, whatever the cause. The response is held until ``bready``
+  or ``rready`` is high, and the slave is ready again in the ``aclk`` cycle
+  after the response handshake.
 
 Resets
 ------
 
 ``rst_n`` and ``aresetn`` are asserted asynchronously and released through a
 synchronizer each. Each must stay low for at least 8 ``clk`` cycles (4 ``aclk``
-cycles, 100 ns) with both clocks running. That length lets the combined reset
-reach the request toggle on ``aclk`` through its synchronizer, which takes up to
-three ``aclk`` edges, and clear it there.
+cycles, 100 ns) with both clocks running. That length lets each reset reach the
+slave's state and the toggles between the clocks through their synchronizers,
+which take up to three ``aclk`` edges, and clear them there.
 
 * ``rst_n`` alone clears the configuration, mask, status and overflow
   registers, the lock and the crossing pipeline, makes pair A active and the
@@ -366,28 +374,40 @@ three ``aclk`` edges, and clear it there.
   ``rst_n`` until the first slot after it leaves; that slot may be out of lock,
   with ``vstub_first`` high and every other output 0. The partitions see the
   synchronized core reset.
-* While the core is in reset, the slave accepts no transfer. A transfer that
-  the core had not acknowledged when ``rst_n`` fell is answered with SLVERR.
-  Its register effect, if it had one, is cleared by the reset. A map write
-  answered with SLVERR may or may not have reached the macros, and a swap
-  answered with SLVERR is undone by the reset. A transfer acknowledged before
-  ``rst_n`` fell is answered with OKAY.
-* ``aresetn`` alone resets the slave: responses in flight are lost and the
-  readies are low until release. The trigger path and every core register go
-  on unchanged. A transfer taken before ``aresetn`` fell is executed exactly
-  once, including the end of a swap.
+* From the fall of ``rst_n`` until the readies rise after its release, the
+  slave takes no transfer. A transfer that the core had not acknowledged when
+  ``rst_n`` fell is answered with SLVERR, a read held behind a write that waits
+  for its other part among them. Its register effect, if it had one, is
+  cleared by the reset. A map write answered with SLVERR may or may not have
+  reached the macros, and a swap answered with SLVERR is undone by the reset.
+  A transfer acknowledged before ``rst_n`` fell is answered with OKAY, a read
+  with the register as it stood just before its commit edge. One part of a
+  write taken before ``rst_n`` fell stays taken, and the write is taken at its
+  other part's handshake after the release, as a new transfer.
+* ``aresetn`` alone resets the slave: the readies and response valids are low
+  from its fall until release, and responses in flight are lost. The trigger
+  path and every core register go on unchanged. A transfer taken before
+  ``aresetn`` fell is executed exactly once, including the end of a swap. A
+  write with one part taken is dropped.
 * Both together act as both alone.
+* Neither reset can replay a transfer or invent one. A reset that falls within
+  the setup and hold window of an ``aclk`` edge may or may not stop a handshake
+  at that edge, channel by channel, for the slave as for the master. A part so
+  taken is held whole and is then treated as above.
 * After a reset the readies of the idle slave rise together, just after the
   later of two ``aclk`` edges: the third rising edge after ``aresetn`` is
   released and the second after ``rst_n`` is released. The first transfer
   can be taken at the next edge, for example at the fourth ``aclk`` edge
   after ``aresetn`` alone. In test mode the count after ``aresetn`` is two,
-  because its synchronizer is bypassed. A release that falls inside the
-  recovery and removal window of a synchronizer flop can resolve one edge
-  later in silicon, which the testbench does not model.
-* The request and acknowledge toggles between the clocks are cleared by either
-  reset, synchronously in each clock, after request detection has been
-  blocked there. Neither reset can replay a transfer or invent one.
+  because its synchronizer is bypassed, and the count after ``rst_n`` stays
+  two, because the slave's view of the core reset keeps its synchronizer. A
+  release that falls inside the recovery and removal window of a synchronizer
+  flop can resolve one edge later in silicon, which the testbench does not
+  model.
+* ``rst_n`` clears the request and acknowledge toggles between the clocks,
+  synchronously in each clock, after request detection has been blocked.
+  ``aresetn`` leaves both, so that a transfer already sent completes in the
+  core.
 
 Test mode
 ---------

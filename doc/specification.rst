@@ -307,28 +307,63 @@ Resets
 ------
 
 ``rst_n`` resets the core and the partitions, ``aresetn`` the AXI slave. Each is
-asserted asynchronously and released through its own ``csv_reset_sync``. The
-request and answer toggles are cleared by the combined reset, which
-``csv_sync`` carries into each clock on both edges. The slave also uses the
-synchronized combined reset as its view of the core's reset. Each synchronizer
-may resolve one edge late, so we count ``clk`` edges from the first one after
-the combined reset falls:
+asserted asynchronously and released through its own ``csv_reset_sync``.
+Either reset closes the AXI port at once: the slave gates its readies and
+response valids with ``alive``, which ``aresetn`` clears, and with the output
+of ``u_reset_port``, a third ``csv_reset_sync`` that carries ``rst_n`` into
+``aclk``. Behind the port no register sees a reset's assertion directly. The
+slave's state sees ``aresetn`` through ``u_sync_slave``, and the slave and the
+core's request logic see ``rst_n`` through ``u_sync_axi`` and ``u_sync_core``,
+all ``csv_sync`` stages that carry both edges. The request toggle, the write
+flag, the payload and the slave's state therefore update from clocked signals
+only, so sign-off times every path into them.
 
-* The core blocks request detection from edge 3 or 4 and clears its answer
-  toggle at edge 6 or 7, after it has seen the synchronized reset on four
-  consecutive edges.
-* The slave sees the core's reset at an ``aclk`` edge between edges 3 and 6,
-  and makes its last completion check there, with the answer toggle from
-  before it. The cleared answer is first sampled after that, so it can never
-  end a cut transfer with OKAY.
+A handshake sets its held flag, and the transfer leaves from the held flags
+one ``aclk`` cycle later, so the toggle and the write flag never follow a
+handshake term directly. Each part of the payload is copied whenever the slave
+would take it, whether the port is open or not, so no copy depends on the port
+gate either. A reset that falls in the setup window of an ``aclk`` edge can
+decide each held flag on its own, as it does the master's flops, but each flag
+so set stands for a whole part.
+
+The core's answer toggles one ``clk`` edge after the edge that takes the read
+word, from the flop ``answer``, which the core reset clears. The SDC bounds
+every path from ``rst_n`` at 10 ns, so a fall that can reach the word before
+its edge has cleared ``answer`` more than 2 ns before the toggle's edge, and a
+fall after the word's edge leaves the word whole. Only the toggle itself can
+race with a fall just before its own edge, as a single flop that the slave
+reads a whole ``clk`` cycle later. The delay costs no response time, since the
+toggle still moves before the next ``aclk`` edge.
+
+Each synchronizer may resolve one edge late, so we count ``clk`` edges from the
+first one after ``rst_n`` falls:
+
+* The port closes at the fall, and execution stops there, since ``execute``
+  and ``answer`` clear.
+* The core blocks request detection from edge 3 or 4.
+* The slave's ``core_reset`` rises at an ``aclk`` edge between edges 3 and 6.
+  From the next ``aclk`` edge on the slave sends nothing and answers with
+  SLVERR a sent transfer, a held read and a write whose parts are both held.
+  It keeps a single held part of a write. Its last completion check, at the
+  edge where ``core_reset`` is first seen, uses the answer toggle from before.
+* The core clears its answer toggle at edge 6 or 7, after it has seen
+  ``reset_seen`` on three consecutive edges. The cleared answer is first
+  sampled after edge 6, so it can never end a cut transfer with OKAY.
 * The slave clears its request toggle one ``aclk`` cycle after it sees the
   reset (edges 5 to 8), when the core has already blocked detection, so the
   clear never looks like a request.
 
-Clearing the answer toggle on the edge after the block, as first built, let a
-slave whose synchronizer resolved late end a cut transfer with OKAY. The
-minimum reset length of 8 ``clk`` cycles leaves the synchronized reset set for
-at least seven edges, which covers both clears.
+The minimum reset length of 8 ``clk`` cycles leaves each synchronized reset
+set for at least seven edges, which covers both clears. After the release the
+readies rise once ``u_reset_port`` and ``u_sync_axi`` have both released.
+
+``aresetn`` clears the slave's state at the first ``aclk`` edge at which
+``slave_reset`` is seen, two or three edges after the fall, and leaves both
+toggles as they stand. Until then a transfer whose parts were all held before
+the fall is still sent, and the core, which never sees ``aresetn``, executes
+it once. Its answer arrives at most seven ``clk`` edges after the send, long
+before the readies rise again, so the toggles agree when the next transfer
+leaves, and its response is lost as the interface note allows.
 
 Modes and scan
 --------------

@@ -26,7 +26,7 @@ flow_common = flow/stage.sh flow/common.tcl flow/$(1)/settings.tcl
 
 .PHONY: pictures flow flow-sector flow-top ci-flow check-floorplan check-floorplan-sector check-floorplan-top \
   check-floorplan-bad timing timing-sector timing-top abstract-sector abstract-top skew-top \
-  handoff handoff-sector handoff-top check-handoff check-handoff-bad handoff-manifest signoff signoff-1.1 signoff-sector signoff-top clean-flow FORCE
+  handoff handoff-sector handoff-top check-handoff check-handoff-bad handoff-manifest signoff signoff-sector signoff-top clean-flow FORCE
 
 # The parasitics of each corner are kept: make would delete them as
 # intermediates of a pattern rule, and the next run would extract them again.
@@ -297,15 +297,7 @@ handoff-manifest:
 # shift, four-state reset, flat timing, partition budgets and the layout
 # targets, and last the hand-off of both levels, read back. Each check runs
 # even when an earlier one failed.
-# Release 1.2 is signed off at the top on its ECO layout (flow/eco.mk);
-# signoff-1.1 signs off release 1.1's layout as before.
-signoff: signoff-sector signoff-eco
-	$(MAKE) --no-print-directory -k eco-checks
-	$(MAKE) --no-print-directory -k eco-targets
-	$(MAKE) --no-print-directory handoff-sector handoff-eco
-	$(MAKE) --no-print-directory -k check-handoff check-handoff-bad
-
-signoff-1.1: signoff-sector signoff-top
+signoff: signoff-sector signoff-top
 	$(MAKE) --no-print-directory -k -f flow/checks.mk checks
 	$(MAKE) --no-print-directory -k -f flow/targets.mk targets
 	$(MAKE) --no-print-directory handoff

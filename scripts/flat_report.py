@@ -23,7 +23,7 @@ CLASSES = {
     "map_access": ("Map macro read to csv_regs", "``dout0`` of the four macros to ``u_regs``"),
     "stub_to_map_address": ("Stub input to map address", "``u_stub_input`` registers to the macros' ``addr0``"),
     "axi_to_regs": ("AXI slave to csv_regs", "``u_axi_slave`` registers (``aclk``) to ``u_regs`` (``clk``)"),
-    "reset_release": ("Reset release", "``u_reset_core`` and ``u_reset_axi`` to asynchronous reset pins"),
+    "reset_release": ("Reset release", "``u_reset_core``, ``u_reset_axi`` and ``u_reset_port`` to asynchronous reset pins"),
 }
 
 # Field names of each line of a session file, and which of them are times.

@@ -84,7 +84,7 @@ set classes {
   map_access {through {u_map.*.u_macro/dout0*} to {u_regs.*}}
   stub_to_map_address {from {u_stub_input.*} to {u_map.*.u_macro/addr0*}}
   axi_to_regs {from {u_axi_slave.*} to {u_regs.*}}
-  reset_release {from {u_reset_core.* u_reset_axi.*} to async}
+  reset_release {from {u_reset_core.* u_reset_axi.* u_reset_port.*} to async}
 }
 if {[info exists ::env(CLASS_SPEC)]} {
   set spec $::env(CLASS_SPEC)

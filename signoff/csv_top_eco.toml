@@ -111,16 +111,23 @@ driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
 # RESET CROSSINGS
-# Both resets are asserted asynchronously. Each is released through its own
-# two-stage synchronizer, and their combination, which clears the request and
-# answer toggles, is synchronized into each clock on both edges. In shift mode
-# test_mode bypasses the synchronizers.
+# Both resets are asserted asynchronously and released through a two-stage
+# synchronizer each; rst_n also through one on aclk, which closes the AXI port.
+# The slave's state and the toggles see each reset through a synchronizer on
+# both edges. In shift mode test_mode bypasses the reset synchronizers.
 [[crossing]]
 scheme = "reset"
-from = ["aresetn", "rst_n"]
+from = ["rst_n"]
 to = ["u_sync_axi.stage", "u_sync_core.stage"]
 modes = ["func"]
-reason = "the combined reset that clears the toggles, synchronized into aclk and clk"
+reason = "the core reset that clears the toggles and stops the slave, synchronized into aclk and clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+to = ["u_sync_slave.stage"]
+modes = ["func"]
+reason = "the AXI reset that clears the slave's state, synchronized into aclk"
 
 [[crossing]]
 scheme = "reset"
@@ -128,6 +135,13 @@ from = ["rst_n"]
 to = ["u_reset_core.stage"]
 modes = ["func"]
 reason = "the core reset, released through its own synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_port.stage"]
+modes = ["func"]
+reason = "the core reset as the AXI port sees it, released through its own synchronizer on aclk"
 
 [[crossing]]
 scheme = "reset"
