@@ -327,13 +327,16 @@ decide each held flag on its own, as it does the master's flops, but each flag
 so set stands for a whole part.
 
 The core's answer toggles one ``clk`` edge after the edge that takes the read
-word, from the flop ``answer``, which the core reset clears. The SDC bounds
-every path from ``rst_n`` at 10 ns, so a fall that can reach the word before
-its edge has cleared ``answer`` more than 2 ns before the toggle's edge, and a
-fall after the word's edge leaves the word whole. Only the toggle itself can
-race with a fall just before its own edge, as a single flop that the slave
-reads a whole ``clk`` cycle later. The delay costs no response time, since the
-toggle still moves before the next ``aclk`` edge.
+word, from the flop ``answer``, which the core reset clears. The reset tree
+from ``u_reset_core`` reaches ``answer`` and the registers behind the word
+alike, and sign-off times each of its leaves for recovery within one ``clk``
+cycle. A fall that reaches the word before its edge therefore clears
+``answer`` before the toggle's edge a cycle later, with the recovery slack at
+``answer`` as the margin, less the reset-to-output delays of the flops, which
+are not timed. A fall after the word's edge leaves the word whole. Only the
+toggle itself can race with a fall just before its own edge, as a single flop
+that the slave reads a whole ``clk`` cycle later. The delay costs no response
+time, since the toggle still moves before the next ``aclk`` edge.
 
 Each synchronizer may resolve one edge late, so we count ``clk`` edges from the
 first one after ``rst_n`` falls:

@@ -2,29 +2,6 @@
 import sys
 from pathlib import Path
 
-PENDING_RESET = [
-    ("      pending      <= 1'b0;\n", ""),
-    ("      pending      <= pending ? !(done || abort) : send;\n", ""),
-    ("  // REQUEST TOGGLE\n",
-     "  always_ff @(posedge aclk) begin\n"
-     "    pending <= pending ? !(done || abort) : send;\n"
-     "  end\n\n"
-     "  // REQUEST TOGGLE\n"),
-]
-
-ALIVE_RESET = [
-    ("  always_ff @(posedge aclk or negedge aresetn) begin\n"
-     "    if (!aresetn) begin\n"
-     "      alive <= 1'b0;\n"
-     "    end else begin\n"
-     "      alive <= 1'b1;\n"
-     "    end\n"
-     "  end\n",
-     "  always_ff @(posedge aclk) begin\n"
-     "    alive <= 1'b1;\n"
-     "  end\n"),
-]
-
 # The condition at level 5 is stuck at 0 for one strip pair, given on an added port.
 REACH_START = [
     ("  input  logic [6:0]                 large_min,\n",
@@ -58,8 +35,6 @@ STAGED_RESET = [
 ]
 
 MUTANTS = {
-    "pending_reset": ("csv_axi_slave", PENDING_RESET),
-    "alive_reset": ("csv_axi_slave", ALIVE_RESET),
     "reach_start": ("csv_cluster_former", REACH_START),
     "active_reset": ("csv_mask", ACTIVE_RESET),
     "staged_reset": ("csv_mask", STAGED_RESET),

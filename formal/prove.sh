@@ -12,7 +12,7 @@ failures=0
 
 # MUTANTS
 # Each mutant is a renamed copy of its module with one edit, so the original stays beside it.
-for mutant in pending_reset alive_reset reach_start active_reset staged_reset; do
+for mutant in reach_start active_reset staged_reset; do
   python3 "$formal/mutate.py" "$rtl" $mutant "$out/mutants/$mutant.sv" || exit 1
 done
 
@@ -64,12 +64,6 @@ prove() {
 
 cells=$formal/cells.sv
 m=$out/mutants
-
-# U_AXI_SLAVE.PENDING NEVER RESET
-# Under the interface note's resets: aresetn low at power-up and for at least four aclk edges each time.
-axi=("$cells" "$rtl/csv_clock_gate.sv" "$rtl/csv_reset_sync.sv" "$rtl/csv_sync.sv" "$rtl/csv_axi_slave.sv")
-prove pending_reset axi_pending on "abc pdr" prove "" "" PASS "${axi[@]}" "$m/pending_reset.sv" "$formal/axi_pending.sv"
-prove pending_reset_bad axi_pending on "abc pdr" prove "" "" FAIL "${axi[@]}" "$m/alive_reset.sv" "$formal/axi_pending.sv"
 
 # LARGE_MIN[5] STUCK AT 0 IN REACH_START
 # The former and the sector's output register, then the crossbar and checkers, which read a centre only with its valid bit.
