@@ -65,8 +65,8 @@ legal_copy() {
 
 # DESIGN
 # good and bad run the RTL, netlist runs the final netlists of the top and the
-# partition in function mode. The bad variant drops the asynchronous reset of
-# the slave's pending flag, which must show as unknown readies after the resets.
+# partition in function mode. The bad variant drops the reset of the slave's
+# pending flag, which must show as unknown readies after the resets.
 defines=()
 mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("designs/csv_top.json"))["files"]))')
 case $variant in
