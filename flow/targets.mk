@@ -130,11 +130,26 @@ target-budgets-bad: $(TARGET_LOGS)/flat/ss_100C_1v60.spef $(TARGET_LOGS)/flat/ff
 	$(call expect_failures,$(call budgets_bad,ff_n40C_1v95),$(TARGET_LOGS)/budgets/bad_ff.log,partition budgets at ff,\
 	  input_hold output_hold clock_pin ports)
 
+# The partition with the top's output hold cells ahead of its outputs, under
+# a hold share limit that its repair_timing cells alone meet.
+OUTPUT_HOLD_LOG := $(TARGET_LOGS)/layout/csv_sector_output_hold.log
+
 target-layout-bad:
 	@mkdir -p $(TARGET_LOGS)/layout
 	$(call expect_failures,env LEVEL=csv_sector DATABASE=$(TARGET_BUILD)/csv_sector/final.odb LIMITS=tests/cases/targets_layout_limits.tcl \
 	  openroad -no_init -exit scripts/target_layout.tcl,$(TARGET_LOGS)/layout/csv_sector_bad.log,layout targets of csv_sector,\
 	  hold_buffers utilization outline)
+	@env DATABASE=$(TARGET_BUILD)/csv_sector/final.odb OUTPUT=$(TARGET_LOGS)/layout/output_hold.odb \
+	  openroad -no_init -exit tests/cases/hold_output_cells.tcl > $(TARGET_LOGS)/layout/output_hold.log 2>&1 || \
+	  { tail -5 $(TARGET_LOGS)/layout/output_hold.log; exit 1; }
+	$(call expect_failures,env LEVEL=csv_sector DATABASE=$(TARGET_LOGS)/layout/output_hold.odb \
+	  LIMITS=tests/cases/targets_layout_hold_limits.tcl openroad -no_init -exit scripts/target_layout.tcl,\
+	  $(OUTPUT_HOLD_LOG),layout targets of csv_sector with output hold cells,hold_buffers)
+	@awk '/^NOTE hold_cells csv_sector repair_timing: / {alone = $$9 + 0} \
+	  /^NOTE hold_cells csv_sector output_padding: / {padded = $$5 + 0} \
+	  /^FAIL hold_buffers csv_sector: / {limit = $$NF + 0} \
+	  END {if (!padded || alone >= limit) {printf "the output hold case has %d output hold cells, and repair_timing alone %.2f%% against %.2f%%\n", \
+	    padded, alone, limit; exit 1}}' $(OUTPUT_HOLD_LOG)
 	$(call expect_failures,env LEVEL=csv_top DATABASE=$(TARGET_BUILD)/csv_top/final.odb LIMITS=tests/cases/targets_layout_limits.tcl \
 	  openroad -no_init -exit scripts/target_layout.tcl,$(TARGET_LOGS)/layout/csv_top_bad.log,layout targets of csv_top,\
 	  hold_buffers channels die_aspect)

@@ -15,10 +15,6 @@ if {[info exists ::env(LIMITS)]} {
   source $::env(LIMITS)
 }
 
-# repair_timing -hold names every buffer it inserts holdN, and the flow keeps
-# that name through detailed placement and routing.
-set hold_pattern {^hold[0-9]+$}
-
 set failures 0
 proc result {name ok detail} {
   global failures level
@@ -58,13 +54,21 @@ if {$block eq "NULL"} {
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# HOLD BUFFERS
+# HOLD CELLS
+# Counted: repair_timing -hold and the top's partition output padding; clock balancing cells delay a clock, not data, so they are not.
+set hold_steps {
+  repair_timing  {^hold[0-9]+$}
+  output_padding {^output_hold[0-9]*$}
+}
+foreach {step pattern} $hold_steps {
+  set step_area($step) 0.0
+  set step_count($step) 0
+  set step_masters($step) {}
+}
+
 # Standard cells are every instance but macros and fill.
 set cell_area 0.0
-set hold_area 0.0
-set hold_count 0
 set spare_area 0.0
-set hold_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isFiller]} {
@@ -75,19 +79,31 @@ foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
     set spare_area [expr {$spare_area + $area}]
   }
-  if {[regexp $hold_pattern [$inst getName]]} {
-    set hold_area [expr {$hold_area + $area}]
-    incr hold_count
-    dict incr hold_masters [$master getName]
+  foreach {step pattern} $hold_steps {
+    if {[regexp $pattern [$inst getName]]} {
+      set step_area($step) [expr {$step_area($step) + $area}]
+      incr step_count($step)
+      dict incr step_masters($step) [$master getName]
+      break
+    }
   }
 }
 if {$cell_area <= 0.0} {
   stop "$database holds no standard cell"
 }
+
+set hold_area 0.0
+set hold_count 0
+foreach {step pattern} $hold_steps {
+  puts [format "NOTE hold_cells %s %s: %d cells, %.1f um2, %.2f%% of the standard cells%s" \
+    $level $step $step_count($step) $step_area($step) [expr {100.0 * $step_area($step) / $cell_area}] \
+    [expr {$step_count($step) ? ", by cell [lsort -stride 2 -index 0 $step_masters($step)]" : ""}]]
+  set hold_area [expr {$hold_area + $step_area($step)}]
+  incr hold_count $step_count($step)
+}
 set share [expr {100.0 * $hold_area / $cell_area}]
-puts "NOTE hold buffers by cell: [lsort -stride 2 -index 0 $hold_masters]"
 result hold_buffers [expr {$share < $limit(hold_share_pct)}] \
-  [format "%d buffers, %.1f um2, %.2f%% of %.1f um2 of standard cells, limit under %.1f%%" \
+  [format "%d cells, %.1f um2, %.2f%% of %.1f um2 of standard cells, limit under %.1f%%" \
     $hold_count $hold_area $share $cell_area $limit(hold_share_pct)]
 
 if {$level eq "csv_sector"} {
