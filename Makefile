@@ -126,8 +126,17 @@ eco-bench-base: eco-source
 eco-proofs: eco-source
 	formal/prove.sh build/eco/src/rtl build/eco/proofs
 
+# RESET RACE
+# csv_regs synthesized and simulated with its slow-corner delays, the fall of
+# rst_n stepped through the cycles around a read's commit edge; the earlier
+# csv_regs, whose answer toggled at the commit edge, must show the race.
+.PHONY: reset-race
+reset-race:
+	sim/reset_race/run.sh
+
 # CONTINUOUS INTEGRATION
 ci: model-test
+	$(MAKE) --no-print-directory reset-race
 	$(MAKE) --no-print-directory eco-cases
 	$(MAKE) --no-print-directory eco-proofs
 	$(MAKE) --no-print-directory -j4 function-sector function-top eco-function ci-flow
