@@ -225,8 +225,13 @@ named by their plusargs.
        flop ``answer``, which the core reset clears; a fall that can reach the
        word before its edge clears ``answer`` a cycle before the toggle's edge.
        Request detection waits while ``answer`` is set.
-     - annotated gate-level simulation of ``csv_regs`` stepping the fall through
-       the cycles around the commit edge (see the README for its state)
+     - ``make reset-race``: ``csv_regs`` synthesized and simulated with its ss
+       delays annotated, the fall stepped every 20 ps (1 ps at changes) through
+       the cycles before and after a read's commit edge, for ``CONTROL``,
+       ``THRESHOLD``, ``STATUS`` and ``OVERFLOW``. No answer carries a changed
+       word; the earlier RTL answers with a reset or partly cleared word for
+       falls from 1.037 ns before the edge. The netlist is unplaced with an
+       ideal reset net, and the simulator checks no setup or recovery
    * - 24
      - ``aresetn`` falling just before the ``aclk`` edge that completes a write
        could split the request toggle from its payload: the toggle, the write
