@@ -14,12 +14,20 @@ LATENCY = 10               # west input register to east output register
 OUTPUT_DELAY = LATENCY + 1  # slot start to vstub_first
 
 # BENCH TIMING LIMITS
-# The reset synchronizer depth is not part of the interface, so the cycles after
-# a reset rises must carry no hit_first and no committed transfer.
+# The cycles after rst_n rises carry no hit_first, which keeps the first
+# crossings after a reset away from the release of the partitions.
 RELEASE_GUARD = 8
 RESPONSE_LIMIT = 24        # clk edges after the commit by which a response must be seen
 OKAY = 0
 SLVERR = 2
+
+# AXI PORT TIMING
+COMMIT_DELAY = 4           # clk edges from the taken edge to the commit
+ACK_SPAN = 2               # clk edges after the commit by which a write or a register read is acknowledged
+ACK_SPAN_LONG = 4          # the same for a swap and a mask read
+READY_EDGES_CORE = 2       # aclk edges after rst_n rises, after which the readies rise
+READY_EDGES_AXI = 3        # the same after aresetn
+READY_EDGES_AXI_TEST = 2   # the same after aresetn in test mode
 
 # REGISTER MAP
 MAP_TOP = 0x7FC
@@ -178,8 +186,12 @@ class Transfer:
     swap: bool = False
     dropped: bool = False
     executed: bool = False
-    commit: int = 0
+    first_commit: int = 0       # earliest commit edge
+    commit: int = 0             # latest commit edge, where a write is executed
+    fall: int = None            # cycle in which rst_n cuts the transfer
+    either: bool = False        # rst_n fell between the commit and the acknowledge
     allowed: tuple = ()
+    values: tuple = ()          # read words over the commit edges
     expect: tuple = (0, 0, 0)   # read data, its alternative, bits to compare
 
     @property
@@ -193,6 +205,18 @@ class Transfer:
     @property
     def flexible(self):
         return self.deadline != 0
+
+    @property
+    def parts(self):
+        return (self.address_edge, self.data_edge) if self.kind == "W" else (self.address_edge,)
+
+    @property
+    def ack_span(self):
+        if self.kind == "W":
+            swap = self.addr == CONTROL and self.data & 2 and self.strobe
+            return ACK_SPAN_LONG if swap else ACK_SPAN
+        mask = MASK_BASE <= self.addr < MASK_BASE + 4 * MASK_WORDS
+        return ACK_SPAN_LONG if mask else ACK_SPAN
 
 
 class Stimulus:
@@ -359,10 +383,21 @@ def simulate(stim, judge_from=0):
     transfers = sorted(stim.transfers, key=lambda t: (t.taken if not t.flexible else t.start, t.kind != "W"))
     for index, transfer in enumerate(stim.transfers):
         transfer.index = index
+    ports = (port_open(rst, ares, READY_EDGES_AXI), port_open(rst, ares, READY_EDGES_AXI_TEST))
     commits = {}
+    samples = {}
     writes = [t for t in transfers if t.kind == "W"]
-    for transfer in writes + [t for t in transfers if t.kind == "R"]:
-        plan_transfer(transfer, rst, ares, live, commits, writes)
+    reads = [t for t in transfers if t.kind == "R"]
+    for transfer in writes + reads:
+        plan_transfer(transfer, rst, ares, ports, writes)
+        if transfer.dropped:
+            continue
+        if transfer.kind == "W":
+            commits.setdefault(transfer.commit, []).append(transfer)
+        elif transfer.executed:
+            last = transfer.commit if transfer.fall is None else min(transfer.commit, transfer.fall)
+            for edge in range(transfer.first_commit, last + 1):
+                samples.setdefault(edge, []).append(transfer)
 
     regs = Registers()
     result = Result()
@@ -371,16 +406,18 @@ def simulate(stim, judge_from=0):
         if rst[cycle] == 0:
             regs.reset()
         before = regs.copy()
-        result.status[edge] = register_value(before, STATUS, int(edge >= 3 and locked[edge - 3]))
+        lock = int(edge >= 3 and locked[edge - 3])
+        result.status[edge] = register_value(before, STATUS, lock)
         result.overflow[edge] = before.overflow
 
-        # transfers cut by rst_n before their commit
+        # reads see the registers just before their commit edge
+        for transfer in samples.get(edge, []):
+            sample_read(before, transfer, lock)
+
+        # writes cut by rst_n before their commit
         for transfer in commits.get(edge, []):
             if not transfer.executed:
-                if transfer.kind == "W":
-                    execute_write(regs, transfer, slots, edge, 0, 0)
-                else:
-                    execute_read(regs, before, transfer, 0, [])
+                execute_write(regs, transfer, slots, edge, 0, 0)
 
         if cycle in slots:
             slot = slots[cycle]
@@ -389,20 +426,12 @@ def simulate(stim, judge_from=0):
         if rst[cycle] == 0 or not live[cycle] and not guard[cycle]:
             continue
 
-        # commits, write before read
-        lock = int(edge >= 3 and locked[edge - 3])
+        # writes
         clear_error = 0
         clear_overflow = 0
-        for transfer in sorted(commits.get(edge, []), key=lambda t: t.kind != "W"):
-            if not transfer.executed:
-                continue
-            if transfer.kind == "W":
+        for transfer in commits.get(edge, []):
+            if transfer.executed:
                 clear_error, clear_overflow = execute_write(regs, transfer, slots, edge, clear_error, clear_overflow)
-                if transfer.swap and reset_between(edge, edge + RESPONSE_LIMIT):
-                    # the acknowledge of a swap waits for earlier slots
-                    transfer.allowed = (OKAY, SLVERR)
-            else:
-                execute_read(regs, before, transfer, lock, commits.get(edge, []))
 
         # sticky bits, set wins over clear
         set_error = int(edge >= 2 and error[edge - 2] and not reset_between(edge - 2, edge - 1))
@@ -412,6 +441,14 @@ def simulate(stim, judge_from=0):
             set_overflow = slot_overflow(stim, slot)
         regs.error = (regs.error & ~clear_error) | set_error
         regs.overflow = (regs.overflow & ~clear_overflow) | set_overflow
+
+    # responses
+    for transfer in reads:
+        if not transfer.dropped:
+            settle_read(transfer)
+    for transfer in transfers:
+        if transfer.either and transfer.allowed == (OKAY,):
+            transfer.allowed = (OKAY, SLVERR)
 
     # flexible transfers see a quiet window
     for transfer in transfers:
@@ -432,33 +469,76 @@ def simulate(stim, judge_from=0):
     return result
 
 
-def plan_transfer(transfer, rst, ares, live, commits, writes):
-    """Decide whether a transfer is taken and executed, and its commit edge."""
+def port_open(rst, ares, axi_edges):
+    """Edges at which the slave may take a handshake.
+
+    An aclk edge counts for a reset when the reset is high just before it. The
+    readies rise just after the second counted edge of rst_n and the third of
+    aresetn (the second in test mode), and the first handshake comes one aclk
+    edge later.
+    """
+    length = len(rst)
+    opened = [False] * (length + 1)
+    core = axi = 1 << 20
+    for cycle in range(length):
+        core = core if rst[cycle] else 0
+        axi = axi if ares[cycle] else 0
+        edge = cycle + 1
+        if edge % 2:
+            continue
+        core += rst[cycle]
+        axi += ares[cycle]
+        opened[edge] = core > READY_EDGES_CORE and axi > axi_edges
+    return opened
+
+
+def plan_transfer(transfer, rst, ares, ports, writes):
+    """Decide whether a transfer is taken and executed, and its commit edges."""
+    normal, test = ports
     start = transfer.start
     end = transfer.deadline if transfer.flexible else transfer.taken
     if start % 2 or end % 2:
         raise ModelError("transfer %d not on an aclk edge" % transfer.index)
+    if end >= len(rst) - COMMIT_DELAY:
+        raise ModelError("transfer %d taken too late in the case" % transfer.index)
     if any(ares[cycle] == 0 for cycle in range(start - 1, end)):
         if transfer.flexible:
             raise ModelError("flexible transfer %d cut by aresetn" % transfer.index)
         transfer.dropped = True
         return
-    if not transfer.flexible and any(rst[cycle] == 0 or not live[cycle] for cycle in range(start - 1, end)):
-        raise ModelError("transfer %d taken while the core is in reset" % transfer.index)
-    taken = transfer.taken
+
+    # a flexible transfer may wait in a reset and is taken when the slave opens
     if transfer.flexible:
-        window = range(start - 1, transfer.deadline + 3)
-        if any(rst[cycle] == 0 for cycle in window):
+        opened = [edge for edge in range(start, end + 1, 2) if test[edge]]
+        if not opened or not normal[end]:
+            raise ModelError("flexible transfer %d finds the slave closed at its deadline" % transfer.index)
+        transfer.first_commit = opened[0] + COMMIT_DELAY
+        transfer.commit = end + COMMIT_DELAY
+        if any(rst[cycle] == 0 for cycle in range(opened[0] - 1, min(transfer.commit + ACK_SPAN_LONG, len(rst)))):
             raise ModelError("flexible transfer %d meets rst_n" % transfer.index)
-        taken = transfer.deadline
+        transfer.executed = True
+        return
+
+    for edge in transfer.parts:
+        if not normal[edge]:
+            raise ModelError("transfer %d offered at edge %d while the slave is closed" % (transfer.index, edge))
+    taken = transfer.taken
+    transfer.first_commit = transfer.commit = taken + COMMIT_DELAY
     if transfer.kind == "R":
-        # a read taken with a write, or while it waits for data, follows it
+        # a read taken with either part of a write, or while it waits, follows its acknowledge
         for write in writes:
-            if not write.dropped and not write.flexible and write.start <= taken <= write.taken:
-                taken = write.taken
-    transfer.commit = taken + 2
-    transfer.executed = rst[taken] == 1 and rst[taken + 1] == 1
-    commits.setdefault(transfer.commit, []).append(transfer)
+            if not write.flexible and write.start <= taken <= write.taken:
+                if write.dropped:
+                    transfer.dropped = True
+                    return
+                transfer.first_commit = write.commit + 1
+                transfer.commit = transfer.first_commit + RESPONSE_LIMIT
+
+    # rst_n after the taken edge cuts the transfer before its commit, or races its acknowledge
+    last = min(transfer.commit + transfer.ack_span, len(rst))
+    transfer.fall = next((cycle for cycle in range(taken, last) if rst[cycle] == 0), None)
+    transfer.executed = transfer.fall is None or transfer.fall >= transfer.first_commit
+    transfer.either = transfer.fall is not None and transfer.executed
 
 
 def execute_write(regs, transfer, slots, edge, clear_error, clear_overflow):
@@ -501,28 +581,28 @@ def execute_write(regs, transfer, slots, edge, clear_error, clear_overflow):
     return clear_error, clear_overflow
 
 
-def execute_read(regs, before, transfer, lock, same_edge):
+def sample_read(before, transfer, lock):
     addr = transfer.addr
-    if not transfer.executed:
-        transfer.allowed = (SLVERR,)
-        transfer.expect = (0, 0, 0)
-        return
     if not listed(addr):
+        return
+    if addr <= MAP_TOP:
+        word = before.word(1 - before.active, 0, addr >> 2)
+    else:
+        word = ((register_value(before, addr, lock), WORD),)
+    transfer.values = either_word(transfer.values, word)
+
+
+def settle_read(transfer):
+    """Allowed responses and read data; a read answered with SLVERR returns 0."""
+    if not transfer.executed or not listed(transfer.addr):
         transfer.allowed = (SLVERR,)
         transfer.expect = (0, 0, WORD)
         return
     transfer.allowed = (OKAY,)
-    # a write committed at the same edge goes first
-    source = regs if any(t.kind == "W" for t in same_edge) else before
-    if addr <= MAP_TOP:
-        word = source.word(1 - source.active, 0, addr >> 2)
-        if len(word) > 2:
-            raise ModelError("map word %#x has more than two alternatives" % addr)
-        (first, known), (second, known2) = word[0], word[-1]
-        transfer.expect = (first, second, known & known2)
-        return
-    value = register_value(source, addr, lock)
-    transfer.expect = (value, value, WORD)
+    if len(transfer.values) > 2:
+        raise ModelError("read %d of %#x may return %d values" % (transfer.index, transfer.addr, len(transfer.values)))
+    (first, known), (second, known2) = transfer.values[0], transfer.values[-1]
+    transfer.expect = (first, second, known & known2)
 
 
 def slot_clusters(stim, slot):
@@ -587,10 +667,10 @@ def slot_output(stim, slot):
 
 def check_quiet(transfer, result, slots, stim):
     """A transfer taken when ready must not depend on its exact edge."""
-    low = transfer.start + 2
-    high = transfer.deadline + 2
+    low = transfer.first_commit
+    high = transfer.commit
     others = [t for t in stim.transfers if t is not transfer and not t.dropped
-              and low - 4 <= t.commit <= high + 4]
+              and t.first_commit <= high + 4 and t.commit >= low - 4]
     if others:
         raise ModelError("flexible transfer %d overlaps transfer %d" % (transfer.index, others[0].index))
     if transfer.kind == "R":

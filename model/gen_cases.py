@@ -92,10 +92,10 @@ class Builder:
         self.stim.transfers.append(transfer)
         return transfer
 
-    def pair(self, write_addr, write_data, read_addr, edge=None, data_delay=0):
-        """A read taken with the address of a write, its data at the same edge or later."""
-        edge = self.take(edge, GAP + data_delay)
-        self.stim.transfers.append(m.Transfer("W", write_addr, write_data, 0xF, edge, edge + data_delay))
+    def pair(self, write_addr, write_data, read_addr, edge=None, data_delay=0, address_delay=0):
+        """A read taken with one part of a write, the other part at the same edge or later."""
+        edge = self.take(edge, GAP + data_delay + address_delay)
+        self.stim.transfers.append(m.Transfer("W", write_addr, write_data, 0xF, edge + address_delay, edge + data_delay))
         self.stim.transfers.append(m.Transfer("R", read_addr, address_edge=edge, data_edge=edge))
         self.track(write_addr, write_data, 0xF)
 
@@ -886,13 +886,12 @@ def case_phase():
         return start + (start + parity) % 2
 
     # lock and unlock seen in STATUS at the edges around the update
-    for lock_read, error_read in ((2, 2), (4, 4), (1, 1), (3, 3)):
-        parity = lock_read % 2
-        lock = episode(parity)
-        b.read(m.STATUS, edge=lock + lock_read)
+    for commit in (4, 6, 3, 5, 2):
+        lock = episode(commit % 2)
+        b.read(m.STATUS, edge=lock + commit - m.COMMIT_DELAY)
         missing = run(lock, 20)
         busy(missing, pulse=False)
-        b.read(m.STATUS, edge=missing + error_read)
+        b.read(m.STATUS, edge=missing + commit - m.COMMIT_DELAY)
         b.end = max(b.end, missing + 2 * m.OUTPUT_DELAY)
     b.write(m.STATUS, 8)
     b.read(m.STATUS)
@@ -917,7 +916,7 @@ def case_phase():
         lock = episode(parity)
         missing = run(lock, 24)
         busy(missing, pulse=False)
-        b.write(m.STATUS, 8, edge=missing + commit - 2)
+        b.write(m.STATUS, 8, edge=missing + commit - m.COMMIT_DELAY)
         b.read(m.STATUS)
         b.write(m.STATUS, 8)
         b.read(m.STATUS)
@@ -989,6 +988,14 @@ def case_resets():
     b.axi_free = b.even(release + 30)
     rng = b.rng
     addresses = rng.sample(range(512), 24)
+
+    # a write offered from the first aclk edge after rst_n falls, in either clk cycle of aclk
+    for repeat in range(3):
+        for phase in (0, 1):
+            fall = b.even(b.axi_free + 2 * repeat) + phase
+            b.pulse(fall, 9)
+            b.flexible("W", m.THRESHOLD, threshold(rng.randint(1, 9), rng.randint(1, 6), rng.randint(0, 15)), cycle=fall)
+            b.read(m.THRESHOLD)
     setup(b, addresses)
 
     # rst_n alone in mid-traffic, an access in its first cycle after release
@@ -1077,6 +1084,19 @@ def case_cuts():
     rng = b.rng
     addresses = rng.sample(range(512), 16)
     target = [address for address in range(512) if address not in addresses][5]
+
+    # rst_n while a read waits behind a write for its other part, which comes long after the release
+    for data_first in (False, True):
+        edge = b.even(b.axi_free)
+        delay = 48
+        value = threshold(rng.randint(1, 9), rng.randint(1, 6), rng.randint(0, 15))
+        if data_first:
+            b.pair(m.THRESHOLD, value, m.STATUS, edge=edge, address_delay=delay)
+        else:
+            b.pair(m.THRESHOLD, value, m.STATUS, edge=edge, data_delay=delay)
+        b.pulse(edge + 2, 9)
+        b.read(m.THRESHOLD)
+        b.read(m.STATUS)
     setup(b, addresses)
 
     def cut(kind, core, axi, offset, wait=0):
@@ -1109,7 +1129,7 @@ def case_cuts():
             b.write(m.THRESHOLD, threshold(3, 3, 1))
         b.axi_free = max(b.axi_free, b.end)
 
-    for offset in range(0, 10):
+    for offset in range(0, 12):
         for kind in ("write", "read", "swap", "map"):
             cut(kind, True, False, offset)
             cut(kind, True, True, offset)
@@ -1118,7 +1138,7 @@ def case_cuts():
     for offset in (1, 2, 3):
         cut("split", False, True, offset)
     # a response held by bready or rready when the reset falls
-    for offset in (6, 9, 12):
+    for offset in (8, 11, 14):
         for kind in ("write", "read", "swap"):
             cut(kind, True, False, offset, wait=4)
             cut(kind, False, True, offset, wait=4)
@@ -1152,6 +1172,8 @@ def case_axi():
                  0x001, 0x002, 0x003, 0x7FD, 0x801, 0x8BE, 0xC01, 0xC02, 0xC06, 0xC0B, 0xC0D, 0xC0F):
         b.write(addr, 0xFFFFFFFF)
         b.read(addr)
+    for addr in (0x8C0, 0xC10, 0xFFC, 0x002, 0x7FD, 0xC06):
+        b.write(addr, 0xFFFFFFFF, strobe=0)
     for addr in (m.THRESHOLD, m.CONTROL, m.STATUS, m.OVERFLOW, m.MASK_BASE, m.MASK_BASE + 0xBC, 0x000, 0x7FC):
         b.read(addr)
 
@@ -1211,7 +1233,7 @@ def case_axi():
                 grid[0][5] = crowded
             b.crossing(start + 2 * index, grid)
         overflow_slot = start + 20
-        b.write(m.OVERFLOW, m.OVERFLOW_BITS, edge=overflow_slot + commit - 2)
+        b.write(m.OVERFLOW, m.OVERFLOW_BITS, edge=overflow_slot + commit - m.COMMIT_DELAY)
         b.read(m.OVERFLOW)
         b.write(m.OVERFLOW, m.OVERFLOW_BITS)
         b.read(m.OVERFLOW)
@@ -1233,6 +1255,13 @@ def case_ordering():
         b.pair(m.MASK_BASE + 4 * 5, 0x0F0F0000 | delay, m.MASK_BASE + 4 * 5, data_delay=delay)
         b.pair(0x048, 0x48480000 | delay, 0x048, data_delay=delay)
     b.pair(m.CONTROL, 3, m.STATUS, data_delay=6)
+
+    # and one taken with the data of a write waits for its address
+    for delay in (2, 4, 10):
+        b.pair(m.THRESHOLD, threshold(delay, 2, 7), m.THRESHOLD, address_delay=delay)
+        b.pair(m.MASK_BASE + 4 * 5, 0x00F0F000 | delay, m.MASK_BASE + 4 * 5, address_delay=delay)
+        b.pair(0x048, 0x84840000 | delay, 0x048, address_delay=delay)
+    b.pair(m.CONTROL, 3, m.STATUS, address_delay=6)
     for addr in (m.THRESHOLD, m.MASK_BASE + 4 * 5, m.STATUS, m.CONTROL):
         b.read(addr)
 

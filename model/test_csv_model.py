@@ -88,5 +88,106 @@ class Slots(unittest.TestCase):
         self.assertEqual(min(result.outputs), 32 + model.OUTPUT_DELAY)
 
 
+class Transfers(unittest.TestCase):
+    def simulate(self, transfers, levels=None):
+        stim = model.Stimulus(200)
+        stim.levels = {0: (1, 1), 1: (0, 0), 9: (1, 1)}
+        stim.levels.update(levels or {})
+        stim.transfers = transfers
+        return model.simulate(stim, judge_from=2)
+
+    def test_readies_rise_after_the_release(self):
+        rst = [1] * 60
+        ares = [1] * 60
+        for cycle in range(11, 20):
+            rst[cycle] = 0
+        for cycle in range(31, 40):
+            ares[cycle] = 0
+        normal = model.port_open(rst, ares, model.READY_EDGES_AXI)
+        test = model.port_open(rst, ares, model.READY_EDGES_AXI_TEST)
+        core = [edge for edge in range(12, 30, 2) if normal[edge]]
+        axi = [edge for edge in range(32, 52, 2) if normal[edge]]
+        axi_test = [edge for edge in range(32, 52, 2) if test[edge]]
+        self.assertEqual(core[0], 26)
+        self.assertEqual(axi[0], 48)
+        self.assertEqual(axi_test[0], 46)
+        self.assertTrue(normal[10] and not normal[12])
+
+    def test_commit_four_edges_after_the_taken_edge(self):
+        write = model.Transfer("W", model.THRESHOLD, 0x00050203, 0xF, 40, 40)
+        read = model.Transfer("R", model.THRESHOLD, address_edge=80, data_edge=80)
+        self.simulate([write, read])
+        self.assertEqual((write.first_commit, write.commit), (44, 44))
+        self.assertEqual(write.allowed, (model.OKAY,))
+        self.assertEqual(read.expect, (0x00050203, 0x00050203, model.WORD))
+
+    def test_rst_n_cuts_before_the_commit_or_races_the_acknowledge(self):
+        for data, span in ((0x00050203, model.ACK_SPAN), (3, model.ACK_SPAN_LONG)):
+            address = model.THRESHOLD if span == model.ACK_SPAN else model.CONTROL
+            for fall in range(40, 52):
+                write = model.Transfer("W", address, data, 0xF, 40, 40)
+                self.simulate([write], {fall: (0, 1), fall + 8: (1, 1)})
+                if fall < 44:
+                    self.assertEqual(write.allowed, (model.SLVERR,), fall)
+                    self.assertFalse(write.executed)
+                elif fall < 44 + span:
+                    self.assertEqual(write.allowed, (model.OKAY, model.SLVERR), fall)
+                else:
+                    self.assertEqual(write.allowed, (model.OKAY,), fall)
+
+    def test_read_answered_with_slverr_returns_zero(self):
+        read = model.Transfer("R", model.THRESHOLD, address_edge=40, data_edge=40)
+        self.simulate([read], {42: (0, 1), 50: (1, 1)})
+        self.assertEqual(read.allowed, (model.SLVERR,))
+        self.assertEqual(read.expect, (0, 0, model.WORD))
+        late = model.Transfer("R", model.THRESHOLD, address_edge=40, data_edge=40)
+        self.simulate([late], {45: (0, 1), 53: (1, 1)})
+        self.assertEqual(late.allowed, (model.OKAY, model.SLVERR))
+        self.assertEqual(late.expect, (model.THRESHOLD_RESET, model.THRESHOLD_RESET, model.WORD))
+
+    def test_held_read_refused_and_write_taken_after_the_release(self):
+        for address_edge, data_edge in ((40, 100), (100, 40)):
+            write = model.Transfer("W", model.THRESHOLD, 0x00030405, 0xF, address_edge, data_edge)
+            held = model.Transfer("R", model.STATUS, address_edge=40, data_edge=40)
+            after = model.Transfer("R", model.THRESHOLD, address_edge=140, data_edge=140)
+            self.simulate([write, held, after], {42: (0, 1), 51: (1, 1)})
+            self.assertEqual(held.allowed, (model.SLVERR,))
+            self.assertEqual(held.expect, (0, 0, model.WORD))
+            self.assertEqual(write.allowed, (model.OKAY,))
+            self.assertEqual(write.commit, 104)
+            self.assertEqual(after.expect, (0x00030405, 0x00030405, model.WORD))
+
+    def test_held_read_follows_the_acknowledge(self):
+        write = model.Transfer("W", model.CONTROL, 3, 0xF, 40, 46)
+        held = model.Transfer("R", model.STATUS, address_edge=40, data_edge=40)
+        self.simulate([write, held])
+        self.assertEqual(held.first_commit, 51)
+        self.assertEqual(held.expect, (3, 3, model.WORD))
+
+    def test_aresetn_drops_a_write_with_one_part_taken(self):
+        write = model.Transfer("W", model.THRESHOLD, 0x00030405, 0xF, 40, 50)
+        after = model.Transfer("R", model.THRESHOLD, address_edge=100, data_edge=100)
+        self.simulate([write, after], {44: (1, 0), 52: (1, 1)})
+        self.assertTrue(write.dropped)
+        self.assertEqual(after.expect, (model.THRESHOLD_RESET, model.THRESHOLD_RESET, model.WORD))
+
+    def test_no_fixed_handshake_while_the_slave_is_closed(self):
+        for edge in (44, 50, 54):
+            write = model.Transfer("W", model.THRESHOLD, 1, 0xF, edge, edge)
+            with self.assertRaises(model.ModelError):
+                self.simulate([write], {42: (0, 1), 51: (1, 1)})
+        write = model.Transfer("W", model.THRESHOLD, 1, 0xF, 56, 56)
+        self.simulate([write], {42: (0, 1), 51: (1, 1)})
+        self.assertEqual(write.allowed, (model.OKAY,))
+
+    def test_flexible_write_offered_in_a_reset(self):
+        write = model.Transfer("W", model.THRESHOLD, 0x00030405, 0xF, 44, 44, deadline=64)
+        after = model.Transfer("R", model.THRESHOLD, address_edge=120, data_edge=120)
+        self.simulate([write, after], {43: (0, 1), 52: (1, 1)})
+        self.assertEqual(write.first_commit, 58 + model.COMMIT_DELAY)
+        self.assertEqual(write.allowed, (model.OKAY,))
+        self.assertEqual(after.expect, (0x00030405, 0x00030405, model.WORD))
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -4,6 +4,8 @@ module csv_tb;
 
   // LIMITS
   localparam int RESPONSE_LIMIT = 24;   // clk edges from commit to response handshake
+  localparam int COMMIT_DELAY = 4;      // clk edges from the taken edge to the commit
+  localparam int CORE_READY_EDGES = 2;  // aclk edges after rst_n rises, after which the readies rise
   localparam int REPORT_LIMIT = 40;
   localparam int VSTUB_W = 133;
   localparam int INPUT_W = 1 + 4 + 8 + 24 + 12 + 4 * 192;
@@ -164,8 +166,9 @@ module csv_tb;
   logic [1:0]  b_last_resp = '0;
   logic [1:0]  r_last_resp = '0;
   logic [31:0] r_last_data = '0;
-  int    rst_low = 0;
   int    rst_high = 0;
+  int    core_edges = 1 << 20;          // aclk edges since rst_n rose
+  int    slave_edges = 1 << 20;         // aclk edges since aresetn rose
   int    idle_edge = 0;
   int    latency_min = 1 << 30;
   int    latency_max = -1;
@@ -404,10 +407,17 @@ module csv_tb;
     int edge_next;
     int index;
     int taken;
+    int slave_ready_edges;
+    bit port_open;
+    bit idle;
+    logic [2:0] readies;
 
     edge_next = cycle + 1;
-    rst_low = rst_n ? 0 : rst_low + 1;
     rst_high = rst_n ? rst_high + 1 : 0;
+    if (!rst_n)
+      core_edges = 0;
+    if (!aresetn)
+      slave_edges = 0;
     if (cycle < axi_from)
       return;
 
@@ -419,8 +429,21 @@ module csv_tb;
         fail("response valid while aresetn is low");
       return;
     end
-    if (rst_low >= 8 && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
+    if (!rst_n && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
       fail("ready high while the core is in reset");
+
+    // readies low until they rise after a release, then together on an idle slave
+    slave_ready_edges = test_mode ? 2 : 3;
+    port_open = rst_n && core_edges >= CORE_READY_EDGES && slave_edges >= slave_ready_edges;
+    idle = !aw_done && !w_done && b_pending.size() == 0 && r_pending.size() == 0;
+    readies = {s_axi_awready, s_axi_wready, s_axi_arready};
+    if (rst_n && !port_open && readies !== 3'b000)
+      fail($sformatf("readies %b before they rise, %0d aclk edges after rst_n and %0d after aresetn rose",
+                     readies, core_edges, slave_edges));
+    if (port_open && idle && (core_edges == CORE_READY_EDGES || slave_edges == slave_ready_edges) &&
+        readies !== 3'b111)
+      fail($sformatf("readies %b after they rise, %0d aclk edges after rst_n and %0d after aresetn rose",
+                     readies, core_edges, slave_edges));
     if (edge_next % 2 != 0)
       return;
 
@@ -436,6 +459,10 @@ module csv_tb;
       fail("awready high after the address was taken");
     if (w_done && s_axi_wready !== 1'b0)
       fail("wready high after the data was taken");
+    if (port_open && aw_done && !w_done && s_axi_wready !== 1'b1)
+      fail("wready low while the address waits for its data");
+    if (port_open && w_done && !aw_done && s_axi_awready !== 1'b1)
+      fail("awready low while the data waits for its address");
 
     // address and data handshakes at this edge
     if (write_next < writes.size()) begin
@@ -495,7 +522,7 @@ module csv_tb;
     if (s_axi_bvalid === 1'b1) begin
       if (b_pending.size() == 0) begin
         fail("write response without a write");
-      end else if (edge_next <= b_taken[0] + 2) begin
+      end else if (edge_next <= b_taken[0] + COMMIT_DELAY) begin
         fail($sformatf("write response before the commit of the write taken at edge %0d", b_taken[0]));
       end else if (s_axi_bready) begin
         index = b_pending.pop_front();
@@ -512,7 +539,8 @@ module csv_tb;
     end else if (s_axi_bvalid !== 1'b0) begin
       fail("bvalid unknown");
     end
-    if (b_pending.size() > 0 && edge_next > b_taken[0] + 2 + RESPONSE_LIMIT + 2 * writes[b_pending[0]].wait_cycles) begin
+    if (b_pending.size() > 0 &&
+        edge_next > b_taken[0] + COMMIT_DELAY + RESPONSE_LIMIT + 2 * writes[b_pending[0]].wait_cycles) begin
       fail($sformatf("no response for the write to %h taken at edge %0d", writes[b_pending[0]].addr, b_taken[0]));
       void'(b_pending.pop_front());
       void'(b_taken.pop_front());
@@ -525,7 +553,7 @@ module csv_tb;
     if (s_axi_rvalid === 1'b1) begin
       if (r_pending.size() == 0) begin
         fail("read response without a read");
-      end else if (edge_next <= r_taken[0] + 2) begin
+      end else if (edge_next <= r_taken[0] + COMMIT_DELAY) begin
         fail($sformatf("read response before the commit of the read taken at edge %0d", r_taken[0]));
       end else if (s_axi_rready) begin
         read_t item;
@@ -537,7 +565,9 @@ module csv_tb;
         if (!item.allowed[s_axi_rresp[1]] || s_axi_rresp[0] !== 1'b0)
           fail($sformatf("rresp %0d (rdata %h) for the read of %h taken at edge %0d", s_axi_rresp, s_axi_rdata,
                          item.addr, taken));
-        else if (((s_axi_rdata ^ item.expect_data) & item.compare) != 0 &&
+        else if (s_axi_rresp[1] && s_axi_rdata !== 32'd0)
+          fail($sformatf("rdata %h with SLVERR for the read of %h taken at edge %0d", s_axi_rdata, item.addr, taken));
+        else if (!s_axi_rresp[1] && ((s_axi_rdata ^ item.expect_data) & item.compare) != 0 &&
                  ((s_axi_rdata ^ item.other_data) & item.compare) != 0)
           fail($sformatf("rdata %h for the read of %h taken at edge %0d, expected %h (bits %h)",
                          s_axi_rdata, item.addr, taken, item.expect_data, item.compare));
@@ -550,7 +580,8 @@ module csv_tb;
     end else if (s_axi_rvalid !== 1'b0) begin
       fail("rvalid unknown");
     end
-    if (r_pending.size() > 0 && edge_next > r_taken[0] + 2 + RESPONSE_LIMIT + 2 * reads[r_pending[0]].wait_cycles) begin
+    if (r_pending.size() > 0 &&
+        edge_next > r_taken[0] + COMMIT_DELAY + RESPONSE_LIMIT + 2 * reads[r_pending[0]].wait_cycles) begin
       fail($sformatf("no response for the read of %h taken at edge %0d", reads[r_pending[0]].addr, r_taken[0]));
       void'(r_pending.pop_front());
       void'(r_taken.pop_front());
@@ -634,6 +665,10 @@ module csv_tb;
         finish_run();
       clk = 1'b1;
       aclk = cycle % 2 == 0;
+      if (aclk) begin
+        core_edges = rst_n ? core_edges + 1 : 0;
+        slave_edges = aresetn ? slave_edges + 1 : 0;
+      end
     end
   end
 
