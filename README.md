@@ -10,25 +10,30 @@ the top `csv_top` with the four partitions, four map SRAMs
 (`sky130_sram_2kbyte_1rw1r_32x512_8`) and the stub, crossbar, checker and
 AXI4-Lite logic.
 
-Status: **release 1.1** is still the released layout. Release 1.2 adds
-one change of function, `CONTROL` bit 2 (`both_halves`: a veto also needs a
-hit in layers 0 to 2 and in layers 3 to 5). The change is specified,
-written and verified at RTL, as a patch to the frozen sources
-(`eco/release_1_2.patch`): the bench with its new run passes on the patched
-RTL and fails on the frozen one, at 100% line and branch coverage. Its
-layout as a metal-only change on release 1.1's spare cells was stopped
-before any wire was drawn, since the four checkers have no spare cluster
-within 200 um (record `runs/eco_1_2_metal_only.rst`). Release 1.2's layout
-is therefore made as an ECO in the base layers on release 1.1's routed top
-(`flow/eco_change.tcl`, patch `eco/release_1_2_layout.tcl`): spare cells for
-the register, its read-back and its pipeline, new cells beside each
-checker's veto register with every start cell where it was, and new spare
-clusters so that every checker and output-stage cell has a spare within
-100 um. That layout is **open**: no run of the stage as it stands has
-reached sign-off (see "Release 1.2 layout" under Status). `make flow` builds
-release 1.1's layout from the frozen sources; `make signoff` now goes on
-from it to release 1.2's top and signs that off, and `make signoff-1.1`
-signs off release 1.1's top as released.
+Status: **release 1.1** is the released layout. Since then the sources carry
+a mend of how the AXI slave and the core registers meet the two resets
+(specification, "Resets"; review rows 21 to 24): either reset closes the AXI
+port at once, the slave's state and the toggles between the clocks see each
+reset only through a synchronizer, a transfer leaves from its registered
+handshakes one `aclk` cycle after it is taken (the commit edge moves from
+`a+2` to `a+4`), a read held behind half a write is answered SLVERR when the
+core is reset, and the core's answer toggles one edge after its read word.
+The mend is closed at RTL (model, cases, bench, coverage, mutants, the
+annotated reset simulation `make reset-race`). Its layout is **open**: a new
+run of the top from these sources is under way and has not reached sign-off
+at this file's commit; the partition, whose sources did not change, was
+rebuilt and signed off again (SIGNOFF PASS, figures equal to release 1.1's).
+Every figure below comes from the release 1.1 run unless it names another.
+
+Release 1.2's change of function (`CONTROL` bit 2, `both_halves`) stays a
+patch to the sources (`eco/release_1_2.patch`, checked at RTL in CI). Its
+layout as a base-layer ECO on release 1.1's routed top was signed off in a
+development build (SIGNOFF PASS with 31 checks at commit 4a0bf32, figures
+in `runs/eco_1_2_figures.rst`) but not released. That ECO works on release
+1.1's layout, which the mend replaces, so its scripts (`flow/eco.mk`,
+`flow/eco_change.tcl`, `eco/release_1_2_layout.tcl` and their checks) stay
+in the tree outside the build and CI; they run at commit e9129f7
+(`make flow`, then `make signoff` there).
 
 Release 1.1 is the commit that adds `runs/release_1_1.rst`
 (its flow files are those of commit 0b19155). It carries spare cells at
@@ -37,9 +42,9 @@ both levels for metal-only changes, and both levels are signed off:
 --release` passes at both. It was built by one `make signoff` in a fresh
 clone with an empty `build/`, started at commit 65baa75 and taken up at
 commit 0b19155 from its routed top, since only the top ECO's step file
-changed (record `runs/release_1_1.rst`). Every figure in this file comes
-from that run unless it names another. Release 1.0.1 (commit 61f89a3,
-record `runs/release_1_0_1.rst`) is the hand-off without spares.
+changed (record `runs/release_1_1.rst`). To build its layout, check out
+that commit and run `make signoff`. Release 1.0.1 (commit 61f89a3, record
+`runs/release_1_0_1.rst`) is the hand-off without spares.
 
 <img src="runs/csv_top_route.png" width="300" alt="Routed top level">
 
@@ -87,20 +92,15 @@ It runs the model's self-tests, the sign-off command's lock, design, bench,
 coverage and mutant checks at both levels, the partition's flow through
 placement with its constraint, supply and macro checks, the floorplan and scan
 check of both levels (each also fed a bad input that it must refuse), and the
-early sign-off of both levels. For the change of release 1.2 it also runs
-`eco-cases`, `eco-function` and `eco-bench-base`. It takes about fifteen
-minutes.
+early sign-off of both levels, and the reset race simulation. For the change
+of release 1.2 it also runs `eco-cases`, `eco-proofs`, `eco-function` and
+`eco-bench-base`. It takes about fifteen minutes.
 
 | Target | Result |
 |---|---|
-| `make flow` | both levels of release 1.1 from RTL to GDS, each stage saved under `build/` |
-| `make signoff` | `flow`, the release 1.2 stage on release 1.1's top (`flow-eco`), `signoff run` of the partition and of release 1.2's top (`signoff/csv_top_eco.toml`), the project's own checks and targets on release 1.2's top, and the hand-off read back |
-| `make signoff-1.1` | `flow`, then `signoff run` of the partition and of release 1.1's top, the project's own checks, and the hand-off read back |
-| `make eco-start` | release 1.1's rebuilt top and partition compared with release 1.1's hand-off sums (`eco/release_1_1.sha256`; GDS files without their dates, `eco/release_1_1_gds.sha256`); `eco-start-bad` feeds it a wrong sum and a changed GDS |
-| `make flow-eco` | release 1.2's top in `build/csv_top_eco`: the change stage, final database, GDS, LEF, Liberty per corner and skew |
-| `make eco-checks`, `make eco-targets` | `make checks` and `make targets` on release 1.2's top, with the spare reach (every checker and output-stage cell within 100 um of a spare) and the mask comparison with release 1.1 (`scripts/compare_masks.py`), each fed a bad input |
-| `make eco-paths` | slack through every cell of the change at ss and ff in both modes (`scripts/eco_paths.tcl`) |
-| `make eco-proofs` | the formal proofs that three surviving mutants change no port, each beside a bad input that must fail (`formal/`) |
+| `make flow` | both levels from RTL to GDS, each stage saved under `build/` |
+| `make signoff` | `flow`, then `signoff run` of the partition and of the top, the project's own checks and targets, and the hand-off read back |
+| `make eco-proofs` | the formal proofs that two surviving mutants of the patched sources change no port, each beside a bad input that must fail (`formal/`) |
 | `make checks` | four-state reset simulation and scan shift simulation |
 | `make targets` | flat timing across both levels at ss, tt and ff, insertion delay, skew, the partition's budgets in its four positions, hold-buffer share, outline, channels and the spare cells |
 | `make spare-list` | each level's spare cells, ties and clock leaves, listed in `runs/spares_LEVEL.txt` |
@@ -110,11 +110,11 @@ minutes.
 | `make check-handoff` | every hand-off view read back in OpenROAD (`check-handoff-bad` feeds it a bad copy) |
 | `make handoff-manifest` | `runs/handoff_manifest.rst`: file, size, checksum and command of each hand-off view |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make eco-source` | the frozen RTL, model, cases and bench with the change of release 1.2 (`eco/release_1_2.patch`) in `build/eco/src` |
+| `make reset-race` | `csv_regs` synthesized at ss and simulated with its delays, the fall of `rst_n` stepped through the cycles around a read's commit edge (`sim/reset_race/`); the earlier `csv_regs` must show the race |
+| `make eco-source` | the RTL, model, cases and bench with the change of release 1.2 (`eco/release_1_2.patch`) in `build/eco/src` |
 | `make eco-function` | lock, design, bench, coverage and mutant checks of the patched top (`signoff/csv_top_eco.toml`) |
 | `make eco-cases` | regenerates the patched cases from the patched model and compares them with the patch's |
-| `make eco-bench-base` | the patched bench on the frozen RTL, which must fail in its run of the new bit |
-| `make eco-reach` | the change mapped onto release 1.1's spare cells (`eco/release_1_2_spares.tcl`), judged on the routed top before any wire is drawn; `eco-reach-part` judges the register, read-back and pipeline alone |
+| `make eco-bench-base` | the patched bench on the unpatched RTL, which must fail in its run of the new bit |
 
 A stage runs again only when the content of its inputs changes.
 
@@ -131,7 +131,9 @@ A stage runs again only when the content of its inputs changes.
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface note, budgets, review, integration notes |
 | `runs/` | run table and run records |
-| `eco/` | the change of release 1.2 as a patch to the frozen sources, and its mapping onto spare cells |
+| `eco/` | the change of release 1.2 as a patch to the sources, and its layout scripts of release 1.1's top |
+| `sim/` | the annotated gate-level simulation of the reset race |
+| `formal/` | proofs that surviving mutants change no port |
 
 ## Status
 
@@ -204,66 +206,31 @@ moved from release 1.0.1.
 
 Release 1.2's change of function (`CONTROL` bit 2) is closed at RTL: the
 specification, interface note, review row 20, model, cases and bench carry
-it, in `eco/release_1_2.patch`. On the patched top the bench passes (twelve
-runs, the new `test=halves` among them), coverage is 100% of lines
-(423/423) and branches (116/116), and the default mutant draw is caught in
-full (30/30, 20/20 in control logic); the patched bench fails on the
-frozen RTL in `test=halves`, `test=config` and `test=axi`. To stay within
-the bench's twelve runs, the `ordering` case now runs at the end of the
-`axi` case in the patched bench. Its metal-only layout is open and stopped,
-with its figures in `runs/eco_1_2_metal_only.rst`: the checkers' decision
-nets, driven by `a21oi_1` cells, break the 1.0 ns slew limit at ss on the
-202 to 221 um to the nearest spare cluster (1.26 to 1.54 ns estimated), and
-the next clusters are 440 to 490 um away. No cell was moved and no wire
-drawn; a layout of the change needs all layers.
+it, in `eco/release_1_2.patch`, now applied to the mended sources. On the
+patched top the bench passes (twelve runs, the new `test=halves` among
+them), coverage is 100% of lines (426/426) and branches (117/117), and the
+default mutant draw is caught in full (30/30, 20/20 in control logic); the
+patched bench fails on the unpatched RTL in `test=halves`, `test=config`
+and `test=axi`. To stay within the bench's twelve runs, the `ordering` case
+runs at the end of the `axi` case in the patched bench. Its metal-only
+layout was stopped (record `runs/eco_1_2_metal_only.rst`): the checkers'
+decision nets break the 1.0 ns slew limit at ss on the 202 to 221 um to the
+nearest spare cluster of release 1.1.
 
-Release 1.2 layout: the stage `build/csv_top_eco/6_change.odb`
-(`flow/eco_change.tcl`) reads release 1.1's final top after `make
-eco-start` has shown it equal to release 1.1's, applies
-`eco/release_1_2_layout.tcl`, adds spare clusters at sites that
-`scripts/spare_sites.py` chooses for the cells that the reach check holds,
-links their flops into `clk` chains beside a leaf buffer of the tree,
-removes only the filler under new cells, routes the changed nets, repairs
-antennas with diodes in free sites, and fails if any start cell other than
-that filler moved or went. `signoff/csv_top_eco.toml` holds the top to
-release 1.1's ports, pins, pin order, outline, placement and clock tree
-(`[frozen]`), with its own goals on the cells added and moved.
-A first trial of the stage (commit 2c10552) routed its changed nets clean;
-its sign-off failed on faults of the stage, each corrected since: filler
-destroyed while still listed lost three tap cells and broke names (SPEF,
-parasitics, power, LVS and DRC failed), a cluster's flops on a distant leaf
-broke the clock slew limit, and `equiv` found the read-back of bit 2 placed
-ahead of the threshold, status and overflow reads. Trials of the
-corrected stage on earlier databases of the rebuilt top (record
-`runs/eco_1_2_trials.rst`; not release 1.1's final top, so their figures
-are not release 1.2's) found and corrected further faults: three stage
-tokens and CONTROL's write enable overloaded by their new loads (new
-buffers beside their drivers), fill placed over a diode, and cluster flops
-on a long clock leaf. Open from them: changed nets that the router
-detoured (a read-back net of 20 um carried 120 fF, a checker's hit net
-468 fF), which broke the slew and capacitance limits and setup at ss
-(-1.072 ns) in the second trial through sign-off; the stage now routes such
-a net again once, and an incremental global route as in the sign-off
-tool's ECO notes is the likelier cure. An empty build at commit 6af0987
-(`make -j2 signoff`, from 21:13 UTC on 2026-12-28) rebuilt release 1.1's
-partition and top equal to release 1.1's by `make eco-start` in 4 h 52 min,
-the partition signed off on the way (SIGNOFF PASS). The same run then ran
-the stage of commit 9262cfb on release 1.1's final top (record
-`runs/eco_1_2_trials.rst`, last section): 564 cells added, no start cell
-moved, 336 nets routed, no antenna violation left; `signoff run
-signoff/csv_top_eco.toml` gave **SIGNOFF FAIL** with 28 checks passed
-(`equiv`, `rtl`, LVS, DRC, clocks, antenna and the goals among them) and
-four failed: setup -0.140 ns at ss into `u_regs.response_rdata[2]` through
-the read-back, seven pins over the 1.0 ns slew limit at ss (worst 1.055 ns
-at the read-back's `a21oi`), `frozen` on 517 changes of li1 wires (the
-configuration held li1, which the routed change redraws; it now holds no
-layer), and the record, which has no row for release 1.2. Commit 4583d90
-carries the read-back's other sources to its `a21oi` through a new buffer
-beside their driver; its run on the same start had not reached sign-off at
-this file's commit. The checks,
-targets, mask comparison, ECO record, hand-off views and integration notes
-of release 1.2 are therefore open, and release 1.2 has not been made from a
-clean checkout.
+Release 1.2 layout, outside the build since the reset mend (scripts at
+commit e9129f7): the stage `flow/eco_change.tcl` applies
+`eco/release_1_2_layout.tcl` to release 1.1's final top, after `make
+eco-start` has shown it equal to release 1.1's, with every start cell kept
+where it was, 24 spare cells used, 565 cells and 11 antenna diodes added
+(36 new spare clusters among them) and 336 nets routed. In the development
+build of commit 4a0bf32, `signoff run signoff/csv_top_eco.toml` gave
+**SIGNOFF PASS** with 31 checks (setup +0.973 ns at ss, hold +0.055 ns at
+ff, `frozen`, `equiv` and `rtl` among them), and `make eco-checks`,
+`eco-targets` and `eco-paths` passed at commit e9129f7 on the same build;
+`runs/eco_1_2_figures.rst` sets its timing beside release 1.1's, and
+`runs/eco_1_2_trials.rst` records the trials before it. Not done: the ECO
+record, the integration notes of release 1.2, and a release from a clean
+checkout.
 
 Found after release 1.1 and settled in the documents: the top's excepted
 endpoints fell from 646 to 522 with antenna diodes on the reset nets, not
@@ -272,20 +239,16 @@ sizes nine top spare flops up where they drive long scan hops, which the
 specification and integration notes now state; the integration notes list
 the top logic with no spare cluster within 100, 200 and 300 um.
 
-Better tests, in the patched bench only (the frozen bench stays release
-1.1's): four survivors of extra mutant draws of the patched top are now
-caught. The clusters run ends with layers of short runs at `large_min` 2 to
-127 (two `csv_cluster_former` window mutants of `--seed 1`), the bench
-inverts the AXI payload once each handshake has taken it (an inverted
-clock-gate scan enable in the slave, `--seed 3`), and the resets run writes
-map pair A just before `rst_n` and reads the word from pair B after it
-(`u_regs.execute` stuck at 1, `--seed 3`). With them and the readies'
-edge below, the patched top catches 30 of 30 mutants in the draw `--seed
-1` and 29 of 30 in `--seed 2` and `--seed 3`, and 20 of 20 in control logic
-in each (`signoff run signoff/csv_top_eco.toml --only mutants --seed N`,
-run at commit 1f022e5, whose sources and bench are those of this file's
-commit); the partition catches 29 of 30 in `--seed 2`. The three that
-survive are those proved below.
+Better tests from extra mutant draws of the patched top (the draw `--seed
+1` to `3`, run at commit 1f022e5 on the sources before the reset mend): the
+clusters run ends with layers of short runs at `large_min` 2 to 127, the
+patched bench inverts the AXI payload once each handshake has taken it, the
+resets run writes map pair A just before `rst_n` and reads the word from
+pair B after it, and the bench checks the edge at which the readies rise
+after every reset (now in the bench of the sources as well). On the mended
+sources the default draw is caught in full at the top (30/30, 20/20 in
+control logic), on the patched sources too; the extra draws were not run
+again.
 
 Open: the slow antenna rounds of the top's route and ECO (single-threaded
 router iterations of 20 to 34 minutes). Open, a fault of the GDS step: in
@@ -304,42 +267,33 @@ pin is 135.9 ps; limit 150 ps), 251 um from its leaf buffer with no other
 leaf of its tree within 200 um (the repair stage reports it); the top's
 ECO takes 70 to 78 minutes.
 
-Surviving mutants of the extra draws (`--seed 1` to `3`), each now caught
-by a test in the patch or proved to change no port by `make eco-proofs`
-(SymbiYosys with the machine's Yosys and Yices, in CI). Each proof runs
-beside a bad input, a mutant or an environment that does change a port,
-which must fail; a proof that ends in any other way than its expected
-verdict, time-outs and errors included, fails the target. Figures from
-`make eco-proofs` at commit 6af0987:
+Surviving mutants of the extra draws that no test catches are proved to
+change no port by `make eco-proofs` (SymbiYosys with the machine's Yosys and
+Yices, in CI). Each proof runs beside a bad input, a mutant or an
+environment that does change a port, which must fail; a proof that ends in
+any other way than its expected verdict, time-outs and errors included,
+fails the target.
 
-* `u_reset_axi.test_mode` inverted (`--seed 1`, patched top): the
-  interface note (resets) now gives the edge at which the idle slave's
-  readies rise after a reset: just after the later of the third `aclk`
-  edge after `aresetn` is released (the second in test mode, whose
-  synchronizer is bypassed) and the second after `rst_n` is released. The
-  patched bench checks that edge after every reset in every run, so the
-  readies rising one edge early or late fail it; this catches the mutant.
 * `large_min[5]` stuck at 0 in `csv_cluster_former` (`--seed 3`, patched
-  top): proved in two parts, by k-induction. `reach_start_former` (32 s):
-  a lane's former and the sector's sums and output register, with the
-  mutant at any strip pair from 33 up, give the same counts, valid bits,
-  sums and valid centres as the frozen former, for any strips,
-  `large_min` and other lanes; its bad input (the stuck bit at a strip
-  pair below 33) fails. `reach_start_checkers` (18 s): the top's crossbar
-  and four checkers give the same vetoes for centres that differ only
-  where their valid bit is 0; its bad input (every centre free to differ)
-  fails within 12 steps. Together: no veto differs.
-* `u_axi_slave.pending` never reset (`--seed 2`, frozen and patched top):
-  `pending_reset` (4 s, PDR) proves that the slave and its mutant, behind
-  the top's AXI reset synchronizers, agree at every port at every edge
-  when `aresetn` is low at power-up and for at least four `aclk` edges
-  each time, as the interface note requires. Its bad input, the same
-  harness with `alive`'s reset removed, fails.
+  top): proved in two parts, by k-induction. `reach_start_former`: a lane's
+  former and the sector's sums and output register, with the mutant at any
+  strip pair from 33 up, give the same counts, valid bits, sums and valid
+  centres as the unmutated former, for any strips, `large_min` and other
+  lanes; its bad input (the stuck bit at a strip pair below 33) fails.
+  `reach_start_checkers`: the top's crossbar and four checkers give the
+  same vetoes for centres that differ only where their valid bit is 0; its
+  bad input (every centre free to differ) fails within 12 steps. Together:
+  no veto differs.
 * `u_mask.active_lower` never reset (`--seed 2`, partition):
-  `active_reset_mask` (6 s) proves that the mask and its mutant agree at
-  every output at all times from a reset at power-up: the active lower
-  mask is used only in the cycle after the one that loads it. Its bad
-  input, the staged words without their reset, fails within 8 steps.
+  `active_reset_mask` proves that the mask and its mutant agree at every
+  output at all times from a reset at power-up: the active lower mask is
+  used only in the cycle after the one that loads it. Its bad input, the
+  staged words without their reset, fails within 8 steps.
+
+The mutant `u_axi_slave.pending` never reset, proved equivalent for the
+slave before the reset mend, is not equivalent in the mended slave, whose
+state is cleared through `u_sync_slave`, and the four-state check refuses it
+(`make check-xprop-bad`); its proof left the set.
 
 The proofs cover the mutated module with the logic named, not the whole
 top: the rest of the top is the same on both sides by construction, which
