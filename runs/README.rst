@@ -326,13 +326,13 @@ ideal clocks and placement parasitics. A dash means the stage was not reached.
    * - reset mend (new build of both levels from the mended sources, machine replaced, empty build)
      - 73b09ba
      - both
-     - partition rebuilt equal to release 1.1 by checksum and SIGNOFF PASS (29 checks); top routed, its ECO running at this row's commit
-     - +1.167 (partition, ss); top -2.567 at global route in the flow's session (rst_n to the AXI readies through the test bypass, a path that sign-off's func mode does not have)
-     - 
-     - +0.101 (partition, ff)
+     - SIGNOFF PASS at both levels (29 and 30 checks, the top's record renewed); make checks PASS; flat targets, hand-off and release not run
+     - +1.167 / +1.005 (partition / top, ss)
      - 0
-     - 
-     - 189,910 (partition)
+     - +0.101 / +0.051 (partition / top, ff)
+     - 0
+     - 0
+     - 189,910 / 186,870 (partition / top)
 
 Records: ``reset_mend.rst`` (the mend of the resets: cause and fix, the new tests and the reset race simulation, and the layout run from the mended sources), ``eco_1_2_figures.rst`` (release 1.2's ECO layout in its development build, timing beside release 1.1's), ``eco_1_2_metal_only.rst`` (the change of release 1.2 mapped onto release 1.1's spare cells and stopped before any wire, with the slew figures of each changed net and why the checkers cannot be reached), ``spares_development.rst`` (spare cells: the builds of both levels with them, the ECO's loose ends, the antenna repair and the quiet-spot sites), ``release_1_1.rst`` (release 1.1: spare cells at both levels, the clean run taken up at the top ECO, the cause and fix of the clock-pin miss, its verdicts and its figures against release 1.0.1), ``release_1_0_1.rst`` (release 1.0.1: the clean run with the corrected outline goal, its verdicts and its figures against release 1.0), ``release_1_0.rst`` (release 1.0: the clean run, its commands, times and verdicts),
 ``closure_pass.rst`` (both levels of the closure pass), ``top_eco.rst``

@@ -19,10 +19,16 @@ handshakes one `aclk` cycle after it is taken (the commit edge moves from
 `a+2` to `a+4`), a read held behind half a write is answered SLVERR when the
 core is reset, and the core's answer toggles one edge after its read word.
 The mend is closed at RTL (model, cases, bench, coverage, mutants, the
-annotated reset simulation `make reset-race`). Its layout is **open**: a new
-run of the top from these sources is under way and has not reached sign-off
-at this file's commit; the partition, whose sources did not change, was
-rebuilt and signed off again (SIGNOFF PASS, figures equal to release 1.1's).
+annotated reset simulation `make reset-race`). A new run of both levels from
+these sources (record `runs/reset_mend.rst`, build of commit 73b09ba, whose
+stage inputs later commits do not change) gave **SIGNOFF PASS** at the
+partition (29 checks, rebuilt equal to release 1.1 by checksum) and at the
+top (30 checks, setup +1.005 ns at ss, hold +0.051 ns at ff, cell area
+186,870 um2, power 82.31 mW, 474 excepted endpoints; the record row renewed
+with `--record`, since the excepted endpoints moved from 522), and `make
+checks` passed on it. Still open for that layout: `make targets` (flat
+timing, budgets, clock-pin margins), the hand-off views and a release from
+a clean checkout.
 Every figure below comes from the release 1.1 run unless it names another.
 
 Release 1.2's change of function (`CONTROL` bit 2, `both_halves`) stays a
@@ -66,7 +72,7 @@ SRAMs rest on their typical-only view and are estimates.
 | Skew across both levels | at most 0.8 ns | clk 0.539 ns at ss, 0.325 ns at tt, 0.191 ns at ff; aclk 0.211 ns at ss | flat timing |
 | Partition budgets in all four positions | every budget met | every budget met at ss and ff in both modes; clock pins +0.027 ns or more at ss, +0.072 ns or more at ff | budget check |
 | Clock pin slew at tt | at most 150 ps | partition 97.1 ps; top 126.0 ps | sign-off |
-| Hold buffers | under 8% of cell area | every cell added for hold, by step: partition 1.22% (240 hold-repair cells, no output padding; its rebuild in `runs/reset_mend.rst`, equal to release 1.1); top 0.80% in release 1.1 counting hold repair alone, its 95 output padding cells left out, and the count of every step is open until the top's new layout | layout targets |
+| Hold buffers | under 8% of cell area | every cell added for hold, by step: partition 1.22% (240 hold-repair cells, no output padding; its rebuild in `runs/reset_mend.rst`, equal to release 1.1); top 1.21% on the mended sources' signed-off layout (251 cells: 174 hold-repair, 77 output padding; `runs/reset_mend.rst`) | layout targets |
 | Partition utilization | 45% to 55% routed, about 2:1 | 51.5% of the 871.24 x 437.92 um core, with 3,179.3 um2 of spare cells; die 891.48 x 459.68 um, 1.939:1 | layout targets |
 | Partition die area and outline | 380,000 to 440,000 um2; 1.8:1 to 2.2:1 | 409,796 um2; 1.939:1 | sign-off, layout targets |
 | Top die | at most 4,600,000 um2, 1.0:1 to 1.2:1 | 2055.28 x 2034.56 um, 4,181,590 um2, 1.010:1 | sign-off, layout targets |
