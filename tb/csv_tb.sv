@@ -5,6 +5,8 @@ module csv_tb;
   // LIMITS
   localparam int RESPONSE_LIMIT = 24;   // clk edges from commit to response handshake
   localparam int COMMIT_DELAY = 4;      // clk edges from the taken edge to the commit
+  localparam int ACK_SPAN = 2;          // clk edges from the commit to the raised response of a write, register or map read
+  localparam int ACK_SPAN_LONG = 4;     // the same for a swap, a mask read and a read of an unlisted address
   localparam int CORE_READY_EDGES = 2;  // aclk edges after rst_n rises, after which the readies rise
   localparam int REPORT_LIMIT = 40;
   localparam int VSTUB_W = 133;
@@ -159,6 +161,8 @@ module csv_tb;
   int    b_taken [$];
   int    r_pending [$];
   int    r_taken [$];
+  int    b_bound [$];                   // clk edge by which bvalid must be high, 0 when not judged
+  int    r_bound [$];
   int    b_held = 0;
   int    r_held = 0;
   bit    b_stalled = 1'b0;
@@ -170,6 +174,7 @@ module csv_tb;
   int    core_edges = 1 << 20;          // aclk edges since rst_n rose
   int    slave_edges = 1 << 20;         // aclk edges since aresetn rose
   int    idle_edge = 0;
+  int    bounds_judged = 0;
   int    latency_min = 1 << 30;
   int    latency_max = -1;
   int    slot_queue [$];
@@ -294,6 +299,38 @@ module csv_tb;
     return item.address_edge > item.data_edge ? item.address_edge : item.data_edge;
   endfunction
 
+  // RESPONSE BOUNDS
+  function automatic bit is_swap(write_t item);
+    return item.addr == 12'hC00 && item.data[1] && item.strobe != 4'h0;
+  endfunction
+
+  function automatic string write_kind(write_t item);
+    return is_swap(item) ? "swap" : "write";
+  endfunction
+
+  function automatic int write_span(write_t item);
+    return is_swap(item) ? ACK_SPAN_LONG : ACK_SPAN;
+  endfunction
+
+  function automatic string read_kind(read_t item);
+    if (item.addr[1:0] != 2'b00)
+      return "unlisted read";
+    if (item.addr <= 12'h7FC)
+      return "map read";
+    if (item.addr >= 12'h800 && item.addr <= 12'h8BC)
+      return "mask read";
+    if (item.addr >= 12'hC00 && item.addr <= 12'hC0C)
+      return "register read";
+    return "unlisted read";
+  endfunction
+
+  function automatic int read_span(read_t item);
+    string kind;
+
+    kind = read_kind(item);
+    return kind == "map read" || kind == "register read" ? ACK_SPAN : ACK_SPAN_LONG;
+  endfunction
+
   task automatic drive_axi();
     int next_edge;
     bit flexible;
@@ -323,8 +360,10 @@ module csv_tb;
       end
       b_pending.delete();
       b_taken.delete();
+      b_bound.delete();
       r_pending.delete();
       r_taken.delete();
+      r_bound.delete();
       b_stalled = 1'b0;
       r_stalled = 1'b0;
       b_held = 0;
@@ -408,6 +447,7 @@ module csv_tb;
     int index;
     int taken;
     int slave_ready_edges;
+    bit write_part;
     bit port_open;
     bit idle;
     logic [2:0] readies;
@@ -431,6 +471,31 @@ module csv_tb;
     end
     if (!rst_n && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
       fail("ready high while the core is in reset");
+
+    // response raised by its bound edge, judged in that cycle
+    // rst_n before the bound leaves an answer that the note does not time, so the loose limit stays.
+    if (!rst_n) begin
+      foreach (b_bound[i])
+        b_bound[i] = 0;
+      foreach (r_bound[i])
+        r_bound[i] = 0;
+    end
+    if (b_pending.size() > 0 && b_bound[0] > 0 && cycle >= b_bound[0]) begin
+      if (s_axi_bvalid !== 1'b1)
+        fail($sformatf("bvalid low at edge %0d, %0d clk edges after the commit of the %s of %h to %h taken at edge %0d",
+                       cycle, cycle - b_taken[0] - COMMIT_DELAY, write_kind(writes[b_pending[0]]),
+                       writes[b_pending[0]].data, writes[b_pending[0]].addr, b_taken[0]));
+      b_bound[0] = 0;
+      bounds_judged++;
+    end
+    if (r_pending.size() > 0 && r_bound[0] > 0 && cycle >= r_bound[0]) begin
+      if (s_axi_rvalid !== 1'b1)
+        fail($sformatf("rvalid low at edge %0d, %0d clk edges after the commit of the %s of %h taken at edge %0d",
+                       cycle, cycle - r_taken[0] - COMMIT_DELAY, read_kind(reads[r_pending[0]]),
+                       reads[r_pending[0]].addr, r_taken[0]));
+      r_bound[0] = 0;
+      bounds_judged++;
+    end
 
     // readies low until they rise after a release, then together on an idle slave
     slave_ready_edges = test_mode ? 2 : 3;
@@ -465,6 +530,7 @@ module csv_tb;
       fail("awready low while the data waits for its address");
 
     // address and data handshakes at this edge
+    write_part = aw_done || w_done;
     if (write_next < writes.size()) begin
       if (s_axi_awvalid) begin
         if (s_axi_awready === 1'b1) begin
@@ -495,8 +561,10 @@ module csv_tb;
         end
       end
       if (aw_done && w_done) begin
+        taken = aw_edge_seen > w_edge_seen ? aw_edge_seen : w_edge_seen;
         b_pending.push_back(write_next);
-        b_taken.push_back(aw_edge_seen > w_edge_seen ? aw_edge_seen : w_edge_seen);
+        b_taken.push_back(taken);
+        b_bound.push_back(taken + COMMIT_DELAY + write_span(writes[write_next]));
         write_next++;
         aw_done = 1'b0;
         w_done = 1'b0;
@@ -504,9 +572,12 @@ module csv_tb;
     end
     if (read_next < reads.size() && s_axi_arvalid) begin
       if (s_axi_arready === 1'b1) begin
+        // a read taken with a part of a write commits after the write, at an edge the note leaves open
+        write_part = write_part || aw_fire || w_fire;
         ar_fire = 1'b1;
         r_pending.push_back(read_next);
         r_taken.push_back(edge_next);
+        r_bound.push_back(write_part ? 0 : edge_next + COMMIT_DELAY + read_span(reads[read_next]));
         read_next++;
       end else if (reads[read_next].deadline == 0 || edge_next >= reads[read_next].deadline) begin
         fail($sformatf("arready low at edge %0d for the read of %h", edge_next, reads[read_next].addr));
@@ -527,6 +598,7 @@ module csv_tb;
       end else if (s_axi_bready) begin
         index = b_pending.pop_front();
         void'(b_taken.pop_front());
+        void'(b_bound.pop_front());
         b_held = 0;
         idle_edge = edge_next + 4;
         if (!writes[index].allowed[s_axi_bresp[1]] || s_axi_bresp[0] !== 1'b0)
@@ -544,6 +616,7 @@ module csv_tb;
       fail($sformatf("no response for the write to %h taken at edge %0d", writes[b_pending[0]].addr, b_taken[0]));
       void'(b_pending.pop_front());
       void'(b_taken.pop_front());
+      void'(b_bound.pop_front());
     end
 
     // read response
@@ -559,6 +632,7 @@ module csv_tb;
         read_t item;
         index = r_pending.pop_front();
         taken = r_taken.pop_front();
+        void'(r_bound.pop_front());
         item = reads[index];
         r_held = 0;
         idle_edge = edge_next + 4;
@@ -585,6 +659,7 @@ module csv_tb;
       fail($sformatf("no response for the read of %h taken at edge %0d", reads[r_pending[0]].addr, r_taken[0]));
       void'(r_pending.pop_front());
       void'(r_taken.pop_front());
+      void'(r_bound.pop_front());
     end
   endtask
 
@@ -596,6 +671,8 @@ module csv_tb;
       fail("responses still outstanding at the end");
     if (slot_queue.size() > 0)
       fail($sformatf("%0d crossings never left", slot_queue.size()));
+    if (writes.size() + reads.size() > 0 && bounds_judged == 0)
+      fail("no response judged against its bound");
     if (latency_max < 0) begin
       fail("no crossing left, so the latency is not measured");
     end else begin
@@ -612,8 +689,8 @@ module csv_tb;
         $display("FIGURE frame_cycles %0.3f", real'(last_out - first_out) / real'(outputs_seen - 1));
       end
     end
-    $display("%0d cycles, %0d crossings out, %0d writes, %0d reads, %0d errors", cycles, outputs_seen,
-             writes.size(), reads.size(), errors);
+    $display("%0d cycles, %0d crossings out, %0d writes, %0d reads, %0d response bounds, %0d errors", cycles,
+             outputs_seen, writes.size(), reads.size(), bounds_judged, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
