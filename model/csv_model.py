@@ -12,11 +12,9 @@ STUBS = 4
 LAYERS = 6
 LATENCY = 10               # west input register to east output register
 OUTPUT_DELAY = LATENCY + 1  # slot start to vstub_first
+PHASE_START = 2            # cycles from the release of rst_n to the first hit_first processed
 
 # BENCH TIMING LIMITS
-# The cycles after rst_n rises carry no hit_first, which keeps the first
-# crossings after a reset away from the release of the partitions.
-RELEASE_GUARD = 8
 RESPONSE_LIMIT = 24        # clk edges after the commit by which a response must be seen
 OKAY = 0
 SLVERR = 2
@@ -333,8 +331,9 @@ def simulate(stim, judge_from=0):
     first = [stim.first.get(cycle, 0) for cycle in range(length)]
 
     # core state per cycle
+    # Only functional mode is modelled: in test mode the machine starts at the release itself.
+    awake = [False] * length
     live = [False] * length
-    guard = [False] * length
     reset_seen = False
     rise = None
     for cycle in range(length):
@@ -346,10 +345,8 @@ def simulate(stim, judge_from=0):
             continue
         if rise is None:
             rise = cycle
-        if cycle - rise < RELEASE_GUARD:
-            guard[cycle] = True
-        else:
-            live[cycle] = True
+        awake[cycle] = True
+        live[cycle] = cycle - rise >= PHASE_START
 
     # phase machine
     machine = PhaseMachine()
@@ -357,8 +354,6 @@ def simulate(stim, judge_from=0):
     locked = [False] * length
     error = [False] * length
     for cycle in range(length):
-        if guard[cycle] and first[cycle]:
-            raise ModelError("hit_first in cycle %d, too close to a reset release" % cycle)
         if not live[cycle]:
             machine.reset()
             continue
@@ -423,7 +418,7 @@ def simulate(stim, judge_from=0):
             slot = slots[cycle]
             slot.registers = before
             slot.output = slot_output(stim, slot)
-        if rst[cycle] == 0 or not live[cycle] and not guard[cycle]:
+        if not awake[cycle]:
             continue
 
         # writes

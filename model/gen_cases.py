@@ -12,6 +12,11 @@ GAP = 32                # clk edges between fixed transfers
 SWAP_GAP = 40
 FLEX_SPAN = 20          # clk edges within which a transfer after a reset must be taken
 
+# hit_first stays low for this many cycles after a release of rst_n, unless the
+# release is marked busy, so that those cases also hold in test mode, where the
+# machine starts at the release itself.
+RELEASE_QUIET = 8
+
 
 def threshold(large_min, min_layers, window):
     return large_min | min_layers << 8 | window << 16
@@ -31,6 +36,7 @@ class Builder:
         self.judge_from = 0
         self.axi_from = 0
         self.end = 0
+        self.busy_releases = set()
 
     # resets
     def level(self, cycle, rst_n=None, aresetn=None):
@@ -39,17 +45,19 @@ class Builder:
         if aresetn is not None:
             self.ares[cycle] = aresetn
 
-    def pulse(self, cycle, length=8, core=True, axi=False):
+    def pulse(self, cycle, length=8, core=True, axi=False, busy=False):
         """Reset pulse low in cycles cycle .. cycle+length-1; returns the release cycle."""
         release = cycle + length
         if core:
             self.level(cycle, rst_n=0)
             self.level(release, rst_n=1)
             self.active = 0
+            if busy:
+                self.busy_releases.add(release)
         if axi:
             self.level(cycle, aresetn=0)
             self.level(release, aresetn=1)
-        self.axi_free = max(self.axi_free, self.even(release + 2 * m.RELEASE_GUARD + 8))
+        self.axi_free = max(self.axi_free, self.even(release + 2 * RELEASE_QUIET + 8))
         self.end = max(self.end, release)
         return release
 
@@ -159,8 +167,8 @@ class Builder:
         self.stim.levels = levels
         # hit_first stays low while the core leaves reset
         for cycle, level in self.rst.items():
-            if level == 1 and cycle > 0:
-                for quiet in range(cycle - 1, cycle + m.RELEASE_GUARD):
+            if level == 1 and cycle > 0 and cycle not in self.busy_releases:
+                for quiet in range(cycle - 1, cycle + RELEASE_QUIET):
                     self.stim.first.pop(quiet, None)
         result = m.simulate(self.stim, self.judge_from)
         return self.stim, result
@@ -947,6 +955,26 @@ def case_phase():
     b.axi_free = max(b.axi_free, cycle + 20)
     b.read(m.OVERFLOW)
     b.read(m.STATUS)
+
+    # hit_first through a release of rst_n
+    # Each pattern lists the cycles after the release r that carry hit_first up to
+    # r+3, then where the stream resumes. A machine started one cycle early or late
+    # moves a slot, its outputs and overflow, or the phase error bit.
+    patterns = (((0, 2), 4), ((1, 3), 5), ((2, 3), 5), ((1,), 6), ((2,), 7), ((0, 1, 2, 3), 4))
+    for ones, resume in patterns:
+        for length in (8, 9):
+            fall = b.even(max(b.axi_free, b.end) + 24)
+            release = fall + length
+            firsts = set(range(fall - 20 + (length + ones[0]) % 2, release, 2))
+            firsts |= {release + offset for offset in ones}
+            firsts |= set(range(release + resume, release + 40, 2))
+            for cycle in range(fall - 20, release + 44):
+                grid = empty_grid()
+                noise(rng, grid, 4)
+                b.crossing(cycle, grid, random_stubs(rng, addresses), first=cycle in firsts)
+            b.pulse(fall, length, busy=True)
+            b.read(m.STATUS)
+            b.read(m.OVERFLOW)
     return b
 
 

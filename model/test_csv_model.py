@@ -87,6 +87,24 @@ class Slots(unittest.TestCase):
         self.assertTrue(all(slot.in_lock for slot in result.slots[:-1]))
         self.assertEqual(min(result.outputs), 32 + model.OUTPUT_DELAY)
 
+    def release_run(self, firsts, release=9):
+        stim = model.Stimulus(80)
+        stim.levels = {0: (1, 1), 1: (0, 0), release: (1, 1)}
+        for cycle in firsts:
+            stim.first[cycle] = 1
+        return model.simulate(stim, judge_from=2)
+
+    def test_machine_starts_two_cycles_after_the_release(self):
+        for lead, slot in ((10, 14), (11, 13), (12, 14)):
+            result = self.release_run(range(lead, 60, 2))
+            self.assertEqual(result.slots[0].cycle, slot, lead)
+            self.assertTrue(result.slots[0].in_lock, lead)
+
+    def test_hit_first_before_the_start_sets_no_error(self):
+        for lead, error in ((9, 0), (10, 0), (11, 1)):
+            result = self.release_run([lead])
+            self.assertEqual(result.status[40] >> 3 & 1, error, lead)
+
 
 class Transfers(unittest.TestCase):
     def simulate(self, transfers, levels=None):
