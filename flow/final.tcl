@@ -1,5 +1,5 @@
 source flow/common.tcl
-# The top's last stage before this one is its repair stage (6_fix.odb).
+# The top's last stage before this one is 6_clock.odb.
 set from 6_eco.odb
 if {[info exists ::env(FINAL_FROM)]} {
   set from $::env(FINAL_FROM)

@@ -9,7 +9,7 @@
 # 5_cts.odb (clock tree, timing repair), 6_grt.odb (global route, antennas),
 # 6_route.odb (detailed route, fill), 6_eco.odb (repair on the extracted
 # layout, routing of the changed nets), at the top 6_fix.odb (repairs of what
-# the ECO leaves) and final.odb with final.def, final.v,
+# the ECO leaves) and 6_clock.odb (partition clock pins), and final.odb with final.def, final.v,
 # final.spef and final.gds, and reports/ and logs/ beside them. Each level
 # adds final_CORNER.spef, extracted with that corner's rules, and its views
 # LEVEL.lef and LEVEL_CORNER.lib (with LEVEL_CORNER.insertion) from its final database.
@@ -171,9 +171,16 @@ $(TOP)/6_fix.odb: $(TOP)/6_eco.odb FORCE
 	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/eco_fix.tcl flow/extract_corner.tcl constraints/csv_top.func.sdc -- \
 	  env LEVEL=csv_top $(OPENROAD) flow/eco_fix.tcl
 
-$(TOP)/final.odb: $(TOP)/6_fix.odb FORCE
+# Partition clock pins brought back to their due time: delay cells ahead of
+# a partition's leaf buffer come out where the pin is late.
+$(TOP)/6_clock.odb: $(TOP)/6_fix.odb FORCE
+	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/csv_top/clock_pins.tcl flow/csv_top/clock_align.tcl \
+	  flow/eco_clock.tcl flow/extract_corner.tcl $(SECTOR)/csv_sector_ss_100C_1v60.insertion constraints/csv_top.func.sdc -- \
+	  env LEVEL=csv_top $(OPENROAD) flow/csv_top/clock_pins.tcl
+
+$(TOP)/final.odb: $(TOP)/6_clock.odb FORCE
 	@$(STAGE) $@ $(call flow_common,csv_top) $< $(TOP_VIEWS) flow/final.tcl constraints/csv_top.func.sdc -- \
-	  env LEVEL=csv_top FINAL_FROM=6_fix.odb $(OPENROAD) flow/final.tcl
+	  env LEVEL=csv_top FINAL_FROM=6_clock.odb $(OPENROAD) flow/final.tcl
 
 $(TOP)/final.gds: $(TOP)/final.odb $(SECTOR)/final.gds FORCE
 	@$(STAGE) $@ flow/gds.sh $< $(SECTOR)/final.gds $(SRAM_LEF) $(SECTOR)/csv_sector.lef -- \
