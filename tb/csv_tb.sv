@@ -338,12 +338,20 @@ module csv_tb;
     next_edge = cycle + 1;
 
     // handshakes at the edge just passed
-    if (aw_fire)
+    // The payload is inverted once its handshake is over, so that a slave that copies it late sees another value.
+    if (aw_fire) begin
       s_axi_awvalid = 1'b0;
-    if (w_fire)
+      s_axi_awaddr = ~s_axi_awaddr;
+    end
+    if (w_fire) begin
       s_axi_wvalid = 1'b0;
-    if (ar_fire)
+      s_axi_wdata = ~s_axi_wdata;
+      s_axi_wstrb = ~s_axi_wstrb;
+    end
+    if (ar_fire) begin
       s_axi_arvalid = 1'b0;
+      s_axi_araddr = ~s_axi_araddr;
+    end
     aw_fire = 1'b0;
     w_fire = 1'b0;
     ar_fire = 1'b0;
