@@ -595,6 +595,16 @@ def case_clusters():
     spread = list(range(384, 512))
     for address in spread:
         words[address] = random_word(rng, 7)
+
+    # two probes that together cover centres 0 to 39 in a sector and the one above
+    sweep = [spread[0] - 2, spread[0] - 1]
+    for address, pad in zip(sweep, (8, 24)):
+        words[address] = m.encode_word([0] * 6, pad, 1, 1)
+
+    # one probe on the centre of each large run that ends at strip pair 63
+    tops = {level: spread[0] - 8 + level for level in range(1, 6)}
+    for level, address in tops.items():
+        words[address] = m.encode_word([0] * 6, (64 - (1 << level) + 63) >> 1)
     segments = selection_plan(random.Random(51)) + reach_plan()
     probe_address = {}
     for large_min, crossings in segments:
@@ -603,8 +613,8 @@ def case_clusters():
                 if targets not in probe_address:
                     probe_address[targets] = 4 * len(groups) + len(probe_address)
                     words[probe_address[targets]] = probe_word(list(targets))
-    if 4 * len(groups) + len(probe_address) > spread[0]:
-        raise m.ModelError("%d probe words overlap the spread words" % len(probe_address))
+    if 4 * len(groups) + len(probe_address) > min(tops.values()):
+        raise m.ModelError("%d probe words overlap the sweep and spread words" % len(probe_address))
     b.load(words)
     b.swap(veto=1)
 
@@ -727,6 +737,24 @@ def case_clusters():
         for grid, stubs in crossings:
             address = [probe_address[targets] for slot, sector, targets in stubs]
             stream.send(grid, [(slot, sector, at >> 3, at & 7) for (slot, sector, targets), at in zip(stubs, address)])
+
+    # single strip pairs end a run at every position and none is large
+    sweep_stubs = [(slot, slot & 2, sweep[slot & 1] >> 3, sweep[slot & 1] & 7) for slot in range(4)]
+    for large_min in (2, 4, 8, 16, 32, 64, 127):
+        edge = b.even(max(b.axi_free, stream.cycle))
+        b.write(m.THRESHOLD, threshold(large_min, 1, 15), edge=edge)
+        stream.wait(edge + 4)
+        for pattern in (alternating, full ^ alternating):
+            stream.send([[pattern] * 6 for _ in range(4)], sweep_stubs)
+
+    # single strip pairs below a large run at the top end; none starts a large run
+    for level, address in sorted(tops.items()):
+        edge = b.even(max(b.axi_free, stream.cycle))
+        b.write(m.THRESHOLD, threshold(1 << level, 6, 0), edge=edge)
+        stream.wait(edge + 4)
+        for singles in (alternating, full ^ alternating):
+            pattern = run_bits(64 - (1 << level), 63) | singles & run_bits(0, 62 - (1 << level))
+            stream.send([[pattern] * 6 for _ in range(4)], [(slot, slot, address >> 3, address & 7) for slot in range(4)])
     b.axi_free = max(b.axi_free, stream.cycle + 20)
     b.read(m.OVERFLOW)
     return b
@@ -1101,6 +1129,15 @@ def case_resets():
     b.flexible("W", m.THRESHOLD, threshold(3, 3, 1), cycle=release)
     b.swap(veto=1)
     pair_traffic(b, b.even(b.axi_free + 2), 20, addresses)
+
+    # a map write to pair A while B is active, then rst_n: B, the shadow again, keeps its word
+    b.axi_free = max(b.axi_free, b.end)
+    if b.active == 0:
+        b.swap(veto=1)
+    b.write(addresses[2] << 2, rng.getrandbits(32))
+    b.pulse(b.axi_free + 13, 8)
+    b.read(addresses[2] << 2)
+    b.read(addresses[3] << 2)
     return b
 
 
