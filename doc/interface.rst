@@ -352,8 +352,9 @@ The slave holds one transfer at a time.
   write waits for its other part, is committed only after that write has been
   acknowledged. A set of a sticky bit at the same edge as a write-1-to-clear
   wins.
-* The response is raised within four ``clk`` cycles after the commit edge: two
-  for a write and for a register or map read, four for a swap and a mask read.
+* The response is raised within six ``clk`` cycles after the commit edge: two
+  for a write and for a register or map read, four for a mask read and six for
+  a swap.
   ``bresp`` and ``rresp`` are 0 (OKAY) or 2 (SLVERR), and a read answered with
   SLVERR returns 0, whatever the cause. The response is held until ``bready``
   or ``rready`` is high, and the slave is ready again in the ``aclk`` cycle

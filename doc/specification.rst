@@ -335,8 +335,12 @@ cycle. A fall that reaches the word before its edge therefore clears
 ``answer`` as the margin, less the reset-to-output delays of the flops, which
 are not timed. A fall after the word's edge leaves the word whole. Only the
 toggle itself can race with a fall just before its own edge, as a single flop
-that the slave reads a whole ``clk`` cycle later. The delay costs no response
-time, since the toggle still moves before the next ``aclk`` edge.
+that the slave reads a whole ``clk`` cycle later. For a write, a register or
+map read and a mask read the delay costs no response time, since the toggle
+still moves before the next ``aclk`` edge. A swap sets ``answer`` at the
+third edge after its commit, so its toggle moves at the fourth, an ``aclk``
+edge, and the slave sees it at the next ``aclk`` edge: the swap is answered
+six ``clk`` cycles after its commit.
 
 Each synchronizer may resolve one edge late, so we count ``clk`` edges from the
 first one after ``rst_n`` falls:
