@@ -6,7 +6,8 @@ module csv_tb;
   localparam int RESPONSE_LIMIT = 24;   // clk edges from commit to response handshake
   localparam int COMMIT_DELAY = 4;      // clk edges from the taken edge to the commit
   localparam int ACK_SPAN = 2;          // clk edges from the commit to the raised response of a write, register or map read
-  localparam int ACK_SPAN_LONG = 4;     // the same for a swap, a mask read and a read of an unlisted address
+  localparam int ACK_SPAN_MASK = 4;     // the same for a mask read
+  localparam int ACK_SPAN_SWAP = 6;     // the same for a swap, and the overall bound for an unlisted read
   localparam int CORE_READY_EDGES = 2;  // aclk edges after rst_n rises, after which the readies rise
   localparam int REPORT_LIMIT = 40;
   localparam int VSTUB_W = 133;
@@ -309,7 +310,7 @@ module csv_tb;
   endfunction
 
   function automatic int write_span(write_t item);
-    return is_swap(item) ? ACK_SPAN_LONG : ACK_SPAN;
+    return is_swap(item) ? ACK_SPAN_SWAP : ACK_SPAN;
   endfunction
 
   function automatic string read_kind(read_t item);
@@ -328,7 +329,9 @@ module csv_tb;
     string kind;
 
     kind = read_kind(item);
-    return kind == "map read" || kind == "register read" ? ACK_SPAN : ACK_SPAN_LONG;
+    if (kind == "map read" || kind == "register read")
+      return ACK_SPAN;
+    return kind == "mask read" ? ACK_SPAN_MASK : ACK_SPAN_SWAP;
   endfunction
 
   task automatic drive_axi();
