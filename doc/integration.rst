@@ -6,23 +6,19 @@ copies of the hardened partition ``csv_sector`` (``u_sector0`` in the south to
 ``u_sector3`` in the north) and four map SRAMs
 (``sky130_sram_2kbyte_1rw1r_32x512_8``). Both levels are built from this
 repository; the chip sees only ``csv_top``. Every figure below comes from the
-final layouts of release 1.0.1 and their sign-off runs, made by one ``make
-signoff`` of commit 61f89a3 from a clean checkout (record "Release 1.0.1"
-in ``runs/``). Both levels are signed off: SIGNOFF PASS, and ``signoff run
---release`` PASS, at the partition and at the top. The layouts are line for
-line those of release 1.0 (commit ff78e7f); the partition's are those of the
-closure pass, the top's those of the record "Repair stage after the top's
-ECO, and the partition views per corner". Figures come from these unless a
-line names another source.
+final layouts built from the sources with the mended resets (specification,
+"Resets") and the top's partition clock-pin stage, whose stage inputs are
+those of commit 64b227c, and from their sign-off runs (records "Resets and
+the AXI slave" and "Partition clock pins on the mended top" in ``runs/``).
+The partition's layout is the one of release 1.1, rebuilt equal by
+checksum. Figures come from these unless a line names another source.
 
-The hand-off is release 1.1, which adds the spare cells ("Spare cells"
-below) and whose figures against release 1.0.1 are in its record
-("Release 1.1" in ``runs/``). Release 1.2's change of function, ``CONTROL``
-bit 2 (``both_halves``, interface note "Registers"), is closed at RTL only:
-its metal-only layout was stopped (record "Release 1.2 change in metal
-alone"), and its layout as an ECO in the base layers on release 1.1's top
-has not yet been signed off, so the handed-off block reads the bit as 0 and
-ignores its write.
+Against release 1.1 the block answers AXI4-Lite transfers later (the commit
+edge moves from ``a+2`` to ``a+4``, interface note "AXI4-Lite transfers"),
+and either reset closes the AXI port at once (interface note "Resets").
+Release 1.2's change of function, ``CONTROL`` bit 2 (``both_halves``,
+interface note "Registers"), is closed at RTL only, as a patch to these
+sources, so the handed-off block reads the bit as 0 and ignores its write.
 
 Outline and pins
 ----------------
@@ -75,58 +71,54 @@ partitions' own trees take the clock on to their registers. On the extracted
 layout, delay cells were taken out of late register groups and of the
 partition branch and put in ahead of early groups and of the top registers'
 root, so that every group lies near one target at ss; one register far from
-its leaf buffer was moved to a nearer leaf of the same tree. The insertion delays
-from the block's clock pin, on extracted parasitics, are:
+its leaf buffer was moved to a nearer leaf of the same tree. On the routed
+top, a delay cell ahead of a partition's leaf buffer is taken out again
+where that pin is late against its due time (``6_clock.odb``). The insertion
+delays from the block's clock pin, on extracted parasitics, are:
 
 The figures are the flat timing of the final layouts (``func``, late
-arrival with 5% OCV; ``make targets`` and ``make flat-report``).
+arrival with 5% OCV; ``make targets`` and ``make flat-report``). The worst
+insertion at tt_025C_1v80 is 3.115 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - ss_100C_1v60 min / mean / max (ns)
-     - tt_025C_1v80 max (ns)
      - ff_n40C_1v95 min / mean / max (ns)
-   * - top registers, ``clk`` (1,775)
-     - 4.764 / 4.995 / 5.225
-     - 2.848
-     - 1.762 / 1.825 / 1.889
-   * - top registers, ``aclk`` (107)
-     - 4.861 / 4.913 / 4.943
-     - 2.683
-     - 1.791 / 1.813 / 1.824
+   * - top registers, ``clk`` (1,814)
+     - 5.130 / 5.319 / 5.620
+     - 1.869 / 1.936 / 2.047
+   * - top registers, ``aclk`` (113)
+     - 5.410 / 5.472 / 5.503
+     - 1.977 / 2.006 / 2.022
    * - SRAM ``clk0``, ``u_map_a0`` / ``a1`` / ``b0`` / ``b1``
-     - 5.009 / 5.026 / 5.004 / 5.018
-     - 2.700
-     - 1.828 / 1.832 / 1.824 / 1.832
-   * - ``u_sector0`` registers (2,198)
-     - 4.848 / 5.024 / 5.258
-     - 2.951
-     - 1.802 / 1.874 / 1.958
+     - 5.453 / 5.428 / 5.440 / 5.446
+     - 1.984 / 1.972 / 1.978 / 1.979
+   * - ``u_sector0`` registers (2,240)
+     - 5.216 / 5.376 / 5.559
+     - 1.940 / 2.002 / 2.068
    * - ``u_sector1``
-     - 4.749 / 4.925 / 5.159
-     - 2.887
-     - 1.759 / 1.832 / 1.916
+     - 5.194 / 5.353 / 5.536
+     - 1.920 / 1.982 / 2.049
    * - ``u_sector2``
-     - 4.803 / 4.979 / 5.213
-     - 2.917
-     - 1.778 / 1.850 / 1.934
+     - 5.203 / 5.363 / 5.546
+     - 1.922 / 1.983 / 2.050
    * - ``u_sector3``
-     - 4.860 / 5.036 / 5.269
-     - 2.957
-     - 1.807 / 1.879 / 1.963
+     - 5.197 / 5.356 / 5.539
+     - 1.930 / 1.991 / 2.058
 
-The partition's own tree takes 2.148 to 2.544 ns (mean 2.318 ns) at ss,
-1.202 to 1.409 ns (mean 1.295 ns) at tt and 0.783 to 0.930 ns (mean
-0.851 ns) at ff from its ``clk`` pin to its registers, as its timing view of
+The partition's own tree takes 2.206 to 2.538 ns (mean 2.360 ns) at ss,
+1.238 to 1.406 ns (mean 1.320 ns) at tt and 0.808 to 0.928 ns (mean
+0.866 ns) at ff from its ``clk`` pin to its registers, as its timing view of
 each corner gives it: wires extracted with that corner's rules and the edge
 that a top leaf buffer gives the pin (0.33, 0.21 and 0.15 ns). The top plans
 each partition pin at the top registers' mean less that mean.
 
 Skew across both levels, every register and ``clk0`` pin of the block
-included, is 0.496 ns at ss, 0.327 ns at tt and 0.194 ns at ff (limit
-0.8 ns), arrivals taken midway between early and late. The chip clock tree
+included, is 0.467 ns at ss, 0.296 ns at tt and 0.190 ns at ff for ``clk``
+and 0.088 ns at ss for ``aclk`` (limit 0.8 ns), arrivals taken midway between
+early and late. The chip clock tree
 should balance the block against its own registers by the mean register
 insertion above.
 
@@ -179,42 +171,44 @@ would be a miss):
      - Input hold, ff (``hit_data``)
      - Clock pin, ss / ff
    * - ``u_sector0``
-     - +0.457
-     - +0.682
-     - +0.211
-     - +0.018
-     - +0.058 / +0.049
+     - +0.481
+     - +0.639
+     - +0.207
+     - +0.004
+     - +0.033 / +0.034
    * - ``u_sector1``
-     - +0.358
-     - +1.664
-     - +0.106
-     - +0.057
-     - +0.026 / +0.090
+     - +0.458
+     - +0.945
+     - +0.193
+     - +0.021
+     - +0.056 / +0.052
    * - ``u_sector2``
-     - +0.411
-     - +2.263
-     - +0.050
-     - +0.040
-     - +0.075 / +0.072
+     - +0.467
+     - +2.040
+     - +0.168
+     - +0.020
+     - +0.046 / +0.051
    * - ``u_sector3``
-     - +0.466
-     - +3.271
-     - +0.056
-     - +0.015
-     - +0.047 / +0.045
+     - +0.459
+     - +3.287
+     - +0.229
+     - +0.013
+     - +0.051 / +0.043
 
 Every budget is met in all four positions. The output setup margins are
 those of the scan outputs in ``shift`` (20 ns budget); in ``func`` the
-outputs keep +4.288 ns or more. The clock pin window (0.1 ns each way around
+outputs keep +4.443 ns or more. The clock pin window (0.1 ns each way around
 ``T - I``) is judged against the partition's insertion ``I`` from its timing
 view at the same corner; with views timed on one extraction for every corner
 and a 0.3 ns pin edge, the fast ``I`` had read 0.911 ns where the partition
 in place takes 0.857 ns, and two pins had missed the window at ff (record
 "Partition views per corner, and a clean run with them"); the views handed
-over are timed per corner and read 0.851 ns. The output hold budgets hold
-because the block delays its 32 outputs nearest the budget (``lc_centre``,
-``lc_overflow``, ``lc_valid`` of ``u_sector1`` and ``u_sector2``) at their
-top loads; a chip that rebuilds the top must keep that step.
+over are timed per corner and read 0.866 ns. The output hold budgets hold
+because the block delays the 77 outputs nearest the budget with one delay
+cell each at their top loads (65 of ``u_sector2``, 7 of ``u_sector1``, 5 of
+``u_sector3``, among ``lc_centre``, ``lc_count``, ``lc_overflow``,
+``lc_size`` and ``lc_valid``); a chip that rebuilds the top must keep that
+step.
 
 Power and IR drop
 -----------------
@@ -232,12 +226,12 @@ recorded run):
      - Static IR drop
      - Limit
    * - ``csv_sector`` (one copy)
-     - 9.79
-     - 0.18 mV, 0.010%
+     - 10.29
+     - 0.19 mV, 0.010%
      - 1.0%
-   * - ``csv_top`` (four partitions at 9.79 mW each and four SRAMs at 5.0 mW
-       each included)
-     - 79.68
+   * - ``csv_top`` (the four partitions and the four SRAMs at 5.0 mW each
+       included, 70.06 mW together)
+     - 82.29
      - 0.84 mV, 0.047%
      - 2.0%
 
@@ -275,7 +269,7 @@ lead their chain in order.
    * - 12
      - ``aclk``
      - ``scan_in[12]``, ``scan_out[12]``
-     - 109
+     - 113
 
 Shift runs at 25 MHz (40 ns) with ``clk`` and ``aclk`` in phase; the tester
 drives ``scan_in`` and strobes ``scan_out`` 16 ns into the period. The scan
@@ -291,7 +285,9 @@ through a synchronizer each. Each must stay low for at least 8 ``clk`` cycles
 
 * ``rst_n`` clears the configuration, mask, status and overflow registers, the
   phase lock and the crossing pipeline, makes map pair A active and the map
-  not valid. The SRAM contents are kept.
+  not valid. The SRAM contents are kept. From its fall until the readies
+  rise after its release the AXI port takes no transfer, and a transfer that
+  the core had not acknowledged is answered with SLVERR.
 * ``aresetn`` resets the AXI slave only; a response in flight is lost, and the
   trigger path runs on.
 
@@ -311,24 +307,25 @@ the slowdown of its arcs at ss that it tolerates; and for each partition the
 slack of the ``lc_*`` paths. In short:
 
 * Read path (``clk0`` to ``dout0`` to the register that takes it): setup
-  slack at ss +1.106 ns (``u_map_a0``, into ``u_regs.response_rdata``),
-  +2.656 (``a1``), +1.244 (``b0``) and +2.895 ns (``b1``); at ff +4.06 to
-  +4.64 ns; hold +6.59 ns or more.
-* Address and control inputs of port 0: setup at ss +6.185 ns or more
-  (``u_map_a0/csb0``), hold at ff +0.281 ns or more (``u_map_a1/csb0``).
-* Each ``clk0`` lands between 0.168 ns before and 0.157 ns after the
-  register at the other end of its worst setup path (ss, midway arrivals);
-  on the read paths it comes 0.125 to 0.157 ns after it.
+  slack at ss +1.005 ns (``u_map_a0``, into ``u_regs.response_rdata``, the
+  block's worst setup path), +2.637 (``a1``), +1.317 (``b0``) and +2.784 ns
+  (``b1``); at ff +4.06 to +4.64 ns; hold +6.59 ns or more.
+* Address, control and data inputs of port 0: setup at ss +6.271 ns or
+  more (``u_map_a0/addr0``), hold at ff +0.313 ns or more
+  (``u_map_b1/din0``).
+* Each ``clk0`` lands between 0.025 and 0.290 ns after the register at the
+  other end of its worst setup path (ss, midway arrivals); on the read paths
+  it comes 0.086 to 0.271 ns after it.
 * Tolerated slowdown at ss: the macros' delay and check derates scaled
   together by ``s``, searched by ``make flat-report`` until a check fails;
-  the read setup fails first, and every check passes up to ``s`` = 3.40
-  for ``u_map_a0`` (a late delay derate of 3.74 on the typical view), 6.69
-  for ``a1``, 3.69 for ``b0`` and 7.26 for ``b1``. This rests on scaling the
+  the read setup fails first, and every check passes up to ``s`` = 3.15
+  for ``u_map_a0`` (a late delay derate of 3.47 on the typical view), 6.69
+  for ``a1``, 3.81 for ``b0`` and 7.03 for ``b1``. This rests on scaling the
   typical view, not on a characterized slow view.
 * Partition outputs (``lc_*`` to the top register that takes them): setup at
-  ss +6.472 ns or more, hold at ff +0.279 ns or more (``u_sector2`` into
-  ``u_crossbar.own_valid[3]``), with the clock arrivals at both ends given
-  in the record.
+  ss +6.339 ns or more, hold at ff +0.416 ns or more (``u_sector1`` into
+  ``u_crossbar.own_centre[109]``), with the clock arrivals at both ends
+  given in the record.
 
 These figures are from the final layouts named at the head of these notes.
 
@@ -359,8 +356,8 @@ two ``nand2_2``, two ``nor2_2``, one each of ``a21oi_2``, ``o21ai_2``,
    * - ``csv_top`` (outside the partitions)
      - 20
      - 300
-     - 3,044.2
-     - 1.46%
+     - 3,049.2
+     - 1.47%
 
 The lists ``runs/spares_csv_sector.txt`` and ``runs/spares_csv_top.txt``
 (``make spare-list``, written by ``scripts/list_spares.tcl`` from each
@@ -386,14 +383,13 @@ State as handed over:
   like every other flop. A spare flop thus holds 0 in function, shifts in
   scan, and counts in the chain lengths under "Scan".
 * Flop sizes: the design repair sizes a spare flop up where its ``Q`` drives
-  a long scan hop. In release 1.1 the partition's flops are all ``_1``. At
-  the top, whose hops from a cluster to the next flop run 300 to 880 um,
-  the repair after the stitch made ``spare_banda1b1_sdfrtp_1`` an
-  ``sdfrtp_4`` and ``spare_grid11_sdfxtp_1`` an ``sdfxtp_2``. The repair on
-  global-route parasitics then made ``spare_banda0b0_sdfrtp_1`` an
-  ``sdfrtp_4``, five more ``sdfrtp_1`` (``grid00``, ``grid30``, ``grid41``,
-  ``mapa0``, ``mapb1``) ``sdfrtp_2`` and ``spare_sector3_sdfxtp_1`` an
-  ``sdfxtp_2``. The top's spare area is 3,044.2 um2 with these sizes. Take
+  a long scan hop. The partition's flops are all ``_1``. At the top, whose
+  hops from a cluster to the next flop run 300 to 880 um, 13 of the 40
+  spare flops came out larger: ``sdfrtp_4`` and ``sdfxtp_4`` in
+  ``banda0b0``, and ``sdfrtp_2`` or ``sdfxtp_2`` in ``banda1b1``,
+  ``grid00``, ``grid01``, ``grid11``, ``grid30``, ``grid31``, ``grid40``,
+  ``grid41``, ``mapa0``, ``mapb1`` and ``sector3``. The top's spare area is
+  3,049.2 um2 with these sizes. Take
   the cell from the spare list, not from the instance name.
 
 Clusters lie within 96 um of every point of the partition's core, but the
@@ -401,7 +397,8 @@ top's clusters stand on the logic column and beside the macros, and part of
 the top's logic has no cluster near it. The table counts the top's
 registers and synthesized gates by the instance prefix of their module, and
 how many of them have no spare cell within 100, 200 and 300 um (Manhattan,
-cell centre to the nearest spare's centre, release 1.1's final layout). A
+cell centre to the nearest spare's centre, final layout, ``make
+spare-reach``). A
 gate counts under the module whose registers its output reaches first, so
 the gate columns are approximate. Clock tree cells, port buffers and the
 repeaters of the placement and timing repair are left out.
@@ -416,60 +413,61 @@ repeaters of the placement and timing repair are left out.
      - Beyond 100 / 200 / 300 um
    * - ``u_output``
      - 269
-     - 215 / 133 / 133
-     - 607
-     - 208 / 158 / 129
-   * - ``u_axi_slave``
-     - 103
-     - 98 / 41 / 0
-     - 129
-     - 113 / 63 / 0
-   * - ``u_crossbar``
-     - 504
-     - 317 / 52 / 0
-     - 2,553
-     - 1,038 / 49 / 0
-   * - ``u_map``
-     - 476
-     - 282 / 32 / 0
-     - 3,991
-     - 2,379 / 21 / 0
-   * - ``u_stub_input``
-     - 338
-     - 204 / 18 / 0
-     - 19
-     - 7 / 1 / 0
+     - 177 / 134 / 133
+     - 609
+     - 191 / 164 / 142
    * - ``g_checker[0]`` to ``[3]``
      - 40
-     - 39 / 17 / 0
-     - 5,435
-     - 3,844 / 757 / 0
+     - 39 / 27 / 10
+     - 5,463
+     - 3,594 / 333 / 3
+   * - ``u_stub_input``
+     - 338
+     - 228 / 40 / 0
+     - 19
+     - 6 / 4 / 0
    * - ``u_regs``
-     - 144
-     - 61 / 0 / 0
-     - 547
-     - 169 / 33 / 0
+     - 145
+     - 55 / 7 / 0
+     - 546
+     - 183 / 24 / 0
+   * - ``u_axi_slave``
+     - 103
+     - 103 / 54 / 0
+     - 139
+     - 124 / 78 / 0
+   * - ``u_map``
+     - 476
+     - 337 / 51 / 0
+     - 4,091
+     - 2,639 / 379 / 0
    * - ``u_reset_*``, ``u_sync_*``
-     - 8
-     - 7 / 5 / 0
+     - 12
+     - 11 / 10 / 0
      - 1
      - 1 / 1 / 0
+   * - ``u_crossbar``
+     - 504
+     - 247 / 31 / 0
+     - 2,557
+     - 1,243 / 41 / 0
 
-Only the output stage lies beyond 300 um. Its 133 output registers (every
-``u_output.vstub_*`` flop) and the 129 gates ahead of them stand in the east
-strip beside the vetoed-stub pins, 375 to 843 um from the nearest spare
-(for nearly all of them one of the two band clusters). A later change to the vetoed-stub outputs must therefore be
-planned as a change in the base layers, unless the spare's detour is shown
-to meet the output budget. Beyond 200 um lie the AXI slave's request
-registers at the north edge (``write_address``, ``pending`` and the held
-flags, 41 registers, 200 to 270 um from ``grid40`` and ``grid41``) and, in
-the middle of the logic column between the grid's second and fourth rows,
-part of the crossbar's centre registers, the map's window bounds, the
-checkers' layer and veto registers and some stub input fields. A change
-there can reach a spare, but over a wire of 200 to 280 um that must be timed
-before it is taken. The checkers show the limit: their decisions are driven
-by ``a21oi_1`` cells, which break the 1.0 ns slew limit at ss over the 202
-to 221 um to the nearest cluster, so release 1.2's change of the veto
+The output stage lies furthest away. Its 133 output registers (every
+``u_output.vstub_*`` flop) and the 142 gates ahead of them stand in the east
+strip beside the vetoed-stub pins, 358 to 857 um from the nearest spare.
+A later change to the
+vetoed-stub outputs must therefore be planned as a change in the base
+layers, unless the spare's detour is shown to meet the output budget. Of the
+checkers, 10 registers and 3 gates lie 301 to 351 um from a spare, and 17
+more registers beyond 200 um. Beyond
+200 um lie also the AXI slave's request registers at the north edge (54
+registers, up to 277 um), the reset synchronizers beside them, and in the
+middle of the logic column part of the crossbar's centre registers, the
+map's window bounds and some stub input fields. A change there can reach a
+spare, but over a wire of 200 to 300 um that must be timed before it is
+taken. The checkers show the limit: their decisions are driven
+by ``a21oi_1`` cells, which broke the 1.0 ns slew limit at ss over the 202
+to 221 um to the nearest cluster of release 1.1's layout, so release 1.2's change of the veto
 decision could not be made in metal alone (run record "Release 1.2 change
 in metal alone").
 
@@ -487,14 +485,11 @@ used, and only its captured value changes.
 Rebuilding and sign-off
 -----------------------
 
-``make flow`` builds both levels of release 1.1 from RTL to GDS; ``make
-signoff-1.1`` does that and then runs ``signoff run`` on the partition and
-on the top, the project's own checks (``make checks``, ``make targets``) and
-the hand-off. ``make signoff`` goes on from release 1.1's layout to release
-1.2's top (``flow/eco.mk``) and signs off that top in its place; it does not
-pass yet (README, status). A stage runs
-again only when the content of its inputs changes, so a second ``make
-signoff`` on the same checkout only re-judges.
+``make flow`` builds both levels from RTL to GDS; ``make signoff`` does
+that and then runs ``signoff run`` on the partition and on the top, the
+project's own checks (``make checks``, ``make targets``) and the hand-off.
+A stage runs again only when the content of its inputs changes, so a second
+``make signoff`` on the same checkout only re-judges.
 
 ``make handoff`` writes, for each level, into ``build/handoff/LEVEL/``: the
 GDS, the abstract LEF, Liberty at ss_100C_1v60, tt_025C_1v80 and

@@ -10,26 +10,23 @@ the top `csv_top` with the four partitions, four map SRAMs
 (`sky130_sram_2kbyte_1rw1r_32x512_8`) and the stub, crossbar, checker and
 AXI4-Lite logic.
 
-Status: **release 1.1** is the released layout. Since then the sources carry
-a mend of how the AXI slave and the core registers meet the two resets
-(specification, "Resets"; review rows 21 to 24): either reset closes the AXI
-port at once, the slave's state and the toggles between the clocks see each
-reset only through a synchronizer, a transfer leaves from its registered
-handshakes one `aclk` cycle after it is taken (the commit edge moves from
-`a+2` to `a+4`), a read held behind half a write is answered SLVERR when the
-core is reset, and the core's answer toggles one edge after its read word.
-The mend is closed at RTL (model, cases, bench, coverage, mutants, the
-annotated reset simulation `make reset-race`). A new run of both levels from
-these sources (record `runs/reset_mend.rst`, build of commit 73b09ba, whose
-stage inputs later commits do not change) gave **SIGNOFF PASS** at the
-partition (29 checks, rebuilt equal to release 1.1 by checksum) and at the
-top (30 checks, setup +1.005 ns at ss, hold +0.051 ns at ff, cell area
-186,870 um2, power 82.31 mW, 474 excepted endpoints; the record row renewed
-with `--record`, since the excepted endpoints moved from 522), and `make
-checks` passed on it. Still open for that layout: `make targets` (flat
-timing, budgets, clock-pin margins), the hand-off views and a release from
-a clean checkout.
-Every figure below comes from the release 1.1 run unless it names another.
+Status: the sources carry the mend of how the AXI slave and the core
+registers meet the two resets (specification, "Resets"; review rows 21 to
+24). Either reset closes the AXI port at once, the slave's state and the
+toggles between the clocks see each reset only through a synchronizer, a
+transfer leaves from its registered handshakes one `aclk` cycle after it is
+taken (the commit edge is `a+4`), a read held behind half a write is
+answered SLVERR when the core is reset, and the core's answer toggles one
+edge after its read word (a swap is answered six `clk` cycles after its
+commit). Both levels are built from these sources and **signed off**:
+SIGNOFF PASS at the partition (28 checks) and at the top (30 checks), and
+every target of the project's own checks is met (`make checks`, `make
+targets`, the hand-off read back). The layout's stage inputs are those of
+commit 64b227c; the figures below come from its build, signed off at commit
+00fc577 (records `runs/reset_mend.rst` and `runs/clock_pins.rst`), unless a
+line names another run. That build was not made by one `make signoff` from
+a clean checkout; a release run from a clean checkout (release 1.1.1) is
+open.
 
 Release 1.2's change of function (`CONTROL` bit 2, `both_halves`) stays a
 patch to the sources (`eco/release_1_2.patch`, checked at RTL in CI). Its
@@ -41,38 +38,35 @@ in `runs/eco_1_2_figures.rst`) but not released. That ECO works on release
 in the tree outside the build and CI; they run at commit e9129f7
 (`make flow`, then `make signoff` there).
 
-Release 1.1 is the commit that adds `runs/release_1_1.rst`
-(its flow files are those of commit 0b19155). It carries spare cells at
-both levels for metal-only changes, and both levels are signed off:
-**SIGNOFF PASS** at the partition and at the top, and `signoff run
---release` passes at both. It was built by one `make signoff` in a fresh
-clone with an empty `build/`, started at commit 65baa75 and taken up at
-commit 0b19155 from its routed top, since only the top ECO's step file
-changed (record `runs/release_1_1.rst`). To build its layout, check out
-that commit and run `make signoff`. Release 1.0.1 (commit 61f89a3, record
+Release 1.1 (the commit that adds `runs/release_1_1.rst`; its flow files
+are those of commit 0b19155) is the last released layout, with spare cells
+at both levels for metal-only changes, signed off at both levels with
+`signoff run --release`. To build its layout, check out that commit and run
+`make signoff`. Release 1.0.1 (commit 61f89a3, record
 `runs/release_1_0_1.rst`) is the hand-off without spares.
 
 <img src="runs/csv_top_route.png" width="300" alt="Routed top level">
 
 ## Targets
 
-Figures come from the release 1.1 run (record `runs/release_1_1.rst`): both
-levels' whole sign-off runs and the project's flat timing and budget checks
-(`make targets`) on those runs' netlists and parasitics. Figures through the
-SRAMs rest on their typical-only view and are estimates.
+Figures come from the signed-off build named above: both levels' whole
+sign-off runs and the project's flat timing and budget checks (`make
+targets`) on those runs' netlists and parasitics. The partition's layout is
+release 1.1's, rebuilt equal by checksum. Figures through the SRAMs rest on
+their typical-only view and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Frame throughput | 2 cycles per frame | 2 | bench, `test=workload` |
 | Latency, west to east register | at most 11 cycles, fixed | 10 in every crossing of every run | bench |
-| Setup WNS, func, ss / tt / ff | >= 0 | partition +1.167 / +1.879 / +2.155 ns; top +1.220 / +3.374 / +4.129 ns; flat +1.220 ns at ss | sign-off, flat timing |
-| Setup WNS, shift, ss | >= 0 | partition +16.27 ns; top +14.97 ns; flat +12.89 ns | sign-off, flat timing |
-| Hold WNS, both modes, ss / tt / ff | >= 0 | partition +0.443 / +0.197 / +0.101 ns; top +0.371 / +0.128 / +0.055 ns; flat +0.371 / +0.128 / +0.055 ns | sign-off, flat timing |
-| Insertion delay | at most 6.0 ns | 5.578 ns worst at ss (`u_output.vstub_count[11]`), 3.152 ns at tt, 2.055 ns at ff | flat timing |
-| Skew across both levels | at most 0.8 ns | clk 0.539 ns at ss, 0.325 ns at tt, 0.191 ns at ff; aclk 0.211 ns at ss | flat timing |
-| Partition budgets in all four positions | every budget met | every budget met at ss and ff in both modes; clock pins +0.027 ns or more at ss, +0.072 ns or more at ff | budget check |
-| Clock pin slew at tt | at most 150 ps | partition 97.1 ps; top 126.0 ps | sign-off |
-| Hold buffers | under 8% of cell area | every cell added for hold, by step: partition 1.22% (240 hold-repair cells, no output padding; its rebuild in `runs/reset_mend.rst`, equal to release 1.1); top 1.21% on the mended sources' signed-off layout (251 cells: 174 hold-repair, 77 output padding; `runs/reset_mend.rst`) | layout targets |
+| Setup WNS, func, ss / tt / ff | >= 0 | partition +1.167 / +1.879 / +2.155 ns; top +1.005 / +3.239 / +4.055 ns; flat +1.005 / +3.239 / +4.055 ns | sign-off, flat timing |
+| Setup WNS, shift, ss | >= 0 | partition +16.13 ns; top +2.706 ns (`rst_n` through the reset bypass to `s_axi_arready`); flat +2.706 ns | sign-off, flat timing |
+| Hold WNS, both modes, ss / tt / ff | >= 0 | partition +0.443 / +0.197 / +0.101 ns; top +0.368 / +0.138 / +0.050 ns; flat +0.386 / +0.138 / +0.050 ns | sign-off, flat timing |
+| Insertion delay | at most 6.0 ns | 5.620 ns worst at ss (`u_output.vstub_bend[9]`), 3.115 ns at tt, 2.068 ns at ff | flat timing |
+| Skew across both levels | at most 0.8 ns | clk 0.467 ns at ss, 0.296 ns at tt, 0.190 ns at ff; aclk 0.088 ns at ss | flat timing |
+| Partition budgets in all four positions | every budget met | every budget met at ss and ff in both modes; clock pins +0.033 ns or more at ss, +0.034 ns or more at ff | budget check |
+| Clock pin slew at tt | at most 150 ps | partition 97.1 ps; top 146.0 ps (`u_stub_input.fields_e4[0]`, 405 um from its leaf buffer) | sign-off |
+| Hold buffers | under 8% of cell area | every cell added for hold, by step: partition 1.22% (240 hold-repair cells, no output padding); top 1.21% (251 cells: 174 hold-repair, 77 output padding) | layout targets |
 | Partition utilization | 45% to 55% routed, about 2:1 | 51.5% of the 871.24 x 437.92 um core, with 3,179.3 um2 of spare cells; die 891.48 x 459.68 um, 1.939:1 | layout targets |
 | Partition die area and outline | 380,000 to 440,000 um2; 1.8:1 to 2.2:1 | 409,796 um2; 1.939:1 | sign-off, layout targets |
 | Top die | at most 4,600,000 um2, 1.0:1 to 1.2:1 | 2055.28 x 2034.56 um, 4,181,590 um2, 1.010:1 | sign-off, layout targets |
@@ -80,8 +74,8 @@ SRAMs rest on their typical-only view and are estimates.
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.010%; top 0.047% | sign-off |
 | DRC, LVS | clean | both levels 0 and clean | sign-off |
 | Antenna, slew, capacitance | none | none at either level | sign-off |
-| Spare cells | about 1.5% to 2% of each level's standard-cell area | partition 315 cells in 21 clusters, 3,179.3 um2, 1.62%; top 300 cells in 20 clusters, 3,044.2 um2, 1.46% | spare check |
-| Sign-off | SIGNOFF PASS at both levels | partition **PASS**, top **PASS**; `--release` PASS at both | sign-off |
+| Spare cells | about 1.5% to 2% of each level's standard-cell area | partition 315 cells in 21 clusters, 3,179.3 um2, 1.62%; top 300 cells in 20 clusters, 3,049.2 um2, 1.47% | spare check |
+| Sign-off | SIGNOFF PASS at both levels | partition **PASS** (28 checks), top **PASS** (30 checks); `--release` and a clean-checkout run open | sign-off |
 
 ## Using it
 
@@ -143,46 +137,81 @@ A stage runs again only when the content of its inputs changes.
 
 ## Status
 
-Both levels are **signed off** (SIGNOFF PASS, and `signoff run --release`
-PASS) in the release 1.1 run. The RTL was frozen at commit bbdd0c3; one
-change since, in commit 9131e12, registers the mask read address at the
-partition pin, because the partition's sign-off missed setup at ss by
-0.011 ns on the read select behind `cfg_mask_addr` (review row 18).
-
 Closed: specification, interface note, budgets and review table; reference
-model and generated cases; RTL of both levels at full size (`MAX_CLUSTERS` = 3);
-the self-checking testbench (cycle-exact against the model, 100% of lines and
-branches, every mutant of the first draw caught at both levels); constraints
-by mode and level; synthesis, floorplan, power grid, scan, clock trees,
-routing, an ECO stage on the extracted routed layout and a repair stage
+model and generated cases; RTL of both levels at full size (`MAX_CLUSTERS` =
+3), with the mended resets; the self-checking testbench (cycle-exact against
+the model, with the interface note's response bounds and the crossing phase
+from `r+2` after a reset; 100% of lines and branches, every mutant of the
+default draw caught at both levels); constraints by mode and level;
+synthesis, floorplan, power grid, scan, clock trees, routing, an ECO stage on
+the extracted routed layout, a repair stage and a partition clock-pin stage
 after it, and GDS of both levels; partition timing views per corner; the
-partition's budgets in all four positions;
-the four-state reset simulation on the RTL and on the final netlists; the scan
-shift and capture simulation on the final netlists, with each synchronizer's
-stages adjacent in its chain (the scan check refuses them apart); flat timing,
-insertion delay and skew across both levels in both modes at ss, tt and ff;
-hold-buffer share, outline, channels; hand-off views, their read-back and
-manifest; the flat timing record, the risk analysis and the integration
-notes; sign-off of both levels; spare cells at both levels and their lists; release 1.1 from a clean checkout; CI.
+four-state reset simulation on the RTL and on the final netlists; the reset
+race simulation (`make reset-race`); the scan shift and capture simulation
+on the final netlists, with each synchronizer's stages adjacent in its
+chain; flat timing, insertion delay and skew across both levels in both
+modes at ss, tt and ff; the partition's budgets in all four positions;
+hold-buffer share, outline, channels; spare cells at both levels and their
+lists; hand-off views and their read-back; the flat timing record, the risk
+analysis and the integration notes; sign-off of both levels; CI.
 
-Partition (release 1.1 run): SIGNOFF PASS, 28 checks passed, among them
-slack at every corner and mode (setup +1.167 ns at ss on the output budget
-of `cfg_mask_rdata`, hold +0.101 ns at ff), antenna, electrical, clocks,
-DRC, LVS, IR drop, the outline goal (1.939:1) and the record. Routed
-utilization 51.5% of an 871.24 x 437.92 um core, spare cells included.
+Open: a release of the mended sources from a clean checkout (`make signoff`
+in a fresh clone, then `signoff run --release` at both levels) and its
+hand-off manifest.
 
-Top (release 1.1 run): SIGNOFF PASS, 30 checks passed, among them slack at
-every corner and mode (setup +1.220 ns at ss, hold +0.055 ns at ff),
-antenna, electrical, clocks, routing, DRC, LVS, IR drop, the partition's
-level, the outline goal (1.010:1) and the record, renewed on this run with
-`--record` (cell area 187,990 um2, power 82.25 mW, 522 excepted endpoints).
-The top's global-route stage aligns the clock and pads the partition
-outputs for their hold budget (95 delay cells) ahead of the detailed route;
-the ECO, judged on wires extracted at each corner's own rules, pads the two
-early partition pins ahead of their leaf buffers and trims the partition
-branch, and the repair stage after it mends what remains. Flat timing
-across both levels meets every target at ss, tt and ff in both modes, and
-every partition budget is met in all four positions.
+Partition: SIGNOFF PASS, 28 checks passed, among them slack at every corner
+and mode (setup +1.167 ns at ss on the output budget of `cfg_mask_rdata`,
+hold +0.101 ns at ff), antenna, electrical, clocks, DRC, LVS, IR drop, the
+outline goal (1.939:1) and the record; power 10.29 mW on the workload at tt.
+Routed utilization 51.5% of an 871.24 x 437.92 um core, spare cells
+included. Its layout is release 1.1's, rebuilt equal by checksum.
+
+Top: SIGNOFF PASS, 30 checks passed, among them slack at every corner and
+mode (setup +1.005 ns at ss, on the read of `u_map_a0` into
+`u_regs.response_rdata`; hold +0.050 ns at ff), antenna, electrical, clocks,
+routing, DRC, LVS, IR drop, the partition's level, the outline goal
+(1.010:1) and the record (cell area 186,815 um2, power 82.29 mW, 474
+excepted endpoints). The top's global-route stage aligns the clock and pads
+the partition outputs for their hold budget; the ECO, judged on wires
+extracted at each corner's own rules, pads early partition pins ahead of
+their leaf buffers and trims the partition branch; the repair stage mends
+what remains; and the clock-pin stage takes a pad cell out again where a
+partition pin is late (record `runs/clock_pins.rst`: two such cells, which
+had put `u_sector1` and `u_sector2` 0.083 and 0.211 ns outside their
+clock-pin budget). Flat timing across both levels meets every target at ss,
+tt and ff in both modes, and every partition budget is met in all four
+positions.
+
+The flow's own sessions leave `test_mode` free, so `rst_n` reaches the AXI
+readies through `u_reset_port`'s bypass and the functional output budget
+cannot be met there in the flow (global route: slow setup WNS -2.567 ns,
+three endpoints); sign-off's `func` mode holds `test_mode` at 0, where that
+path does not exist, and in `shift` it is met (+2.706 ns). The flow's
+repair works on these endpoints in vain.
+
+The testbench checks each response against the interface note's bound
+(commit + 2 for a write and a register or map read, + 4 for a mask read, + 6
+for a swap), except for transfers cut by `rst_n` and reads taken with a part
+of a write, for which the note gives no bound and the bench keeps a loose
+limit of 24 edges. The crossing phase from `r+2` after a release is
+exercised in functional mode only; the cases that also run in test mode keep
+`hit_first` quiet after a release. The default mutant draw is caught in full
+at both levels (30/30, 20/20 in control logic). Extra draws on these
+sources: top `--seed 1` 30/30 and 20/20, `--seed 2` 30/30 and 20/20,
+`--seed 3` 29/30 and 19/20; partition `--seed 1` 28/30 and 20/20, `--seed 2`
+29/30 and 20/20, `--seed 3` 30/30 and 20/20. No test at the top's ports can
+see the five survivors:
+
+* `u_mask.active_upper` (partition `--seed 1`) and `active_lower`
+  (`--seed 2`) never reset: the active mask is reloaded at every slot before
+  any slot uses it. `make eco-proofs` proves the `active_lower` one.
+* A constant bit inverted in `reach_start` of the partition's cluster former
+  (`--seed 1`) and `large_min[5]` stuck at 0 there (top `--seed 3`): a false
+  large-run start at a strip pair so high that no large run can end after
+  it. `make eco-proofs` proves the `large_min[5]` one.
+* `!reset_seen` removed from the core's request detection (top `--seed 3`,
+  control draw): the toggles differ only while the core is held in reset,
+  and both are cleared within the minimum reset length.
 
 Release 1.0 (commit ff78e7f) had ended SIGNOFF OPEN at both levels on the
 outline goal alone. That was a misstated limit, not a fault of the sign-off
@@ -192,86 +221,46 @@ limit now reads `die_width_um / die_height_um` with the same bounds, and
 nothing else in it changed. The earlier run records call the item a tool
 fault, as it was then taken to be.
 
-The release run also ran the project's checks, targets and hand-off
-(`make checks`, `make targets`, `make handoff`, `make check-handoff`);
-`make flat-report` and `make handoff-manifest` were run on its build after
-it. The flat timing record and the risk analysis (`runs/flat_timing.rst`,
-`runs/risk_analysis.rst`), the hand-off manifest (`runs/handoff_manifest.rst`)
-and the integration notes ("Integration notes" in `doc/`) give its layouts.
-
-Release 1.1 adds spare cells at both levels for metal-only changes
+Release 1.1 added spare cells at both levels for metal-only changes
 (specification, floorplan section): 21 clusters in the partition and 20 at
 the top, each of two inverters, two NAND2, two NOR2, an AND-OR, an OR-AND,
 an XOR2, a MUX2, two buffers, two scan flops and a tie cell. `make targets`
 also checks the spares (`scripts/list_spares.tcl`, with a floating spare
 input as its bad input), and `make spare-list` writes their lists to
 `runs/`. The integration notes ("Spare cells") say how a metal-only change
-uses them. The record "Spare cells, development run" gives every build on
-the way, and `runs/release_1_1.rst` the release run and the figures that
-moved from release 1.0.1.
+uses them and list the top logic with no spare cluster within 100, 200 and
+300 um (`make spare-reach`, whose own limit of 100 um for the checkers and
+the output stage belongs to release 1.2's ECO layout and fails here: the
+output stage lies up to 857 um and the checkers up to 351 um from a spare).
 
 Release 1.2's change of function (`CONTROL` bit 2) is closed at RTL: the
 specification, interface note, review row 20, model, cases and bench carry
-it, in `eco/release_1_2.patch`, now applied to the mended sources. On the
-patched top the bench passes (twelve runs, the new `test=halves` among
-them), coverage is 100% of lines (426/426) and branches (117/117), and the
-default mutant draw is caught in full (30/30, 20/20 in control logic); the
-patched bench fails on the unpatched RTL in `test=halves`, `test=config`
-and `test=axi`. To stay within the bench's twelve runs, the `ordering` case
-runs at the end of the `axi` case in the patched bench. Its metal-only
-layout was stopped (record `runs/eco_1_2_metal_only.rst`): the checkers'
-decision nets break the 1.0 ns slew limit at ss on the 202 to 221 um to the
-nearest spare cluster of release 1.1.
+it, in `eco/release_1_2.patch`, applied to the mended sources. On the
+patched top the bench passes, coverage is 100% of lines (426/426) and
+branches (117/117), and the default mutant draw is caught in full (30/30,
+20/20 in control logic); the patched bench fails on the unpatched RTL in
+its run of the new bit. Its metal-only layout was stopped (record
+`runs/eco_1_2_metal_only.rst`): the checkers' decision nets break the 1.0 ns
+slew limit at ss on the 202 to 221 um to the nearest spare cluster of
+release 1.1. Release 1.2's layout as an ECO on release 1.1's top (scripts at
+commit e9129f7): in the development build of commit 4a0bf32, `signoff run
+signoff/csv_top_eco.toml` gave **SIGNOFF PASS** with 31 checks (setup
++0.973 ns at ss, hold +0.055 ns at ff); `runs/eco_1_2_figures.rst` sets its
+timing beside release 1.1's, and `runs/eco_1_2_trials.rst` records the
+trials before it. Not done: the ECO record, the integration notes of
+release 1.2, and a release from a clean checkout.
 
-Release 1.2 layout, outside the build since the reset mend (scripts at
-commit e9129f7): the stage `flow/eco_change.tcl` applies
-`eco/release_1_2_layout.tcl` to release 1.1's final top, after `make
-eco-start` has shown it equal to release 1.1's, with every start cell kept
-where it was, 24 spare cells used, 565 cells and 11 antenna diodes added
-(36 new spare clusters among them) and 336 nets routed. In the development
-build of commit 4a0bf32, `signoff run signoff/csv_top_eco.toml` gave
-**SIGNOFF PASS** with 31 checks (setup +0.973 ns at ss, hold +0.055 ns at
-ff, `frozen`, `equiv` and `rtl` among them), and `make eco-checks`,
-`eco-targets` and `eco-paths` passed at commit e9129f7 on the same build;
-`runs/eco_1_2_figures.rst` sets its timing beside release 1.1's, and
-`runs/eco_1_2_trials.rst` records the trials before it. Not done: the ECO
-record, the integration notes of release 1.2, and a release from a clean
-checkout.
-
-Found after release 1.1 and settled in the documents: the top's excepted
-endpoints fell from 646 to 522 with antenna diodes on the reset nets, not
-with the constraints (record `runs/release_1_1.rst`); the design repair
-sizes nine top spare flops up where they drive long scan hops, which the
-specification and integration notes now state; the integration notes list
-the top logic with no spare cluster within 100, 200 and 300 um.
-
-Better tests from extra mutant draws of the patched top (the draw `--seed
-1` to `3`, run at commit 1f022e5 on the sources before the reset mend): the
-clusters run ends with layers of short runs at `large_min` 2 to 127, the
-patched bench inverts the AXI payload once each handshake has taken it, the
-resets run writes map pair A just before `rst_n` and reads the word from
-pair B after it, and the bench checks the edge at which the readies rise
-after every reset (now in the bench of the sources as well). On the mended
-sources the default draw is caught in full at the top (30/30, 20/20 in
-control logic), on the patched sources too; the extra draws were not run
-again.
-
-Open: the slow antenna rounds of the top's route and ECO (single-threaded
-router iterations of 20 to 34 minutes). Open, a fault of the GDS step: in
-release 1.1's top GDS, as rebuilt on 2026-12-28 and equal to the release's
-but for dates, 158 standard cells hold each of the kit's shapes exactly
-twice (`sky130_fd_sc_hd__conb_1` among them; `make gds-duplicates`,
-`scripts/gds_duplicates.py`), while the partition's GDS holds none. The
-top's GDS step (`flow/gds.sh`) passes both the kit's GDS and the
-partition's, which carries the kit cells it uses, and the copies of one
-cell are merged into one; that is the cause as reasoned from the inputs,
-not traced inside KLayout. The copies lie exactly on top of each other, so
-no mask changes. The frozen GDS step stays as it is.
-Left as they are: one top register clock pin (`u_map.valid_e3`) reads
-140 ps at tt on the repair stage's own extraction (sign-off's worst clock
-pin is 135.9 ps; limit 150 ps), 251 um from its leaf buffer with no other
-leaf of its tree within 200 um (the repair stage reports it); the top's
-ECO takes 70 to 78 minutes.
+Open, a fault of the GDS step: in the top's GDS, 158 standard cells hold
+each of the kit's shapes exactly twice (`sky130_fd_sc_hd__conb_1` among
+them), found in release 1.1's GDS and again in the mended sources' GDS by
+`scripts/gds_duplicates.py` (run by hand; its make target lives in
+`flow/eco.mk`, outside the build), while the partition's GDS holds none. The top's GDS step (`flow/gds.sh`) passes both
+the kit's GDS and the partition's, which carries the kit cells it uses, and
+the copies of one cell are merged into one; that is the cause as reasoned
+from the inputs, not traced inside KLayout. The copies lie exactly on top of
+each other, so no mask changes. The GDS step stays as it is. Also open: the
+slow antenna rounds of the top's route and ECO (single-threaded router
+iterations of 20 to 34 minutes).
 
 Surviving mutants of the extra draws that no test catches are proved to
 change no port by `make eco-proofs` (SymbiYosys with the machine's Yosys and
@@ -280,8 +269,8 @@ environment that does change a port, which must fail; a proof that ends in
 any other way than its expected verdict, time-outs and errors included,
 fails the target.
 
-* `large_min[5]` stuck at 0 in `csv_cluster_former` (`--seed 3`, patched
-  top): proved in two parts, by k-induction. `reach_start_former`: a lane's
+* `large_min[5]` stuck at 0 in `csv_cluster_former` (`--seed 3`, top):
+  proved in two parts, by k-induction. `reach_start_former`: a lane's
   former and the sector's sums and output register, with the mutant at any
   strip pair from 33 up, give the same counts, valid bits, sums and valid
   centres as the unmutated former, for any strips, `large_min` and other
@@ -296,14 +285,10 @@ fails the target.
   used only in the cycle after the one that loads it. Its bad input, the
   staged words without their reset, fails within 8 steps.
 
-The mutant `u_axi_slave.pending` never reset, proved equivalent for the
-slave before the reset mend, is not equivalent in the mended slave, whose
-state is cleared through `u_sync_slave`, and the four-state check refuses it
-(`make check-xprop-bad`); its proof left the set.
-
 The proofs cover the mutated module with the logic named, not the whole
 top: the rest of the top is the same on both sides by construction, which
-the harnesses take as given and do not prove.
+the harnesses take as given and do not prove. The other three survivors
+above have no proof; their reasons rest on reading the RTL.
 
 The locked cell counts (34,000 and 30,000) are ceilings, not planned sizes;
 the planned size is in the specification's levels section.
