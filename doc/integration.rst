@@ -5,13 +5,13 @@ Erzurum-CSV is handed over as one hardened block, ``csv_top``, which holds four
 copies of the hardened partition ``csv_sector`` (``u_sector0`` in the south to
 ``u_sector3`` in the north) and four map SRAMs
 (``sky130_sram_2kbyte_1rw1r_32x512_8``). Both levels are built from this
-repository; the chip sees only ``csv_top``. Every figure below comes from the
-final layouts built from the sources with the mended resets (specification,
-"Resets") and the top's partition clock-pin stage, whose stage inputs are
-those of commit 64b227c, and from their sign-off runs (records "Resets and
-the AXI slave" and "Partition clock pins on the mended top" in ``runs/``).
-The partition's layout is the one of release 1.1, rebuilt equal by
-checksum. Figures come from these unless a line names another source.
+repository; the chip sees only ``csv_top``. The hand-off is release 1.1.1. Every figure below comes from
+its final layouts and their sign-off runs, made by one ``make signoff`` from
+a clean checkout with the flow files of commit 64b227c (record "Release
+1.1.1" in ``runs/``); both levels are signed off, SIGNOFF PASS and
+``signoff run --release`` PASS at each. The partition's layout is the one of
+release 1.1, rebuilt equal by checksum. Figures come from these unless a
+line names another source.
 
 Against release 1.1 the block answers AXI4-Lite transfers later (the commit
 edge moves from ``a+2`` to ``a+4``, interface note "AXI4-Lite transfers"),
@@ -87,7 +87,7 @@ insertion at tt_025C_1v80 is 3.115 ns.
      - ss_100C_1v60 min / mean / max (ns)
      - ff_n40C_1v95 min / mean / max (ns)
    * - top registers, ``clk`` (1,814)
-     - 5.130 / 5.319 / 5.620
+     - 5.130 / 5.319 / 5.621
      - 1.869 / 1.936 / 2.047
    * - top registers, ``aclk`` (113)
      - 5.410 / 5.472 / 5.503

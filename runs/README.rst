@@ -345,7 +345,18 @@ ideal clocks and placement parasitics. A dash means the stage was not reached.
      - 0
      - 186,820 (top)
 
-Records: ``clock_pins.rst`` (the partition clock pins of the mended top: the ECO's pad cells that overshot, the stage that takes them out, and the budgets before and after), ``reset_mend.rst`` (the mend of the resets: cause and fix, the new tests and the reset race simulation, and the layout run from the mended sources), ``eco_1_2_figures.rst`` (release 1.2's ECO layout in its development build, timing beside release 1.1's), ``eco_1_2_metal_only.rst`` (the change of release 1.2 mapped onto release 1.1's spare cells and stopped before any wire, with the slew figures of each changed net and why the checkers cannot be reached), ``spares_development.rst`` (spare cells: the builds of both levels with them, the ECO's loose ends, the antenna repair and the quiet-spot sites), ``release_1_1.rst`` (release 1.1: spare cells at both levels, the clean run taken up at the top ECO, the cause and fix of the clock-pin miss, its verdicts and its figures against release 1.0.1), ``release_1_0_1.rst`` (release 1.0.1: the clean run with the corrected outline goal, its verdicts and its figures against release 1.0), ``release_1_0.rst`` (release 1.0: the clean run, its commands, times and verdicts),
+   * - release 1.1.1 (fresh clone with an empty build, flow files of 64b227c, re-judged at fbe66ff)
+     - 64b227c
+     - both
+     - SIGNOFF PASS at both levels (29 and 31 checks) and --release PASS at both; checks, flat targets, budgets in all four positions, layout and spare targets met
+     - +1.167 / +1.005 (partition / top, ss)
+     - 0
+     - +0.101 / +0.050 (partition / top, ff)
+     - 0
+     - 0
+     - 189,910 / 186,815 (partition / top)
+
+Records: ``release_1_1_1.rst`` (release 1.1.1: the clean run of the mended sources, its restarts, verdicts and figures against release 1.1), ``clock_pins.rst`` (the partition clock pins of the mended top: the ECO's pad cells that overshot, the stage that takes them out, and the budgets before and after), ``reset_mend.rst`` (the mend of the resets: cause and fix, the new tests and the reset race simulation, and the layout run from the mended sources), ``eco_1_2_figures.rst`` (release 1.2's ECO layout in its development build, timing beside release 1.1's), ``eco_1_2_metal_only.rst`` (the change of release 1.2 mapped onto release 1.1's spare cells and stopped before any wire, with the slew figures of each changed net and why the checkers cannot be reached), ``spares_development.rst`` (spare cells: the builds of both levels with them, the ECO's loose ends, the antenna repair and the quiet-spot sites), ``release_1_1.rst`` (release 1.1: spare cells at both levels, the clean run taken up at the top ECO, the cause and fix of the clock-pin miss, its verdicts and its figures against release 1.0.1), ``release_1_0_1.rst`` (release 1.0.1: the clean run with the corrected outline goal, its verdicts and its figures against release 1.0), ``release_1_0.rst`` (release 1.0: the clean run, its commands, times and verdicts),
 ``closure_pass.rst`` (both levels of the closure pass), ``top_eco.rst``
 (the top's ECO with two-way clock alignment, its sign-off, flat timing and budgets), ``top_signoff.rst`` (the top's whole sign-off runs and the flat timing),
 ``partition_signoff.rst`` (the partition's whole sign-off runs),

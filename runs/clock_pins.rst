@@ -93,9 +93,11 @@ new response bound of the bench (below), not on the layout.
 Not done in this record
 -----------------------
 
-* The bench's new bound check (commit 4a5b579) fails every swap, which the
-  mended core answers at commit + 6 where the interface note had said four.
-  The note and the specification now give six for a swap (commit 21d6bc3);
-  the bench follows in a later commit, and the sign-off runs are repeated
-  then.
+* The sign-off run above was made while the bench's new bound check
+  (commit 4a5b579) failed every swap, which the mended core answers at
+  commit + 6 where the interface note had said four. The note and the
+  specification give six for a swap since commit 21d6bc3 and the bench
+  since bac931e; both levels were signed off again on this layout at commit
+  00fc577 (SIGNOFF PASS, 28 and 30 checks, the lock not compared in that
+  folder) and in the release run (record "Release 1.1.1").
 * The ECO's pin padding itself is unchanged; this stage mends its result.

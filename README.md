@@ -18,15 +18,16 @@ transfer leaves from its registered handshakes one `aclk` cycle after it is
 taken (the commit edge is `a+4`), a read held behind half a write is
 answered SLVERR when the core is reset, and the core's answer toggles one
 edge after its read word (a swap is answered six `clk` cycles after its
-commit). Both levels are built from these sources and **signed off**:
-SIGNOFF PASS at the partition (28 checks) and at the top (30 checks), and
-every target of the project's own checks is met (`make checks`, `make
-targets`, the hand-off read back). The layout's stage inputs are those of
-commit 64b227c; the figures below come from its build, signed off at commit
-00fc577 (records `runs/reset_mend.rst` and `runs/clock_pins.rst`), unless a
-line names another run. That build was not made by one `make signoff` from
-a clean checkout; a release run from a clean checkout (release 1.1.1) is
-open.
+commit). **Release 1.1.1** is these sources laid out and **signed off**:
+one `make signoff` in a fresh clone with an empty `build/` gave SIGNOFF
+PASS at the partition (29 checks) and at the top (31 checks), every check
+of the project's own scripts passed (`make checks`, `make targets`, the
+hand-off read back), and `signoff run --release` passed at both levels
+(record `runs/release_1_1_1.rst`; the clone was moved from commit 64b227c,
+whose flow files it uses, to fbe66ff for the last re-judging, as the record
+says). The figures below come from that run unless a line names another.
+The development of its layout is in `runs/reset_mend.rst` and
+`runs/clock_pins.rst`.
 
 Release 1.2's change of function (`CONTROL` bit 2, `both_halves`) stays a
 patch to the sources (`eco/release_1_2.patch`, checked at RTL in CI). Its
@@ -39,9 +40,9 @@ in the tree outside the build and CI; they run at commit e9129f7
 (`make flow`, then `make signoff` there).
 
 Release 1.1 (the commit that adds `runs/release_1_1.rst`; its flow files
-are those of commit 0b19155) is the last released layout, with spare cells
-at both levels for metal-only changes, signed off at both levels with
-`signoff run --release`. To build its layout, check out that commit and run
+are those of commit 0b19155) is the layout before the mend, with the same
+spare cells at both levels, signed off at both levels with `signoff run
+--release`. To build its layout, check out that commit and run
 `make signoff`. Release 1.0.1 (commit 61f89a3, record
 `runs/release_1_0_1.rst`) is the hand-off without spares.
 
@@ -49,9 +50,9 @@ at both levels for metal-only changes, signed off at both levels with
 
 ## Targets
 
-Figures come from the signed-off build named above: both levels' whole
-sign-off runs and the project's flat timing and budget checks (`make
-targets`) on those runs' netlists and parasitics. The partition's layout is
+Figures come from the release 1.1.1 run (record `runs/release_1_1_1.rst`):
+both levels' whole sign-off runs and the project's flat timing and budget
+checks (`make targets`) on those runs' netlists and parasitics. The partition's layout is
 release 1.1's, rebuilt equal by checksum. Figures through the SRAMs rest on
 their typical-only view and are estimates.
 
@@ -62,7 +63,7 @@ their typical-only view and are estimates.
 | Setup WNS, func, ss / tt / ff | >= 0 | partition +1.167 / +1.879 / +2.155 ns; top +1.005 / +3.239 / +4.055 ns; flat +1.005 / +3.239 / +4.055 ns | sign-off, flat timing |
 | Setup WNS, shift, ss | >= 0 | partition +16.13 ns; top +2.706 ns (`rst_n` through the reset bypass to `s_axi_arready`); flat +2.706 ns | sign-off, flat timing |
 | Hold WNS, both modes, ss / tt / ff | >= 0 | partition +0.443 / +0.197 / +0.101 ns; top +0.368 / +0.138 / +0.050 ns; flat +0.386 / +0.138 / +0.050 ns | sign-off, flat timing |
-| Insertion delay | at most 6.0 ns | 5.620 ns worst at ss (`u_output.vstub_bend[9]`), 3.115 ns at tt, 2.068 ns at ff | flat timing |
+| Insertion delay | at most 6.0 ns | 5.621 ns worst at ss (`u_output.vstub_bend[9]`), 3.115 ns at tt, 2.068 ns at ff | flat timing |
 | Skew across both levels | at most 0.8 ns | clk 0.467 ns at ss, 0.296 ns at tt, 0.190 ns at ff; aclk 0.088 ns at ss | flat timing |
 | Partition budgets in all four positions | every budget met | every budget met at ss and ff in both modes; clock pins +0.033 ns or more at ss, +0.034 ns or more at ff | budget check |
 | Clock pin slew at tt | at most 150 ps | partition 97.1 ps; top 146.0 ps (`u_stub_input.fields_e4[0]`, 405 um from its leaf buffer) | sign-off |
@@ -75,7 +76,7 @@ their typical-only view and are estimates.
 | DRC, LVS | clean | both levels 0 and clean | sign-off |
 | Antenna, slew, capacitance | none | none at either level | sign-off |
 | Spare cells | about 1.5% to 2% of each level's standard-cell area | partition 315 cells in 21 clusters, 3,179.3 um2, 1.62%; top 300 cells in 20 clusters, 3,049.2 um2, 1.47% | spare check |
-| Sign-off | SIGNOFF PASS at both levels | partition **PASS** (28 checks), top **PASS** (30 checks); `--release` and a clean-checkout run open | sign-off |
+| Sign-off | SIGNOFF PASS at both levels | partition **PASS** (29 checks), top **PASS** (31 checks), from a clean checkout; `--release` PASS at both | sign-off |
 
 ## Using it
 
@@ -152,21 +153,21 @@ on the final netlists, with each synchronizer's stages adjacent in its
 chain; flat timing, insertion delay and skew across both levels in both
 modes at ss, tt and ff; the partition's budgets in all four positions;
 hold-buffer share, outline, channels; spare cells at both levels and their
-lists; hand-off views and their read-back; the flat timing record, the risk
-analysis and the integration notes; sign-off of both levels; CI.
+lists; hand-off views, their read-back and manifest; the flat timing record,
+the risk analysis and the integration notes; sign-off of both levels and
+release 1.1.1 from a clean checkout; CI.
 
-Open: a release of the mended sources from a clean checkout (`make signoff`
-in a fresh clone, then `signoff run --release` at both levels) and its
-hand-off manifest.
+Open: the items listed further below (the GDS step's doubled kit shapes,
+the slow antenna rounds, release 1.2's layout on the mended sources).
 
-Partition: SIGNOFF PASS, 28 checks passed, among them slack at every corner
+Partition: SIGNOFF PASS, 29 checks passed, among them slack at every corner
 and mode (setup +1.167 ns at ss on the output budget of `cfg_mask_rdata`,
 hold +0.101 ns at ff), antenna, electrical, clocks, DRC, LVS, IR drop, the
 outline goal (1.939:1) and the record; power 10.29 mW on the workload at tt.
 Routed utilization 51.5% of an 871.24 x 437.92 um core, spare cells
 included. Its layout is release 1.1's, rebuilt equal by checksum.
 
-Top: SIGNOFF PASS, 30 checks passed, among them slack at every corner and
+Top: SIGNOFF PASS, 31 checks passed, among them slack at every corner and
 mode (setup +1.005 ns at ss, on the read of `u_map_a0` into
 `u_regs.response_rdata`; hold +0.050 ns at ff), antenna, electrical, clocks,
 routing, DRC, LVS, IR drop, the partition's level, the outline goal
