@@ -18,7 +18,8 @@ transfer leaves from its registered handshakes one `aclk` cycle after it is
 taken (the commit edge is `a+4`), a read held behind half a write is
 answered SLVERR when the core is reset, and the core's answer toggles one
 edge after its read word (a swap is answered six `clk` cycles after its
-commit). **Release 1.1.1** is these sources laid out and **signed off**:
+commit). **Release 1.1.1** (the commit that adds `runs/release_1_1_1.rst`)
+is these sources laid out and **signed off**:
 one `make signoff` in a fresh clone with an empty `build/` gave SIGNOFF
 PASS at the partition (29 checks) and at the top (31 checks), every check
 of the project's own scripts passed (`make checks`, `make targets`, the
