@@ -186,9 +186,9 @@ named by their plusargs.
      - medium
      - The bit travels the veto enable's configuration stages (E0 to E6)
        and enters each checker's decision beside it; the count and latency
-       are unchanged. The change is a patch to a copy of the frozen sources,
-       so the frozen RTL and bench still rebuild release 1.1. Its
-       metal-only layout was stopped (checker nets over the slew limit).
+       are unchanged. The change is a patch applied to a copy of the
+       sources. Its metal-only layout was stopped (checker nets over the
+       slew limit).
      - bench ``test=halves`` (one half and both, own and neighbour,
        ``min_layers`` 0 to 6, writes while stubs flow, read-back, reset),
        ``test=config`` and ``test=axi`` on the patched sources; the patched

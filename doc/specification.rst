@@ -78,18 +78,13 @@ Release 1.2 changes the function after the freeze: ``CONTROL`` bit 2
 (``both_halves``) makes a veto need a hit in both halves of the chamber
 stack (interface note, "Layer hits and veto"), because a burst confined to
 one half should not veto a stub. The change touches the register file,
-the stub path's configuration stages and the four checkers. It is kept as
-a patch to the frozen RTL, model, cases and bench (``eco/release_1_2.patch``),
-which ``make eco-source`` applies to a copy, so that the frozen sources
-still rebuild release 1.1's layout. A metal-only layout on release 1.1's
-spare cells was stopped before any wire was drawn (run record "Release 1.2
-change in metal alone"): the checkers have no spare cluster within 200 um.
-The change is therefore made as an ECO in the base layers on release 1.1's
-routed top (``flow/eco_change.tcl``, run record "Release 1.2 in the base
-layers"). The register, its read-back and the five pipeline stages use
-spare cells that reach their logic, the checkers' term is built in new
-cells beside each veto register, and every start cell keeps its place. The
-partition is unchanged.
+the stub path's configuration stages and the four checkers. It is a patch
+to the current RTL, model, cases and bench (``eco/release_1_2.patch``),
+which ``make eco-source`` applies to a copy. Release 1.1's layout is rebuilt
+only from a checkout of its own commit. The base-layer ECO that carried the
+change on release 1.1's routed top (``flow/eco_change.tcl``, run record
+"Release 1.2 in the base layers") stays outside the build and is not
+released. The partition is unchanged.
 
 Pipeline
 --------
