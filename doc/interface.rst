@@ -345,9 +345,9 @@ The slave holds one transfer at a time.
 * A write is *taken* at the ``aclk`` edge at which the later of its address and
   data handshakes completes. A read is taken at its address handshake. When a
   read and a write are taken at the same edge, the write is executed first.
-* The core commits a transfer taken at edge ``a`` at ``clk`` edge ``a+4``: the
-  slave sends it at ``a+2``, and the core registers it at ``a+3`` and executes
-  it at ``a+4``. A read returns the register as it stood just before its
+* The core commits a transfer taken at edge ``a`` at ``clk`` edge ``a+8``: the
+  slave sends it at ``a+6``, three ``aclk`` cycles later, and the core
+  registers it at ``a+7`` and executes it at ``a+8``. A read returns the register as it stood just before its
   commit edge. A read taken at the edge of either part of a write, or while a
   write waits for its other part, is committed only after that write has been
   acknowledged. A set of a sticky bit at the same edge as a write-1-to-clear
@@ -387,14 +387,17 @@ which take up to three ``aclk`` edges, and clear them there.
   other part's handshake after the release, as a new transfer.
 * ``aresetn`` alone resets the slave: the readies and response valids are low
   from its fall until release, and responses in flight are lost. The trigger
-  path and every core register go on unchanged. A transfer taken before
-  ``aresetn`` fell is executed exactly once, including the end of a swap. A
-  write with one part taken is dropped.
+  path and every core register go on unchanged. A transfer taken at an
+  ``aclk`` edge is executed exactly once, including the end of a swap, when
+  ``aresetn`` falls after the next ``aclk`` edge, and is dropped when
+  ``aresetn`` falls before that edge. A write with one part taken is dropped.
 * Both together act as both alone.
 * Neither reset can replay a transfer or invent one. A reset that falls within
   the setup and hold window of an ``aclk`` edge may or may not stop a handshake
-  at that edge, channel by channel, for the slave as for the master. A part so
-  taken is held whole and is then treated as above.
+  at that edge, channel by channel, for the slave as for the master. A
+  transfer taken at that edge is dropped, even when the master changes its
+  valids and payload at the fall, and one taken at the edge before is either
+  executed once or dropped.
 * After a reset the readies of the idle slave rise together, just after the
   later of two ``aclk`` edges: the third rising edge after ``aresetn`` is
   released and the second after ``rst_n`` is released. The first transfer

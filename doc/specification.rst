@@ -314,12 +314,18 @@ flag, the payload and the slave's state therefore update from clocked signals
 only, so sign-off times every path into them.
 
 A handshake sets its held flag, and the transfer leaves from the held flags
-one ``aclk`` cycle later, so the toggle and the write flag never follow a
-handshake term directly. Each part of the payload is copied whenever the slave
-would take it, whether the port is open or not, so no copy depends on the port
-gate either. A reset that falls in the setup window of an ``aclk`` edge can
-decide each held flag on its own, as it does the master's flops, but each flag
-so set stands for a whole part.
+three ``aclk`` cycles after its last handshake, so the toggle and the write
+flag never follow a handshake term directly. Each part of the payload is
+copied whenever the slave would take it, whether the port is open or not, so
+no copy depends on the port gate either. A master reset by ``aresetn`` may
+drop its valids and change its payload at the fall. A fall in the setup
+window of an ``aclk`` edge can then set a held flag while the payload copy
+takes the new word, or keeps the previous transfer's because its gate has
+closed. The wait covers ``u_sync_slave``: a fall before the edge that follows
+the last handshake raises ``slave_reset`` by the second edge after the
+handshake, and that stops the send at the third. A transfer whose last part
+was taken at the last edge before the fall is therefore dropped, whatever its
+flags and payload hold.
 
 The core's answer toggles one ``clk`` edge after the edge that takes the read
 word, from the flop ``answer``, which the core reset clears. The reset tree
@@ -361,9 +367,9 @@ readies rise once ``u_reset_port`` and ``u_sync_axi`` have both released.
 
 ``aresetn`` clears the slave's state at the first ``aclk`` edge at which
 ``slave_reset`` is seen, two or three edges after the fall, and leaves both
-toggles as they stand. Until then a transfer whose parts were all held before
-the fall is still sent, and the core, which never sees ``aresetn``, executes
-it once. Its answer arrives at most seven ``clk`` edges after the send, long
+toggles as they stand. A transfer whose last part was taken at an earlier
+edge than the last one before the fall is sent before that, and the core,
+which never sees ``aresetn``, executes it once. Its answer arrives at most seven ``clk`` edges after the send, long
 before the readies rise again, so the toggles agree when the next transfer
 leaves, and its response is lost as the interface note allows.
 

@@ -49,6 +49,8 @@ module csv_axi_slave (
   logic          read_valid;
   logic          write_error;
   logic          read_error;
+  logic [1:0]    taken;
+  logic          settled;
 
   logic          write_open;
   logic          read_alone;
@@ -111,11 +113,17 @@ module csv_axi_slave (
   assign read_handshake    = s_axi_arvalid && s_axi_arready;
 
   // ISSUE
-  // A transfer leaves from the held flags one aclk cycle after its last
+  // A transfer leaves from the held flags three aclk cycles after its last
   // handshake, so that the toggle, the write flag and the payload follow
-  // registered state only. A read waits for a write held with it.
-  assign issue_write  = !pending && address_held && data_held;
-  assign issue_read   = !pending && read_alone;
+  // registered state only, and so that slave_reset stops it whenever aresetn
+  // fell before the next edge. A master reset by aresetn may drop its valids
+  // and change its payload together within an edge's setup window; a held flag
+  // and its payload copy can then disagree, and the wait drops such a part.
+  // taken records a handshake at each of the last two edges. A read waits for
+  // a write held with it.
+  assign settled      = !taken[0] && !taken[1];
+  assign issue_write  = !pending && address_held && data_held && settled;
+  assign issue_read   = !pending && read_alone && settled;
   assign send         = (issue_write || issue_read) && !core_reset && !slave_reset;
   assign refuse_write = issue_write && core_reset && !slave_reset;
   assign refuse_read  = read_held && core_reset && !slave_reset;
@@ -140,7 +148,9 @@ module csv_axi_slave (
       read_valid   <= 1'b0;
       write_error  <= 1'b0;
       read_error   <= 1'b0;
+      taken        <= 2'b00;
     end else begin
+      taken        <= {taken[0], address_handshake || data_handshake || read_handshake};
       address_held <= (address_held || address_handshake) && !issue_write;
       data_held    <= (data_held || data_handshake) && !issue_write;
       read_held    <= (read_held || read_handshake) && !issue_read && !refuse_read;
