@@ -49,7 +49,9 @@ module csv_axi_slave (
   logic          read_valid;
   logic          write_error;
   logic          read_error;
-  logic [1:0]    taken;
+  logic [2:0]    held;
+  logic [2:0]    held_last;         // held flags after the last edge
+  logic [2:0]    held_before;       // and after the edge before
   logic          settled;
 
   logic          write_open;
@@ -113,15 +115,16 @@ module csv_axi_slave (
   assign read_handshake    = s_axi_arvalid && s_axi_arready;
 
   // ISSUE
-  // A transfer leaves from the held flags three aclk cycles after its last
-  // handshake, so that the toggle, the write flag and the payload follow
-  // registered state only, and so that slave_reset stops it whenever aresetn
-  // fell before the next edge. A master reset by aresetn may drop its valids
-  // and change its payload together within an edge's setup window; a held flag
-  // and its payload copy can then disagree, and the wait drops such a part.
-  // taken records a handshake at each of the last two edges. A read waits for
-  // a write held with it.
-  assign settled      = !taken[0] && !taken[1];
+  // A transfer leaves three aclk cycles after its last handshake, once its
+  // held flags have stood unchanged at two edges, so that slave_reset stops
+  // one taken at the last edge before aresetn fell. A master reset by aresetn
+  // may drop its valids and change its payload together within an edge's
+  // setup window, and a held flag can then stand for a payload copy that was
+  // never offered. The wait reads registered flags only, since any other
+  // decode of the handshake could see that edge differently. A read waits
+  // for a write held with it.
+  assign held         = {address_held, data_held, read_held};
+  assign settled      = (held == held_last) && (held == held_before);
   assign issue_write  = !pending && address_held && data_held && settled;
   assign issue_read   = !pending && read_alone && settled;
   assign send         = (issue_write || issue_read) && !core_reset && !slave_reset;
@@ -148,9 +151,11 @@ module csv_axi_slave (
       read_valid   <= 1'b0;
       write_error  <= 1'b0;
       read_error   <= 1'b0;
-      taken        <= 2'b00;
+      held_last    <= 3'b000;
+      held_before  <= 3'b000;
     end else begin
-      taken        <= {taken[0], address_handshake || data_handshake || read_handshake};
+      held_last    <= held;
+      held_before  <= held_last;
       address_held <= (address_held || address_handshake) && !issue_write;
       data_held    <= (data_held || data_handshake) && !issue_write;
       read_held    <= (read_held || read_handshake) && !issue_read && !refuse_read;
