@@ -134,9 +134,17 @@ eco-proofs: eco-source
 reset-race:
 	sim/reset_race/run.sh
 
+# csv_axi_slave synthesized and simulated with its slow-corner delays, the fall
+# of aresetn stepped through a write's and a read's handshake edge; the earlier
+# slave, whose transfer left one aclk cycle after its handshake, must show the race.
+.PHONY: axi-race
+axi-race:
+	sim/axi_race/run.sh
+
 # CONTINUOUS INTEGRATION
 ci: model-test
 	$(MAKE) --no-print-directory reset-race
+	$(MAKE) --no-print-directory axi-race
 	$(MAKE) --no-print-directory eco-cases
 	$(MAKE) --no-print-directory eco-proofs
 	$(MAKE) --no-print-directory -j4 function-sector function-top eco-function ci-flow
