@@ -136,7 +136,8 @@ reset-race:
 
 # csv_axi_slave synthesized and simulated with its slow-corner delays, the fall
 # of aresetn stepped through a write's and a read's handshake edge; the earlier
-# slave, whose transfer left one aclk cycle after its handshake, must show the race.
+# slave, whose transfer left one aclk cycle after its handshake, and one that
+# timed its wait from its own decode of the handshakes must show the race.
 .PHONY: axi-race
 axi-race:
 	sim/axi_race/run.sh

@@ -75,24 +75,32 @@ if [[ $# -ge 1 ]]; then
   exit $status
 fi
 
-# Without a file: the design's slave, and as the bad input the earlier one
-# whose transfer left one aclk cycle after its handshake
+# Without a file: the design's slave, and as bad inputs the earlier one whose
+# transfer left one aclk cycle after its handshake, and one that waited on its
+# own decode of the handshakes in place of the held flags
 cp rtl/csv_axi_slave.sv "$build/sources/current.sv"
 cp tests/cases/csv_axi_slave_flag_race.sv "$build/sources/previous.sv"
+cp tests/cases/csv_axi_slave_handshake_age.sv "$build/sources/handshake_age.sv"
 
 current=0
 run_version current "$build/sources/current.sv" || current=$?
 previous=0
 run_version previous "$build/sources/previous.sv" || previous=$?
+handshake_age=0
+run_version handshake_age "$build/sources/handshake_age.sv" || handshake_age=$?
 
-echo "axi race: current exit $current, previous exit $previous (2 is BAD), $((SECONDS - start)) s"
-# No BAD outcome on the previous version means the test has lost its reach.
+echo "axi race: current exit $current, previous exit $previous, handshake_age exit $handshake_age (2 is BAD), $((SECONDS - start)) s"
+# No BAD outcome on a bad input means the test has lost its reach.
 if [[ $current -ne 0 ]]; then
   echo "FAIL current version"
   exit 1
 fi
 if [[ $previous -ne 2 ]]; then
   echo "FAIL previous version shows no BAD outcome"
+  exit 1
+fi
+if [[ $handshake_age -ne 2 ]]; then
+  echo "FAIL handshake_age version shows no BAD outcome"
   exit 1
 fi
 echo "PASS"
