@@ -323,7 +323,10 @@ window of an ``aclk`` edge can then set a held flag while the payload copy
 takes the new word, or keeps the previous transfer's because its gate has
 closed. The wait covers ``u_sync_slave``: a fall before the edge that follows
 the last handshake raises ``slave_reset`` by the second edge after the
-handshake, and that stops the send at the third. A transfer whose last part
+handshake, and that stops the send at the third. The slave counts the wait
+from the held flags' own registers (``held_last`` and ``held_before``), since
+any other decode of the handshake can see that edge differently from the
+flags. A transfer whose last part
 was taken at the last edge before the fall is therefore dropped, whatever its
 flags and payload hold.
 
