@@ -240,12 +240,34 @@ named by their plusargs.
        the core could execute a read nobody asked for or replay a write.
      - high
      - The slave's state has no asynchronous reset and sees ``aresetn`` only
-       through ``u_sync_slave``; a transfer leaves one ``aclk`` cycle after its
-       last handshake, from the held flags; the payload is copied whenever the
-       slave would take the part, port open or not. The toggle, write flag and
+       through ``u_sync_slave``; a transfer leaves from the held flags, never
+       from the handshake terms (row 25 sets the wait); the payload is copied
+       whenever the slave would take the part, port open or not. The toggle, write flag and
        payload thus update from clocked signals only, and sign-off times
        every path into them (slack, ``crossings``). ``aresetn`` no longer
        touches the toggles.
      - sign-off timing of the slave (every path into the toggle, write flag and
        payload is a timed register path); bench ``test=resets`` and
        ``test=cuts``
+   * - 25
+     - A master reset by ``aresetn`` may drop its valids and change its address
+       and data together at the fall. Within about 0.3 ns before an ``aclk``
+       edge a held flag, which sees the valid through the handshake logic,
+       could take the part while the payload copy, whose input is the bus
+       itself, took the new word or kept the previous transfer's behind its
+       closed gate. The transfer left one ``aclk`` cycle later, before
+       ``slave_reset`` rose, so the core could execute the earlier write again
+       or a write to an address never offered.
+     - high
+     - A transfer leaves three ``aclk`` cycles after its last handshake, once
+       the held flags have stood unchanged at two edges (``held_last``,
+       ``held_before``), so ``slave_reset`` stops every transfer whose last
+       part was taken at the last edge before the fall. The wait reads the
+       flags' own registers: a wait timed from a separate decode of the
+       handshakes still sent a read with an address never offered. The
+       interface note says which transfers are executed and which dropped.
+     - ``make axi-race`` (the slave at ss with annotated cell delays, the fall
+       and the master's changes stepped through a write's and a read's
+       handshake edge and the next edge; both earlier slaves must show the
+       race); bench ``test=resets`` (transfers taken at the last edge and at
+       the one before a fall of ``aresetn``)

@@ -379,7 +379,8 @@ which take up to three ``aclk`` edges, and clear them there.
   slave takes no transfer. A transfer that the core had not acknowledged when
   ``rst_n`` fell is answered with SLVERR, a read held behind a write that waits
   for its other part among them. Its register effect, if it had one, is
-  cleared by the reset. A map write answered with SLVERR may or may not have
+  cleared by the reset. Such an answer can come before the transfer's commit
+  edge. A map write answered with SLVERR may or may not have
   reached the macros, and a swap answered with SLVERR is undone by the reset.
   A transfer acknowledged before ``rst_n`` fell is answered with OKAY, a read
   with the register as it stood just before its commit edge. One part of a
@@ -390,7 +391,8 @@ which take up to three ``aclk`` edges, and clear them there.
   path and every core register go on unchanged. A transfer taken at an
   ``aclk`` edge is executed exactly once, including the end of a swap, when
   ``aresetn`` falls after the next ``aclk`` edge, and is dropped when
-  ``aresetn`` falls before that edge. A write with one part taken is dropped.
+  ``aresetn`` falls before that edge. A write with one part taken is dropped,
+  and a read held behind a write may be dropped.
 * Both together act as both alone.
 * Neither reset can replay a transfer or invent one. A reset that falls within
   the setup and hold window of an ``aclk`` edge may or may not stop a handshake

@@ -20,7 +20,7 @@ OKAY = 0
 SLVERR = 2
 
 # AXI PORT TIMING
-COMMIT_DELAY = 4           # clk edges from the taken edge to the commit
+COMMIT_DELAY = 8           # clk edges from the taken edge to the commit
 ACK_SPAN = 2               # clk edges after the commit by which a write or a register read is acknowledged
 ACK_SPAN_LONG = 4          # the same for a swap and a mask read
 READY_EDGES_CORE = 2       # aclk edges after rst_n rises, after which the readies rise
@@ -496,7 +496,8 @@ def plan_transfer(transfer, rst, ares, ports, writes):
         raise ModelError("transfer %d not on an aclk edge" % transfer.index)
     if end >= len(rst) - COMMIT_DELAY:
         raise ModelError("transfer %d taken too late in the case" % transfer.index)
-    if any(ares[cycle] == 0 for cycle in range(start - 1, end)):
+    # aresetn low before the aclk edge after the taken edge drops the transfer
+    if any(ares[cycle] == 0 for cycle in range(start - 1, end + 2)):
         if transfer.flexible:
             raise ModelError("flexible transfer %d cut by aresetn" % transfer.index)
         transfer.dropped = True

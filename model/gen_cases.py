@@ -733,7 +733,7 @@ def case_clusters():
     for large_min, crossings in segments:
         edge = b.even(max(b.axi_free, stream.cycle))
         b.write(m.THRESHOLD, threshold(large_min, 6, 0), edge=edge)
-        stream.wait(edge + 4)
+        stream.wait(edge + m.COMMIT_DELAY)
         for grid, stubs in crossings:
             address = [probe_address[targets] for slot, sector, targets in stubs]
             stream.send(grid, [(slot, sector, at >> 3, at & 7) for (slot, sector, targets), at in zip(stubs, address)])
@@ -743,7 +743,7 @@ def case_clusters():
     for large_min in (2, 4, 8, 16, 32, 64, 127):
         edge = b.even(max(b.axi_free, stream.cycle))
         b.write(m.THRESHOLD, threshold(large_min, 1, 15), edge=edge)
-        stream.wait(edge + 4)
+        stream.wait(edge + m.COMMIT_DELAY)
         for pattern in (alternating, full ^ alternating):
             stream.send([[pattern] * 6 for _ in range(4)], sweep_stubs)
 
@@ -751,7 +751,7 @@ def case_clusters():
     for level, address in sorted(tops.items()):
         edge = b.even(max(b.axi_free, stream.cycle))
         b.write(m.THRESHOLD, threshold(1 << level, 6, 0), edge=edge)
-        stream.wait(edge + 4)
+        stream.wait(edge + m.COMMIT_DELAY)
         for singles in (alternating, full ^ alternating):
             pattern = run_bits(64 - (1 << level), 63) | singles & run_bits(0, 62 - (1 << level))
             stream.send([[pattern] * 6 for _ in range(4)], [(slot, slot, address >> 3, address & 7) for slot in range(4)])
@@ -1138,6 +1138,33 @@ def case_resets():
     b.pulse(b.axi_free + 13, 8)
     b.read(addresses[2] << 2)
     b.read(addresses[3] << 2)
+
+    # aresetn in the aclk cycle after the last handshake drops the transfer, a cycle later it is executed once
+    b.axi_free = max(b.axi_free, b.end)
+    b.write(m.THRESHOLD, threshold(3, 3, 1))
+    b.swap(veto=1)
+    start = b.even(b.axi_free + 2)
+    values = (threshold(5, 2, 6), threshold(7, 4, 0), threshold(2, 1, 9), threshold(9, 5, 3))
+    for kind in ("threshold", "control", "swap", "address first", "data first", "read"):
+        for lag in (0, 1, 2, 3):
+            edge = b.even(b.axi_free)
+            if kind == "threshold":
+                transfer = b.write(m.THRESHOLD, values[lag])
+            elif kind == "control":
+                b.write(m.CONTROL, 1)
+                transfer = b.write(m.CONTROL, 0)
+            elif kind == "swap":
+                transfer = b.swap(veto=1)
+            elif kind == "address first":
+                transfer = b.write(m.THRESHOLD, values[lag], edge=edge, data_edge=edge + 4)
+            elif kind == "data first":
+                transfer = b.write(m.THRESHOLD, values[lag], edge=edge + 4, data_edge=edge)
+            else:
+                transfer = b.read(m.THRESHOLD)
+            b.pulse(transfer.taken + lag, 8, core=False, axi=True)
+            for addr in (m.THRESHOLD, m.CONTROL, m.STATUS):
+                b.read(addr)
+    pair_traffic(b, start, (b.axi_free - start) // 2, addresses)
     return b
 
 
@@ -1194,16 +1221,16 @@ def case_cuts():
             b.write(m.THRESHOLD, threshold(3, 3, 1))
         b.axi_free = max(b.axi_free, b.end)
 
-    for offset in range(0, 12):
+    for offset in range(0, 16):
         for kind in ("write", "read", "swap", "map"):
             cut(kind, True, False, offset)
             cut(kind, True, True, offset)
             if kind != "map":
                 cut(kind, False, True, offset)
-    for offset in (1, 2, 3):
+    for offset in (1, 2, 3, 5, 6):
         cut("split", False, True, offset)
     # a response held by bready or rready when the reset falls
-    for offset in (8, 11, 14):
+    for offset in (12, 15, 18):
         for kind in ("write", "read", "swap"):
             cut(kind, True, False, offset, wait=4)
             cut(kind, False, True, offset, wait=4)

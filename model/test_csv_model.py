@@ -131,24 +131,24 @@ class Transfers(unittest.TestCase):
         self.assertEqual(axi_test[0], 46)
         self.assertTrue(normal[10] and not normal[12])
 
-    def test_commit_four_edges_after_the_taken_edge(self):
+    def test_commit_eight_edges_after_the_taken_edge(self):
         write = model.Transfer("W", model.THRESHOLD, 0x00050203, 0xF, 40, 40)
         read = model.Transfer("R", model.THRESHOLD, address_edge=80, data_edge=80)
         self.simulate([write, read])
-        self.assertEqual((write.first_commit, write.commit), (44, 44))
+        self.assertEqual((write.first_commit, write.commit), (48, 48))
         self.assertEqual(write.allowed, (model.OKAY,))
         self.assertEqual(read.expect, (0x00050203, 0x00050203, model.WORD))
 
     def test_rst_n_cuts_before_the_commit_or_races_the_acknowledge(self):
         for data, span in ((0x00050203, model.ACK_SPAN), (3, model.ACK_SPAN_LONG)):
             address = model.THRESHOLD if span == model.ACK_SPAN else model.CONTROL
-            for fall in range(40, 52):
+            for fall in range(40, 56):
                 write = model.Transfer("W", address, data, 0xF, 40, 40)
                 self.simulate([write], {fall: (0, 1), fall + 8: (1, 1)})
-                if fall < 44:
+                if fall < 48:
                     self.assertEqual(write.allowed, (model.SLVERR,), fall)
                     self.assertFalse(write.executed)
-                elif fall < 44 + span:
+                elif fall < 48 + span:
                     self.assertEqual(write.allowed, (model.OKAY, model.SLVERR), fall)
                 else:
                     self.assertEqual(write.allowed, (model.OKAY,), fall)
@@ -158,8 +158,11 @@ class Transfers(unittest.TestCase):
         self.simulate([read], {42: (0, 1), 50: (1, 1)})
         self.assertEqual(read.allowed, (model.SLVERR,))
         self.assertEqual(read.expect, (0, 0, model.WORD))
+        before = model.Transfer("R", model.THRESHOLD, address_edge=40, data_edge=40)
+        self.simulate([before], {47: (0, 1), 55: (1, 1)})
+        self.assertEqual(before.allowed, (model.SLVERR,))
         late = model.Transfer("R", model.THRESHOLD, address_edge=40, data_edge=40)
-        self.simulate([late], {45: (0, 1), 53: (1, 1)})
+        self.simulate([late], {49: (0, 1), 57: (1, 1)})
         self.assertEqual(late.allowed, (model.OKAY, model.SLVERR))
         self.assertEqual(late.expect, (model.THRESHOLD_RESET, model.THRESHOLD_RESET, model.WORD))
 
@@ -172,14 +175,14 @@ class Transfers(unittest.TestCase):
             self.assertEqual(held.allowed, (model.SLVERR,))
             self.assertEqual(held.expect, (0, 0, model.WORD))
             self.assertEqual(write.allowed, (model.OKAY,))
-            self.assertEqual(write.commit, 104)
+            self.assertEqual(write.commit, 108)
             self.assertEqual(after.expect, (0x00030405, 0x00030405, model.WORD))
 
     def test_held_read_follows_the_acknowledge(self):
         write = model.Transfer("W", model.CONTROL, 3, 0xF, 40, 46)
         held = model.Transfer("R", model.STATUS, address_edge=40, data_edge=40)
         self.simulate([write, held])
-        self.assertEqual(held.first_commit, 51)
+        self.assertEqual(held.first_commit, 55)
         self.assertEqual(held.expect, (3, 3, model.WORD))
 
     def test_aresetn_drops_a_write_with_one_part_taken(self):
@@ -188,6 +191,41 @@ class Transfers(unittest.TestCase):
         self.simulate([write, after], {44: (1, 0), 52: (1, 1)})
         self.assertTrue(write.dropped)
         self.assertEqual(after.expect, (model.THRESHOLD_RESET, model.THRESHOLD_RESET, model.WORD))
+
+    def test_aresetn_before_the_next_aclk_edge_drops_the_transfer(self):
+        for fall in range(38, 46):
+            write = model.Transfer("W", model.THRESHOLD, 0x00030405, 0xF, 40, 40)
+            swap = model.Transfer("W", model.CONTROL, 3, 0xF, 100, 100)
+            after = model.Transfer("R", model.THRESHOLD, address_edge=160, data_edge=160)
+            status = model.Transfer("R", model.STATUS, address_edge=180, data_edge=180)
+            levels = {fall: (1, 0), fall + 8: (1, 1), fall + 60: (1, 0), fall + 68: (1, 1)}
+            self.simulate([write, swap, after, status], levels)
+            dropped = fall < 42
+            self.assertEqual(write.dropped, dropped, fall)
+            self.assertEqual(swap.dropped, dropped, fall)
+            self.assertEqual(swap.executed, not dropped, fall)
+            value = model.THRESHOLD_RESET if dropped else 0x00030405
+            self.assertEqual(after.expect, (value, value, model.WORD), fall)
+            active = 0 if dropped else 1
+            self.assertEqual(status.expect[0] & 3, active | active << 1, fall)
+
+    def test_aresetn_counts_from_the_last_part_of_a_write(self):
+        for address_edge, data_edge in ((40, 44), (44, 40)):
+            for fall, dropped in ((44, True), (45, True), (46, False), (47, False)):
+                write = model.Transfer("W", model.THRESHOLD, 0x00030405, 0xF, address_edge, data_edge)
+                after = model.Transfer("R", model.THRESHOLD, address_edge=100, data_edge=100)
+                self.simulate([write, after], {fall: (1, 0), fall + 8: (1, 1)})
+                self.assertEqual(write.dropped, dropped, (address_edge, fall))
+                value = model.THRESHOLD_RESET if dropped else 0x00030405
+                self.assertEqual(after.expect, (value, value, model.WORD), (address_edge, fall))
+
+    def test_flexible_transfer_in_the_drop_window_is_refused(self):
+        write = model.Transfer("W", model.THRESHOLD, 1, 0xF, 40, 40, deadline=60)
+        with self.assertRaises(model.ModelError):
+            self.simulate([write], {61: (1, 0), 69: (1, 1)})
+        write = model.Transfer("W", model.THRESHOLD, 1, 0xF, 40, 40, deadline=60)
+        self.simulate([write], {62: (1, 0), 70: (1, 1)})
+        self.assertTrue(write.executed)
 
     def test_no_fixed_handshake_while_the_slave_is_closed(self):
         for edge in (44, 50, 54):

@@ -4,7 +4,7 @@ module csv_tb;
 
   // LIMITS
   localparam int RESPONSE_LIMIT = 24;   // clk edges from commit to response handshake
-  localparam int COMMIT_DELAY = 4;      // clk edges from the taken edge to the commit
+  localparam int COMMIT_DELAY = 8;      // clk edges from the taken edge to the commit
   localparam int ACK_SPAN = 2;          // clk edges from the commit to the raised response of a write, register or map read
   localparam int ACK_SPAN_MASK = 4;     // the same for a mask read
   localparam int ACK_SPAN_SWAP = 6;     // the same for a swap, and the overall bound for an unlisted read
@@ -598,13 +598,15 @@ module csv_tb;
     end
 
     // write response
+    // rst_n that falls after the taken edge can refuse the transfer before its commit, so a response is
+    // early only while rst_n has stayed high since then.
     if (b_stalled && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== b_last_resp))
       fail("write response changed before bready");
     b_stalled = 1'b0;
     if (s_axi_bvalid === 1'b1) begin
       if (b_pending.size() == 0) begin
         fail("write response without a write");
-      end else if (edge_next <= b_taken[0] + COMMIT_DELAY) begin
+      end else if (edge_next <= b_taken[0] + COMMIT_DELAY && rst_high > cycle - b_taken[0]) begin
         fail($sformatf("write response before the commit of the write taken at edge %0d", b_taken[0]));
       end else if (s_axi_bready) begin
         index = b_pending.pop_front();
@@ -637,7 +639,7 @@ module csv_tb;
     if (s_axi_rvalid === 1'b1) begin
       if (r_pending.size() == 0) begin
         fail("read response without a read");
-      end else if (edge_next <= r_taken[0] + COMMIT_DELAY) begin
+      end else if (edge_next <= r_taken[0] + COMMIT_DELAY && rst_high > cycle - r_taken[0]) begin
         fail($sformatf("read response before the commit of the read taken at edge %0d", r_taken[0]));
       end else if (s_axi_rready) begin
         read_t item;
