@@ -306,6 +306,43 @@ def config_segment(b, start, crossings, addresses, settings, write_gap):
     return start + 2 * crossings
 
 
+MASK_CENTRE = 16        # probed strip pair within the 32 of a mask word
+
+
+def mask_edge_segment(b, parity, probes):
+    """Every mask word set and cleared under back-to-back slots of one parity.
+
+    On odd slots each write commits at a snapshot edge, on even slots one edge
+    after a snapshot and one before the next. A pair read follows each write.
+    """
+    rng = b.rng
+    cover = run_bits(MASK_CENTRE - 2, MASK_CENTRE + 2)
+    hits = cluster_at(MASK_CENTRE, 3) | run_bits(5, 5) | run_bits(27, 27)
+    commits = []
+    for index in range(m.MASK_WORDS):
+        sparse = rng.getrandbits(32) & rng.getrandbits(32)
+        for value in (cover | sparse, sparse & ~cover):
+            edge = b.even(b.axi_free)
+            b.pair(m.MASK_BASE + 4 * index, value, m.MASK_BASE + 4 * index, edge=edge)
+            commits.append((edge + m.COMMIT_DELAY, index))
+
+    # each slot is hit under the word whose commit is nearest to its snapshot edge
+    start = commits[0][0] - 40 + parity
+    stop = commits[-1][0] + 24
+    for cycle in range(start, stop, 2):
+        index = min(commits, key=lambda item: abs(item[0] - cycle - 1))[1]
+        sector, word = divmod(index, 2 * m.LAYERS)
+        layer, half = divmod(word, 2)
+        grid = empty_grid()
+        grid[sector][layer] = hits << (32 * half)
+        stubs = [(0, sector, probes[half] >> 3, probes[half] & 7),
+                 (1, sector, probes[1 - half] >> 3, probes[1 - half] & 7),
+                 (2, (sector + 1) % m.SECTORS, probes[half] >> 3, probes[half] & 7),
+                 (3, sector, probes[half] >> 3, probes[half] & 7)]
+        b.crossing(cycle, grid, stubs)
+    b.axi_free = max(b.axi_free, b.even(stop + 40))
+
+
 def case_config():
     b = Builder("config", 2)
     release = b.boot()
@@ -343,6 +380,14 @@ def case_config():
     b.read(m.CONTROL)
     for index in (13, 14, 25, 42):
         b.read(m.MASK_BASE + 4 * index)
+
+    # mask words committed at the snapshot edge of a slot, then between two
+    probes = (0x1F0, 0x1F1)
+    b.write(m.THRESHOLD, threshold(2, 1, 1))
+    b.load({probe: m.encode_word([0] * m.LAYERS, 32 * half + MASK_CENTRE) for half, probe in enumerate(probes)})
+    b.swap(veto=1)
+    for parity in (1, 0):
+        mask_edge_segment(b, parity, probes)
     return b
 
 
