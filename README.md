@@ -94,7 +94,7 @@ It runs the model's self-tests, the sign-off command's lock, design, bench,
 coverage and mutant checks at both levels, the partition's flow through
 placement with its constraint, supply and macro checks, the floorplan and scan
 check of both levels (each also fed a bad input that it must refuse), and the
-early sign-off of both levels, and the reset race simulation. For the change
+early sign-off of both levels, and the two reset race simulations. For the change
 of release 1.2 it also runs `eco-cases`, `eco-proofs`, `eco-function` and
 `eco-bench-base`. It takes about fifteen minutes.
 
@@ -113,6 +113,7 @@ of release 1.2 it also runs `eco-cases`, `eco-proofs`, `eco-function` and
 | `make handoff-manifest` | `runs/handoff_manifest.rst`: file, size, checksum and command of each hand-off view |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make reset-race` | `csv_regs` synthesized at ss and simulated with its delays, the fall of `rst_n` stepped through the cycles around a read's commit edge (`sim/reset_race/`); the earlier `csv_regs` must show the race |
+| `make axi-race` | `csv_axi_slave` synthesized at ss and simulated with its delays, the fall of `aresetn` and the reset master's valid and payload changes stepped through a write's and a read's handshake edge and the next edge (`sim/axi_race/`); two earlier slaves must show the race |
 | `make eco-source` | the RTL, model, cases and bench with the change of release 1.2 (`eco/release_1_2.patch`) in `build/eco/src` |
 | `make eco-function` | lock, design, bench, coverage and mutant checks of the patched top (`signoff/csv_top_eco.toml`) |
 | `make eco-cases` | regenerates the patched cases from the patched model and compares them with the patch's |
@@ -134,7 +135,7 @@ A stage runs again only when the content of its inputs changes.
 | `doc/` | specification, interface note, budgets, review, integration notes |
 | `runs/` | run table and run records |
 | `eco/` | the change of release 1.2 as a patch to the sources, and its layout scripts of release 1.1's top |
-| `sim/` | the annotated gate-level simulation of the reset race |
+| `sim/` | the annotated gate-level simulations of the reset races |
 | `formal/` | proofs that surviving mutants change no port |
 
 ## Status
@@ -149,7 +150,7 @@ synthesis, floorplan, power grid, scan, clock trees, routing, an ECO stage on
 the extracted routed layout, a repair stage and a partition clock-pin stage
 after it, and GDS of both levels; partition timing views per corner; the
 four-state reset simulation on the RTL and on the final netlists; the reset
-race simulation (`make reset-race`); the scan shift and capture simulation
+race simulations (`make reset-race`, `make axi-race`); the scan shift and capture simulation
 on the final netlists, with each synchronizer's stages adjacent in its
 chain; flat timing, insertion delay and skew across both levels in both
 modes at ss, tt and ff; the partition's budgets in all four positions;
