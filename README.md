@@ -12,23 +12,25 @@ AXI4-Lite logic.
 
 Status: the sources carry the mend of how the AXI slave and the core
 registers meet the two resets (specification, "Resets"; review rows 21 to
-24). Either reset closes the AXI port at once, the slave's state and the
+25). Either reset closes the AXI port at once, the slave's state and the
 toggles between the clocks see each reset only through a synchronizer, a
-transfer leaves from its registered handshakes one `aclk` cycle after it is
-taken (the commit edge is `a+4`), a read held behind half a write is
-answered SLVERR when the core is reset, and the core's answer toggles one
-edge after its read word (a swap is answered six `clk` cycles after its
-commit). **Release 1.1.1** (the commit that adds `runs/release_1_1_1.rst`)
-is these sources laid out and **signed off**:
-one `make signoff` in a fresh clone with an empty `build/` gave SIGNOFF
-PASS at the partition (29 checks) and at the top (31 checks), every check
-of the project's own scripts passed (`make checks`, `make targets`, the
-hand-off read back), and `signoff run --release` passed at both levels
-(record `runs/release_1_1_1.rst`; the clone was moved from commit 64b227c,
-whose flow files it uses, to fbe66ff for the last re-judging, as the record
-says). The figures below come from that run unless a line names another.
-The development of its layout is in `runs/reset_mend.rst` and
-`runs/clock_pins.rst`.
+transfer leaves from its held flags three `aclk` cycles after its last
+handshake (the commit edge is `a+8`), so that a transfer taken at the last
+`aclk` edge before `aresetn` falls is dropped whatever its master does at
+the fall, a read held behind half a write is answered SLVERR when the core
+is reset, and the core's answer toggles one edge after its read word (a swap
+is answered six `clk` cycles after its commit).
+
+**Release 1.1.1** (the commit that adds `runs/release_1_1_1.rst`) is the
+sources before review row 25 laid out and **signed off**: one `make
+signoff` in a fresh clone with an empty `build/` gave SIGNOFF PASS at the
+partition (29 checks) and at the top (31 checks), every check of the
+project's own scripts passed, and `signoff run --release` passed at both
+levels. The figures below come from that run. Its slave sends a transfer
+one `aclk` cycle after its last handshake and can send a payload that a
+master reset by `aresetn` never offered (review row 25). **Open:** the
+layout and sign-off of the current sources' top; the partition is
+unchanged by the mend.
 
 Release 1.2's change of function (`CONTROL` bit 2, `both_halves`) stays a
 patch to the sources (`eco/release_1_2.patch`, checked at RTL in CI). Its
@@ -159,8 +161,9 @@ lists; hand-off views, their read-back and manifest; the flat timing record,
 the risk analysis and the integration notes; sign-off of both levels and
 release 1.1.1 from a clean checkout; CI.
 
-Open: the items listed further below (the GDS step's doubled kit shapes,
-the slow antenna rounds, release 1.2's layout on the mended sources).
+Open: the layout and sign-off of the current sources' top (above), and the
+items listed further below (the GDS step's doubled kit shapes, the slow
+antenna rounds, release 1.2's layout on the mended sources).
 
 Partition: SIGNOFF PASS, 29 checks passed, among them slack at every corner
 and mode (setup +1.167 ns at ss on the output budget of `cfg_mask_rdata`,
@@ -196,7 +199,8 @@ The testbench checks each response against the interface note's bound
 (commit + 2 for a write and a register or map read, + 4 for a mask read, + 6
 for a swap), except for transfers cut by `rst_n` and reads taken with a part
 of a write, for which the note gives no bound and the bench keeps a loose
-limit of 24 edges. The crossing phase from `r+2` after a release is
+limit of 24 edges. A transfer refused with SLVERR after `rst_n` fell may be
+answered before its commit edge, which the bench then accepts. The crossing phase from `r+2` after a release is
 exercised in functional mode only; the cases that also run in test mode keep
 `hit_first` quiet after a release. The default mutant draw is caught in full
 at both levels (30/30, 20/20 in control logic). Extra draws on these
