@@ -355,8 +355,20 @@ ideal clocks and placement parasitics. A dash means the stage was not reached.
      - 0
      - 0
      - 189,910 / 186,815 (partition / top)
+   * - slave's wait, fresh clone
+     - bc769e7
+     - both
+     - final GDS; top skew check failed
+     - partition +1.167; top -2.558 (flow view, flow-only path)
+     - 
+     - partition +0.101; top -1.720 / -0.681 (flow view, slow / fast)
+     - 0
+     - 0
+     - 189,910 (partition)
 
-Records: ``release_1_1_1.rst`` (release 1.1.1: the clean run of the mended sources, its restarts, verdicts and figures against release 1.1), ``clock_pins.rst`` (the partition clock pins of the mended top: the ECO's pad cells that overshot, the stage that takes them out, and the budgets before and after), ``reset_mend.rst`` (the mend of the resets: cause and fix, the new tests and the reset race simulation, and the layout run from the mended sources), ``eco_1_2_figures.rst`` (release 1.2's ECO layout in its development build, timing beside release 1.1's), ``eco_1_2_metal_only.rst`` (the change of release 1.2 mapped onto release 1.1's spare cells and stopped before any wire, with the slew figures of each changed net and why the checkers cannot be reached), ``spares_development.rst`` (spare cells: the builds of both levels with them, the ECO's loose ends, the antenna repair and the quiet-spot sites), ``release_1_1.rst`` (release 1.1: spare cells at both levels, the clean run taken up at the top ECO, the cause and fix of the clock-pin miss, its verdicts and its figures against release 1.0.1), ``release_1_0_1.rst`` (release 1.0.1: the clean run with the corrected outline goal, its verdicts and its figures against release 1.0), ``release_1_0.rst`` (release 1.0: the clean run, its commands, times and verdicts),
+Records: ``slave_wait_layout.rst`` (the layout of the slave's wait: cause
+and fix, the AXI race simulation, the partition signed off and the top
+stopped by its skew check after the repair stage), ``release_1_1_1.rst`` (release 1.1.1: the clean run of the mended sources, its restarts, verdicts and figures against release 1.1), ``clock_pins.rst`` (the partition clock pins of the mended top: the ECO's pad cells that overshot, the stage that takes them out, and the budgets before and after), ``reset_mend.rst`` (the mend of the resets: cause and fix, the new tests and the reset race simulation, and the layout run from the mended sources), ``eco_1_2_figures.rst`` (release 1.2's ECO layout in its development build, timing beside release 1.1's), ``eco_1_2_metal_only.rst`` (the change of release 1.2 mapped onto release 1.1's spare cells and stopped before any wire, with the slew figures of each changed net and why the checkers cannot be reached), ``spares_development.rst`` (spare cells: the builds of both levels with them, the ECO's loose ends, the antenna repair and the quiet-spot sites), ``release_1_1.rst`` (release 1.1: spare cells at both levels, the clean run taken up at the top ECO, the cause and fix of the clock-pin miss, its verdicts and its figures against release 1.0.1), ``release_1_0_1.rst`` (release 1.0.1: the clean run with the corrected outline goal, its verdicts and its figures against release 1.0), ``release_1_0.rst`` (release 1.0: the clean run, its commands, times and verdicts),
 ``closure_pass.rst`` (both levels of the closure pass), ``top_eco.rst``
 (the top's ECO with two-way clock alignment, its sign-off, flat timing and budgets), ``top_signoff.rst`` (the top's whole sign-off runs and the flat timing),
 ``partition_signoff.rst`` (the partition's whole sign-off runs),

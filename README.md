@@ -29,8 +29,14 @@ project's own scripts passed, and `signoff run --release` passed at both
 levels. The figures below come from that run. Its slave sends a transfer
 one `aclk` cycle after its last handshake and can send a payload that a
 master reset by `aresetn` never offered (review row 25). **Open:** the
-layout and sign-off of the current sources' top; the partition is
-unchanged by the mend.
+layout and sign-off of the current sources' top. A fresh clone at commit
+bc769e7 (record `runs/slave_wait_layout.rst`) signed off the partition
+(SIGNOFF PASS, 29 checks, and `--release` PASS; figures equal to release
+1.1.1's) and built the top to GDS, but the top's skew check failed at ss
+(insertion 6.643 ns, skew 2.075 ns): the repair stage moved a clock gate's
+pin onto a leaf at the end of a delay-buffer chain. Its sign-off did not
+run. The integration notes, flat timing record, risk analysis and hand-off
+manifest describe release 1.1.1.
 
 Release 1.2's change of function (`CONTROL` bit 2, `both_halves`) stays a
 patch to the sources (`eco/release_1_2.patch`, checked at RTL in CI). Its
