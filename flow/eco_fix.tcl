@@ -159,9 +159,12 @@ note "2. nets over $slew_limit ns of slew: [dict size $slow_nets], buffered $buf
 # than $clock_reach um (Manhattan) from the buffer that drives it moves to
 # the nearest leaf net of the same tree,
 # below the same clock gate or port and through buffers only, whose driver
-# lies within that reach. The leaves of one tree were aligned to the same
-# target by the ECO, so the register keeps its clock within that alignment.
+# lies within that reach and whose clock, at the driver's output on the slow
+# corner, arrives within $clock_match ns of the register's present clock.
+# Leaves of one tree differ: some lie behind delay cells that the alignment
+# added, so a leaf is chosen by its arrival as well as its distance.
 set clock_reach 200
+set clock_match 0.05
 proc is_clock_buffer {inst} {
   return [regexp {^sky130_fd_sc_hd__(clkbuf|clkdlybuf4s|dlygate4sd|buf)_} [[$inst getMaster] getName]]
 }
@@ -224,6 +227,15 @@ proc tree_leaves {root} {
   }
   return $leaves
 }
+# Clock arrival at a buffer's output pin on the slow corner, in ns.
+proc output_arrival {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [clock_arrival [$inst getName]/[[$iterm getMTerm] getName] slow]
+    }
+  }
+  error "no output pin on [$inst getName]"
+}
 proc distance {inst x y} {
   lassign [$inst getLocation] ix iy
   return [um [expr {abs($ix - $x) + abs($iy - $y)}]]
@@ -265,25 +277,30 @@ foreach net $slow_clock_nets {
     if {$far <= $clock_reach || $kept <= 1} {
       break
     }
+    set present [clock_arrival [$sink getName]/[[$iterm getMTerm] getName] slow]
     set best ""
     foreach leaf [tree_leaves [tree_root $driver]] {
       set d [distance $leaf $x $y]
-      if {$d <= $clock_reach && ($best eq "" || $d < [lindex $best 0])} {
-        set best [list $d $leaf]
+      if {$d > $clock_reach || ($best ne "" && $d >= [lindex $best 0])} {
+        continue
+      }
+      set arrival [output_arrival $leaf]
+      if {abs($arrival - $present) <= $clock_match} {
+        set best [list $d $leaf $arrival]
       }
     }
     if {$best eq ""} {
-      note [format "3. %s/%s: %.0f um from %s, no leaf of its tree within %d um; left to sign-off" \
-        [$sink getName] [[$iterm getMTerm] getName] $far [$driver getName] $clock_reach]
+      note [format "3. %s/%s: %.0f um from %s, clock at %.3f ns; no leaf of its tree within %d um and %.2f ns; left to sign-off" \
+        [$sink getName] [[$iterm getMTerm] getName] $far [$driver getName] $present $clock_reach $clock_match]
       continue
     }
-    lassign $best d leaf
+    lassign $best d leaf arrival
     set target [output_net $leaf]
     $iterm disconnect
     $iterm connect $target
     lappend ::touched_nets $net $target
-    note [format "3. %s/%s: %.0f um from %s, moved to %s at %.0f um" \
-      [$sink getName] [[$iterm getMTerm] getName] $far [$driver getName] [$leaf getName] $d]
+    note [format "3. %s/%s: %.0f um from %s, clock at %.3f ns, moved to %s at %.0f um, its output at %.3f ns" \
+      [$sink getName] [[$iterm getMTerm] getName] $far [$driver getName] $present [$leaf getName] $d $arrival]
     incr moved
     incr kept -1
   }
