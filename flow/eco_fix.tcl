@@ -155,18 +155,29 @@ dict for {name slew} $slow_nets {
 note "2. nets over $slew_limit ns of slew: [dict size $slow_nets], buffered $buffered"
 
 # 3. CLOCK SINKS FAR FROM THEIR LEAF BUFFER
-# On a clock net whose slew is too slow, a register whose clock pin lies more
-# than $clock_reach um (Manhattan) from the buffer that drives it moves to
-# the nearest leaf net of the same tree,
-# below the same clock gate or port and through buffers only, whose driver
-# lies within that reach and whose clock, at the driver's output on the slow
-# corner, arrives within $clock_match ns of the register's present clock.
-# Leaves of one tree differ: some lie behind delay cells that the alignment
-# added, so a leaf is chosen by its arrival as well as its distance.
+# On a clock net whose slew is too slow, a register or clock gate whose clock
+# pin lies more than $clock_reach um (Manhattan) from the buffer that drives
+# it, and which is not that net's only load, moves to the nearest net of the
+# same tree (below the same clock gate or port, through buffers only) whose
+# driver lies within that reach and whose clock, at the driver's output on
+# the slow corner, arrives within $clock_match ns of the pin's present clock.
+# Buffers of one tree differ: some stand behind delay cells that the
+# alignment added, so a host is chosen by its arrival as well as its distance.
+# Diodes that the antenna repair put on the old net's far wire go with it:
+# a diode more than $diode_reach um from every other pin of its net is
+# removed, and round 4 below adds what the new wires need.
+# A far pin that no host serves goes, with the other such pins of its net,
+# to a clkbuf_8 beside the net's driver: the long wire then loads that buffer
+# alone, and the pins' clock comes later by the buffer's delay, which this
+# report gives.
 set clock_reach 200
 set clock_match 0.05
+set diode_reach 30
 proc is_clock_buffer {inst} {
   return [regexp {^sky130_fd_sc_hd__(clkbuf|clkdlybuf4s|dlygate4sd|buf)_} [[$inst getMaster] getName]]
+}
+proc is_diode {inst} {
+  return [string match sky130_fd_sc_hd__diode_* [[$inst getMaster] getName]]
 }
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
@@ -198,9 +209,9 @@ proc tree_root {inst} {
     set inst $up
   }
 }
-# Buffers below a root that drive at least one register clock pin (CLK).
-proc tree_leaves {root} {
-  set leaves {}
+# Every buffer below a root, the root included, through buffers only.
+proc tree_buffers {root} {
+  set found {}
   set queue [list $root]
   while {[llength $queue]} {
     set inst [lindex $queue 0]
@@ -209,23 +220,14 @@ proc tree_leaves {root} {
     if {$net eq "NULL"} {
       continue
     }
-    set leaf 0
+    lappend found $inst
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
+      if {[$iterm isInputSignal] && [is_clock_buffer [$iterm getInst]]} {
+        lappend queue [$iterm getInst]
       }
-      set sink [$iterm getInst]
-      if {[is_clock_buffer $sink]} {
-        lappend queue $sink
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        set leaf 1
-      }
-    }
-    if {$leaf} {
-      lappend leaves $inst
     }
   }
-  return $leaves
+  return $found
 }
 # Clock arrival at a buffer's output pin on the slow corner, in ns.
 proc output_arrival {inst} {
@@ -239,6 +241,16 @@ proc output_arrival {inst} {
 proc distance {inst x y} {
   lassign [$inst getLocation] ix iy
   return [um [expr {abs($ix - $x) + abs($iy - $y)}]]
+}
+# Loads of a net other than diodes.
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
 }
 # Only the nets where a register clock pin lies over $clock_slew_limit ns at
 # the typical corner are changed: 10% under the specification's 150 ps.
@@ -255,6 +267,8 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 set moved 0
+set removed_diodes 0
+set far_buffers 0
 foreach net $slow_clock_nets {
   set driver [driver_inst $net]
   if {$driver eq "NULL" || ![is_clock_buffer $driver]} {
@@ -262,50 +276,106 @@ foreach net $slow_clock_nets {
     continue
   }
   set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" || [is_clock_buffer [$iterm getInst]]} {
+  foreach iterm [net_loads $net] {
+    if {[[$iterm getMTerm] getName] ne "CLK" || [is_clock_buffer [$iterm getInst]]} {
       continue
     }
     lassign [[$iterm getInst] getLocation] x y
     lappend sinks [list [distance $driver $x $y] $iterm]
   }
-  set kept [llength $sinks]
+  set remaining [llength [net_loads $net]]
+  set unserved {}
+  set lost 0
   foreach entry [lsort -real -decreasing -index 0 $sinks] {
     lassign $entry far iterm
     set sink [$iterm getInst]
+    set pin_name [$sink getName]/[[$iterm getMTerm] getName]
     lassign [$sink getLocation] x y
-    if {$far <= $clock_reach || $kept <= 1} {
+    if {$far <= $clock_reach} {
       break
     }
-    set present [clock_arrival [$sink getName]/[[$iterm getMTerm] getName] slow]
+    if {$remaining <= 1} {
+      note [format "3. %s: %.0f um from %s, the net's only load; left to sign-off" $pin_name $far [$driver getName]]
+      continue
+    }
+    set present [clock_arrival $pin_name slow]
     set best ""
-    foreach leaf [tree_leaves [tree_root $driver]] {
-      set d [distance $leaf $x $y]
+    foreach host [tree_buffers [tree_root $driver]] {
+      if {$host eq $driver} {
+        continue
+      }
+      set d [distance $host $x $y]
       if {$d > $clock_reach || ($best ne "" && $d >= [lindex $best 0])} {
         continue
       }
-      set arrival [output_arrival $leaf]
+      set arrival [output_arrival $host]
       if {abs($arrival - $present) <= $clock_match} {
-        set best [list $d $leaf $arrival]
+        set best [list $d $host $arrival]
       }
     }
     if {$best eq ""} {
-      note [format "3. %s/%s: %.0f um from %s, clock at %.3f ns; no leaf of its tree within %d um and %.2f ns; left to sign-off" \
-        [$sink getName] [[$iterm getMTerm] getName] $far [$driver getName] $present $clock_reach $clock_match]
+      note [format "3. %s: %.0f um from %s, clock at %.3f ns; no buffer of its tree within %d um and %.2f ns" \
+        $pin_name $far [$driver getName] $present $clock_reach $clock_match]
+      lappend unserved [list $iterm $present]
       continue
     }
-    lassign $best d leaf arrival
-    set target [output_net $leaf]
+    lassign $best d host arrival
+    set target [output_net $host]
     $iterm disconnect
     $iterm connect $target
     lappend ::touched_nets $net $target
-    note [format "3. %s/%s: %.0f um from %s, clock at %.3f ns, moved to %s at %.0f um, its output at %.3f ns" \
-      [$sink getName] [[$iterm getMTerm] getName] $far [$driver getName] $present [$leaf getName] $d $arrival]
+    note [format "3. %s: %.0f um from %s, clock at %.3f ns, moved to %s at %.0f um, its output at %.3f ns" \
+      $pin_name $far [$driver getName] $present [$host getName] $d $arrival]
     incr moved
-    incr kept -1
+    incr remaining -1
+    incr lost
+  }
+  if {[llength $unserved] && [llength $unserved] < $remaining} {
+    set name clock_far_$far_buffers
+    set buffer [odb::dbInst_create $block [master sky130_fd_sc_hd__clkbuf_8] $name]
+    set far_net [odb::dbNet_create $block ${name}_net]
+    $far_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $far_net
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    foreach entry $unserved {
+      lassign $entry iterm present
+      $iterm disconnect
+      $iterm connect $far_net
+      note [format "3. %s/%s: clock at %.3f ns, now behind %s beside %s" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $present $name [$driver getName]]
+    }
+    lappend ::new_insts $buffer
+    lappend ::touched_nets $net $far_net
+    incr far_buffers
+    incr lost
+  }
+  if {$lost} {
+    # Diodes left on the old net's far wire.
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {![is_diode [$iterm getInst]]} {
+        lappend pins [$iterm getInst]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set diode [$iterm getInst]
+      if {![is_diode $diode]} {
+        continue
+      }
+      lassign [$diode getLocation] x y
+      set near [tcl::mathfunc::min {*}[lmap inst $pins {distance $inst $x $y}]]
+      if {$near > $diode_reach} {
+        note [format "3. diode %s on %s, %.0f um from its nearest pin, removed" [$diode getName] [$net getName] $near]
+        odb::dbInst_destroy $diode
+        incr removed_diodes
+      }
+    }
+    lappend ::touched_nets $net
   }
 }
-note "3. clock sinks moved to a nearer leaf: $moved"
+note "3. clock pins moved to a nearer buffer: $moved; clock buffers for far pins: $far_buffers; diodes removed: $removed_diodes"
 
 # PLACEMENT OF THE NEW CELLS
 # Every other cell is locked, so that only the new buffers move.
