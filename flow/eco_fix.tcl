@@ -163,9 +163,11 @@ note "2. nets over $slew_limit ns of slew: [dict size $slow_nets], buffered $buf
 # the slow corner, arrives within $clock_match ns of the pin's present clock.
 # Buffers of one tree differ: some stand behind delay cells that the
 # alignment added, so a host is chosen by its arrival as well as its distance.
-# Diodes that the antenna repair put on the old net's far wire go with it:
-# a diode more than $diode_reach um from every other pin of its net is
-# removed, and round 4 below adds what the new wires need.
+# Diodes that the antenna repair put on the old net's far wire would keep
+# that wire: a diode more than $diode_reach um from every other pin of its
+# net moves beside the net's driver, and round 4 below adds what the new
+# wires need. (Destroying the diodes here made the later antenna repair
+# crash in dbInst::getBBox.)
 # A far pin that no host serves goes, with the other such pins of its net,
 # to a clkbuf_8 beside the net's driver: the long wire then loads that buffer
 # alone, and the pins' clock comes later by the buffer's delay, which this
@@ -267,7 +269,7 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 set moved 0
-set removed_diodes 0
+set moved_diodes 0
 set far_buffers 0
 foreach net $slow_clock_nets {
   set driver [driver_inst $net]
@@ -367,15 +369,18 @@ foreach net $slow_clock_nets {
       lassign [$diode getLocation] x y
       set near [tcl::mathfunc::min {*}[lmap inst $pins {distance $inst $x $y}]]
       if {$near > $diode_reach} {
-        note [format "3. diode %s on %s, %.0f um from its nearest pin, removed" [$diode getName] [$net getName] $near]
-        odb::dbInst_destroy $diode
-        incr removed_diodes
+        $diode setLocation {*}[[driver_inst $net] getLocation]
+        $diode setPlacementStatus PLACED
+        lappend ::new_insts $diode
+        note [format "3. diode %s on %s, %.0f um from its nearest pin, moved beside %s" \
+          [$diode getName] [$net getName] $near [[driver_inst $net] getName]]
+        incr moved_diodes
       }
     }
     lappend ::touched_nets $net
   }
 }
-note "3. clock pins moved to a nearer buffer: $moved; clock buffers for far pins: $far_buffers; diodes removed: $removed_diodes"
+note "3. clock pins moved to a nearer buffer: $moved; clock buffers for far pins: $far_buffers; diodes moved: $moved_diodes"
 
 # PLACEMENT OF THE NEW CELLS
 # Every other cell is locked, so that only the new buffers move.
