@@ -18,20 +18,20 @@ csv_sector,wire_length_um,962110
 csv_top,aspect_ratio,1.01018
 csv_top,bench_frame_cycles,2
 csv_top,bench_latency_cycles,10
-csv_top,cell_area_um2,186865
+csv_top,cell_area_um2,188844
 csv_top,core_area_um2,4.09613e+06
 csv_top,die_area_um2,4.18159e+06
-csv_top,excepted_endpoints,474
+csv_top,excepted_endpoints,498
 csv_top,exceptions,8
-csv_top,hold_slack_ns,0.050597
+csv_top,hold_slack_ns,0.01526
 csv_top,latency_spread_cycles,0
 csv_top,max_delays_ns,30
 csv_top,period_ns,12.5
-csv_top,power_mw,82.3133
-csv_top,setup_slack_ns,1.00521
-csv_top,synth_cells,15979
-csv_top,timed_endpoints,10757
-csv_top,wire_length_um,1.67391e+06
+csv_top,power_mw,82.6046
+csv_top,setup_slack_ns,0.734675
+csv_top,synth_cells,15989
+csv_top,timed_endpoints,10793
+csv_top,wire_length_um,1.67282e+06
 csv_top_eco,aspect_ratio,1.01018
 csv_top_eco,bench_frame_cycles,2
 csv_top_eco,bench_latency_cycles,10
