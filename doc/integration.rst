@@ -5,17 +5,18 @@ Erzurum-CSV is handed over as one hardened block, ``csv_top``, which holds four
 copies of the hardened partition ``csv_sector`` (``u_sector0`` in the south to
 ``u_sector3`` in the north) and four map SRAMs
 (``sky130_sram_2kbyte_1rw1r_32x512_8``). Both levels are built from this
-repository; the chip sees only ``csv_top``. The hand-off is release 1.1.1. Every figure below comes from
-its final layouts and their sign-off runs, made by one ``make signoff`` from
-a clean checkout with the flow files of commit 64b227c (record "Release
-1.1.1" in ``runs/``); both levels are signed off, SIGNOFF PASS and
+repository; the chip sees only ``csv_top``. The hand-off is release 1.1.2. Every figure below comes from
+its final layouts and their sign-off runs, made by ``make signoff`` from
+a clean checkout with the flow files of commit b68ba0a (record "Release
+1.1.2" in ``runs/``); both levels are signed off, SIGNOFF PASS and
 ``signoff run --release`` PASS at each. The partition's layout is the one of
-release 1.1, rebuilt equal by checksum. Figures come from these unless a
-line names another source.
+release 1.1, rebuilt with equal netlists, LEF and Liberty views. Figures
+come from these unless a line names another source.
 
 Against release 1.1 the block answers AXI4-Lite transfers later (the commit
-edge moves from ``a+2`` to ``a+4``, interface note "AXI4-Lite transfers"),
-and either reset closes the AXI port at once (interface note "Resets").
+edge moves from ``a+2`` to ``a+8``: a transfer leaves three ``aclk`` cycles
+after its last handshake, interface note "AXI4-Lite transfers"), and either
+reset closes the AXI port at once (interface note "Resets").
 Release 1.2's change of function, ``CONTROL`` bit 2 (``both_halves``,
 interface note "Registers"), is closed at RTL only, as a patch to these
 sources, so the handed-off block reads the bit as 0 and ignores its write.
@@ -70,15 +71,20 @@ four partition ``clk`` pins and a branch to the four SRAM ``clk0`` pins; the
 partitions' own trees take the clock on to their registers. On the extracted
 layout, delay cells were taken out of late register groups and of the
 partition branch and put in ahead of early groups and of the top registers'
-root, so that every group lies near one target at ss; one register far from
-its leaf buffer was moved to a nearer leaf of the same tree. On the routed
+root, so that every group lies near one target at ss. Clock pins far from
+their driver were moved to a nearer buffer of the same tree whose clock
+arrives within 0.05 ns of theirs (three pins), or put behind a new
+``clkbuf_8`` beside their driver where no such buffer lay within 200 um
+(``u_output.u_gate_e6``, ``u_stub_input.u_gate_e6`` and ``u_gate_e8``,
+``u_stub_input.in_lock_e3``), which makes their clock later by that
+buffer's delay. On the routed
 top, a delay cell ahead of a partition's leaf buffer is taken out again
 where that pin is late against its due time (``6_clock.odb``). The insertion
 delays from the block's clock pin, on extracted parasitics, are:
 
 The figures are the flat timing of the final layouts (``func``, late
 arrival with 5% OCV; ``make targets`` and ``make flat-report``). The worst
-insertion at tt_025C_1v80 is 3.115 ns.
+insertion at tt_025C_1v80 is 3.086 ns.
 
 .. list-table::
    :header-rows: 1
@@ -87,26 +93,26 @@ insertion at tt_025C_1v80 is 3.115 ns.
      - ss_100C_1v60 min / mean / max (ns)
      - ff_n40C_1v95 min / mean / max (ns)
    * - top registers, ``clk`` (1,814)
-     - 5.130 / 5.319 / 5.621
-     - 1.869 / 1.936 / 2.047
-   * - top registers, ``aclk`` (113)
-     - 5.410 / 5.472 / 5.503
-     - 1.977 / 2.006 / 2.022
+     - 4.811 / 5.185 / 5.449
+     - 1.806 / 1.923 / 2.017
+   * - top registers, ``aclk`` (119)
+     - 5.233 / 5.306 / 5.339
+     - 1.922 / 1.954 / 1.973
    * - SRAM ``clk0``, ``u_map_a0`` / ``a1`` / ``b0`` / ``b1``
-     - 5.453 / 5.428 / 5.440 / 5.446
-     - 1.984 / 1.972 / 1.978 / 1.979
+     - 5.270 / 5.262 / 5.260 / 5.289
+     - 1.922 / 1.914 / 1.917 / 1.924
    * - ``u_sector0`` registers (2,240)
-     - 5.216 / 5.376 / 5.559
-     - 1.940 / 2.002 / 2.068
+     - 4.983 / 5.143 / 5.326
+     - 1.851 / 1.912 / 1.979
    * - ``u_sector1``
-     - 5.194 / 5.353 / 5.536
-     - 1.920 / 1.982 / 2.049
+     - 4.975 / 5.135 / 5.318
+     - 1.841 / 1.902 / 1.969
    * - ``u_sector2``
-     - 5.203 / 5.363 / 5.546
-     - 1.922 / 1.983 / 2.050
+     - 5.109 / 5.269 / 5.452
+     - 1.895 / 1.957 / 2.023
    * - ``u_sector3``
-     - 5.197 / 5.356 / 5.539
-     - 1.930 / 1.991 / 2.058
+     - 5.005 / 5.165 / 5.348
+     - 1.860 / 1.922 / 1.988
 
 The partition's own tree takes 2.206 to 2.538 ns (mean 2.360 ns) at ss,
 1.238 to 1.406 ns (mean 1.320 ns) at tt and 0.808 to 0.928 ns (mean
@@ -116,8 +122,8 @@ that a top leaf buffer gives the pin (0.33, 0.21 and 0.15 ns). The top plans
 each partition pin at the top registers' mean less that mean.
 
 Skew across both levels, every register and ``clk0`` pin of the block
-included, is 0.467 ns at ss, 0.296 ns at tt and 0.190 ns at ff for ``clk``
-and 0.088 ns at ss for ``aclk`` (limit 0.8 ns), arrivals taken midway between
+included, is 0.610 ns at ss, 0.350 ns at tt and 0.207 ns at ff for ``clk``
+and 0.102 ns at ss for ``aclk`` (limit 0.8 ns), arrivals taken midway between
 early and late. The chip clock tree
 should balance the block against its own registers by the mean register
 insertion above.
@@ -171,44 +177,46 @@ would be a miss):
      - Input hold, ff (``hit_data``)
      - Clock pin, ss / ff
    * - ``u_sector0``
-     - +0.481
-     - +0.639
-     - +0.207
-     - +0.004
-     - +0.033 / +0.034
+     - +0.381
+     - +0.974
+     - +0.165
+     - +0.072
+     - +0.056 / +0.085
    * - ``u_sector1``
-     - +0.458
-     - +0.945
-     - +0.193
-     - +0.021
-     - +0.056 / +0.052
+     - +0.373
+     - +0.909
+     - +0.157
+     - +0.081
+     - +0.044 / +0.074
    * - ``u_sector2``
-     - +0.467
-     - +2.040
-     - +0.168
-     - +0.020
-     - +0.046 / +0.051
+     - +0.507
+     - +2.081
+     - +0.092
+     - +0.032
+     - +0.009 / +0.063
    * - ``u_sector3``
-     - +0.459
-     - +3.287
-     - +0.229
-     - +0.013
-     - +0.051 / +0.043
+     - +0.401
+     - +3.347
+     - +0.032
+     - +0.063
+     - +0.078 / +0.095
 
 Every budget is met in all four positions. The output setup margins are
 those of the scan outputs in ``shift`` (20 ns budget); in ``func`` the
-outputs keep +4.443 ns or more. The clock pin window (0.1 ns each way around
+outputs keep +3.861 ns or more. The clock pin window (0.1 ns each way around
 ``T - I``) is judged against the partition's insertion ``I`` from its timing
 view at the same corner; with views timed on one extraction for every corner
 and a 0.3 ns pin edge, the fast ``I`` had read 0.911 ns where the partition
 in place takes 0.857 ns, and two pins had missed the window at ff (record
 "Partition views per corner, and a clean run with them"); the views handed
 over are timed per corner and read 0.866 ns. The output hold budgets hold
-because the block delays the 77 outputs nearest the budget with one delay
-cell each at their top loads (65 of ``u_sector2``, 7 of ``u_sector1``, 5 of
-``u_sector3``, among ``lc_centre``, ``lc_count``, ``lc_overflow``,
+because the block delays the 86 outputs nearest the budget with one cell
+each at their top loads (81 delay cells, four ``clkbuf_2`` and one
+``buf_2``; 70 of ``u_sector2``, 13 of ``u_sector1``, 2 of ``u_sector3`` and
+1 of ``u_sector0``, among ``lc_centre``, ``lc_count``, ``lc_overflow``,
 ``lc_size`` and ``lc_valid``); a chip that rebuilds the top must keep that
-step.
+step. ``u_sector2``'s clock pin is the closest to its window: 0.092 ns late
+at ss against 0.1 ns.
 
 Power and IR drop
 -----------------
@@ -231,7 +239,7 @@ recorded run):
      - 1.0%
    * - ``csv_top`` (the four partitions and the four SRAMs at 5.0 mW each
        included, 70.06 mW together)
-     - 82.29
+     - 82.60
      - 0.84 mV, 0.047%
      - 2.0%
 
@@ -307,24 +315,24 @@ the slowdown of its arcs at ss that it tolerates; and for each partition the
 slack of the ``lc_*`` paths. In short:
 
 * Read path (``clk0`` to ``dout0`` to the register that takes it): setup
-  slack at ss +1.005 ns (``u_map_a0``, into ``u_regs.response_rdata``, the
-  block's worst setup path), +2.637 (``a1``), +1.317 (``b0``) and +2.784 ns
-  (``b1``); at ff +4.06 to +4.64 ns; hold +6.59 ns or more.
-* Address, control and data inputs of port 0: setup at ss +6.271 ns or
-  more (``u_map_a0/addr0``), hold at ff +0.313 ns or more
-  (``u_map_b1/din0``).
-* Each ``clk0`` lands between 0.025 and 0.290 ns after the register at the
+  slack at ss +0.735 ns (``u_map_a0``, into ``u_regs.response_rdata``, the
+  block's worst setup path), +2.545 (``a1``), +1.105 (``b0``) and +2.466 ns
+  (``b1``); at ff +4.02 to +4.59 ns; hold +6.59 ns or more.
+* Address, control and data inputs of port 0: setup at ss +6.409 ns or
+  more (``u_map_a0/addr0``), hold at ff +0.323 ns or more
+  (``u_map_b1/wmask0``).
+* Each ``clk0`` lands between 0.052 and 0.267 ns after the register at the
   other end of its worst setup path (ss, midway arrivals); on the read paths
-  it comes 0.086 to 0.271 ns after it.
+  it comes 0.176 to 0.259 ns after it.
 * Tolerated slowdown at ss: the macros' delay and check derates scaled
   together by ``s``, searched by ``make flat-report`` until a check fails;
-  the read setup fails first, and every check passes up to ``s`` = 3.15
-  for ``u_map_a0`` (a late delay derate of 3.47 on the typical view), 6.69
-  for ``a1``, 3.81 for ``b0`` and 7.03 for ``b1``. This rests on scaling the
+  the read setup fails first, and every check passes up to ``s`` = 2.58
+  for ``u_map_a0`` (a late delay derate of 2.84 on the typical view), 6.44
+  for ``a1``, 3.33 for ``b0`` and 6.30 for ``b1``. This rests on scaling the
   typical view, not on a characterized slow view.
 * Partition outputs (``lc_*`` to the top register that takes them): setup at
-  ss +6.339 ns or more, hold at ff +0.416 ns or more (``u_sector1`` into
-  ``u_crossbar.own_centre[109]``), with the clock arrivals at both ends
+  ss +5.660 ns or more, hold at ff +0.342 ns or more (``u_sector3`` into
+  ``u_output.size_e6[17]``), with the clock arrivals at both ends
   given in the record.
 
 These figures are from the final layouts named at the head of these notes.
@@ -356,8 +364,8 @@ two ``nand2_2``, two ``nor2_2``, one each of ``a21oi_2``, ``o21ai_2``,
    * - ``csv_top`` (outside the partitions)
      - 20
      - 300
-     - 3,049.2
-     - 1.47%
+     - 3,051.7
+     - 1.45%
 
 The lists ``runs/spares_csv_sector.txt`` and ``runs/spares_csv_top.txt``
 (``make spare-list``, written by ``scripts/list_spares.tcl`` from each
@@ -384,12 +392,12 @@ State as handed over:
   scan, and counts in the chain lengths under "Scan".
 * Flop sizes: the design repair sizes a spare flop up where its ``Q`` drives
   a long scan hop. The partition's flops are all ``_1``. At the top, whose
-  hops from a cluster to the next flop run 300 to 880 um, 13 of the 40
+  hops from a cluster to the next flop run 300 to 880 um, 11 of the 40
   spare flops came out larger: ``sdfrtp_4`` and ``sdfxtp_4`` in
-  ``banda0b0``, and ``sdfrtp_2`` or ``sdfxtp_2`` in ``banda1b1``,
-  ``grid00``, ``grid01``, ``grid11``, ``grid30``, ``grid31``, ``grid40``,
-  ``grid41``, ``mapa0``, ``mapb1`` and ``sector3``. The top's spare area is
-  3,049.2 um2 with these sizes. Take
+  ``banda0b0``, ``sdfxtp_4`` in ``banda1b1``, ``sdfrtp_4`` in ``sector3``,
+  and ``sdfrtp_2`` or ``sdfxtp_2`` in ``grid00``, ``grid11``, ``grid30``,
+  ``grid40``, ``grid41``, ``mapa0`` and ``mapb1``. The top's spare area is
+  3,051.7 um2 with these sizes. Take
   the cell from the spare list, not from the instance name.
 
 Clusters lie within 96 um of every point of the partition's core, but the
@@ -413,59 +421,58 @@ repeaters of the placement and timing repair are left out.
      - Beyond 100 / 200 / 300 um
    * - ``u_output``
      - 269
-     - 177 / 134 / 133
+     - 195 / 133 / 133
      - 609
-     - 191 / 164 / 142
+     - 205 / 161 / 143
    * - ``g_checker[0]`` to ``[3]``
      - 40
-     - 39 / 27 / 10
-     - 5,463
-     - 3,594 / 333 / 3
+     - 33 / 17 / 0
+     - 5,456
+     - 3,688 / 340 / 0
+   * - ``u_axi_slave``
+     - 109
+     - 104 / 39 / 0
+     - 166
+     - 115 / 96 / 0
    * - ``u_stub_input``
      - 338
-     - 228 / 40 / 0
+     - 188 / 33 / 0
      - 19
-     - 6 / 4 / 0
+     - 5 / 0 / 0
    * - ``u_regs``
      - 145
-     - 55 / 7 / 0
-     - 546
-     - 183 / 24 / 0
-   * - ``u_axi_slave``
-     - 103
-     - 103 / 54 / 0
-     - 139
-     - 124 / 78 / 0
+     - 34 / 2 / 0
+     - 549
+     - 181 / 24 / 0
    * - ``u_map``
      - 476
-     - 337 / 51 / 0
-     - 4,091
-     - 2,639 / 379 / 0
+     - 281 / 19 / 0
+     - 4,059
+     - 2,280 / 86 / 0
    * - ``u_reset_*``, ``u_sync_*``
      - 12
-     - 11 / 10 / 0
+     - 12 / 5 / 0
      - 1
      - 1 / 1 / 0
    * - ``u_crossbar``
      - 504
-     - 247 / 31 / 0
-     - 2,557
-     - 1,243 / 41 / 0
+     - 272 / 16 / 0
+     - 2,558
+     - 1,004 / 46 / 0
 
 The output stage lies furthest away. Its 133 output registers (every
-``u_output.vstub_*`` flop) and the 142 gates ahead of them stand in the east
-strip beside the vetoed-stub pins, 358 to 857 um from the nearest spare.
-A later change to the
-vetoed-stub outputs must therefore be planned as a change in the base
-layers, unless the spare's detour is shown to meet the output budget. Of the
-checkers, 10 registers and 3 gates lie 301 to 351 um from a spare, and 17
-more registers beyond 200 um. Beyond
-200 um lie also the AXI slave's request registers at the north edge (54
-registers, up to 277 um), the reset synchronizers beside them, and in the
-middle of the logic column part of the crossbar's centre registers, the
-map's window bounds and some stub input fields. A change there can reach a
-spare, but over a wire of 200 to 300 um that must be timed before it is
-taken. The checkers show the limit: their decisions are driven
+``u_output.vstub_*`` flop) and the 143 gates beyond 300 um stand in the
+east strip beside the vetoed-stub pins, the registers 360 to 842 um and
+the gates 300 to 827 um from the nearest spare. A later change to the vetoed-stub outputs must therefore be planned
+as a change in the base layers, unless the spare's detour is shown to meet
+the output budget. No register or gate of the checkers lies beyond 300 um
+of a spare; 17 of their registers and 340 of their gates lie beyond 200 um
+(registers up to 287 um). Beyond 200 um lie also the AXI slave's request registers at
+the north edge (39 registers, up to 268 um), the reset synchronizers beside
+them, and in the middle of the logic column part of the crossbar's centre
+registers, the map's window bounds and some stub input fields. A change
+there can reach a spare, but over a wire of 200 to 300 um that must be timed
+before it is taken. The checkers show the limit: their decisions are driven
 by ``a21oi_1`` cells, which broke the 1.0 ns slew limit at ss over the 202
 to 221 um to the nearest cluster of release 1.1's layout, so release 1.2's change of the veto
 decision could not be made in metal alone (run record "Release 1.2 change

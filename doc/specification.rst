@@ -282,10 +282,13 @@ tree:
   reference register, lies under 0.04 ns gets a delay cell at its loads.
 * After the ECO, a repair stage works on the routed layout extracted with
   each corner's own rules. On a clock net whose slew at a register pin lies
-  over 135 ps at tt, a register more than 200 um from its leaf buffer moves
-  to the nearest leaf of the same tree (below the same clock gate or port,
-  through buffers only) within 200 um; the ECO aligned those leaves to the
-  same target.
+  over 135 ps at tt, a register or clock gate more than 200 um from its
+  driver, and not that net's only load, moves to the nearest buffer of the
+  same tree (below the same clock gate or port, through buffers only) within
+  200 um whose clock arrives within 0.05 ns of the pin's own at ss; antenna
+  diodes left on the old net's far wire move beside its driver. A far pin
+  that no such buffer serves goes behind a ``clkbuf_8`` beside its driver,
+  which makes its clock later by that buffer's delay.
 
 ``T`` must never exceed 6.0 ns and skew across both levels must stay within
 0.8 ns; the aim is 5.0 ns and 0.6 ns.

@@ -365,8 +365,38 @@ ideal clocks and placement parasitics. A dash means the stage was not reached.
      - 0
      - 0
      - 189,910 (partition)
+   * - repair stage, far clock pins to a leaf of matching arrival (same build)
+     - efc6a6a
+     - csv_top
+     - skew check passed (0.481 ns at ss); top sign-off failed on clock slew at tt (175.77 ps, 11 pins) and its record row
+     - +0.683 (top, ss)
+     - 0
+     - +0.071 (top, ff)
+     - 0
+     - 0
+     - 188,772 (top)
+   * - repair stage, any buffer of matching arrival, far diodes destroyed (same build)
+     - 08b5e3d
+     - csv_top
+     - repair stage crashed in its antenna repair (signal 11)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - release 1.1.2 (same build, far diodes moved; record renewed at 2a165e8)
+     - b68ba0a
+     - both
+     - SIGNOFF PASS at both levels (29 and 31 checks) and --release PASS at both; checks, flat targets, budgets in all four positions, layout and spare targets met
+     - +1.167 / +0.735 (partition / top, ss)
+     - 0
+     - +0.101 / +0.015 (partition / top, ff)
+     - 0
+     - 0
+     - 189,910 / 188,844 (partition / top)
 
-Records: ``slave_wait_layout.rst`` (the layout of the slave's wait: cause
+Records: ``release_1_1_2.rst`` (release 1.1.2: the repair stage's clock-pin step mended in three runs on the build of the slave's wait, verdicts and figures against release 1.1.1), ``slave_wait_layout.rst`` (the layout of the slave's wait: cause
 and fix, the AXI race simulation, the partition signed off and the top
 stopped by its skew check after the repair stage), ``release_1_1_1.rst`` (release 1.1.1: the clean run of the mended sources, its restarts, verdicts and figures against release 1.1), ``clock_pins.rst`` (the partition clock pins of the mended top: the ECO's pad cells that overshot, the stage that takes them out, and the budgets before and after), ``reset_mend.rst`` (the mend of the resets: cause and fix, the new tests and the reset race simulation, and the layout run from the mended sources), ``eco_1_2_figures.rst`` (release 1.2's ECO layout in its development build, timing beside release 1.1's), ``eco_1_2_metal_only.rst`` (the change of release 1.2 mapped onto release 1.1's spare cells and stopped before any wire, with the slew figures of each changed net and why the checkers cannot be reached), ``spares_development.rst`` (spare cells: the builds of both levels with them, the ECO's loose ends, the antenna repair and the quiet-spot sites), ``release_1_1.rst`` (release 1.1: spare cells at both levels, the clean run taken up at the top ECO, the cause and fix of the clock-pin miss, its verdicts and its figures against release 1.0.1), ``release_1_0_1.rst`` (release 1.0.1: the clean run with the corrected outline goal, its verdicts and its figures against release 1.0), ``release_1_0.rst`` (release 1.0: the clean run, its commands, times and verdicts),
 ``closure_pass.rst`` (both levels of the closure pass), ``top_eco.rst``

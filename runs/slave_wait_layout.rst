@@ -149,3 +149,6 @@ Not done
 * The repair stage's leaf choice is not mended here, and no layout of the
   current top exists that passes the skew check.
 * The ECO's antenna rounds took 3.5 hours, three times release 1.1.1's.
+
+The record "Release 1.1.2" takes this build up from the ECO's database with
+the repair stage mended.

@@ -21,22 +21,22 @@ the fall, a read held behind half a write is answered SLVERR when the core
 is reset, and the core's answer toggles one edge after its read word (a swap
 is answered six `clk` cycles after its commit).
 
-**Release 1.1.1** (the commit that adds `runs/release_1_1_1.rst`) is the
-sources before review row 25 laid out and **signed off**: one `make
-signoff` in a fresh clone with an empty `build/` gave SIGNOFF PASS at the
-partition (29 checks) and at the top (31 checks), every check of the
+**Release 1.1.2** (commit 2a165e8; flow files of commit b68ba0a; record
+`runs/release_1_1_2.rst`) is these sources laid out and **signed off**: in
+a fresh clone with an empty `build/`, `make signoff` gave SIGNOFF PASS at
+the partition (29 checks) and at the top (31 checks), every check of the
 project's own scripts passed, and `signoff run --release` passed at both
-levels. The figures below come from that run. Its slave sends a transfer
-one `aclk` cycle after its last handshake and can send a payload that a
-master reset by `aresetn` never offered (review row 25). **Open:** the
-layout and sign-off of the current sources' top. A fresh clone at commit
-bc769e7 (record `runs/slave_wait_layout.rst`) signed off the partition
-(SIGNOFF PASS, 29 checks, and `--release` PASS; figures equal to release
-1.1.1's) and built the top to GDS, but the top's skew check failed at ss
-(insertion 6.643 ns, skew 2.075 ns): the repair stage moved a clock gate's
-pin onto a leaf at the end of a delay-buffer chain. Its sign-off did not
-run. The integration notes, flat timing record, risk analysis and hand-off
-manifest describe release 1.1.1.
+levels. The figures below come from that run. The top's repair stage moves
+a register or clock gate far from its clock driver only onto a buffer of
+the same tree whose clock arrives within 0.05 ns of its own, takes the
+antenna diodes of the old far wire along, and puts a `clkbuf_8` beside the
+driver for a far pin that no buffer serves; the first layout of these
+sources, whose repair stage chose the nearest leaf alone, failed its skew
+check (record `runs/slave_wait_layout.rst`). Release 1.1.1 (the commit that
+adds `runs/release_1_1_1.rst`, flow files of commit 64b227c) is the
+sources before review row 25: its slave sends a transfer one `aclk` cycle
+after its last handshake and can send a payload that a master reset by
+`aresetn` never offered.
 
 Release 1.2's change of function (`CONTROL` bit 2, `both_halves`) stays a
 patch to the sources (`eco/release_1_2.patch`, checked at RTL in CI). Its
@@ -59,24 +59,26 @@ spare cells at both levels, signed off at both levels with `signoff run
 
 ## Targets
 
-Figures come from the release 1.1.1 run (record `runs/release_1_1_1.rst`):
-both levels' whole sign-off runs and the project's flat timing and budget
-checks (`make targets`) on those runs' netlists and parasitics. The partition's layout is
-release 1.1's, rebuilt equal by checksum. Figures through the SRAMs rest on
+Figures come from the release 1.1.2 run (record `runs/release_1_1_2.rst`,
+layouts of commit b68ba0a): both levels' whole sign-off runs and the
+project's flat timing and budget checks (`make targets`) on those runs'
+netlists and parasitics. The partition's layout is release 1.1's rebuilt:
+its netlists, LEF and Liberty views equal release 1.1.1's by SHA-256 (hand-off
+manifest), and every sign-off figure is equal. Figures through the SRAMs rest on
 their typical-only view and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Frame throughput | 2 cycles per frame | 2 | bench, `test=workload` |
 | Latency, west to east register | at most 11 cycles, fixed | 10 in every crossing of every run | bench |
-| Setup WNS, func, ss / tt / ff | >= 0 | partition +1.167 / +1.879 / +2.155 ns; top +1.005 / +3.239 / +4.055 ns; flat +1.005 / +3.239 / +4.055 ns | sign-off, flat timing |
-| Setup WNS, shift, ss | >= 0 | partition +16.13 ns; top +2.706 ns (`rst_n` through the reset bypass to `s_axi_arready`); flat +2.706 ns | sign-off, flat timing |
-| Hold WNS, both modes, ss / tt / ff | >= 0 | partition +0.443 / +0.197 / +0.101 ns; top +0.368 / +0.138 / +0.050 ns; flat +0.386 / +0.138 / +0.050 ns | sign-off, flat timing |
-| Insertion delay | at most 6.0 ns | 5.621 ns worst at ss (`u_output.vstub_bend[9]`), 3.115 ns at tt, 2.068 ns at ff | flat timing |
-| Skew across both levels | at most 0.8 ns | clk 0.467 ns at ss, 0.296 ns at tt, 0.190 ns at ff; aclk 0.088 ns at ss | flat timing |
-| Partition budgets in all four positions | every budget met | every budget met at ss and ff in both modes; clock pins +0.033 ns or more at ss, +0.034 ns or more at ff | budget check |
-| Clock pin slew at tt | at most 150 ps | partition 97.1 ps; top 146.0 ps (`u_stub_input.fields_e4[0]`, 405 um from its leaf buffer) | sign-off |
-| Hold buffers | under 8% of cell area | every cell added for hold, by step: partition 1.22% (240 hold-repair cells, no output padding); top 1.21% (251 cells: 174 hold-repair, 77 output padding) | layout targets |
+| Setup WNS, func, ss / tt / ff | >= 0 | partition +1.167 / +1.879 / +2.155 ns; top +0.735 / +3.181 / +4.017 ns; flat +0.735 / +3.181 / +4.017 ns | sign-off, flat timing |
+| Setup WNS, shift, ss | >= 0 | partition +16.13 ns; top +2.692 ns (`rst_n` through the reset bypass to `s_axi_wready`); flat +2.692 ns | sign-off, flat timing |
+| Hold WNS, both modes, ss / tt / ff | >= 0 | partition +0.443 / +0.197 / +0.101 ns; top +0.309 / +0.086 / +0.015 ns; flat +0.309 / +0.086 / +0.015 ns (`u_stub_input.min_layers[2]`, whose clock gate the repair stage put behind a `clkbuf_8`) | sign-off, flat timing |
+| Insertion delay | at most 6.0 ns | 5.452 ns worst at ss (`u_sector2/u_mask/g_staged[2].word_q[3]`), 3.086 ns at tt, 2.023 ns at ff | flat timing |
+| Skew across both levels | at most 0.8 ns | clk 0.610 ns at ss, 0.350 ns at tt, 0.207 ns at ff; aclk 0.102 ns at ss | flat timing |
+| Partition budgets in all four positions | every budget met | every budget met at ss and ff in both modes; clock pins +0.009 ns or more at ss (`u_sector2`), +0.063 ns or more at ff | budget check |
+| Clock pin slew at tt | at most 150 ps | partition 97.1 ps; top 132.3 ps (`u_stub_input.in_lock_e3`, behind the repair stage's `clock_far_1`) | sign-off |
+| Hold buffers | under 8% of cell area | every cell added for hold, by step: partition 1.22% (240 hold-repair cells, no output padding); top 1.90% (400 cells: 314 hold-repair, 86 output padding) | layout targets |
 | Partition utilization | 45% to 55% routed, about 2:1 | 51.5% of the 871.24 x 437.92 um core, with 3,179.3 um2 of spare cells; die 891.48 x 459.68 um, 1.939:1 | layout targets |
 | Partition die area and outline | 380,000 to 440,000 um2; 1.8:1 to 2.2:1 | 409,796 um2; 1.939:1 | sign-off, layout targets |
 | Top die | at most 4,600,000 um2, 1.0:1 to 1.2:1 | 2055.28 x 2034.56 um, 4,181,590 um2, 1.010:1 | sign-off, layout targets |
@@ -84,7 +86,7 @@ their typical-only view and are estimates.
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.010%; top 0.047% | sign-off |
 | DRC, LVS | clean | both levels 0 and clean | sign-off |
 | Antenna, slew, capacitance | none | none at either level | sign-off |
-| Spare cells | about 1.5% to 2% of each level's standard-cell area | partition 315 cells in 21 clusters, 3,179.3 um2, 1.62%; top 300 cells in 20 clusters, 3,049.2 um2, 1.47% | spare check |
+| Spare cells | about 1.5% to 2% of each level's standard-cell area | partition 315 cells in 21 clusters, 3,179.3 um2, 1.62%; top 300 cells in 20 clusters, 3,051.7 um2, 1.45% | spare check |
 | Sign-off | SIGNOFF PASS at both levels | partition **PASS** (29 checks), top **PASS** (31 checks), from a clean checkout; `--release` PASS at both | sign-off |
 
 ## Using it
@@ -165,29 +167,34 @@ modes at ss, tt and ff; the partition's budgets in all four positions;
 hold-buffer share, outline, channels; spare cells at both levels and their
 lists; hand-off views, their read-back and manifest; the flat timing record,
 the risk analysis and the integration notes; sign-off of both levels and
-release 1.1.1 from a clean checkout; CI.
+release 1.1.2 from a clean checkout; CI.
 
-Open: the layout and sign-off of the current sources' top (above), and the
-items listed further below (the GDS step's doubled kit shapes, the slow
-antenna rounds, release 1.2's layout on the mended sources).
+Open: the items listed further below (the GDS step's doubled kit shapes,
+the slow antenna rounds, release 1.2's layout on the mended sources).
+Thin but met: hold +0.015 ns at ff at the top, behind the repair stage's
+clock buffers (no hold repair follows that stage), and `u_sector2`'s clock
+pin +0.009 ns inside its window at ss; what moved that pin between two
+runs of the repair stage was not traced (record `runs/release_1_1_2.rst`).
 
 Partition: SIGNOFF PASS, 29 checks passed, among them slack at every corner
 and mode (setup +1.167 ns at ss on the output budget of `cfg_mask_rdata`,
 hold +0.101 ns at ff), antenna, electrical, clocks, DRC, LVS, IR drop, the
 outline goal (1.939:1) and the record; power 10.29 mW on the workload at tt.
 Routed utilization 51.5% of an 871.24 x 437.92 um core, spare cells
-included. Its layout is release 1.1's, rebuilt equal by checksum.
+included. Its layout is release 1.1's rebuilt (netlists, LEF and Liberty
+views equal by SHA-256; GDS and SPEF checksums differ, not traced).
 
 Top: SIGNOFF PASS, 31 checks passed, among them slack at every corner and
-mode (setup +1.005 ns at ss, on the read of `u_map_a0` into
-`u_regs.response_rdata`; hold +0.050 ns at ff), antenna, electrical, clocks,
+mode (setup +0.735 ns at ss, on the read of `u_map_a0` into
+`u_regs.response_rdata`; hold +0.015 ns at ff), antenna, electrical, clocks,
 routing, DRC, LVS, IR drop, the partition's level, the outline goal
-(1.010:1) and the record (cell area 186,815 um2, power 82.29 mW, 474
+(1.010:1) and the record (cell area 188,844 um2, power 82.60 mW, 498
 excepted endpoints). The top's global-route stage aligns the clock and pads
 the partition outputs for their hold budget; the ECO, judged on wires
 extracted at each corner's own rules, pads early partition pins ahead of
 their leaf buffers and trims the partition branch; the repair stage mends
-what remains; and the clock-pin stage takes a pad cell out again where a
+what remains (slew on the slow corner's rules, clock pins far from their
+driver, antennas); and the clock-pin stage takes a pad cell out again where a
 partition pin is late (record `runs/clock_pins.rst`: two such cells, which
 had put `u_sector1` and `u_sector2` 0.083 and 0.211 ns outside their
 clock-pin budget). Flat timing across both levels meets every target at ss,
@@ -244,7 +251,7 @@ input as its bad input), and `make spare-list` writes their lists to
 uses them and list the top logic with no spare cluster within 100, 200 and
 300 um (`make spare-reach`, whose own limit of 100 um for the checkers and
 the output stage belongs to release 1.2's ECO layout and fails here: the
-output stage lies up to 857 um and the checkers up to 351 um from a spare).
+output stage lies up to 842 um and the checkers up to 287 um from a spare).
 
 Release 1.2's change of function (`CONTROL` bit 2) is closed at RTL: the
 specification, interface note, review row 20, model, cases and bench carry
